@@ -1,0 +1,561 @@
+Operand network interface
+=========================
+
+The operand network moves 32-bit words from the result ports of eight
+functional-unit clusters and from the ring to the clusters' operand ports and
+back onto the ring. Nothing in the block arbitrates. Each cycle, nine command
+tables each read one command word from a 256-slot schedule, and these words
+alone decide every move. This page gives what you see at the ports and in the
+control registers, cycle by cycle, so that you can build a model or a
+testbench from it.
+
+Clusters are numbered 0 to 7. In port names, ``<C>`` is the cluster, ``<R>``
+(0 or 1) a result port of that cluster and ``<K>`` (0 to 2) an operand port.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 6 8 10 48
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock, 1.0 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low
+   * - ``ctl_clk``
+     - in
+     - 1
+     -
+     - Control port clock, 100 MHz, asynchronous to ``clk``
+   * - ``ctl_rst_n``
+     - in
+     - 1
+     - async
+     - Control reset, active low
+   * - ``res_c<C>_<R>_data``
+     - in
+     - 32
+     - ``clk``
+     - Result word of cluster C, port R
+   * - ``res_c<C>_<R>_valid``
+     - in
+     - 1
+     - ``clk``
+     - The result word is valid
+   * - ``opd_c<C>_<K>_data``
+     - out
+     - 32
+     - ``clk``
+     - Operand word for cluster C, port K; zero when not valid
+   * - ``opd_c<C>_<K>_valid``
+     - out
+     - 1
+     - ``clk``
+     - The operand word is valid
+   * - ``ring_in_data``
+     - in
+     - 64
+     - ``clk``
+     - Ring word from the upstream station
+   * - ``ring_in_tag``
+     - in
+     - 8
+     - ``clk``
+     - Slot tag of ``ring_in_data``; 0x00 is the empty slot
+   * - ``ring_out_data``
+     - out
+     - 64
+     - ``clk``
+     - Ring word to the downstream station
+   * - ``ring_out_tag``
+     - out
+     - 8
+     - ``clk``
+     - Slot tag of ``ring_out_data``
+   * - ``seq_start``
+     - in
+     - 1
+     - ``clk``
+     - Schedule start strobe from the array sequencer
+   * - ``ctl_req``
+     - in
+     - 1
+     - ``ctl_clk``
+     - Request, held until ``ctl_ack``
+   * - ``ctl_write``
+     - in
+     - 1
+     - ``ctl_clk``
+     - 1 for a write, 0 for a read
+   * - ``ctl_addr``
+     - in
+     - 12
+     - ``ctl_clk``
+     - Register address
+   * - ``ctl_wdata``
+     - in
+     - 32
+     - ``ctl_clk``
+     - Write data
+   * - ``ctl_ack``
+     - out
+     - 1
+     - ``ctl_clk``
+     - One-cycle acknowledge of a request
+   * - ``ctl_err``
+     - out
+     - 1
+     - ``ctl_clk``
+     - The acknowledged request was refused; zero outside ``ctl_ack``
+   * - ``ctl_rdata``
+     - out
+     - 32
+     - ``ctl_clk``
+     - Read data; zero outside ``ctl_ack`` and for writes and refusals
+   * - ``ctl_irq``
+     - out
+     - 1
+     - ``ctl_clk``
+     - High while any status flag is set
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Scan shift enable; 0 in functional operation
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - Test mode; 0 in functional operation
+   * - ``scan_in``
+     - in
+     - 16
+     -
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     -
+     - Scan chain outputs
+
+Every input is sampled at the rising edge of its clock, and every output
+changes only after a rising edge of its clock. Every output bit is defined in
+every cycle after reset.
+
+Crossbar sources and lanes
+--------------------------
+
+The crossbar has 18 sources and 26 lanes. Each lane carries one word with a
+valid bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Source code
+     - Source
+   * - 2C+R (0 to 15)
+     - Result port ``res_c<C>_<R>``
+   * - 16
+     - Ring extract word 0, ``ring_in_data[31:0]``
+   * - 17
+     - Ring extract word 1, ``ring_in_data[63:32]``
+   * - 18 to 30
+     - Reserved, read as "none"
+   * - 31
+     - None
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Destination
+   * - 3C+K (0 to 23)
+     - Lane K of cluster C: write port K of its register file (K 0 and 1)
+       and the operand select of cluster C
+   * - 24
+     - Ring insert word 0, ``ring_out_data[31:0]``
+   * - 25
+     - Ring insert word 1, ``ring_out_data[63:32]``
+
+A lane that names a source carries that source's word and valid bit. A lane
+that names none carries an invalid word. One source can feed any number of
+lanes in the same cycle.
+
+Command words
+-------------
+
+Each table word is 34 bits wide and has even parity: the exclusive OR of all
+34 bits is 0.
+
+Cluster table word (tables 0 to 7, table C serves cluster C):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 4:0
+     - ``lane0_src``
+     - Source code of lane 3C
+   * - 9:5
+     - ``lane1_src``
+     - Source code of lane 3C+1
+   * - 14:10
+     - ``lane2_src``
+     - Source code of lane 3C+2
+   * - 18:15
+     - ``opd0_sel``
+     - Operand select of port 0
+   * - 22:19
+     - ``opd1_sel``
+     - Operand select of port 1
+   * - 26:23
+     - ``opd2_sel``
+     - Operand select of port 2
+   * - 29:27
+     - ``wr0_addr``
+     - Register-file entry written by write port 0
+   * - 32:30
+     - ``wr1_addr``
+     - Register-file entry written by write port 1
+   * - 33
+     - ``parity``
+     - Even parity over the word
+
+Operand select codes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Operand
+   * - 0 to 7
+     - Register-file entry of that number, read with write-to-read forwarding
+   * - 8, 9, 10
+     - Lane 0, 1 or 2 of the cluster, directly
+   * - 11 to 14
+     - Reserved, read as 15
+   * - 15
+     - No operand
+
+Ring table word (table 8):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 4:0
+     - ``ins0_src``
+     - Source code of lane 24
+   * - 9:5
+     - ``ins1_src``
+     - Source code of lane 25
+   * - 10
+     - ``ins_en``
+     - Insert enable
+   * - 18:11
+     - ``ins_tag``
+     - Tag sent with an insert
+   * - 19
+     - ``ext_en``
+     - Extract enable
+   * - 27:20
+     - ``ext_tag``
+     - Expected tag of an extract
+   * - 32:28
+     - reserved
+     - Write 0; ignored apart from the parity
+   * - 33
+     - ``parity``
+     - Even parity over the word
+
+A word with bad parity executes as the idle word and sets its table's parity
+flag (see `Status flags`_). The idle word moves nothing: its lanes name no
+source, it writes no entry, its operand ports show no valid operand, and the
+ring word passes through. A table that is not running executes the idle word
+in every cycle and sets no flag.
+
+Schedule timing
+---------------
+
+Let ``seq_start`` be high in cycle *t*. Every table that is running, or that
+has an activation armed (see `Control registers`_), starts slot 0 of its
+bank at that strobe, and slot *s* of iteration *k* then works on the ports in
+these cycles, with P = *t* + 5 + *s* + 256 *k*:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - What slot *s* does
+   * - P
+     - Its lanes take the words on ``res_*`` and, for sources 16 and 17, the
+       word on ``ring_in_*`` (extract)
+   * - P + 2
+     - Its register-file writes and operand selects act on its lane words
+   * - P + 3
+     - Its operands are on ``opd_*``; its insert is on ``ring_out_*``
+
+A word on a result port therefore reaches an operand port three cycles after
+it was presented, for every pair of ports, and a ring word extracted in cycle
+P does too. A result that is inserted is on ``ring_out_*`` in cycle P + 3. The
+insert of slot *s* replaces the ring word that arrives in cycle P + 2. A ring
+word that no insert replaces leaves on ``ring_out_*`` one cycle after it
+arrived, unchanged, tag 0x00 included.
+
+The slots run from 0 to 255 and wrap. A further ``seq_start`` in cycle *t'*
+starts slot 0 again with P = *t'* + 5, whatever slot was running. A table that
+has been neither activated nor started since the last core reset executes
+idle words.
+
+Register file and operands
+--------------------------
+
+Each cluster has a register file of ``RF_ENTRIES`` entries (8 in this
+design; 6 to 8 are allowed by the package parameter). An entry holds a word
+and its valid bit. All entries are invalid after a core reset.
+
+In the cycle P + 2 of a cluster word:
+
+- Write port w (0 or 1) writes lane 3C+w, with its valid bit, into entry
+  ``wr<w>_addr``, when ``lane<w>_src`` names a source (0 to 17) and no
+  operand select of the same word is 8+w. An invalid lane word makes the
+  entry invalid.
+- When both ports write one entry, the entry takes write port 1's word.
+- A read of an entry that the same word writes returns the word being
+  written (port 1's word if both write it).
+- An operand select of 8, 9 or 10 takes lane 0, 1 or 2 directly, with its
+  valid bit.
+- An entry numbered ``RF_ENTRIES`` or above ignores writes and reads as
+  invalid.
+
+Each operand port shows the selected word in cycle P + 3. It shows zero data
+and valid 0 when the word is invalid or the select is 11 to 15.
+
+Lane 2 of a cluster feeds only the operand select.
+
+Ring station
+------------
+
+The ring carries a 64-bit word with an 8-bit tag in each cycle. Tag 0x00 marks
+an empty slot and is never used by a schedule.
+
+Extract (ring word, slot *s*, ``ext_en`` = 1, cycle P): when ``ring_in_tag``
+equals ``ext_tag`` and is not 0x00, sources 16 and 17 carry
+``ring_in_data[31:0]`` and ``ring_in_data[63:32]`` as valid words. Any other
+tag, the empty tag included, makes both sources invalid and sets the ring-tag
+flag. With ``ext_en`` = 0, sources 16 and 17 are invalid and no flag is set.
+An extract copies the word; the word still passes to ``ring_out_*`` unless an
+insert replaces it.
+
+Insert (``ins_en`` = 1, cycle P + 2): a lane of 24 and 25 is named when its
+source code names a source. The insert sends ``ins_tag`` with
+``ring_out_data[31:0]`` from lane 24 and ``ring_out_data[63:32]`` from lane 25
+when at least one lane is named and every named lane carries a valid word. A
+half whose lane is not named is zero. Otherwise it sends the empty tag with
+zero data. Either way the word that arrived in that cycle is dropped.
+
+Control registers
+-----------------
+
+A request holds ``ctl_req``, ``ctl_write``, ``ctl_addr`` and ``ctl_wdata``
+stable until ``ctl_ack``. ``ctl_ack`` is high for one ``ctl_clk`` cycle and
+carries ``ctl_err`` and ``ctl_rdata``. You must drop ``ctl_req`` in the cycle
+after ``ctl_ack``, or keep it high with a new request. The port takes a
+request in every cycle in which it is idle and ``ctl_req`` is high, so a
+request that is still held after ``ctl_ack`` runs again. Each request crosses
+into the core clock and back, and takes about eight ``ctl_clk`` cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 8 68
+
+   * - Address
+     - Register
+     - Access
+     - Function
+   * - 0x000
+     - ``LOAD_LO``
+     - W
+     - Bits 31:0 of a table word to load. Sets the staging-loaded bit.
+   * - 0x001
+     - ``LOAD_HI``
+     - W
+     - Bits 33:32 of the word and its place (layout below). Writes the staged
+       word into the table and clears the staging-loaded bit.
+   * - 0x002
+     - ``READ_SEL``
+     - R/W
+     - Place of the word that ``READ_LO`` reads (layout below; other bits
+       read as 0)
+   * - 0x003
+     - ``READ_LO``
+     - R
+     - Reads the selected word. Returns bits 31:0 and latches bits 33:32.
+   * - 0x004
+     - ``READ_HI``
+     - R
+     - Bits 33:32 of the word that the last ``READ_LO`` returned, in bits
+       1:0
+   * - 0x008
+     - ``ACTIVATE``
+     - W
+     - Bits 8:0 are a mask of tables, bit 16 a bank. Arms every table in the
+       mask to run that bank from the next ``seq_start``.
+   * - 0x010
+     - ``STATUS``
+     - R
+     - Bits 8:0 active bank, 17:9 armed, 26:18 running, one bit a table
+   * - 0x011
+     - ``FLAGS``
+     - R/W1C
+     - Sticky flags; a write of 1 clears a flag
+
+Place layout of ``LOAD_HI`` and ``READ_SEL``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 1:0
+     - Word bits 33:32 (``LOAD_HI`` only)
+   * - 15:8
+     - Slot, 0 to 255
+   * - 16
+     - Bank, 0 or 1
+   * - 27:24
+     - Table, 0 to 7 for the clusters, 8 for the ring
+
+Other bits of ``wdata`` are ignored. A write answers with zero ``ctl_rdata``.
+
+Refusals
+~~~~~~~~
+
+The port answers with ``ctl_err`` = 1 and zero data, and changes nothing but
+what the table below lists, in these cases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request
+     - Refused when
+   * - any
+     - The core is in reset (answered at once)
+   * - any
+     - The address is not in the register table, or a read-only register is
+       written, or a write-only register is read
+   * - ``LOAD_HI``
+     - The staging-loaded bit is clear, the table is 9 to 15, the bank is the
+       one the table is running, or the bank is armed in that table. The
+       staging-loaded bit is cleared even so.
+   * - ``READ_LO``
+     - The table is 9 to 15, or the bank is the one the table is running.
+       Bits 33:32 latched earlier are kept.
+
+A table is running from the ``seq_start`` that takes its first activation
+until the next core reset. Its running bank is its active bank. A load or
+read of the bank that a table is not running is allowed while the other bank
+runs, which is how you reload the idle bank of a ping-pong pair.
+
+Activation
+~~~~~~~~~~
+
+``ACTIVATE`` arms the named bank in every table of the mask, replacing any
+earlier armed bank. An armed table takes the bank at its next ``seq_start``:
+from slot 0 on it runs the armed bank, and its armed bit clears. Any activation
+whose ``ctl_ack`` has been seen before ``seq_start`` rises is taken at that
+strobe. For an activation still in flight when ``seq_start`` rises, the order
+is free: it is taken at that strobe or at the next one, never in between.
+Repeating an activation is harmless, and activating the bank that already
+runs keeps it running. An activation with an empty mask changes nothing.
+
+Status flags
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``FLAGS`` bit
+     - Flag
+     - Set by
+   * - 8:0
+     - Parity, one bit a table
+     - A word of that table read with bad parity while the table runs
+   * - 9
+     - Ring tag
+     - An extract that meets another tag than ``ext_tag``, or 0x00
+   * - 10
+     - Core reset
+     - The core reset (set while it is asserted)
+
+The flags are kept in the core clock domain. They survive a control reset and
+are cleared by a core reset, except the core-reset flag, which a core reset
+sets. ``ctl_irq`` follows the OR of the flags within four ``ctl_clk``
+cycles.
+
+Resets
+------
+
+Both resets are taken into each clock that they reach through a two-flop
+synchronizer, so a reset is seen two rising edges after the pin was sampled:
+a register is reset at the rising edge of its clock at which the reset pin
+had been sampled low two edges earlier, and the reset lasts until that is no
+longer so. The first cycle after a reset ends is the cycle that ends at the
+first rising edge that is not reset.
+
+Core reset (``rst_n``) alone:
+
+- Clears slot counters, pipelines, valid bits, register-file entries, armed
+  and running bits, and makes bank 0 the active bank of every table. Every
+  table executes idle words until it is activated and started again.
+- Drives zero on every ``opd_*`` port and the empty tag with zero data on
+  ``ring_out_*`` from the first reset edge on.
+- Ignores ``res_*``, ``ring_in_*`` and ``seq_start`` while it lasts. A ring
+  word on ``ring_in_*`` in the first cycle after the reset passes to
+  ``ring_out_*`` one cycle later.
+- Keeps the table contents.
+- Answers every control request at once with ``ctl_err``. A request that was
+  in flight when the reset was asserted is answered with ``ctl_err``, and a
+  load among them may or may not have been written.
+- Sets the core-reset flag and clears the other flags.
+
+Control reset (``ctl_rst_n``) alone:
+
+- Clears the control port, the staging register and its staging-loaded bit,
+  ``READ_SEL`` and the latched upper bits, in both clock domains. A request
+  in flight is dropped without ``ctl_ack``, and a load among them may or may
+  not have been written.
+- Holds ``ctl_ack``, ``ctl_err``, ``ctl_rdata`` and ``ctl_irq`` at 0 while
+  it lasts.
+- Leaves the running schedule, the tables, the armed activations and the
+  flags as they are.
+- A request still held on the port when the reset ends is taken as a new
+  request.
+
+Test mode
+---------
+
+In functional operation ``scan_en`` and ``test_mode`` are 0. With
+``test_mode`` = 1 both reset pins act on their registers directly (without
+the synchronizers), and the SRAMs' chip enables are held low, so scan shift
+leaves the tables' contents as they were. The first functional cycle after
+shift must be preceded by a core reset. Scan chain 15 holds the ``ctl_clk``
+registers and chains 0 to 14 the ``clk`` registers. Scan cells have an
+inverting output, so a chain inverts the bit between some cells; the chain
+order and inversions are given by the netlist.
