@@ -1,0 +1,138 @@
+# Synthesis, layout and equivalence steps
+
+# Each stage has a sum file of its inputs' content and its tool's version. The
+# sum file is rewritten only when that changes, so a stage reruns when an
+# input's content changes and not when only its date does.
+KIT_FILES := $(shell FLOW_HOME=$(FLOW_HOME) tclsh flow/platform.tcl)
+SLOW_LIBS := $(shell FLOW_HOME=$(FLOW_HOME) tclsh flow/platform.tcl slow_libs)
+CELL_LEFS := $(shell FLOW_HOME=$(FLOW_HOME) tclsh flow/platform.tcl cell_lefs macro_lef)
+SIGNOFF_SDC := /opt/signoff/sdc.tcl
+SYNTH_VERSION = gatesyn --version
+LAYOUT_VERSION = laypnr --version
+
+define record_inputs
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $(basename $@)): inputs changed"; fi
+endef
+
+# Run one layout script, $(1) the log's stage name, $(2) the script
+define run_layout
+	@echo "$(1): laypnr $(2), log in $(FLOW_DIR)/$(1).log"
+	@$(3) laypnr -exit -no_splash -threads $(THREADS) $(2) > $(FLOW_DIR)/$(1).log 2>&1 \
+		|| { tail -40 $(FLOW_DIR)/$(1).log; echo "$(1): FAIL"; exit 1; }
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# Reduced technology
+$(PLATFORM_DIR)/platform.sum: flow/setup_platform.tcl flow/lef_blocks.tcl flow/check_platform.tcl \
+		$(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(KIT_DIR)/setRC.tcl FORCE
+	$(call record_inputs,true)
+
+$(PLATFORM_DIR)/asap7_tech_m7.lef $(PLATFORM_DIR)/layer_rc.tcl &: $(PLATFORM_DIR)/platform.sum
+	tclsh flow/setup_platform.tcl $(PLATFORM_DIR)
+	tclsh flow/check_platform.tcl $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/asap7_tech_m7.lef
+
+PLATFORM_FILES := $(PLATFORM_DIR)/asap7_tech_m7.lef $(PLATFORM_DIR)/layer_rc.tcl flow/platform.tcl $(KIT_FILES)
+
+# Synthesis
+$(FLOW_DIR)/1_synth.sum: $(RTL_FILES) tools/synth.tcl flow/opn.sdc flow/unit_cells.tcl $(SIGNOFF_SDC) \
+		$(PLATFORM_FILES) FORCE
+	$(call record_inputs,$(SYNTH_VERSION))
+
+$(FLOW_DIR)/1_synth.v $(FLOW_DIR)/1_synth.sdc &: $(FLOW_DIR)/1_synth.sum
+	@echo "synth: gatesyn tools/synth.tcl, log in $(FLOW_DIR)/1_synth.log"
+	@rm -rf $(FLOW_DIR)/1_synth_stages
+	@gatesyn tools/synth.tcl $(FLOW_DIR) $(RTL_FILES) > $(FLOW_DIR)/1_synth.log 2>&1 \
+		|| { tail -40 $(FLOW_DIR)/1_synth.log; echo "synth: FAIL"; exit 1; }
+	@grep -h "FLOW-040\|ERROR" $(FLOW_DIR)/1_synth.log || true
+	cp flow/opn.sdc $(FLOW_DIR)/1_synth.sdc
+	tclsh flow/unit_cells.tcl $(FLOW_DIR)/1_synth.v $(CELL_LEFS) > $(FLOW_DIR)/1_synth.units.txt
+	@cat $(FLOW_DIR)/1_synth.units.txt
+
+# Layout stages, each from the DEF sum of the one before
+LAYOUT_FILES := flow/common.tcl flow/routing.tcl flow/opn.sdc $(SIGNOFF_SDC) $(PLATFORM_FILES)
+
+$(FLOW_DIR)/2_1_floorplan.sum: $(FLOW_DIR)/1_synth.v flow/floorplan.tcl flow/tracks.tcl flow/macros.tcl \
+		flow/pins.tcl flow/taps.tcl flow/pdn.tcl $(LAYOUT_FILES) FORCE
+	$(call record_inputs,$(LAYOUT_VERSION))
+
+$(FLOW_DIR)/2_1_floorplan.odb $(FLOW_DIR)/2_1_floorplan.def $(FLOW_DIR)/2_1_floorplan.v &: $(FLOW_DIR)/2_1_floorplan.sum
+	$(call run_layout,2_1_floorplan,flow/floorplan.tcl)
+	@grep -h "^floorplan:\|^macros: col" $(FLOW_DIR)/2_1_floorplan.log
+
+# Scan flop swap hook, after the floorplan
+$(FLOW_DIR)/2_2_scan_swap.sum: $(FLOW_DIR)/2_1_floorplan.def flow/hook.tcl $(wildcard flow/scan_swap.tcl) \
+		$(LAYOUT_FILES) FORCE
+	$(call record_inputs,$(LAYOUT_VERSION))
+
+$(FLOW_DIR)/2_2_scan_swap.odb $(FLOW_DIR)/2_2_scan_swap.def $(FLOW_DIR)/2_2_scan_swap.v &: $(FLOW_DIR)/2_2_scan_swap.sum
+	$(call run_layout,2_2_scan_swap,flow/hook.tcl,HOOK_IN=2_1_floorplan HOOK_OUT=2_2_scan_swap HOOK_SCRIPT=flow/scan_swap.tcl)
+	@grep -h "^hook:\|^scan_swap: [0-9]* scan" $(FLOW_DIR)/2_2_scan_swap.log
+
+$(FLOW_DIR)/3_1_global_place.sum: $(FLOW_DIR)/2_2_scan_swap.def flow/global_place.tcl $(LAYOUT_FILES) FORCE
+	$(call record_inputs,$(LAYOUT_VERSION))
+
+$(FLOW_DIR)/3_1_global_place.odb $(FLOW_DIR)/3_1_global_place.def $(FLOW_DIR)/3_1_global_place.v &: $(FLOW_DIR)/3_1_global_place.sum
+	$(call run_layout,3_1_global_place,flow/global_place.tcl)
+	@grep -h "^worst slack\|^tns" $(FLOW_DIR)/3_1_global_place.log
+
+# Scan stitch hook, after the first global placement
+$(FLOW_DIR)/3_2_scan_stitch.sum: $(FLOW_DIR)/3_1_global_place.def flow/hook.tcl $(wildcard flow/scan_stitch.tcl) \
+		$(LAYOUT_FILES) FORCE
+	$(call record_inputs,$(LAYOUT_VERSION))
+
+$(FLOW_DIR)/3_2_scan_stitch.odb $(FLOW_DIR)/3_2_scan_stitch.def $(FLOW_DIR)/3_2_scan_stitch.v &: $(FLOW_DIR)/3_2_scan_stitch.sum
+	$(call run_layout,3_2_scan_stitch,flow/hook.tcl,HOOK_IN=3_1_global_place HOOK_OUT=3_2_scan_stitch HOOK_SCRIPT=flow/scan_stitch.tcl)
+	@grep -h "^hook:\|^scan_stitch: core" $(FLOW_DIR)/3_2_scan_stitch.log
+
+$(FLOW_DIR)/3_place.sum: $(FLOW_DIR)/3_2_scan_stitch.def flow/place.tcl $(LAYOUT_FILES) FORCE
+	$(call record_inputs,$(LAYOUT_VERSION))
+
+$(FLOW_DIR)/3_place.odb $(FLOW_DIR)/3_place.def $(FLOW_DIR)/3_place.v &: $(FLOW_DIR)/3_place.sum
+	$(call run_layout,3_place,flow/place.tcl)
+	@grep -h "^worst slack\|^tns\|^Design area" $(FLOW_DIR)/3_place.log
+
+# Trial global route for congestion
+$(FLOW_DIR)/3_place.congestion.txt: $(FLOW_DIR)/3_place.def flow/route_trial.tcl $(LAYOUT_FILES)
+	$(call run_layout,3_place_route_trial,flow/route_trial.tcl)
+	@awk '/GRT-0053/,/^$$/ { print } /GRT-0096/,/^Total/ { print } /GRT-9010|GRT-9011|GRT-0018|^worst slack|^tns/ { print }' \
+		$(FLOW_DIR)/3_place_route_trial.log > $@
+	@cat $@
+
+# IR drop and the routing tracks that the grid takes
+$(FLOW_DIR)/grid_report.txt: $(FLOW_DIR)/3_place.def flow/grid_report.tcl $(LAYOUT_FILES)
+	$(call run_layout,grid_report,flow/grid_report.tcl)
+	@cat $@
+
+# Picture from the DEF, drawn by OpenROAD
+$(FLOW_DIR)/3_place.png: $(FLOW_DIR)/3_place.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ \
+		openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/3_place_picture.log 2>&1 \
+		|| { tail -20 $(FLOW_DIR)/3_place_picture.log; exit 1; }
+
+# CI: the checks on the stitched global placement, whose stage also wrote the
+# netlist for the equivalence check
+ci-flow: $(FLOW_DIR)/3_2_scan_stitch.odb
+	$(call run_layout,3_2_ci_checks,flow/ci_checks.tcl)
+	@grep -h "^ci_checks:" $(FLOW_DIR)/3_2_ci_checks.log
+	@echo "ci-flow: netlist in $(FLOW_DIR)/3_2_scan_stitch.v"
+
+# Equivalence of that netlist with the RTL. eqcheck refuses paths through a
+# link and inputs in its working folder, so it runs in the real build folder
+# with its inputs one level down.
+EQ_DIR = $(realpath build)/flow/eqcheck
+ci-equiv: $(FLOW_DIR)/3_2_scan_stitch.v tools/eqcheck_job.tcl
+	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	@echo "eqcheck: reference from the RTL, log in $(EQ_DIR)/ref.log"
+	@gatesyn ref --top opn $(addprefix --lib ,$(SLOW_LIBS)) \
+		--remove-port scan_out -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 \
+		|| { tail -20 $(EQ_DIR)/ref.log; echo "eqcheck: FAIL, no reference"; exit 1; }
+	@tclsh tools/eqcheck_job.tcl $(FLOW_DIR)/3_2_scan_stitch.v $(EQ_DIR) $(FLOW_DIR)/1_synth_stages \
+		$(SLOW_LIBS)
+	@echo "eqcheck: $(FLOW_DIR)/3_2_scan_stitch.v against the RTL, log in $(EQ_DIR)/eqcheck.log"
+	@cd $(EQ_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; \
+		if [ $$status -ne 0 ]; then echo "eqcheck: FAIL (exit $$status)"; exit 1; fi
+	@echo "eqcheck: PASS"
