@@ -1,0 +1,52 @@
+# Operand network build
+
+# Stages rerun when the content of their inputs changes (see tools/flow.mk)
+ifeq ($(FLOW_HOME),)
+$(error FLOW_HOME must name the installed flow scripts, whose platforms/asap7 holds the kit)
+endif
+FLOW_DIR := build/flow
+PLATFORM_DIR := build/platform
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+THREADS ?= 8
+RTL_FILES := rtl/opn_pkg.sv $(filter-out rtl/opn_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+.DEFAULT_GOAL := place
+.DELETE_ON_ERROR:
+.PHONY: platform check-platform check-platform-bad synth floorplan global-place place route-trial \
+	picture grid-report \
+	ci-flow ci-equiv clean-flow
+
+# Reduced technology
+platform: $(PLATFORM_DIR)/asap7_tech_m7.lef
+check-platform: platform
+	tclsh flow/check_platform.tcl $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/asap7_tech_m7.lef
+
+# Layers above M7 left in by mistake must fail the check
+check-platform-bad: platform
+	@mkdir -p $(PLATFORM_DIR)/cases
+	sed '/^END M7$$/r tests/cases/layers_above_m7.lef' $(PLATFORM_DIR)/asap7_tech_m7.lef \
+		> $(PLATFORM_DIR)/cases/above_m7.lef
+	@if tclsh flow/check_platform.tcl $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+		$(PLATFORM_DIR)/cases/above_m7.lef > $(PLATFORM_DIR)/cases/above_m7.log; then \
+		cat $(PLATFORM_DIR)/cases/above_m7.log; \
+		echo "check-platform-bad: the check passed a file with M8"; exit 1; fi
+	@cat $(PLATFORM_DIR)/cases/above_m7.log
+	@grep -q "FAIL layer M8 above M7" $(PLATFORM_DIR)/cases/above_m7.log
+	@echo "check-platform-bad: the check failed on M8, as it must"
+
+# Flow stages
+synth: $(FLOW_DIR)/1_synth.v
+floorplan: $(FLOW_DIR)/2_2_scan_swap.odb
+global-place: $(FLOW_DIR)/3_2_scan_stitch.odb
+place: $(FLOW_DIR)/3_place.odb
+route-trial: $(FLOW_DIR)/3_place.congestion.txt
+picture: $(FLOW_DIR)/3_place.png
+grid-report: $(FLOW_DIR)/grid_report.txt
+
+clean-flow:
+	rm -rf $(FLOW_DIR) $(PLATFORM_DIR)
+
+include tools/flow.mk
+-include tools/sim.mk
+-include tools/scan.mk
+-include scripts/check_floorplan.mk

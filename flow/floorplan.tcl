@@ -1,0 +1,51 @@
+# Floorplan
+
+source flow/common.tcl
+read_views
+read_verilog $flow_dir/1_synth.v
+link_design opn
+read_sdc $sdc_file
+
+# Size the core for 47% utilization at a width to height ratio of 1.3
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set utilization 0.47
+set aspect 1.3
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set site_width 0.054
+set row_height 0.270
+set core_height [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_height}]
+set core_width [expr {round($aspect * $core_height / $site_width) * $site_width}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \
+    $cell_area $macro_area $core_width $core_height \
+    [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+# Leave a margin of whole sites and rows between core and die
+set margin_x [expr {20 * $site_width}]
+set margin_y [expr {4 * $row_height}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+source flow/tracks.tcl
+source flow/routing.tcl
+
+# Macros, pins, taps and power grid
+source flow/macros.tcl
+source flow/pins.tcl
+source flow/taps.tcl
+source flow/pdn.tcl
+
+save_stage 2_1_floorplan

@@ -1,0 +1,36 @@
+# Floorplan and scan check
+
+PYTHON ?= python3
+KIT_LEF_DIR ?= $(FLOW_HOME)/platforms/asap7/lef
+CHECK_DEF ?= build/flow/3_place.def
+CHECK_NETLIST ?= build/flow/1_synth.v
+CHECK_CHAINS ?= build/flow/scan_chains.txt
+CHECK_HALO ?=
+CHECK_DIR ?= build/scan/check
+
+CHECK_FLOORPLAN_ARGS = \
+	--tech-lef build/platform/asap7_tech_m7.lef \
+	--lef $(KIT_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+	--lef $(KIT_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef \
+	--lef $(KIT_LEF_DIR)/fakeram7_256x34.lef \
+	--netlist $(CHECK_NETLIST) \
+	--settings flow/routing.tcl \
+	--settings flow/taps.tcl \
+	$(if $(CHECK_HALO),--halo $(CHECK_HALO)) \
+	--chains $(CHECK_CHAINS)
+
+.PHONY: check-floorplan check-floorplan-bad
+
+check-floorplan:
+	$(PYTHON) scripts/check_floorplan.py $(CHECK_FLOORPLAN_ARGS) --def $(CHECK_DEF)
+
+# Turn one SRAM by 90 degrees, and pass only if the check then fails on it
+check-floorplan-bad:
+	mkdir -p $(CHECK_DIR)
+	$(PYTHON) tests/cases/macro_r90.py $(CHECK_DEF) $(CHECK_DIR)/macro_r90.def
+	$(PYTHON) scripts/check_floorplan.py $(CHECK_FLOORPLAN_ARGS) \
+		--def $(CHECK_DIR)/macro_r90.def > $(CHECK_DIR)/macro_r90.log; \
+	status=$$?; cat $(CHECK_DIR)/macro_r90.log; \
+	if [ $$status -eq 0 ]; then echo "check-floorplan-bad: the check passed a turned SRAM"; exit 1; fi
+	grep -q "FAIL macro orientation" $(CHECK_DIR)/macro_r90.log
+	@echo "check-floorplan-bad: the check failed on the turned SRAM, as it must"

@@ -1,0 +1,67 @@
+# Operand network sign-off configuration
+
+include = "signoff/opn.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/flow/1_synth.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/opn.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/opn.sdc"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["tb/fakeram7_256x34.sv"]
+
+# Scan is stitched in the layout, after synthesis
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after the floorplan and stitched after the first global placement"
+
+# Resets enter through two-flop synchronizers in every clock they reach
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ctl_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, synchronized by opn_reset_sync in each domain"
+
+# Request and acknowledge levels of the control port
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctl.request_level", "u_ctl.ack_level"]
+reason = "four-phase handshake levels, each through opn_sync"
+
+# Status flags into the control clock
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctl.flags"]
+reason = "sticky flag levels, one opn_sync a bit, for ctl_irq"
+
+# Request held in ctl_clk registers until the acknowledge returns
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctl.request_op", "u_ctl.request_wdata"]
+reason = "held stable from the request level until the synchronized acknowledge; the core samples them behind the synchronized request"
+
+# Response held in clk registers until the request level falls
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctl.response_err", "u_ctl.response_rdata"]
+reason = "held stable from the acknowledge level until the request falls; the port samples them behind the synchronized acknowledge"
+
+# Test mode bypasses the reset synchronizers
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ctl_rst_n"]
+modes = ["shift"]
+reason = "with test_mode high the reset pins drive the registers directly, and the tester holds them static through shift"
