@@ -378,8 +378,11 @@ stable until ``ctl_ack``. ``ctl_ack`` is high for one ``ctl_clk`` cycle and
 carries ``ctl_err`` and ``ctl_rdata``. You must drop ``ctl_req`` in the cycle
 after ``ctl_ack``, or keep it high with a new request. The port takes a
 request in every cycle in which it is idle and ``ctl_req`` is high, so a
-request that is still held after ``ctl_ack`` runs again. Each request crosses
-into the core clock and back, and takes about eight ``ctl_clk`` cycles.
+request that is still held after ``ctl_ack`` runs again. The port captures
+``ctl_write``, ``ctl_addr`` and ``ctl_wdata`` in the cycle in which it takes
+the request, and ignores any change of them until ``ctl_ack``. Each request
+crosses into the core clock and back, and takes about eight ``ctl_clk``
+cycles.
 
 .. list-table::
    :header-rows: 1
@@ -448,7 +451,8 @@ Refusals
 ~~~~~~~~
 
 The port answers with ``ctl_err`` = 1 and zero data, and changes nothing but
-what the table below lists, in these cases:
+what the table below lists, in these cases. A request refused because the
+core is in reset changes nothing at all.
 
 .. list-table::
    :header-rows: 1
@@ -482,6 +486,8 @@ from slot 0 on it runs the armed bank, and its armed bit clears. Any activation
 whose ``ctl_ack`` has been seen before ``seq_start`` rises is taken at that
 strobe. For an activation still in flight when ``seq_start`` rises, the order
 is free: it is taken at that strobe or at the next one, never in between.
+An activation that arrives in the core in the very cycle in which a table
+takes a strobe is taken at the following strobe.
 Repeating an activation is harmless, and activating the bank that already
 runs keeps it running. An activation with an empty mask changes nothing.
 
@@ -507,7 +513,8 @@ Status flags
 The flags are kept in the core clock domain. They survive a control reset and
 are cleared by a core reset, except the core-reset flag, which a core reset
 sets. ``ctl_irq`` follows the OR of the flags within four ``ctl_clk``
-cycles.
+cycles. A flag that is set in the same core cycle as a write of 1 clears it
+stays set.
 
 Resets
 ------
@@ -531,8 +538,11 @@ Core reset (``rst_n``) alone:
   ``ring_out_*`` one cycle later.
 - Keeps the table contents.
 - Answers every control request at once with ``ctl_err``. A request that was
-  in flight when the reset was asserted is answered with ``ctl_err``, and a
-  load among them may or may not have been written.
+  in flight when the reset reached the core is answered with ``ctl_err``,
+  unless the core had already answered it, in which case that answer is
+  delivered unchanged. A load answered with ``ctl_err`` in this way may or
+  may not have been written, and an activation answered before the reset is
+  cleared by it.
 - Sets the core-reset flag and clears the other flags.
 
 Control reset (``ctl_rst_n``) alone:
