@@ -1,0 +1,135 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and were given only the requirements and the plan. They worked concrete
+cases through it step by step (area and pins against the floorplan, timing
+across boundaries and corners, clocks, power and the design's hazards),
+recomputed its budgets and reported only faults that they could show with a
+failing case. The plan was then fixed. Finding 15 came up while it was fixed.
+Later changes to the architecture get the same review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - ``res_c1_0`` is valid in cycle 10 and invalid in cycle 11. The gated
+       valid flop of R1 keeps 1, and a later move delivers the old word as
+       valid. X, E and register-file entries fail alike.
+     - serious
+     - Valid flops are clocked in each cycle and only the 32 data flops are
+       gated. O shows zero data when invalid.
+     - Bench runs ``latency`` (isolated valid pulses on every source) and
+       ``core_reset`` (a core reset while R1 holds a valid word)
+   * - 2
+     - A bank swap that reaches the core near slot 255 takes effect at that
+       wrap or 256 cycles later, depending on the ``ctl_clk`` phase, so arrays
+       on the ring can change schedules one iteration apart.
+     - serious
+     - An activation names its bank, is armed, and is taken at the next
+       ``seq_start``.
+     - Bench run ``activate`` (activations acknowledged at many ``ctl_clk``
+       phases around a wrap)
+   * - 3
+     - An invalid result left last iteration's valid word in its entry,
+       because only valid transfers were written. On the ring, an invalid
+       insert left under a good tag, and a station in reset sent tag 0x00
+       with zero data, which a neighbour extracted as valid.
+     - serious
+     - A write happens whenever the lane names a source, and stores the valid
+       bit. Tag 0x00 marks the empty slot. The station resets to it and sends
+       it for an invalid insert, and an extract never matches it.
+     - Bench runs ``regfile`` (invalid results on parked lanes) and ``ring``
+       (invalid inserts, an upstream station held in reset)
+   * - 4
+     - Streaming operands directly through lanes 0 and 1 overwrote live
+       entries.
+     - minor
+     - An operand select that takes lane w directly suppresses write port w.
+     - Bench run ``regfile``
+   * - 5
+     - A 34-bit table word cannot be read back through the 32-bit
+       ``ctl_rdata``.
+     - minor
+     - ``READ_LO`` returns bits 31:0 and latches bits 33:32 for ``READ_HI``.
+     - Bench run ``readback``
+   * - 6
+     - A core reset made bank 0 active, so the next ``seq_start`` ran
+       power-up contents, and a load in progress continued into the other
+       bank.
+     - serious
+     - After a core reset a table runs idle words until an activation and a
+       ``seq_start``. Loads and reads name their bank, and the running bank
+       refuses them.
+     - Bench run ``core_reset`` (reset in mid-schedule and in mid-load)
+   * - 7
+     - A core reset in mid-handshake acknowledged a read with zero data and
+       no error, or ran the request twice.
+     - serious
+     - The core half of the crossing is reset by the control reset,
+       synchronized into ``clk``, and answers each request with ``ctl_err``
+       while the core is in reset.
+     - Bench run ``handshake`` (the core reset moved across each handshake
+       phase)
+   * - 8
+     - A control reset replayed the request still held on the port, loading a
+       word with a cleared low half or switching the banks back.
+     - serious
+     - A staging-loaded bit gates the upper-half write. Activations name the
+       bank, so a repeated one is harmless.
+     - Bench run ``control_reset``
+   * - 9
+     - Leaving scan shift with the core reset asserted let the first edge
+       write a random word into a table.
+     - minor
+     - The SRAM chip enables are held low while ``test_mode`` is high and
+       during a core reset, and a core reset follows shift.
+     - Scan shift simulation of the netlist
+   * - 10
+     - An asynchronously asserted reset reached synchronous-reset flops
+       inside their setup window, so O could show a half-cleared valid
+       operand for a cycle.
+     - minor
+     - Both resets assert and release through two-flop synchronizers.
+     - Sign-off crossings check, and bench runs ``core_reset`` and
+       ``control_reset`` (resets at random phases)
+   * - 11
+     - The north table band did not fit. Four columns of 45 um and the ring
+       pair need 205 um of a 180 um core.
+     - serious
+     - Columns of about 38.5 um, and an east strip of about 26 um for the
+       ring pair and the station.
+     - Floorplan check script and the first placement picture
+   * - 12
+     - Sign-off adds 2.0 mW to the 2.7 mW of each SRAM's view, so a clocked
+       bank counts about 4.8 mW. A grid sized for 2.0 mW reads about 2.4
+       times its drop over the tables.
+     - serious
+     - The grid is sized for about 4.8 mW a clocked bank. The clock of an
+       idle bank is gated by its chip enable.
+     - Sign-off ir check, with the track-share record
+   * - 13
+     - One ``ICGx1`` driving the flops of a word gives about 157 ps of clock
+       slew at the typical corner, against a limit of 60 ps.
+     - minor
+     - The gate's drive strength or the tree behind it meets the limit.
+     - Sign-off clocks check
+   * - 14
+     - With a column's three lanes side by side, about 7,400 wires cross the
+       edge of the source-bus strip, 94% of its vertical tracks after the
+       grid.
+     - minor
+     - The crossbar is arranged by bit, and a column's lanes are stacked.
+     - Global-route congestion report of the first layout
+   * - 15
+     - A read-back of the running bank collides on the single SRAM port with
+       the schedule's read in each cycle.
+     - serious
+     - Reads of the running bank are refused with ``ctl_err``.
+     - Bench run ``readback``

@@ -1,0 +1,650 @@
+Operand network plan
+====================
+
+The operand network of one array moves 32-bit words between the eight
+functional-unit clusters of that array and its station on the ring. Every move
+is scheduled by the compiler. In each cycle nine command tables each read one
+34-bit command word, and these words alone select a source for each output of
+the crossbar, so nothing in the block arbitrates, stalls or interlocks. This is
+the statically routed network of "Evaluation of the Raw Microprocessor"
+(section 2), in which a route is given for each crossbar output in each cycle
+and the transfers feed the consumers' operand paths directly.
+
+A word presented on a result port reaches the operand port that the schedule
+names three cycles later, whichever the pair of ports. The crossbar has 18
+sources (16 results and the two 32-bit halves of the ring word) and 26
+destinations (24 cluster lanes and the two ring insert lanes). With all 26
+destinations busy, the block makes 26 word moves per cycle, which is 26 x 32
+bit x 1.0 GHz = 832 Gb/s.
+
+The block is implemented flat in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) on a
+stack that ends at M7. Ports, command words, control registers, schedule timing
+and reset behaviour are specified in *Operand network interface*.
+
+Units
+-----
+
+Each unit is one module. The cell counts are estimates until the first
+synthesis counts them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 46 16
+
+   * - Unit
+     - Module
+     - Contents
+     - Cells (est.)
+   * - Result registers
+     - ``opn_result_in``
+     - R1: 16 x 33 flops at the result pins, data gated by the incoming valid
+     - 700
+   * - Crossbar
+     - ``opn_xbar``
+     - 26 lanes of 33 bits, one-hot AND-OR select of 18 sources, lane
+       registers X, one-hot select registers SEL copied once per byte slice
+     - 14,000
+   * - Operand register file
+     - ``opn_regfile`` (8)
+     - ``RF_ENTRIES`` x 33 flops with one clock gate an entry, 2 writes,
+       3 reads, write-to-read forwarding, operand select, operand registers O
+     - 8 x 1,700
+   * - Command table
+     - ``opn_cmd_table`` (9)
+     - Two ``opn_sram`` banks, copy of the slot counter, bank select, load
+       write, command register CMD with parity check, field staging
+     - 9 x 300
+   * - Ring station
+     - ``opn_ring_station``
+     - Station register S, insert mux, extract registers E0 and E1, tag
+       compare
+     - 400
+   * - Control port
+     - ``opn_ctl``
+     - Register port on ``ctl_clk``, request/acknowledge crossing to ``clk``,
+       sticky flags and their synchronizers
+     - 600
+   * - Wrappers
+     - ``opn_sram``, ``opn_clock_gate``, ``opn_sync``, ``opn_reset_sync``
+     - ``fakeram7_256x34``, ICG cell, two-flop synchronizer, reset
+       synchronizer
+     -
+
+Tables 0 to 7 serve clusters 0 to 7 and table 8 serves the ring station. The
+units add up to about 32,000 cells before buffers, against the 51,000 of the
+requirements. The first synthesis with ``RF_ENTRIES`` = 8, the largest size
+allowed, counted 29,789 cells and 7,577 flops (the run record of the first
+synthesis has the count by unit), and placement brought the design to about
+33,600 cells with taps and buffers. The planned size is therefore corrected to
+about 30,000 cells before layout, ``RF_ENTRIES`` stays at 8, and no logic is
+added. The command words keep their 3-bit addresses, so a smaller file would
+read its missing entries as invalid.
+
+Pipeline
+--------
+
+A slot is read from its table two cycles before its results are taken, so
+that the decoded selects are registered beside the lane muxes by the time the
+words arrive. In the table below, *f* is the cycle in which a table's slot
+counter addresses its active bank. Cycle *f* + 2 is the cycle *P* of
+*Operand network interface*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Cycle
+     - Data path
+     - Command path
+   * - *f*
+     -
+     - The slot counter addresses the active bank
+   * - *f* + 1
+     -
+     - SRAM read data (218 ps), bank mux, parity check
+   * - *f* + 2
+     - Results on ``res_*`` and the ring word on ``ring_in_*``. R1 and E
+       capture at the end
+     - CMD holds the slot's word, and its lane codes are decoded
+   * - *f* + 3
+     - R1 and E drive the source bus. X captures at the end
+     - One-hot SEL registers drive the lane muxes
+   * - *f* + 4
+     - X writes the register file and feeds the operand select. O captures,
+       and S captures an insert from lanes 24 and 25
+     - Register-file, operand and insert fields, staged one cycle behind SEL
+   * - *f* + 5
+     - Operands on ``opd_*``, insert on ``ring_out_*``
+     -
+
+``seq_start`` is registered once at the top (``seq_q``) and once more in each
+table (``start_q``), so all nine slot counters restart in the same cycle. The
+offsets that follow from this are the ones you see at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 12 18
+
+   * - From
+     - To
+     - Cycles
+     - Registers
+   * - ``seq_start`` high in cycle *t*
+     - Slot 0 addressed
+     - *t* + 3
+     - ``seq_q``, ``start_q``, slot counter
+   * - ``seq_start`` high in cycle *t*
+     - Results of slot 0 taken
+     - *t* + 5
+     - CMD
+   * - ``seq_start`` high in cycle *t*
+     - Operands of slot 0 on ``opd_*``
+     - *t* + 8
+     -
+   * - Result on ``res_*``
+     - Operand on ``opd_*``
+     - 3
+     - R1, X, O
+   * - Ring word on ``ring_in_*`` (extract)
+     - Operand on ``opd_*``
+     - 3
+     - E, X, O
+   * - Result on ``res_*`` (insert)
+     - ``ring_out_*``
+     - 3
+     - R1, X, S
+   * - Ring word on ``ring_in_*`` (pass-through)
+     - ``ring_out_*``
+     - 1
+     - S
+
+A path from a result to an operand holds the three registers R1, X and O and no
+other, whatever the pair of ports, so the latency is fixed by construction and
+no path may be retimed across them. The schedules rely on the three-cycle
+operand latency and the one-cycle ring hop, and neither can be pipelined
+further.
+
+Each table keeps its own copy of the slot counter, which counts from 0 to 255
+and wraps. All copies are reset by the same registered strobe, staged equally,
+so they stay equal. The one-cycle stage from ``seq_q`` to the nine ``start_q``
+registers gives the strobe a whole cycle to reach tables up to about 200 um
+away.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 14 60
+
+   * - Clock
+     - Mode
+     - Period
+     - Use
+   * - ``clk``
+     - func
+     - 1.0 ns
+     - Core clock, all registers but the request side of the control port
+   * - ``ctl_clk``
+     - func
+     - 10 ns
+     - Control port, asynchronous to ``clk``
+   * - ``clk``, ``ctl_clk``
+     - shift
+     - 10 ns
+     - Scan shift with ``scan_en`` = ``test_mode`` = 1
+
+Uncertainty is 30 ps for setup and 8 ps for hold in both modes. Each clock is
+named after its port in both modes.
+
+Clock gates are ICG cells behind ``opn_clock_gate``. Their test enable is tied
+to ``scan_en``, so gated flops shift. Valid flops are not gated, so a valid
+bit is rewritten in each cycle and cannot be held stale. Only the 32
+data flops of a word sit behind a gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 40
+
+   * - Registers
+     - Gates
+     - Enable
+   * - R1 data
+     - 16, one a result port
+     - Valid of the incoming result
+   * - X data
+     - 26, one a lane
+     - Valid of the word the lane captures
+   * - E0 and E1 data
+     - 2
+     - Valid of the extracted word
+   * - Register-file entry data
+     - 64 (8 x ``RF_ENTRIES``)
+     - A write to the entry
+   * - SRAM bank clock
+     - 18, inside ``opn_sram``
+     - The bank's chip enable
+
+That makes 126 gates. O, S, SEL, CMD, the slot counters and the control
+registers are clocked in each cycle. An ``ICGx1`` driving the flops of one
+word gives about 157 ps of clock slew, against the 60 ps that sign-off allows
+on ASAP7, so each gate must have the drive strength, or the clock tree behind
+it the buffers, to meet 60 ps.
+
+No ASAP7 scan flop has an asynchronous reset, so all registers have a
+synchronous reset. Each reset pin is taken into each clock domain that it
+reaches through an ``opn_reset_sync`` of that domain, two plain flops that
+assert and release the reset synchronously. In test mode the pin drives the
+reset directly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Pin
+     - Domain
+     - Registers reset
+   * - ``rst_n``
+     - ``clk``
+     - All core registers except the core half of the control crossing
+   * - ``ctl_rst_n``
+     - ``ctl_clk``
+     - The request side of the control port
+   * - ``ctl_rst_n``
+     - ``clk``
+     - The core half of the control crossing (request synchronizer, staging
+       register, read selection, response and acknowledge registers)
+
+The core reset also holds the chip enables of all 18 SRAMs low, as
+``test_mode`` does. What each reset alone does at the ports is specified in
+*Operand network interface*.
+
+Clock-domain crossing
+---------------------
+
+Control requests cross from ``ctl_clk`` into ``clk`` and back with a
+four-phase request/acknowledge handshake.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Signal
+     - Direction
+     - Scheme
+   * - Request level
+     - to ``clk``
+     - ``opn_sync``
+   * - Write, address, write data
+     - to ``clk``
+     - Held stable in ``ctl_clk`` registers until the acknowledge returns,
+       bounded by a maximum delay of 1000 ps
+   * - Acknowledge level
+     - to ``ctl_clk``
+     - ``opn_sync``
+   * - Read data, error
+     - to ``ctl_clk``
+     - Held stable in ``clk`` registers while the acknowledge level is high,
+       bounded by a maximum delay of 1000 ps
+   * - Status flags (11)
+     - to ``ctl_clk``
+     - ``opn_sync`` on each sticky flag, feeding ``ctl_irq``
+   * - ``rst_n``, ``ctl_rst_n``
+     - into each domain
+     - ``opn_reset_sync``, bounded by a maximum delay of 1000 ps
+
+The receiving side samples a held bus no earlier than two edges of its clock
+after the qualifying level changes, so a bound of one core period on the bus
+keeps it settled before it is used, with a margin of at least one core period.
+On the return path the same bound is a tenth of the ``ctl_clk`` period. Hold
+checks on these paths are cut, because the bus is held for several cycles
+around the edge that samples it. Each flag is a sticky level that is only ever
+read as a level, so it crosses alone without a qualifier.
+
+The core half of the crossing is reset by the control reset and not by the
+core reset, so a core reset can neither cut a response short nor leave a
+request to run twice.
+
+Scan
+----
+
+All flops are scan flops, in 16 chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Chains
+     - Clock
+     - Flops
+   * - 0 to 14
+     - ``clk``
+     - All core flops, balanced in length
+   * - 15
+     - ``ctl_clk``
+     - The control port's ``ctl_clk`` flops
+
+No chain crosses a clock domain, and no chain ends on the first stage of a
+synchronizer. Shift runs at 100 MHz on both clocks with ``scan_en`` and
+``test_mode`` at 1, and ``scan_in`` and ``scan_out`` have 40% of the period as
+their budget. ``scan_en`` needs a buffer tree, since it reaches all flops and
+clock gates. ``SDFHx1`` has only a QN output, so a chain inverts between cells,
+and the scan shift simulation accounts for it. The flops are swapped to scan
+flops after the floorplan and stitched by location after the first global
+placement.
+
+The SRAMs keep their chip enables low while ``test_mode`` is high, so shift
+leaves the table contents as they were. You must apply a core reset after
+shift and before the first functional cycle.
+
+Floorplan
+---------
+
+The outline is a rectangle of 1.3:1 (width to height) at 47% starting
+utilization, counted as the standard cells of the netlist that enters the
+floorplan plus the macros, over the core area. The first outline is sized from
+about 5,000 um2 of cells (51,000 cells at about 0.1 um2 each) and 6,751 um2 of
+SRAM (18 x 8.93 um x 42 um). Over 0.47 these give a core of about 25,000 um2,
+which at 1.3:1 is about 180 um wide and 139 um high. The flow recomputes the
+outline from the netlist that enters the floorplan. The first synthesis gave
+4,744 um2 of cells, so the core is 178.3 um x 137.2 um, and the four columns
+are 37.86 um wide with an east strip of 26.86 um.
+
+The widths inside the core are set by the tables. A facing pair of banks takes
+2 x 8.93 um + 7 um = 24.9 um, and a cluster column holds its pair, its register
+file (about 10 um) and 3.6 um of halos, for 38.5 um. Four columns take 154 um,
+and the remaining 26 um form an east strip for the ring pair and the station.
+
+::
+
+                     north pins: clusters 0 to 3
+     +---------------------------------------------------+----------+
+     | IO band: R1 and O under each cluster's pins       |          |
+     +------------+------------+------------+------------+----------+
+     | T0 pair    | T1 pair    | T2 pair    | T3 pair    | ring     |
+     | RF0        | RF1        | RF2        | RF3        | pair     |
+     +------------+------------+------------+------------+----------+
+     | ctl  lane muxes, X and SEL of clusters 0 to 3     | S, E0,   |
+     | block                                             | E1,      |
+  W  |      source bus, 18 x 33 bits, along the width    | lanes    |  E
+     |                                                   | 24, 25   |
+     |      lane muxes, X and SEL of clusters 4 to 7     |          |
+     +------------+------------+------------+------------+----------+
+     | T4 pair    | T5 pair    | T6 pair    | T7 pair    |          |
+     | RF4        | RF5        | RF6        | RF7        |          |
+     +------------+------------+------------+------------+----------+
+     | IO band: R1 and O under each cluster's pins       |          |
+     +---------------------------------------------------+----------+
+                     south pins: clusters 4 to 7
+      <-- 38.5 --> <-- 38.5 --> <-- 38.5 --> <-- 38.5 --> <- 26 --->
+
+Each cluster owns a column. Its pins sit on its span of the north or south
+edge, its R1 and O registers just inside them, its table pair and register file
+in the table band, and its three lane muxes in the crossbar band at the center.
+The south half mirrors the north. Results travel down their column to the
+source bus, along it to all lane muxes, and the lane words travel back up to
+the register file and O.
+
+Macros are placed in N or FN orientation only, on the placement grid, and are
+not rotated. The SRAM's pins are all on its left edge on M4, so each pair is an
+FN bank on the left and an N bank on the right, with their pin edges facing
+across a channel of about 7 um. The channel holds the bank mux, CMD, the load
+write and the hold buffers that the SRAM inputs need. The ring pair stands in
+the east strip above the station. S, E0, E1 and lanes 24 and 25 sit at the east
+edge beside the ring pins, which are kept to the middle of that edge. The
+control block sits at the west edge beside its pins, and the load path to the
+tables runs as a staged core-domain bus.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 60 12
+
+   * - Edge
+     - Ports
+     - Pins
+   * - North
+     - ``res_c<C>_*`` and ``opd_c<C>_*`` of clusters 0 to 3, each over its
+       column
+     - 660
+   * - South
+     - The same for clusters 4 to 7
+     - 660
+   * - East
+     - ``ring_in_*`` and ``ring_out_*``, in the middle of the edge
+     - 144
+   * - West
+     - ``ctl_*``, ``seq_start``, clocks, resets, ``scan_*``, ``test_mode``
+     - 120
+
+The crossbar is arranged by bit. Each lane mux bit sits under the 18 source
+tracks of its bit, and a column's three lanes are stacked rather than placed
+side by side. Only the results coming down and the lane words going back up
+then cross the edge of the bus strip.
+
+Over the SRAMs, which obstruct M1 to M4, only M5 to M7 are free for routing.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Layer
+     - Grid
+   * - M1, M2
+     - Rails along the rows
+   * - M5
+     - Mesh straps, and straps across each SRAM to its M4 supply pins
+   * - M6
+     - Mesh straps
+   * - M7
+     - Straps that form the block's ``VDD`` and ``VSS`` pins, where the chip's
+       feed lands
+
+The static IR drop is limited to 3% per rail, 21 mV at the typical 0.7 V.
+Because the block is flat, the whole 3% belongs to this grid. The SRAM's
+view gives 1.345 pJ for each clock edge and 0.129 mW of leakage, and sign-off
+adds the 2.0 mW per SRAM of the requirements on top of that.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Bank
+     - Power
+     - Total
+   * - Clocked (running)
+     - 2 x 1.345 pJ x 1 GHz + 0.129 mW + 2.0 mW
+     - 4.8 mW
+   * - Idle, clock gated
+     - 0.129 mW + 2.0 mW
+     - 2.1 mW
+
+With every table running, nine banks are clocked and nine idle, so the SRAMs
+draw 9 x 4.8 mW + 9 x 2.1 mW, about 62 mW or 89 mA per rail at 0.7 V. The strap
+pitch and width are set from these figures, which are stricter than the 2.0 mW
+of the requirements alone. They are estimates, because the SRAM view is
+abstract. The share of routing tracks that the grid takes on each layer from M1
+to M7 is recorded next to the drop that the grid gives.
+
+Metal stack
+-----------
+
+The product drops M8 and M9. The set-up script derives the technology from the
+installed kit by removing those two layers and the vias to them, and changes
+nothing else, so the kit's DRC and LVS decks apply unchanged. Signals route on
+M2 to M7, which they share with the grid, and no shape or via lies above M7 in
+the GDS.
+
+Timing budgets
+--------------
+
+Timing is signed off at all corners with 5% OCV on cells and nets and a 10%
+derate on the SRAMs, whose single view counts as typical. The block is flat,
+so there is no timing across a hierarchy to check. Minimum input and output
+delays are 0 ns against the mean clock arrival at the port registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - Ports
+     - Outside
+     - Inside
+     - Inside holds
+   * - ``res_*``, ``seq_start``
+     - 400 ps input
+     - 600 ps
+     - Input buffer, hold buffers, R1 or ``seq_q`` setup
+   * - ``opd_*``
+     - 450 ps output
+     - 550 ps
+     - O clock to output, output buffer into 5 fF
+   * - ``ring_in_*``
+     - 650 ps input
+     - 350 ps
+     - See below
+   * - ``ring_out_*``
+     - 650 ps output
+     - 350 ps
+     - See below
+   * - ``ctl_*``
+     - 4 ns input and output
+     - 6 ns
+     - Against ``ctl_clk``
+   * - ``scan_*``
+     - 40% of the period
+     - 60%
+     - In both modes
+
+The neighbouring stations use most of the cycle, so the ring leaves 350 ps on
+each side of S. After 30 ps of uncertainty and 25 ps of setup, the input side
+has 295 ps, or about 280 ps of nominal delay after OCV, for the input buffer,
+the wire and either the insert mux into S or the tag compare into the valid
+flops of E0 and E1. The output side has 320 ps after uncertainty, or about
+305 ps after OCV, of which S's clock to output takes 50 ps and the output
+buffer into 10 fF with its wire the rest. This is what pins S and E to the
+east edge beside the ring pins.
+
+The internal paths at the slow corner, in ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 10 10 10
+
+   * - Path
+     - Delays
+     - Sum
+     - With OCV
+     - Slack
+   * - R1 to X
+     - Clock to output 50, wire of 250 um 150, 18:1 AND-OR 120, setup 25,
+       uncertainty 30
+     - 375
+     - 391
+     - 609
+   * - X to O
+     - Clock to output 50, forwarding compare and mux 150, operand select 60,
+       wire of 60 um 40, setup 25, uncertainty 30
+     - 355
+     - 370
+     - 630
+   * - SRAM to CMD
+     - SRAM clock to output 218 (240 with the 10% derate), bank mux 30,
+       parity tree 150, setup 25, uncertainty 30
+     - 453
+     - 484
+     - 516
+
+The longest R1 to X path runs about 60 um down a column, 180 um along the
+source bus and 10 um into a lane mux. E to X is no longer. OCV is taken on
+cell and wire delay only, and the SRAM derate on the SRAM alone. The slack
+covers clock skew across the block and the SRAM's real slow-corner delay, which
+its typical view does not give.
+
+The first placed netlist must meet setup at the slow corner within 5% of the
+period (worst slack of -50 ps or better), with scan flops, clock gates, OCV and
+uncertainty in. Hold is the larger risk. All input ports, all SRAM inputs
+(50 ps hold) and all shift paths need repair at the fast corner, so hold is
+planned from the first placement.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 50 18
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - Throughput
+     - 26 moves x 32 bit x 1.0 GHz
+     - 832 Gb/s
+   * - Core
+     - (5,000 + 6,751) um2 / 0.47, at 1.3:1
+     - 180 x 139 um
+   * - Table pair
+     - 2 x 8.93 um + 7 um channel
+     - 24.9 um
+   * - Cluster column
+     - 24.9 um pair + 10 um register file + 3.6 um halos
+     - 38.5 um
+   * - East strip
+     - 180 um - 4 x 38.5 um, for the 24.9 um ring pair
+     - 26 um
+   * - Height left to logic
+     - 139 um - 2 x 42 um of table bands, for two IO bands and the crossbar
+     - 55 um
+   * - Pins over a column
+     - 2 x 33 in + 3 x 33 out, against 802 M5 tracks in 38.5 um
+     - 165, one track in 5
+   * - Ring pins
+     - 72 in + 72 out on every second 48 nm M4 track
+     - 13.8 um of the east edge
+   * - Source bus
+     - 18 x 33 wires on M4 and M6 (20.8 + 15.6 tracks a um), before the grid
+     - 16.3 um of height
+   * - Wires across the bus strip edge
+     - Stacked lanes, per half: 8 results x 33 down + 12 lanes x 33 up.
+       Lanes side by side: about 7,400, which is 94% of the vertical tracks
+       that the grid leaves
+     - 660
+   * - Clock gates
+     - 16 R1 + 26 X + 2 E + 8 x 8 entries + 18 SRAMs
+     - 126
+   * - SRAM power per rail
+     - (9 x 4.8 + 9 x 2.1) mW / 0.7 V
+     - 89 mA
+   * - IR budget
+     - 3% x 0.7 V on each of ``VDD`` and ``VSS``
+     - 21 mV
+
+The columns fill the whole 180 um width, so they fit only while the standard
+cells take at least about 4,970 um2 (180 um x 138.5 um x 0.47 - 6,751 um2). A
+netlist with fewer cells gives a narrower core at 47%, in which the columns no
+longer fit, and the floorplan must then be revised and reviewed again.
+
+Risks
+-----
+
+The crossbar's source bus and lane wires compete with the grid on M5 to M7,
+and over the SRAMs nothing lower is free, so congestion will fight both timing
+and IR drop. It is judged at global route from the first layout onward.
+
+The command words fan out to the select lines of 26 muxes of 33 bits in each
+cycle. This is answered by registered one-hot select copies beside the muxes,
+one per byte slice, which synthesis must keep and not merge.
+
+The ring's 350 ps windows pin S and E to the east edge, while lanes 24 and 25
+must still receive words from all columns across the whole width.
+
+The 18 SRAMs are spread over the core, which widens clock arrival and adds hold
+buffers, on top of the hold repair that the input ports need.
+
+The SRAM view is abstract and typical only, so the SRAM timing and the power
+and IR figures that rest on it are estimates.
+
+The cell count of the units lies well below the requirements' 51,000, and the
+outline rests on that figure, as noted above.
