@@ -49,4 +49,5 @@ clean-flow:
 include tools/flow.mk
 -include tools/sim.mk
 -include tools/scan.mk
--include scripts/check_floorplan.mk
+include scripts/check_floorplan.mk
+include scripts/checks.mk

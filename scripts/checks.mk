@@ -1,0 +1,22 @@
+# Own target checks
+
+VT_NETLIST ?= build/flow/3_place.v
+VT_DIR ?= build/checks
+
+.PHONY: check-vt check-vt-bad
+
+check-vt:
+	python3 scripts/check_vt_mix.py $(VT_NETLIST)
+
+# Turn every cell SLVT, and pass only if the check then fails
+check-vt-bad:
+	mkdir -p $(VT_DIR)
+	python3 tests/cases/all_slvt.py $(VT_NETLIST) $(VT_DIR)/all_slvt.v
+	@if python3 scripts/check_vt_mix.py $(VT_DIR)/all_slvt.v > $(VT_DIR)/all_slvt.log; then \
+		cat $(VT_DIR)/all_slvt.log; echo "check-vt-bad: the check passed an all-SLVT netlist"; exit 1; fi
+	@cat $(VT_DIR)/all_slvt.log
+	@echo "check-vt-bad: the check failed on the all-SLVT netlist, as it must"
+
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

@@ -1,0 +1,53 @@
+#!/usr/bin/env bash
+# Checks that run at every landing
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=""
+log_dir=build/ci
+mkdir -p "$log_dir"
+
+# Run one named step, keep its log, count the result
+step() {
+    local name=$1
+    shift
+    local start=$(date +%s)
+    echo "ci: $name: $*"
+    if "$@" > "$log_dir/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "ci: $name: pass ($(( $(date +%s) - start )) s)"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        tail -30 "$log_dir/$name.log"
+        echo "ci: $name: FAIL ($(( $(date +%s) - start )) s), log in $log_dir/$name.log"
+    fi
+}
+
+# Sign-off of the function: lock, design, bench, coverage and mutants
+step function signoff run -j "${CI_CORES:-8}" signoff/opn.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+
+# Flow through placement, failing on unconstrained endpoints, names that match nothing,
+# illegal macros and unconnected supplies
+step platform make check-platform
+step platform-bad make check-platform-bad
+step flow make ci-flow
+step place make place
+
+# Equivalence of the stitched netlist with the RTL
+step equivalence make ci-equiv
+
+# Early sign-off of the constraints and taps on the placed layout
+step early signoff run -j "${CI_CORES:-8}" signoff/opn.toml --early build/flow/3_place.def --out build/signoff/ci_early
+
+# Floorplan, scan and threshold-voltage targets
+step floorplan make check-floorplan
+step floorplan-bad make check-floorplan-bad
+step vt make check-vt
+step vt-bad make check-vt-bad
+
+echo "ci: failed:${failures:- none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
