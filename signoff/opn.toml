@@ -65,3 +65,9 @@ scheme = "other"
 from = ["rst_n", "ctl_rst_n"]
 modes = ["shift"]
 reason = "with test_mode high the reset pins drive the registers directly, and the tester holds them static through shift"
+
+# Power from the workload's measured window
+[power]
+workload = "test=workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
