@@ -152,7 +152,9 @@ Ports
 
 Every input is sampled at the rising edge of its clock, and every output
 changes only after a rising edge of its clock. Every output bit is defined in
-every cycle after reset.
+every cycle after reset, except ``scan_out``. Each ``scan_out`` bit shows the
+last register of its chain, which in functional operation can be a data
+register that no reset reaches, so it is defined only in scan shift.
 
 Crossbar sources and lanes
 --------------------------
@@ -381,7 +383,7 @@ request in every cycle in which it is idle and ``ctl_req`` is high, so a
 request that is still held after ``ctl_ack`` runs again. The port captures
 ``ctl_write``, ``ctl_addr`` and ``ctl_wdata`` in the cycle in which it takes
 the request, and ignores any change of them until ``ctl_ack``. Each request
-crosses into the core clock and back, and takes about eight ``ctl_clk``
+crosses into the core clock and back, and takes four to eight ``ctl_clk``
 cycles.
 
 .. list-table::
