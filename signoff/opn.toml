@@ -68,6 +68,6 @@ reason = "with test_mode high the reset pins drive the registers directly, and t
 
 # Power from the workload's measured window
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
