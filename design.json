@@ -59,7 +59,8 @@
       "+test=control_reset +seed=7",
       "+test=handshake +seed=8",
       "+test=parity +seed=9",
-      "+test=readback +seed=10"
+      "+test=readback +seed=10",
+      "+test=test_mode +seed=11"
     ]
   },
   "spec": "doc/interface.rst",

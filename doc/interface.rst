@@ -384,7 +384,10 @@ request that is still held after ``ctl_ack`` runs again. The port captures
 ``ctl_write``, ``ctl_addr`` and ``ctl_wdata`` in the cycle in which it takes
 the request, and ignores any change of them until ``ctl_ack``. Each request
 crosses into the core clock and back, and takes four to eight ``ctl_clk``
-cycles.
+cycles at the nominal clocks. Either clock may run slower or stop for a time,
+which delays the answer but does not change it. A request raised in the
+cycle that follows ``ctl_ack`` can be taken one cycle later than one raised
+afterwards.
 
 .. list-table::
    :header-rows: 1
@@ -521,8 +524,10 @@ stays set.
 Resets
 ------
 
-Both resets are taken into each clock that they reach through a two-flop
-synchronizer, so a reset is seen two rising edges after the pin was sampled:
+Each reset pin must be held low for at least two cycles of the slowest clock
+that it reaches (``rst_n`` two ``clk`` cycles, ``ctl_rst_n`` two ``ctl_clk``
+cycles). Both resets are taken into each clock that they reach through a
+two-flop synchronizer, so a reset is seen two rising edges after the pin was sampled:
 a register is reset at the rising edge of its clock at which the reset pin
 had been sampled low two edges earlier, and the reset lasts until that is no
 longer so. The first cycle after a reset ends is the cycle that ends at the

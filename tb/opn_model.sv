@@ -14,6 +14,7 @@ module opn_model (
   input  logic              ctl_write,
   input  logic [11:0]       ctl_addr,
   input  logic [31:0]       ctl_wdata,
+  input  logic              test_mode,
   output logic [23:0]       opd_valid,
   output logic [23:0][31:0] opd_data,
   output logic [63:0]       ring_out_data,
@@ -58,6 +59,7 @@ module opn_model (
   // Core clock state
   bit          core_sync1;
   bit          core_sync2;
+  bit          core_test_mode;
   bit          core_in_reset;
   bit          core_checking;
   longint      core_cycle;
@@ -96,6 +98,7 @@ module opn_model (
   // Control clock state
   bit          ctl_sync1;
   bit          ctl_sync2;
+  bit          ctl_test_mode;
   bit          ctl_in_reset;
   bit          ctl_checking;
   realtime     ctl_release_time;
@@ -199,6 +202,7 @@ module opn_model (
         end
     core_sync1 = 1'b1;
     core_sync2 = 1'b1;
+    core_test_mode = 1'b0;
     core_in_reset = 1'b0;
     core_checking = 1'b0;
     core_cycle = 0;
@@ -210,6 +214,7 @@ module opn_model (
     last_low_time = -1000.0;
     ctl_sync1 = 1'b1;
     ctl_sync2 = 1'b1;
+    ctl_test_mode = 1'b0;
     ctl_in_reset = 1'b0;
     ctl_checking = 1'b0;
     ctl_release_time = 0;
@@ -283,7 +288,11 @@ module opn_model (
 
   task automatic core_step();
     bit reset_edge;
-    reset_edge = !core_sync2;
+    check_mode_change(test_mode, core_test_mode, rst_n, core_sync1, core_sync2, "rst_n");
+    core_test_mode = test_mode;
+
+    // Take the pin directly in test mode, else two edges late
+    reset_edge = test_mode ? !rst_n : !core_sync2;
     core_sync2 = core_sync1;
     core_sync1 = rst_n;
     core_cycle++;
@@ -332,12 +341,23 @@ module opn_model (
     end
   endtask
 
+  // The two paths of a reset give the same answer only while its pin and synchronizer agree
+  function automatic void check_mode_change(input logic mode, input bit last_mode, input logic pin, input bit sync1,
+                                            input bit sync2, input string name);
+    if (mode !== 1'b0 && mode !== 1'b1)
+      model_error("test_mode is unknown");
+    else if (mode != last_mode && (pin !== sync1 || sync1 != sync2))
+      model_error($sformatf("test_mode changes while %s is still passing its synchronizer", name));
+  endfunction
+
   // Read the word each table executes in this cycle
   function automatic void fetch_words();
     int b;
     int s;
     for (int t = 0; t < 9; t++) begin
       cmd_now[t] = (t == 8) ? RING_IDLE : CLUSTER_IDLE;
+      if (sched_on[t] && core_test_mode)
+        model_error($sformatf("table %0d runs in test mode, where its SRAMs are disabled", t));
       if (sched_on[t]) begin
         b = sched_bank[t];
         s = sched_slot[t];
@@ -491,7 +511,9 @@ module opn_model (
     if (ctl_last_edge > 0)
       ctl_period = $realtime - ctl_last_edge;
     ctl_last_edge = $realtime;
-    reset_edge = !ctl_sync2;
+    check_mode_change(test_mode, ctl_test_mode, ctl_rst_n, ctl_sync1, ctl_sync2, "ctl_rst_n");
+    ctl_test_mode = test_mode;
+    reset_edge = test_mode ? !ctl_rst_n : !ctl_sync2;
     ctl_sync2 = ctl_sync1;
     ctl_sync1 = ctl_rst_n;
     if (reset_edge) begin
@@ -538,6 +560,10 @@ module opn_model (
     window_flags_low = flags;
     window_flags_high = flags;
     window_flag_events = '0;
+    if (ctl_test_mode && !ctl_write && ctl_addr == READ_LO)
+      model_error("READ_LO in test mode, where the SRAMs are disabled");
+    if (ctl_test_mode && ctl_write && ctl_addr == LOAD_HI)
+      model_error("LOAD_HI in test mode, where the SRAMs are disabled");
   endfunction
 
   // What the port answers in one state of the core
@@ -915,7 +941,7 @@ module opn_model (
 
   // The coming clk edge is the first one after a core reset
   function automatic bit core_first_free_cycle();
-    return core_in_reset && core_sync2;
+    return core_in_reset && (core_test_mode ? rst_n === 1'b1 : core_sync2);
   endfunction
 
   // Word that the ring table executes in this cycle

@@ -24,6 +24,7 @@ module opn_tb;
   real         ctl_half_ns;
   real         ctl_stretch_ns;
   realtime     ctl_origin;
+  bit          core_clock_hold;
   logic        clk;
   logic        ctl_clk;
   logic        rst_n;
@@ -176,6 +177,7 @@ module opn_tb;
     .ctl_write     (ctl_write),
     .ctl_addr      (ctl_addr),
     .ctl_wdata     (ctl_wdata),
+    .test_mode     (test_mode),
     .opd_valid     (exp_opd_valid),
     .opd_data      (exp_opd_data),
     .ring_out_data (exp_ring_out_data),
@@ -230,6 +232,13 @@ module opn_tb;
   bit          strobe_on_ack;
   longint      last_ack_cycle;
   bit          slow_ack_reported;
+  bit          request_write;
+  logic [11:0] request_addr;
+  logic [31:0] request_wdata;
+  bit          change_fields;
+  bit          hold_core_on_request;
+  int          idle_cycles;
+  int          taken_cycles;
 
   // Keep the generators in a class, whose methods Verilator compiles once instead of at every call
   class stimulus;
@@ -357,6 +366,7 @@ module opn_tb;
 
   stimulus flow;
   stimulus drive;
+  stimulus jumble;
 
   function automatic logic [63:0] mix_seed(input string name, input int number);
     logic [63:0] value;
@@ -378,7 +388,8 @@ module opn_tb;
     clk = 1'b0;
     forever begin
       #(period_ns / 2.0);
-      clk = ~clk;
+      if (clk || !core_clock_hold)
+        clk = ~clk;
     end
   endtask
 
@@ -554,38 +565,75 @@ module opn_tb;
         driver_wait++;
         if (ctl_ack === 1'b1 || driver_wait > 400) begin
           if (driver_wait > 400)
-            fail($sformatf("request to 0x%03h never acknowledged", ctl_addr));
+            fail($sformatf("request to 0x%03h never acknowledged", request_addr));
           result_err = ctl_err;
           result_rdata = ctl_rdata;
           if (trace)
             $display("  %t: %s 0x%03h data %08h answered err %b rdata %08h", $realtime,
-                     ctl_write ? "write" : "read", ctl_addr, ctl_wdata, ctl_err, ctl_rdata);
+                     request_write ? "write" : "read", request_addr, request_wdata, ctl_err, ctl_rdata);
           last_ack_cycle = cycle;
           requests++;
           if (strobe_on_ack) begin
             strobe_on_ack = 1'b0;
             strobe_request = cycle + 1;
           end
+          core_clock_hold = 1'b0;
+          idle_cycles = 0;
           driver_state = 2;
           -> request_done;
+        end else begin
+          if (model.busy && !model.ack_seen) begin
+            taken_cycles++;
+            if (change_fields)
+              jumble_fields();
+          end
+          if (taken_cycles >= 2 || driver_wait >= 8)
+            core_clock_hold = 1'b0;
         end
       end
       default: begin
-        if (post_valid) begin
+        // Give a request whose fields will change three idle cycles first, because the port may still be
+        // finishing the last handshake and would then take the request later than the model
+        if (post_valid && (!change_fields || idle_cycles >= 3)) begin
+          request_write = post_write;
+          request_addr = post_addr;
+          request_wdata = post_wdata;
           ctl_write = post_write;
           ctl_addr = post_addr;
           ctl_wdata = post_wdata;
           ctl_req = 1'b1;
           post_valid = 1'b0;
           driver_wait = 0;
+          taken_cycles = 0;
+          core_clock_hold = hold_core_on_request;
           driver_state = 1;
         end else begin
           ctl_req = 1'b0;
+          idle_cycles++;
           driver_state = 0;
         end
       end
     endcase
   end
+
+  // Change the fields of a request that the port has taken; it must ignore them until ctl_ack
+  function automatic void jumble_fields();
+    case (jumble.below(10))
+      0: ctl_addr = LOAD_LO;
+      1: ctl_addr = LOAD_HI;
+      2: ctl_addr = READ_SEL;
+      3: ctl_addr = READ_LO;
+      4: ctl_addr = READ_HI;
+      5: ctl_addr = ACTIVATE;
+      6: ctl_addr = STATUS;
+      7: ctl_addr = FLAGS;
+      default: ctl_addr = 12'(jumble.next());
+    endcase
+    ctl_write = jumble.below(2) == 1;
+    if (ctl_addr == request_addr && ctl_write == request_write)
+      ctl_write = !ctl_write;
+    ctl_wdata = jumble.next();
+  endfunction
 
   task automatic ctl_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata, output bit err,
                             output logic [31:0] rdata);
@@ -1129,6 +1177,31 @@ module opn_tb;
     end
   endtask
 
+  // Check ctl_irq at the control edges around a control reset, with a flag set well before it:
+  // high at the two edges that sample the pin low, low from the third until the reset ends
+  task automatic check_irq_over_control_reset();
+    logic seen [5];
+    if (model.flags == 0)
+      fail("no flag is set before the control reset");
+    @(negedge ctl_clk);
+    wait_clear(2.0);
+    ctl_rst_n = 1'b0;
+    for (int i = 0; i < 3; i++) begin
+      @(negedge ctl_clk);
+      seen[i] = ctl_irq;
+    end
+    repeat (2) @(negedge ctl_clk);
+    wait_clear(2.0);
+    ctl_rst_n = 1'b1;
+    for (int i = 3; i < 5; i++) begin
+      @(negedge ctl_clk);
+      seen[i] = ctl_irq;
+    end
+    if (seen[0] !== 1'b1 || seen[1] !== 1'b1 || seen[2] !== 1'b0 || seen[3] !== 1'b0 || seen[4] !== 1'b0)
+      fail($sformatf("ctl_irq around the control reset was %b%b%b, then %b%b after release, expected 110, then 00",
+                     seen[0], seen[1], seen[2], seen[3], seen[4]));
+  endtask
+
   // Control reset alone
   task automatic test_control_reset();
     logic [31:0] value;
@@ -1173,6 +1246,10 @@ module opn_tb;
     strobe_now();
     run_cycles(16 * 6);
     read_reg(FLAGS, value);
+
+    $display("control_reset: ctl_irq over a control reset while the parity flag is set");
+    check_irq_over_control_reset();
+    wait_control_reset_over();
 
     $display("control_reset: control reset between the two halves of a load, in mid-traffic");
     word = flow.random_cluster_word();
@@ -1343,6 +1420,26 @@ module opn_tb;
     write_reg(READ_HI, flow.next());
     write_reg(STATUS, flow.next());
 
+    // Stop the core clock over the take, so that the core reads the request only after its fields have changed
+    $display("parity: fields changed while each request is in flight, core clock held over the take");
+    change_fields = 1'b1;
+    hold_core_on_request = 1'b1;
+    for (int round = 0; round < 3; round++) begin
+      word = flow.random_cluster_word();
+      read_reg(STATUS, value);
+      write_reg(READ_SEL, place(5, 1, 40 + round));
+      read_reg(READ_SEL, value);
+      write_reg(LOAD_LO, word[31:0]);
+      ctl_access(1'b1, LOAD_HI, place(5, 1, 40 + round) | 32'(word[33:32]), err, value);
+      read_reg(READ_LO, value);
+      read_reg(READ_HI, value);
+      ctl_access(1'b1, LOAD_HI, place(5, 1, 41 + round), err, value);
+      read_reg(FLAGS, value);
+      ctl_access(1'b0, 12'h00c, 32'h0, err, value);
+      write_reg(FLAGS, 32'h0);
+    end
+    hold_core_on_request = 1'b0;
+
     $display("parity: staging-loaded bit and table numbers");
     ctl_access(1'b1, LOAD_HI, place(0, 0, 0), err, value);
     write_reg(LOAD_LO, 32'h1234_5678);
@@ -1408,6 +1505,7 @@ module opn_tb;
     int slots [12];
     slots = '{0, 1, 2, 4, 8, 16, 32, 64, 128, 255, 85, 170};
     start_up();
+    change_fields = 1'b1;
     for (int t = 0; t < 9; t++)
       for (int b = 0; b < 2; b++)
         foreach (slots[i])
@@ -1478,6 +1576,192 @@ module opn_tb;
     run_cycles(64);
   endtask
 
+  // Switch test mode while both reset pins are steady
+  task automatic set_test_mode(input bit value);
+    wait_clear(period_ns);
+    test_mode = value;
+    $display("  test_mode set to %0d at %t", value, $realtime);
+  endtask
+
+  // Release the core reset pin early in a cycle and present every input in that cycle
+  task automatic release_core_reset_with_access();
+    @(negedge clk);
+    #(0.1 * period_ns);
+    rst_n = 1'b1;
+    if (model.core_first_free_cycle()) begin
+      res_valid = '1;
+      ring_in_tag = 8'(1 + drive.below(255));
+      ring_in_data = {drive.next(), drive.next()};
+      seq_start = 1'b1;
+      $display("  first cycle after the core reset: results, ring word (tag %02h) and seq_start presented",
+               ring_in_tag);
+    end
+  endtask
+
+  task automatic direct_core_reset_pulse(input int hold_cycles);
+    @(negedge clk);
+    wait_clear(period_ns);
+    rst_n = 1'b0;
+    $display("  core reset asserted at %t for %0d cycles", $realtime, hold_cycles);
+    repeat (hold_cycles) @(negedge clk);
+    release_core_reset_with_access();
+  endtask
+
+  // Assert the control reset early in a control cycle so that exactly hold_cycles edges sample it low.
+  // A shorter pulse could fall between two control edges and reach only the core clock.
+  task automatic short_control_reset_pulse(input int hold_cycles);
+    @(negedge ctl_clk);
+    wait_clear(2.0);
+    ctl_rst_n = 1'b0;
+    $display("  control reset asserted at %t for %0d control cycles", $realtime, hold_cycles);
+    repeat (hold_cycles) @(negedge ctl_clk);
+    wait_clear(2.0);
+    ctl_rst_n = 1'b1;
+  endtask
+
+  // Test mode with scan_en low, where both reset pins act without their synchronizers
+  task automatic test_test_mode();
+    logic [31:0] value;
+    logic [33:0] word;
+    logic [33:0] staged;
+    bit err;
+    bit ok;
+    int slots [4];
+    int tables [3];
+    slots = '{0, 77, 128, 255};
+    tables = '{0, 4, 8};
+    start_up();
+    foreach (tables[i])
+      for (int s = 0; s < 16; s++)
+        plan[tables[i]][0][s] = (tables[i] == 8) ? flow.random_ring_word(1'b0) : flow.random_cluster_word();
+    for (int t = 0; t < 9; t++)
+      foreach (slots[i])
+        plan[t][1][slots[i]] = {2'(flow.below(4)), flow.next()};
+    $display("test_mode: loading a schedule into bank 0 of tables 0, 4 and 8, and words into bank 1 of every table");
+    foreach (tables[i])
+      load_plan(tables[i], 0, 0, 16);
+    for (int t = 0; t < 9; t++)
+      foreach (slots[i])
+        load_word(t, 1, slots[i], plan[t][1][slots[i]], ok);
+    res_mode = RES_RANDOM;
+    res_valid_pct = 80;
+    ring_match_pct = 60;
+    ring_empty_pct = 10;
+    activate(9'h111, 1'b0);
+    strobe_period = 16;
+    strobe_now();
+    run_cycles(16 * 4);
+
+    // Tags are never empty from here, so a word passing the station differs from the reset value
+    $display("test_mode: core reset, then test_mode raised with scan_en low");
+    strobe_period = 0;
+    ring_match_pct = 0;
+    ring_empty_pct = 0;
+    @(negedge clk);
+    wait_clear(period_ns);
+    rst_n = 1'b0;
+    run_cycles(6);
+    set_test_mode(1'b1);
+    run_cycles(6);
+
+    $display("test_mode: core reset released at the pin, then pulses of one to six cycles");
+    release_core_reset_with_access();
+    run_cycles(12);
+    for (int hold = 0; hold < 6; hold++) begin
+      direct_core_reset_pulse(hold);
+      run_cycles(4 + flow.below(8));
+    end
+
+    $display("test_mode: control requests, with the core-reset flag left set");
+    read_reg(STATUS, value);
+    read_reg(FLAGS, value);
+    write_reg(READ_SEL, place(5, 1, 77));
+    read_reg(READ_SEL, value);
+    read_reg(READ_HI, value);
+    staged = {2'(flow.below(4)), flow.next()};
+    write_reg(LOAD_LO, staged[31:0]);
+    write_reg(FLAGS, 32'h0000_0200);
+    read_reg(FLAGS, value);
+    activate(9'h00c, 1'b1);
+    read_reg(STATUS, value);
+
+    $display("test_mode: core reset pulses around requests in flight");
+    for (int round = 0; round < 4; round++) begin
+      side_done = 1'b0;
+      fork
+        begin
+          #(real'(flow.below(90)));
+          direct_core_reset_pulse(1 + flow.below(4));
+          side_done = 1'b1;
+        end
+      join_none
+      read_reg(STATUS, value);
+      write_reg(READ_SEL, place(round, 1, 128));
+      while (!side_done)
+        @(negedge clk);
+      read_reg(READ_SEL, value);
+    end
+    read_reg(STATUS, value);
+
+    $display("test_mode: control reset pulses act at the first edge that samples the pin");
+    for (int round = 1; round < 5; round++) begin
+      short_control_reset_pulse(round);
+      wait_control_reset_over();
+      repeat (6) @(negedge ctl_clk);
+      read_reg(READ_SEL, value);
+    end
+    $display("test_mode: a request held over a control reset is taken at the first edge after it");
+    for (int round = 0; round < 3; round++) begin
+      write_reg(READ_SEL, place(6, 1, 255));
+      side_done = 1'b0;
+      fork
+        begin
+          #(real'(flow.below(50)));
+          short_control_reset_pulse(1 + round);
+          side_done = 1'b1;
+        end
+      join_none
+      read_reg(READ_SEL, value);
+      while (!side_done)
+        @(negedge clk);
+      read_reg(FLAGS, value);
+    end
+
+    $display("test_mode: test_mode lowered under a core reset, then functional operation");
+    @(negedge clk);
+    wait_clear(period_ns);
+    rst_n = 1'b0;
+    run_cycles(6);
+    set_test_mode(1'b0);
+    run_cycles(6);
+    release_core_reset_with_access();
+    wait_core_reset_over();
+    read_reg(FLAGS, value);
+    clear_flags();
+    change_fields = 1'b1;
+
+    $display("test_mode: every word loaded before test mode reads back unchanged");
+    for (int t = 0; t < 9; t++)
+      foreach (slots[i])
+        read_word(t, 1, slots[i], word, err);
+    foreach (tables[i])
+      for (int s = 0; s < 16; s += 5)
+        read_word(tables[i], 0, s, word, err);
+    write_reg(LOAD_LO, staged[31:0]);
+    ctl_access(1'b1, LOAD_HI, place(5, 1, 99) | 32'(staged[33:32]), err, value);
+    read_word(5, 1, 99, word, err);
+
+    $display("test_mode: the schedule runs again with traffic");
+    res_mode = RES_RANDOM;
+    ring_match_pct = 60;
+    ring_empty_pct = 10;
+    activate(9'h111, 1'b0);
+    strobe_period = 16;
+    strobe_now();
+    run_cycles(16 * 6);
+    read_reg(STATUS, value);
+  endtask
+
   // Run selection, watchdog and verdict
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
@@ -1501,6 +1785,8 @@ module opn_tb;
     flow = new(seed_value);
     seed_value = mix_seed({test_name, "drive"}, seed);
     drive = new(seed_value);
+    seed_value = mix_seed({test_name, "fields"}, seed);
+    jumble = new(seed_value);
     for (int t = 0; t < 9; t++)
       for (int b = 0; b < 2; b++)
         for (int s = 0; s < 256; s++)
@@ -1536,6 +1822,14 @@ module opn_tb;
     strobe_on_ack = 1'b0;
     last_ack_cycle = 0;
     slow_ack_reported = 1'b0;
+    request_write = 1'b0;
+    request_addr = '0;
+    request_wdata = '0;
+    change_fields = 1'b0;
+    hold_core_on_request = 1'b0;
+    idle_cycles = 100;
+    taken_cycles = 0;
+    core_clock_hold = 1'b0;
     rst_n = 1'b0;
     ctl_rst_n = 1'b0;
     res_valid = '0;
@@ -1568,6 +1862,7 @@ module opn_tb;
       "handshake": test_handshake();
       "parity": test_parity();
       "readback": test_readback();
+      "test_mode": test_test_mode();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     run_cycles(20);
