@@ -59,13 +59,6 @@ scheme = "qualified"
 from = ["u_ctl.response_err", "u_ctl.response_rdata"]
 reason = "held stable from the acknowledge level until the request falls; the port samples them behind the synchronized acknowledge"
 
-# Test mode bypasses the reset synchronizers
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ctl_rst_n"]
-modes = ["shift"]
-reason = "with test_mode high the reset pins drive the registers directly, and the tester holds them static through shift"
-
 # Power from the workload's measured window
 [power]
 workload = "test=workload,seed=1"
