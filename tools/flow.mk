@@ -136,3 +136,74 @@ ci-equiv: $(FLOW_DIR)/3_2_scan_stitch.v tools/eqcheck_job.tcl
 	@cd $(EQ_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; \
 		if [ $$status -ne 0 ]; then echo "eqcheck: FAIL (exit $$status)"; exit 1; fi
 	@echo "eqcheck: PASS"
+
+# Stages behind placement, repaired at the slow and the fast corner with the
+# laypnr options of tools/layout_options.tcl
+REPAIR_FILES := flow/corners.tcl flow/repair.sdc tools/layout_options.tcl $(LAYOUT_FILES)
+REPAIR_ENV := LAYOUT_OPTIONS=tools/layout_options.tcl
+
+# Run the clock report of stage $(1) at every corner into $(2), with SPEF $(3)
+define report_clocks
+	@rm -f $(2)
+	@for corner in slow typical fast; do \
+		CLOCK_STAGE=$(1) CLOCK_CORNER=$$corner CLOCK_OUT=$(2) CLOCK_SPEF=$(3) \
+			laypnr -exit -no_splash -threads $(THREADS) flow/clock_report.tcl > $(FLOW_DIR)/$(1)_clocks_$$corner.log 2>&1 \
+			|| { tail -20 $(FLOW_DIR)/$(1)_clocks_$$corner.log; echo "clock report: FAIL"; exit 1; }; \
+	done
+	@{ echo "corner   clock    wires     registers    min    mean     max   skew   slew (ps)"; cat $(2); } > $(2).new
+	@mv $(2).new $(2)
+	@cat $(2)
+endef
+
+$(FLOW_DIR)/4_cts.sum: $(FLOW_DIR)/3_place.def flow/cts.tcl $(REPAIR_FILES) FORCE
+	$(call record_inputs,$(LAYOUT_VERSION))
+
+$(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/4_cts.def $(FLOW_DIR)/4_cts.v &: $(FLOW_DIR)/4_cts.sum
+	$(call run_layout,4_cts,flow/cts.tcl,$(REPAIR_ENV))
+	@grep -h "^cts:\|^worst slack\|^tns\|RSZ-0032\|^Design area" $(FLOW_DIR)/4_cts.log
+
+$(FLOW_DIR)/4_cts.clocks.txt: $(FLOW_DIR)/4_cts.def flow/clock_report.tcl $(LAYOUT_FILES)
+	$(call report_clocks,4_cts,$@,)
+
+# Global route, with its congestion figures kept apart
+$(FLOW_DIR)/5_1_global_route.sum: $(FLOW_DIR)/4_cts.def flow/global_route.tcl $(REPAIR_FILES) FORCE
+	$(call record_inputs,$(LAYOUT_VERSION))
+
+$(FLOW_DIR)/5_1_global_route.odb $(FLOW_DIR)/5_1_global_route.def $(FLOW_DIR)/5_1_global_route.v &: \
+		$(FLOW_DIR)/5_1_global_route.sum
+	$(call run_layout,5_1_global_route,flow/global_route.tcl,$(REPAIR_ENV))
+	@awk '/GRT-0096/,/^$$/ { print } /GRT-9010|GRT-9011|GRT-0018|^global_route:|^worst slack|^tns/ { print }' \
+		$(FLOW_DIR)/5_1_global_route.log > $(FLOW_DIR)/5_1_global_route.congestion.txt
+	@cat $(FLOW_DIR)/5_1_global_route.congestion.txt
+
+# Detailed route, which fails on any marker the router leaves
+$(FLOW_DIR)/5_2_route.sum: $(FLOW_DIR)/5_1_global_route.def flow/route.tcl $(REPAIR_FILES) FORCE
+	$(call record_inputs,$(LAYOUT_VERSION))
+
+$(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/5_2_route.def $(FLOW_DIR)/5_2_route.v &: $(FLOW_DIR)/5_2_route.sum
+	$(call run_layout,5_2_route,flow/route.tcl,$(REPAIR_ENV))
+	@grep -h "^route:\|DRT-0199" $(FLOW_DIR)/5_2_route.log | tail -4
+
+# Fill, final views and extraction
+$(FLOW_DIR)/final.sum: $(FLOW_DIR)/5_2_route.def flow/finish.tcl $(REPAIR_FILES) $(KIT_DIR)/rcx_patterns.rules FORCE
+	$(call record_inputs,$(LAYOUT_VERSION))
+
+$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef &: $(FLOW_DIR)/final.sum
+	$(call run_layout,final,flow/finish.tcl,$(REPAIR_ENV))
+	@grep -h "^finish:\|DPL-0001\|^worst slack\|^tns\|^Design area" $(FLOW_DIR)/final.log
+
+$(FLOW_DIR)/final.clocks.txt: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.spef flow/clock_report.tcl $(LAYOUT_FILES)
+	$(call report_clocks,final,$@,$(FLOW_DIR)/final.spef)
+
+# Timing of the final layout in each mode at the slow and the fast corner
+$(FLOW_DIR)/final.timing.txt: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.spef flow/final_report.tcl $(LAYOUT_FILES)
+	@rm -f $@.new
+	@for mode in func shift; do for corner in slow fast; do \
+		REPORT_MODE=$$mode REPORT_CORNER=$$corner laypnr -exit -no_splash -threads $(THREADS) \
+			flow/final_report.tcl > $(FLOW_DIR)/final_$${mode}_$$corner.log 2>&1 \
+			|| { tail -20 $(FLOW_DIR)/final_$${mode}_$$corner.log; echo "timing report: FAIL"; exit 1; }; \
+		grep -h "^final_report:\|^worst slack\|^tns" $(FLOW_DIR)/final_$${mode}_$$corner.log >> $@.new; \
+	done; done
+	@mv $@.new $@
+	@cat $@
+
