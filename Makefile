@@ -13,7 +13,7 @@ RTL_FILES := rtl/opn_pkg.sv $(filter-out rtl/opn_pkg.sv,$(sort $(wildcard rtl/*.
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
 .PHONY: platform check-platform check-platform-bad synth floorplan global-place place route-trial \
-	picture grid-report \
+	picture grid-report cts global-route route final clock-report timing-report \
 	ci-flow ci-equiv clean-flow
 
 # Reduced technology
@@ -42,6 +42,12 @@ place: $(FLOW_DIR)/3_place.odb
 route-trial: $(FLOW_DIR)/3_place.congestion.txt
 picture: $(FLOW_DIR)/3_place.png
 grid-report: $(FLOW_DIR)/grid_report.txt
+cts: $(FLOW_DIR)/4_cts.odb
+global-route: $(FLOW_DIR)/5_1_global_route.odb
+route: $(FLOW_DIR)/5_2_route.odb
+final: $(FLOW_DIR)/final.odb
+clock-report: $(FLOW_DIR)/4_cts.clocks.txt $(FLOW_DIR)/final.clocks.txt
+timing-report: $(FLOW_DIR)/final.timing.txt
 
 clean-flow:
 	rm -rf $(FLOW_DIR) $(PLATFORM_DIR)
@@ -49,5 +55,7 @@ clean-flow:
 include tools/flow.mk
 -include tools/sim.mk
 -include tools/scan.mk
+-include tools/xprop.mk
 include scripts/check_floorplan.mk
 include scripts/checks.mk
+include scripts/views.mk

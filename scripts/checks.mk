@@ -20,3 +20,7 @@ check-vt-bad:
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+.PHONY: signoff
+signoff:
+	bash scripts/signoff.sh

@@ -1,0 +1,76 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command on the full
+design. Slacks are at the slow corner for setup and the fast corner for hold,
+with 5% OCV and the 30 ps and 8 ps uncertainties. Figures that touch the SRAMs
+rest on their typical-only view and are estimates. Each run that decided
+something has its own record beside this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 10 8 10 10 10 14 8
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - First synthesis
+     - netlist
+     - +89 (estimated wires)
+     - 0
+     -
+     -
+     -
+     - 4,744 um2 cells, 29,789 cells
+     - ``synthesis.rst``
+   * - First placement
+     - placed, ideal clocks
+     - +140.2
+     - 0
+     - +10.3
+     - 0 (trial route)
+     -
+     - 51.8% utilization
+     - ``placement.rst``
+   * - Clock tree, default skew
+     - tree built
+     - +51.0
+     -
+     - -54.5
+     -
+     -
+     -
+     - ``clock_tree.rst``
+   * - Clock tree, skew bound 30 ps, repaired
+     - tree and repair
+     - +87.4
+     - 0
+     - +10.0
+     -
+     -
+     - 53% utilization
+     - ``clock_tree.rst``
+   * - Route
+     - routed, extracted
+     - +78.1 (flow's report)
+     - 0
+     - +9.2
+     - 0
+     - 0 router markers
+     - 54% utilization
+     - ``routing.rst``
+   * - First full sign-off
+     - sign-off
+     - +86.7
+     - 0
+     - +7.9
+     - 0
+     - 136 (M4.S.2), then 0
+     - 6,144.8 um2 cells, 53.5%
+     - ``signoff_first.rst``
