@@ -59,3 +59,4 @@ include tools/flow.mk
 include scripts/check_floorplan.mk
 include scripts/checks.mk
 include scripts/views.mk
+include tools/views.mk

@@ -1,0 +1,337 @@
+Operand network integration
+===========================
+
+The operand network is a hardened block of one array, 180.468 um wide and
+139.32 um high, built flat in ASAP7 for 1.0 GHz at the slow corner (SS,
+0.63 V, 100 C) on the product's stack, which ends at M7. It contains 18
+``fakeram7_256x34`` macros and about 38,000 cells. You place it between the
+array's eight functional-unit clusters, with its ring neighbours to the east
+and the array sequencer and control master to the west. What the block does at
+its ports is specified in *Operand network interface*, and its floorplan,
+clocking and budgets are derived in *Operand network plan*.
+
+Pins
+----
+
+Every signal pin lies on the edge of the block, on M3 on the north and south
+edges and on M4 on the east and west edges. The x and y coordinates below count
+from the block's lower left corner, and the exact pin positions are in
+``opn.lef``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 44 8 38
+
+   * - Edge
+     - Ports
+     - Pins
+     - Position
+   * - North
+     - ``res_c<C>_*`` and ``opd_c<C>_*`` of clusters 0 to 3
+     - 660
+     - Cluster C within x = 1.08 + 37.86 C to 38.94 + 37.86 C
+   * - South
+     - The same for clusters 4 to 7
+     - 660
+     - Cluster C + 4 under cluster C
+   * - East
+     - ``ring_in_*``, ``ring_out_*``
+     - 144
+     - y = 57.66 to 81.66
+   * - West
+     - ``ctl_*``, ``seq_start``, ``clk``, ``ctl_clk``, ``rst_n``,
+       ``ctl_rst_n``, ``scan_*``, ``test_mode``
+     - 120
+     - Anywhere on the edge
+
+Each cluster owns a column of the block. Its result and operand registers sit
+just inside its pins, and its command tables and register file lie further
+down the same column, so you should place cluster C beside its column. The ring
+pins keep to the middle of the east edge because the station register must
+lie within 350 ps of them on either side. The control port and the strobe enter
+on the west edge beside the control block. The LEF blocks M1 to M7 over the
+whole block, so no chip wiring can cross it.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - Clock
+     - Mode
+     - Period
+     - Use
+   * - ``clk``
+     - func
+     - 1.0 ns
+     - Core clock of the crossbar, tables, register files and ring station
+   * - ``ctl_clk``
+     - func
+     - 10 ns
+     - Control port, asynchronous to ``clk``
+   * - ``clk``, ``ctl_clk``
+     - shift
+     - 10 ns
+     - Scan shift with ``scan_en`` = ``test_mode`` = 1
+
+The two clocks have no phase or frequency relation. Every transfer between
+them crosses inside the block, through synchronizers or as data held stable
+behind them, so you can take the clocks from unrelated sources. The block was closed with 30 ps of setup uncertainty
+and 8 ps of hold uncertainty on both.
+
+The block's own tree delays each clock from its pin to the registers. The
+port budgets below count from the mean of that arrival, so the registers of
+the clusters, the ring neighbours and the control master should be clocked at
+about the same time as the block's registers. The figures were measured on the
+extracted wires and are also contained in the timing models.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mean arrival at SS
+     - At TT
+     - At FF
+     - Spread at SS
+   * - ``clk`` (7,480 registers)
+     - 205 ps
+     - 151 ps
+     - 121 ps
+     - 36 ps
+   * - ``ctl_clk`` (97 registers)
+     - 117 ps
+     - 87 ps
+     - 70 ps
+     - 3 ps
+
+The SRAMs' clocks arrive from 179 ps to 198 ps at SS.
+
+Resets
+------
+
+Both resets are active low. They may be asserted at any time, and each is
+taken into every clock domain that it reaches through a two-flop synchronizer,
+so its release needs no timing relation to either clock. The wire from each
+reset pin to the first stage of its synchronizers is bounded at 1 ns inside
+the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 32 52
+
+   * - Pin
+     - Minimum low pulse
+     - Domains
+   * - ``rst_n``
+     - 2 cycles of ``clk`` (2 ns)
+     - ``clk``
+   * - ``ctl_rst_n``
+     - 2 cycles of ``ctl_clk`` (20 ns)
+     - ``ctl_clk``, and the core half of the control crossing in ``clk``
+
+Each reset can be applied alone. What it clears and what it leaves running is
+given in *Operand network interface* (section "Resets"). With ``test_mode``
+at 1 the pins act on the registers directly, without the synchronizers.
+
+Port budgets
+------------
+
+The block assumes the budgets below, which come from its locked limits and
+its constraints. Each delay is the share of the cycle that lies outside the
+block, counted from the mean clock arrival at the block's registers. The
+minimum delay is 0 for every port, so you must keep each input stable until
+that mean arrival. The block in turn keeps every output stable until it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 24 18
+
+   * - Ports
+     - Direction
+     - Clock
+     - Maximum delay outside
+     - Load
+   * - ``res_*``, ``seq_start``
+     - in
+     - ``clk``
+     - 400 ps
+     -
+   * - ``opd_*``
+     - out
+     - ``clk``
+     - 450 ps
+     - 5 fF
+   * - ``ring_in_*``
+     - in
+     - ``clk``
+     - 650 ps
+     -
+   * - ``ring_out_*``
+     - out
+     - ``clk``
+     - 650 ps
+     - 10 fF
+   * - ``ctl_req``, ``ctl_write``, ``ctl_addr``, ``ctl_wdata``
+     - in
+     - ``ctl_clk``
+     - 4 ns
+     -
+   * - ``ctl_ack``, ``ctl_err``, ``ctl_rdata``, ``ctl_irq``
+     - out
+     - ``ctl_clk``
+     - 4 ns
+     - 5 fF
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - in, out
+     - ``clk``
+     - 40% of the period
+     - 5 fF
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - in, out
+     - ``ctl_clk``
+     - 40% of the period
+     - 5 fF
+
+Every input was timed as driven by a ``BUFx4_ASAP7_75t_L``. The ring budget is
+the tightest, because the neighbouring stations use most of the cycle and leave
+350 ps on each side of the station register. ``scan_en`` and ``test_mode``
+must be static in functional operation.
+
+Test mode and scan
+------------------
+
+All flops are scan flops, in 16 chains. Shift runs at 100 MHz on both clocks
+with ``scan_en`` and ``test_mode`` at 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 20 48
+
+   * - Chains
+     - Clock
+     - Cells
+     - Registers
+   * - 0 to 14
+     - ``clk``
+     - 498 or 499 each
+     - All core registers
+   * - 15
+     - ``ctl_clk``
+     - 97
+     - The control port's registers on ``ctl_clk``
+
+Chain N runs from ``scan_in[N]`` to ``scan_out[N]``. No chain crosses a clock
+domain, so chain 15 must be shifted with ``ctl_clk``. The scan cell
+(``SDFHx1``) has only a QN output, so every cell inverts the bit that it passes
+on, and your patterns must follow the chain order and the inversions of
+``opn.v``. The flow lists both in ``build/flow/scan_chains.txt``. Clock gates
+open while ``scan_en`` is 1, so the gated registers shift too.
+
+While ``test_mode`` is 1 the SRAMs' chip enables are held low, so shift leaves
+the command tables as they were. You must apply a core reset after shift and
+before the first functional cycle. In functional operation ``scan_out`` shows
+the last register of each chain and is not defined.
+
+Power
+-----
+
+The block's ``VDD`` and ``VSS`` pins are its M7 straps. Each net has 17 straps
+of 0.544 um width at a pitch of 10.8 um, running north to south from
+y = 1.071 um to 138.249 um. The left edges of the ``VDD`` straps lie at
+x = 3.512 + 10.8 k um and those of the ``VSS`` straps at x = 2.808 + 10.8 k um
+(k = 0 to 16). Below them the block has its own M5 and M6 mesh, its M1 and M2
+rails and M5 straps over each SRAM.
+
+The chip's feed must land on every M7 strap, along its whole length. The
+block's static IR drop was estimated with the feed on all M7 straps, at the
+typical corner (0.70 V), with each SRAM at 4.8 mW (its own view's clocked power
+plus the 2.0 mW of the specification), for about 114 mW in all. A feed that
+reaches fewer straps, or only their ends, adds drop inside the block that these
+figures leave out.
+
+The limit is 3% of the supply on each rail for the block and the chip
+together, because the drops of the two levels add. The block takes the first
+share, and the chip's grid and bumps must stay within the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Block
+     - Left to the chip
+   * - ``VDD``
+     - 1.37% (9.6 mV)
+     - 1.63% (11.4 mV)
+   * - ``VSS``
+     - 1.40% (9.8 mV)
+     - 1.60% (11.2 mV)
+
+Views
+-----
+
+``make views`` writes the views to ``build/views/`` from the routed block,
+building whatever stage of the layout is out of date first. Each view is
+written again only when the content of its inputs changes. ``make
+check-views`` reads them back in OpenSTA and holds them against each other:
+the models and the LEF must have the netlist's 1,584 port bits, every signal
+pin must lie on the edge, the supply pins on M7, the constraints must time the
+netlist and parasitics without sourcing any other file, and the clock to output
+must fall from SS to TT to FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - File
+     - Contents
+   * - ``opn.gds``
+     - Layout of the routed block, with fill
+   * - ``opn.lef``
+     - Abstract: outline, signal pins, ``VDD`` and ``VSS`` on the M7 straps,
+       and M1 to M7 blocked over the whole block
+   * - ``opn_ss.lib``
+     - Timing model at SS (0.63 V, 100 C)
+   * - ``opn_tt.lib``
+     - Timing model at TT (0.70 V, 25 C)
+   * - ``opn_ff.lib``
+     - Timing model at FF (0.77 V, 0 C)
+   * - ``opn.v``
+     - Routed netlist without supply pins, taps or fill
+   * - ``opn.spef``
+     - Parasitics extracted from the routed block
+   * - ``opn.sdc``
+     - Constraints of the functional mode, as the block was signed off,
+       without driving cells
+
+Each model was written in a session of its own with only its corner's
+libraries, the extracted parasitics and ``opn.sdc``. In one session with
+several corners, every model would get the slow clock to output and hide
+hold misses at the chip level. The models contain setup and hold checks at the
+inputs, clock to output at the outputs and the clock tree's delays. Their
+setup and hold checks include the block's 5% OCV (10% on the SRAMs). Their
+clock to output is written without it, so your own derates cover it.
+
+``opn.sdc`` is written from the block's own constraints on the routed block.
+Every port delay names as its reference pin the clock pin of the register
+whose arrival lies nearest the mean, so the file applies to ``opn.v`` and
+not to the model. The ``set_driving_cell`` lines are left out, because a
+timing model counts the clock pin's driver into every arc.
+
+Caveats
+-------
+
+The SRAM view is abstract and typical only. The models therefore carry the
+same SRAM timing, derated by 10%, at every corner, and the SRAM power and the
+IR drop over the command tables are estimates. The kit has no layout for the
+SRAM, so ``opn.gds`` holds ``fakeram7_256x34`` as an empty cell, which the
+chip's GDS merge must fill or treat as a black box in DRC and LVS.
+
+The block was timed flat, on its own, with the budgets above standing in for
+the chip. The models reproduce it at the ports only, and they leave out the
+bounds between ``clk`` and ``ctl_clk``, which lie inside the block. You should
+also time the chip flat at least once, with ``opn.v`` and ``opn.spef`` (read
+with ``read_spef -path`` for the block's instance), because an abstract can
+hide hold misses across the boundary. The README gives the sign-off status of
+the routed block that the views come from.
