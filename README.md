@@ -1,0 +1,103 @@
+# Operand network
+
+The operand network moves 32-bit operands between the eight functional-unit
+clusters of one dataflow signal-processing array and the array's station on
+the ring. Every move is scheduled by the compiler: each cycle, nine command
+tables read one word each from a 256-slot schedule, and those words select a
+source for each of the 26 outputs of an 18-to-26 crossbar. A result reaches
+any operand port exactly three cycles after it is presented. Each cluster has
+an operand register file of eight entries with write-to-read forwarding, and
+each table is a ping-pong pair of 256 x 34 SRAMs, so the idle bank reloads
+while the other runs. A control port on its own clock loads and reads the
+tables, arms bank swaps for the next schedule start, and reports parity and
+ring-tag errors. The design follows the statically routed network of
+"Evaluation of the Raw Microprocessor", section 2.
+
+The block is implemented flat in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) on a
+stack cut to M7, with 18 `fakeram7_256x34` macros and about 38,000 placed
+cells.
+
+![Routed layout](runs/layout.png)
+
+## Targets and results
+
+The figures come from the first full sign-off run on the routed block
+(`runs/signoff_first.rst`, commit 6d96e86) unless the last column names
+another run. The run that records `runs/signoff.csv` is described in the same
+record.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock `clk` | 1.0 GHz | setup slack +86.7 ps (SS), +155.7 ps (TT), +191.3 ps (FF) | sign-off `slack` |
+| Hold, every corner | uncertainty 8 ps | +7.9 ps (FF), +15.3 ps (TT), +24.5 ps (SS) | sign-off `slack` |
+| Control clock `ctl_clk` | 100 MHz, asynchronous | met; crossings by synchronizer and held data | sign-off `slack`, `crossings` |
+| Scan shift | 100 MHz, 16 chains | setup +252.3 ps (SS), hold +7.9 ps (FF); every chain shifts | sign-off `slack`, `make scan-sim` |
+| Port budgets | as the limits state | met in both modes, port skew 18.0 ps | sign-off `sdc`, `clocks` |
+| Throughput | 26 word moves a cycle, 832 Gb/s | 26.00 moves a cycle, 832 Gb/s | bench run `workload` |
+| Result to operand | 3 cycles for every pair | 3 cycles for all 468 pairs | bench run `latency` |
+| Outline | 1.3:1 at 47% starting utilization | 178.3 x 137.2 um core (1.30:1), 47.0% | `make check-floorplan` |
+| Pin edges | clusters 0-3 north, 4-7 south, ring east, control west | as specified | `make check-floorplan` |
+| Vt mix | SLVT at most 32% of cells | 0.2% | `make check-vt` |
+| Layers | no shape or via above M7 | none in the LEF, the routing or the GDS | `make check-platform`, `make check-gds`, sign-off `routing` |
+| Static IR drop | at most 3% per rail, SRAMs at 2.0 mW | 1.02% VDD, 1.10% VSS (7.7 mV), estimate | sign-off `ir` rerun |
+| Power | | 93.1 mW on the workload, SRAMs 62.9 mW (estimate) | sign-off `power` rerun |
+| Grid track share | recorded | M1 17.2%, M2 9.3%, M3 0.6%, M4 1.3%, M5 8.8%, M6 7.3%, M7 12.2% | `make grid-report`, `runs/power_grid.rst` |
+| Clock slew | 60 ps at TT | 24.6 ps; skew 35.5 ps | sign-off `clocks` |
+| DRC, LVS | no error beyond a stock block's | clean (SRAM as a black box) | sign-off `drc`, `lvs` reruns |
+| Cells | about 51,000 (estimate) | 29,771 synthesized, 38,179 placed | sign-off `size`, `placement` |
+
+The SRAM view is typical only and abstract, and the kit has no layout for it,
+so every figure that rests on it (SRAM paths, SRAM power, the IR drop over the
+tables) is an estimate, and the SRAM is a black box in the GDS.
+
+## Status
+
+The block is not signed off yet: no single run on one checkout has given
+SIGNOFF PASS. The first full run failed `drc`, `crossings`, `power`, `ir` and
+`record`, and each of these passed on a rerun after its cause was fixed
+(`runs/signoff_first.rst`). `signoff/pending` lists whatever the last full
+run still leaves open.
+
+The RTL is frozen at commit 3da6505. No report, review or failing test since
+has called for an RTL change, and later changes need one.
+
+Known weaknesses:
+
+- Two mutants survive because no port shows them: an SRAM chip enable stuck
+  at 1 only clocks an idle bank (power), and the test-mode branch of the core
+  half's reset synchronizer only moves the control answer's latency, which
+  the interface leaves free.
+- The cell count is well below the 51,000 estimate at the largest register
+  file allowed, so the planned size was corrected and no logic was added.
+- Hold repair needs about four buffers at each input-port register, because
+  the platform bars the delay cells.
+
+## Using the repository
+
+You need the installed ASAP7 platform of OpenROAD-flow-scripts, OpenROAD,
+Verilator, KLayout, Python 3 and the sign-off command `signoff`, which judges
+the design and is not part of this repository. The tools that synthesize,
+place and route, simulate and check equivalence, their versions and the
+steps they run are described in `tools/README.rst`.
+
+| Command | What it does |
+|---|---|
+| `make ci` | The test command: function sign-off (bench, coverage, mutants), flow through placement with its checks, equivalence, early sign-off, and the floorplan, scan and Vt checks |
+| `make bench` | The self-checking testbench, every run |
+| `make place` | Synthesis, floorplan, scan insertion and placement |
+| `make final gds` | Clock trees, routing, fill, extraction and the GDS |
+| `make views` | Hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC |
+| `make signoff` | Rebuilds every result from a clean checkout, runs the whole sign-off and the project's own checks |
+
+`build/` holds every result and is never committed. CI runs `.ci/run`, which
+calls `make ci`.
+
+## Documents
+
+- `doc/plan.rst`: the specification with its floorplan, clocking, grid and
+  budgets
+- `doc/interface.rst`: ports, registers, timing and hazards, fully enough to
+  verify from
+- `doc/design_review.rst`: the review findings and what covers each
+- `doc/integration.rst`: notes for chip integration
+- `runs/`: the table of runs and a record of each run that decided something
