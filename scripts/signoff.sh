@@ -35,8 +35,8 @@ step views make views
 step signoff signoff run -j "$cores" signoff/opn.toml --out build/signoff/opn
 
 # Own checks of the targets that the sign-off command does not measure
-step floorplan make check-floorplan CHECK_DEF=build/flow/final.def CHECK_NETLIST=build/flow/final.v
-step floorplan-bad make check-floorplan-bad CHECK_DEF=build/flow/final.def CHECK_NETLIST=build/flow/final.v
+step floorplan make check-floorplan CHECK_DEF=build/flow/final.def
+step floorplan-bad make check-floorplan-bad CHECK_DEF=build/flow/final.def
 step vt make check-vt VT_NETLIST=build/flow/final.v
 step vt-bad make check-vt-bad VT_NETLIST=build/flow/final.v
 step gds-layers make check-gds
