@@ -74,3 +74,12 @@ something has its own record beside this table.
      - 136 (M4.S.2), then 0
      - 6,144.8 um2 cells, 53.5%
      - ``signoff_first.rst``
+   * - Full sign-off, recorded
+     - sign-off
+     - +86.7
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 6,144.8 um2 cells, 53.5%
+     - ``signoff_record.rst``

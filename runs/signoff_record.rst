@@ -1,0 +1,50 @@
+Full sign-off with the figures recorded
+=======================================
+
+After the fixes of the first full run (``signoff_first.rst``), the committed
+flow rebuilt the routed block and its GDS with ``make final gds``, and the
+whole sign-off ran once more with ``signoff run -j 8 signoff/opn.toml
+--record``. It passed every check and wrote its main figures to
+``signoff.csv``, which later full runs are held to within 2%.
+
+.. code-block:: text
+
+   PASS  slack        33 of 33 items passed, 584 s
+   PASS  clocks       16 of 16 items passed, 2196 s
+   PASS  electrical   13 of 13 items passed, 581 s
+   PASS  crossings    7 of 7 items passed, 219 s
+   PASS  routing      6 of 6 items passed, 1193 s
+   PASS  drc          3 of 3 items passed, 2109 s
+   PASS  lvs          7 of 7 items passed, 334 s
+   PASS  gatesim      22 of 22 items passed, 1987 s
+   PASS  mutants      2 of 2 items passed, 2166 s
+   PASS  power        4 of 4 items passed, 2171 s
+   PASS  ir           2 of 2 items passed, 2356 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS opn: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First full run
+     - This run
+   * - Setup slack, func SS
+     - 86.7 ps
+     - 86.7 ps
+   * - Hold slack, func FF
+     - 7.9 ps
+     - 7.9 ps
+   * - Power on the workload
+     - not measured
+     - 93.1 mW (estimate)
+   * - Failed checks
+     - drc, crossings, power, ir, record
+     - none
+
+Not judged or left out by the command, as its notes say: the drc deck ran on
+54 of the die's 266 windows drawn by its seed (a second seed, 54 more, also
+passed), the SRAM is a black box in the GDS and its timing and power are
+estimates, ASAP7 has no LVS deck and no antenna rules, and the shift mode is
+not searched for crossings. Two mutants survive that no port shows (see the
+README). The record check compares nothing on the run that writes the file.

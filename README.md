@@ -21,10 +21,9 @@ cells.
 
 ## Targets and results
 
-The figures come from the first full sign-off run on the routed block
-(`runs/signoff_first.rst`, commit 6d96e86) unless the last column names
-another run. The run that records `runs/signoff.csv` is described in the same
-record.
+The figures come from the full sign-off run that recorded `runs/signoff.csv`
+(`runs/signoff_record.rst`), on the routed block of commit 6d96e86 and later,
+unless the last column names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -39,11 +38,11 @@ record.
 | Pin edges | clusters 0-3 north, 4-7 south, ring east, control west | as specified | `make check-floorplan` |
 | Vt mix | SLVT at most 32% of cells | 0.2% | `make check-vt` |
 | Layers | no shape or via above M7 | none in the LEF, the routing or the GDS | `make check-platform`, `make check-gds`, sign-off `routing` |
-| Static IR drop | at most 3% per rail, SRAMs at 2.0 mW | 1.02% VDD, 1.10% VSS (7.7 mV), estimate | sign-off `ir` rerun |
-| Power | | 93.1 mW on the workload, SRAMs 62.9 mW (estimate) | sign-off `power` rerun |
+| Static IR drop | at most 3% per rail, SRAMs at 2.0 mW | 1.02% VDD, 1.10% VSS (7.7 mV), estimate | sign-off `ir` |
+| Power | | 93.1 mW on the workload, SRAMs 62.9 mW (estimate) | sign-off `power` |
 | Grid track share | recorded | M1 17.2%, M2 9.3%, M3 0.6%, M4 1.3%, M5 8.8%, M6 7.3%, M7 12.2% | `make grid-report`, `runs/power_grid.rst` |
 | Clock slew | 60 ps at TT | 24.6 ps; skew 35.5 ps | sign-off `clocks` |
-| DRC, LVS | no error beyond a stock block's | clean (SRAM as a black box) | sign-off `drc`, `lvs` reruns |
+| DRC, LVS | no error beyond a stock block's | clean (SRAM as a black box) | sign-off `drc`, `lvs` |
 | Cells | about 51,000 (estimate) | 29,771 synthesized, 38,179 placed | sign-off `size`, `placement` |
 
 The SRAM view is typical only and abstract, and the kit has no layout for it,
@@ -52,11 +51,14 @@ tables) is an estimate, and the SRAM is a black box in the GDS.
 
 ## Status
 
-The block is not signed off yet: no single run on one checkout has given
-SIGNOFF PASS. The first full run failed `drc`, `crossings`, `power`, `ir` and
-`record`, and each of these passed on a rerun after its cause was fixed
-(`runs/signoff_first.rst`). `signoff/pending` lists whatever the last full
-run still leaves open.
+The full sign-off of the routed block gave **SIGNOFF PASS** (28 checks passed,
+`runs/signoff_record.rst`), and the project's own checks pass
+(`runs/own_checks.rst`). The first full run had failed `drc`, `crossings`,
+`power`, `ir` and `record`, each for a cause that was fixed
+(`runs/signoff_first.rst`). That passing run was made on a build tree that
+the committed flow had brought up to date stage by stage, not by `make
+signoff` from a clean checkout, so the block counts as signed off only once
+such a run also passes.
 
 The RTL is frozen at commit 3da6505. No report, review or failing test since
 has called for an RTL change, and later changes need one.
