@@ -48,3 +48,19 @@ passed), the SRAM is a black box in the GDS and its timing and power are
 estimates, ASAP7 has no LVS deck and no antenna rules, and the shift mode is
 not searched for crossings. Two mutants survive that no port shows (see the
 README). The record check compares nothing on the run that writes the file.
+
+Clean rebuild
+-------------
+
+``make signoff`` then ran from a clean checkout of commit 94950da with 8
+cores. It rebuilt the layout, GDS and views in 208 s, and the netlist and DEF
+came out byte for byte equal to those of the recorded run. The sign-off took
+2,655 s, and the project's own checks followed.
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS opn: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff: scan-shift: pass (3 s)
+   signoff: four-state: pass (17 s)
+   16 passed, 0 failed

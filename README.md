@@ -51,14 +51,14 @@ tables) is an estimate, and the SRAM is a black box in the GDS.
 
 ## Status
 
-The full sign-off of the routed block gave **SIGNOFF PASS** (28 checks passed,
-`runs/signoff_record.rst`), and the project's own checks pass
-(`runs/own_checks.rst`). The first full run had failed `drc`, `crossings`,
-`power`, `ir` and `record`, each for a cause that was fixed
-(`runs/signoff_first.rst`). That passing run was made on a build tree that
-the committed flow had brought up to date stage by stage, not by `make
-signoff` from a clean checkout, so the block counts as signed off only once
-such a run also passes.
+**Signed off.** `make signoff` from a clean checkout of commit 94950da rebuilt
+every result (layout, GDS and views) and gave **SIGNOFF PASS opn: 29 passed**,
+with the `record` check holding the main figures within 2% of
+`runs/signoff.csv`, and all 16 steps of the project's own checks passed
+(`runs/signoff_record.rst`, `runs/own_checks.rst`). The clean rebuild gave a
+netlist and DEF byte for byte equal to those of the recorded run. The first
+full run had failed `drc`, `crossings`, `power`, `ir` and `record`, each for
+a cause that was fixed (`runs/signoff_first.rst`).
 
 The RTL is frozen at commit 3da6505. No report, review or failing test since
 has called for an RTL change, and later changes need one.
