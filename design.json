@@ -60,7 +60,8 @@
       "+test=handshake +seed=8",
       "+test=parity +seed=9",
       "+test=readback +seed=10",
-      "+test=test_mode +seed=11"
+      "+test=test_mode +seed=11",
+      "+test=races +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

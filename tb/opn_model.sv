@@ -48,6 +48,9 @@ module opn_model (
 
   int model_errors;
   int reset_refusals;
+
+  // Set by a run whose strobes meet activations in flight, where the model cannot predict the tables
+  bit order_free;
   int reset_answers;
 
   // Table contents as the control port left them
@@ -190,6 +193,7 @@ module opn_model (
 
   initial begin
     model_errors = 0;
+    order_free = 1'b0;
     reset_refusals = 0;
     reset_answers = 0;
     for (int t = 0; t < 9; t++)
@@ -484,10 +488,10 @@ module opn_model (
 
   function automatic void take_strobe();
     bit bank;
-    if (activation_busy)
+    if (activation_busy && !order_free)
       model_error("seq_start rises while an activation is in flight, so its order is free");
     for (int t = 0; t < 9; t++) begin
-      if (armed_unknown[t])
+      if (armed_unknown[t] && !order_free)
         model_error($sformatf("seq_start rises while table %0d may or may not be armed", t));
       if (running[t] || armed[t]) begin
         bank = armed[t] ? armed_bank[t] : active_bank[t];

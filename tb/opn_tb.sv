@@ -240,6 +240,17 @@ module opn_tb;
   int          idle_cycles;
   int          taken_cycles;
 
+  // Bank seen at the ports in the activation race
+  bit          race_check;
+  int          race_bank;
+  int          race_target;
+  longint      race_deadline;
+  longint      race_change;
+  int          race_changes;
+  int          race_late;
+  int          race_in_flight;
+  longint      single_inserts;
+
   // Keep the generators in a class, whose methods Verilator compiles once instead of at every call
   class stimulus;
     // Register-file entries, as in the model
@@ -443,6 +454,8 @@ module opn_tb;
     cycle++;
     if (model.core_checking && !finished)
       check_core();
+    if (race_check && !finished)
+      check_race();
     drive_core();
   end
 
@@ -456,6 +469,8 @@ module opn_tb;
     if (ring_out_tag !== exp_ring_out_tag || ring_out_data !== exp_ring_out_data)
       fail($sformatf("ring_out expected tag %02h data %016h, got tag %02h data %016h",
                      exp_ring_out_tag, exp_ring_out_data, ring_out_tag, ring_out_data));
+    if (model.insert_named == 2'b01 || model.insert_named == 2'b10)
+      single_inserts++;
     if (cycle >= measure_from && cycle < measure_to) begin
       moves += $countones(opd_valid) + model.insert_words;
       measured_cycles++;
@@ -998,6 +1013,9 @@ module opn_tb;
     repeat (8) @(negedge ctl_clk);
     read_reg(FLAGS, value);
     clear_flags();
+    $display("ring: %0d inserts of one named word checked, the other half zero", single_inserts);
+    if (single_inserts == 0)
+      fail("no insert named a single word");
   endtask
 
   // Bank swaps at the schedule start, never at a wrap
@@ -1576,6 +1594,343 @@ module opn_tb;
     run_cycles(64);
   endtask
 
+  // Stop strobes and traffic between the parts of one run
+  task automatic quiet_inputs();
+    strobe_period = 0;
+    res_mode = RES_NONE;
+    stamp_mode = 1'b0;
+    ring_match_pct = 0;
+    ring_empty_pct = 0;
+    run_cycles(20);
+  endtask
+
+  // Reads of the armed bank and loads into the running bank, with the strobe that swaps them moved across
+  // each request's flight
+  task automatic test_armed_read();
+    logic [33:0] word;
+    logic [31:0] value;
+    bit err;
+    bit ok;
+    int bank;
+    int table_index;
+    int slot;
+    int offset;
+    int read_answered;
+    int read_refused;
+    int load_answered;
+    int load_refused;
+    start_up();
+    for (int b = 0; b < 2; b++)
+      for (int s = 0; s < 256; s++) begin
+        plan[3][b][s] = flow.busy_cluster_word(s);
+        plan[8][b][s] = flow.busy_ring_word();
+      end
+    $display("armed_read: loading both banks of tables 3 and 8");
+    for (int b = 0; b < 2; b++) begin
+      load_plan(3, b, 0, 256);
+      load_plan(8, b, 0, 256);
+    end
+    res_mode = RES_RANDOM;
+    res_valid_pct = 90;
+    ring_match_pct = 80;
+    ring_empty_pct = 5;
+    activate(9'h108, 1'b0);
+    strobe_now();
+    run_cycles(40);
+    bank = 1;
+    read_answered = 0;
+    read_refused = 0;
+    load_answered = 0;
+    load_refused = 0;
+
+    $display("armed_read: strobe 0 to 47 cycles after a read of the armed bank is posted");
+    for (int round = 0; round < 96; round++) begin
+      if (round % 8 == 0)
+        shift_control_phase();
+      offset = round % 48;
+      table_index = (round / 48 == 0) ? 3 : 8;
+      slot = 90 + round % 7;
+      activate(9'h108, 1'(bank));
+      write_reg(READ_SEL, place(table_index, bank, slot));
+      strobe_request = cycle + 1 + offset;
+      ctl_access(1'b0, READ_LO, 32'h0, err, value);
+      while (cycle <= strobe_request)
+        @(negedge clk);
+      if (err)
+        read_refused++;
+      else
+        read_answered++;
+      read_reg(READ_HI, value);
+      run_cycles(10);
+      bank = 1 - bank;
+    end
+    $display("armed_read: %0d reads answered from the armed bank, %0d refused after the strobe made it run",
+             read_answered, read_refused);
+
+    $display("armed_read: strobe 0 to 47 cycles after a load into the running bank is posted");
+    for (int round = 0; round < 96; round++) begin
+      if (round % 8 == 0)
+        shift_control_phase();
+      offset = round % 48;
+      table_index = (round / 48 == 0) ? 3 : 8;
+      slot = 100 + round % 11;
+      activate(9'h108, 1'(bank));
+      word = (table_index == 8) ? flow.busy_ring_word() : flow.busy_cluster_word(slot);
+      ctl_access(1'b1, LOAD_LO, word[31:0], err, value);
+      strobe_request = cycle + 1 + offset;
+      ctl_access(1'b1, LOAD_HI, place(table_index, 1 - bank, slot) | 32'(word[33:32]), err, value);
+      while (cycle <= strobe_request)
+        @(negedge clk);
+      if (err)
+        load_refused++;
+      else
+        load_answered++;
+      run_cycles(10);
+      bank = 1 - bank;
+    end
+    $display("armed_read: %0d loads refused by the running bank, %0d written after the strobe made it idle",
+             load_refused, load_answered);
+
+    $display("armed_read: reading the loaded slots back, then running both banks over them");
+    for (int s = 100; s < 111; s++) begin
+      read_word(3, 1 - bank, s, word, err);
+      read_word(8, 1 - bank, s, word, err);
+    end
+    activate(9'h108, 1'(bank));
+    strobe_now();
+    run_cycles(300);
+    activate(9'h108, 1'(1 - bank));
+    strobe_now();
+    run_cycles(300);
+    if (read_answered == 0 || read_refused == 0 || load_answered == 0 || load_refused == 0)
+      fail("the strobe never crossed the table access of a request");
+  endtask
+
+  // One cluster word and one ring word a bank, each showing its bank at the ports: operand 2 of cluster C
+  // takes result C_0 in bank 0 and C_1 in bank 1, and the ring insert carries tag 0x10 or 0x20.
+  function automatic int race_port_bank(input int cluster);
+    int source;
+    source = int'(opd_data[3 * cluster + 2][15:8]);
+    if (opd_valid[3 * cluster + 2] !== 1'b1)
+      return -1;
+    if (source == 2 * cluster)
+      return 0;
+    if (source == 2 * cluster + 1)
+      return 1;
+    return -1;
+  endfunction
+
+  function automatic void check_race();
+    int banks [9];
+    int ring_bank;
+    string text;
+    for (int c = 0; c < 8; c++)
+      banks[c] = race_port_bank(c);
+    ring_bank = (ring_out_tag === 8'h10) ? 0 : (ring_out_tag === 8'h20) ? 1 : -1;
+    banks[8] = ring_bank;
+    text = "";
+    for (int t = 0; t < 9; t++)
+      text = {text, $sformatf(" %0d", banks[t])};
+    for (int t = 0; t < 9; t++)
+      if (banks[t] != banks[0] || banks[t] < 0) begin
+        fail($sformatf("tables show banks%s in one cycle", text));
+        return;
+      end
+    if (banks[0] != race_bank) begin
+      race_changes++;
+      race_change = cycle;
+      if (int'(cycle - last_strobe) != 8)
+        fail($sformatf("the tables changed bank %0d cycles after a strobe, not at slot 0", cycle - last_strobe));
+      race_bank = banks[0];
+    end
+    if (race_deadline > 0 && cycle >= race_deadline && race_bank != race_target) begin
+      race_late++;
+      fail($sformatf("bank %0d not running by the first strobe after the acknowledge", race_target));
+      race_deadline = 0;
+    end
+  endfunction
+
+  // Activations of all nine tables, half of them with strobes in their flight. The bank at the ports must
+  // change for every table in the same cycle, at a slot 0, and no later than the first strobe after ctl_ack.
+  task automatic test_activate_race();
+    logic [31:0] value;
+    int bank;
+    longint acknowledged;
+    start_up();
+    for (int b = 0; b < 2; b++)
+      for (int s = 0; s < 96; s++) begin
+        for (int c = 0; c < 8; c++)
+          plan[c][b][s] = flow.cluster_word(31, 31, 2 * c + b, 15, 15, 10, flow.below(8), flow.below(8));
+        plan[8][b][s] = flow.ring_word(0, 31, 1'b1, b == 0 ? 'h10 : 'h20, 1'b0, 'h00, 0);
+      end
+    $display("activate_race: loading 96 slots of both banks of every table");
+    for (int t = 0; t < 9; t++)
+      for (int b = 0; b < 2; b++)
+        load_plan(t, b, 0, 96);
+    res_mode = RES_ALL;
+    stamp_mode = 1'b1;
+    ring_match_pct = 0;
+    ring_empty_pct = 0;
+    activate(9'h1ff, 1'b0);
+    strobe_period = 16;
+    strobe_now();
+    run_cycles(24);
+
+    // The model cannot tell which strobe takes an activation in flight, so only the ports are judged here
+    model.order_free = 1'b1;
+    model.core_checking = 1'b0;
+    race_bank = 0;
+    race_target = 0;
+    race_deadline = 0;
+    race_changes = 0;
+    race_late = 0;
+    race_check = 1'b1;
+    bank = 1;
+    $display("activate_race: strobes every 16 cycles, or one just before the request and one after ctl_ack");
+    for (int round = 0; round < 64; round++) begin
+      if (round % 4 == 0)
+        shift_control_phase();
+      race_target = bank;
+      if (round % 2 == 0) begin
+        strobe_period = 16;
+        run_cycles(round % 16);
+        activate(9'h1ff, 1'(bank));
+      end else begin
+        strobe_period = 0;
+        strobe_now();
+        activate(9'h1ff, 1'(bank));
+        run_cycles(round % 7);
+        strobe_now();
+      end
+      acknowledged = last_ack_cycle;
+      while (last_strobe <= acknowledged)
+        @(negedge clk);
+      race_deadline = last_strobe + 8;
+      run_cycles(12);
+      if (race_bank != bank)
+        fail($sformatf("round %0d: bank %0d not taken", round, bank));
+      if (race_change - 8 <= acknowledged)
+        race_in_flight++;
+      race_deadline = 0;
+      bank = 1 - bank;
+    end
+    race_check = 1'b0;
+    $display("activate_race: 64 activations, %0d bank changes seen at the ports, every table in the same cycle",
+             race_changes);
+    $display("activate_race: %0d activations taken at a strobe in their flight, %0d at the first after ctl_ack",
+             race_in_flight, 64 - race_in_flight);
+    if (race_changes != 64)
+      fail($sformatf("%0d bank changes for 64 activations", race_changes));
+    if (race_in_flight == 0 || race_in_flight == 64)
+      fail("no strobe fell in the flight of an activation, or none came after it");
+
+    // Give the model a known state again
+    $display("activate_race: core reset, then the model judges the ports again");
+    strobe_period = 0;
+    model.order_free = 1'b0;
+    core_reset_pulse(8);
+    wait_core_reset_over();
+    clear_flags();
+    read_reg(STATUS, value);
+    activate(9'h1ff, 1'b1);
+    strobe_period = 16;
+    strobe_now();
+    run_cycles(16 * 6);
+  endtask
+
+  // Core resets moved across the flight of loads and reads. A load answered without ctl_err must read back.
+  task automatic test_reset_race();
+    logic [33:0] word;
+    logic [31:0] value;
+    bit err;
+    bit ok;
+    int table_index;
+    int bank;
+    int slot;
+    int offset;
+    int load_answered;
+    int load_refused;
+    int read_answered;
+    int read_refused;
+    start_up();
+    for (int t = 0; t < 9; t++)
+      for (int b = 0; b < 2; b++)
+        for (int s = 0; s < 4; s++)
+          plan[t][b][s] = {2'(flow.below(4)), flow.next()};
+    $display("reset_race: loading four slots of both banks of every table");
+    for (int t = 0; t < 9; t++)
+      for (int b = 0; b < 2; b++)
+        load_plan(t, b, 0, 4);
+    load_answered = 0;
+    load_refused = 0;
+    read_answered = 0;
+    read_refused = 0;
+
+    $display("reset_race: core reset 0 to 47 cycles after a load is posted, then the slot is read back");
+    for (int round = 0; round < 96; round++) begin
+      if (round % 8 == 0)
+        shift_control_phase();
+      offset = round % 48;
+      table_index = flow.below(9);
+      bank = flow.below(2);
+      slot = 8 + flow.below(248);
+      word = {2'(flow.below(4)), flow.next()};
+      ctl_access(1'b1, LOAD_LO, word[31:0], err, value);
+      side_done = 1'b0;
+      fork
+        begin
+          repeat (offset) @(negedge clk);
+          core_reset_pulse(2 + flow.below(4));
+          side_done = 1'b1;
+        end
+      join_none
+      ctl_access(1'b1, LOAD_HI, place(table_index, bank, slot) | 32'(word[33:32]), err, value);
+      while (!side_done)
+        @(negedge clk);
+      wait_core_reset_over();
+      if (err)
+        load_refused++;
+      else
+        load_answered++;
+      read_word(table_index, bank, slot, word, err);
+    end
+    $display("reset_race: %0d loads answered and read back, %0d refused by the reset", load_answered,
+             load_refused);
+
+    $display("reset_race: core reset 0 to 47 cycles after a read is posted");
+    for (int round = 0; round < 96; round++) begin
+      if (round % 8 == 0)
+        shift_control_phase();
+      offset = round % 48;
+      table_index = flow.below(9);
+      bank = flow.below(2);
+      slot = flow.below(4);
+      write_reg(READ_SEL, place(table_index, bank, slot));
+      side_done = 1'b0;
+      fork
+        begin
+          repeat (offset) @(negedge clk);
+          core_reset_pulse(2 + flow.below(4));
+          side_done = 1'b1;
+        end
+      join_none
+      ctl_access(1'b0, READ_LO, 32'h0, err, value);
+      while (!side_done)
+        @(negedge clk);
+      wait_core_reset_over();
+      if (err)
+        read_refused++;
+      else
+        read_answered++;
+      read_reg(READ_HI, value);
+    end
+    $display("reset_race: %0d reads answered, %0d refused by the reset, none left waiting", read_answered,
+             read_refused);
+    clear_flags();
+    if (load_answered == 0 || load_refused == 0 || read_answered == 0 || read_refused == 0)
+      fail("the core reset never crossed the table access of a request");
+  endtask
+
   // Switch test mode while both reset pins are steady
   task automatic set_test_mode(input bit value);
     wait_clear(period_ns);
@@ -1829,6 +2184,15 @@ module opn_tb;
     hold_core_on_request = 1'b0;
     idle_cycles = 100;
     taken_cycles = 0;
+    race_check = 1'b0;
+    race_bank = 0;
+    race_target = 0;
+    race_deadline = 0;
+    race_change = 0;
+    race_changes = 0;
+    race_late = 0;
+    race_in_flight = 0;
+    single_inserts = 0;
     core_clock_hold = 1'b0;
     rst_n = 1'b0;
     ctl_rst_n = 1'b0;
@@ -1863,6 +2227,16 @@ module opn_tb;
       "parity": test_parity();
       "readback": test_readback();
       "test_mode": test_test_mode();
+      "armed_read": test_armed_read();
+      "activate_race": test_activate_race();
+      "reset_race": test_reset_race();
+      "races": begin
+        test_armed_read();
+        quiet_inputs();
+        test_activate_race();
+        quiet_inputs();
+        test_reset_race();
+      end
       default: fail($sformatf("no run named %s", test_name));
     endcase
     run_cycles(20);
