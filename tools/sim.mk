@@ -17,7 +17,8 @@ BENCH_RUNS := \
 	handshake/8 \
 	parity/9 \
 	readback/10 \
-	test_mode/11
+	test_mode/11 \
+	races/12
 
 BENCH_RTL := rtl/opn_pkg.sv $(filter-out rtl/opn_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 BENCH_SOURCES := $(BENCH_RTL) tb/fakeram7_256x34.sv tb/kit_cells.sv tb/opn_model.sv tb/opn_tb.sv
