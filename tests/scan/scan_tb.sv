@@ -34,6 +34,10 @@ module scan_tb;
   int errors = 0;
   bit watching = 1'b0;
   int sram_enables = 0;
+  int sram_writes = 0;
+  bit ack_watching = 1'b0;
+  int false_acks = 0;
+  int words_changed = 0;
   int chain_length [CHAINS];
   int chain_inversions [CHAINS];
   logic [33:0] words [WORDS];
@@ -147,7 +151,22 @@ module scan_tb;
   );
 
   // Watch every SRAM for a clock edge with chip enable
-  bind fakeram7_256x34 scan_sram_watch u_scan_watch (.clk(clk), .ce_in(ce_in));
+  bind fakeram7_256x34 scan_sram_watch u_scan_watch (.clk(clk), .ce_in(ce_in), .we_in(we_in));
+
+  // Watch for an acknowledge without a request, sampled in the high phase
+  // of ctl_clk, after ctl_ack has settled and before the bench moves ctl_req
+  always @(posedge ctl_clk) begin
+    if (ack_watching) begin
+      #(control_half / 2);
+      if (ctl_ack !== 1'b0 && ctl_req !== 1'b1) begin
+        false_acks++;
+        errors++;
+        if (false_acks <= 10) begin
+          $error("scan_tb: ctl_ack=%b at %.1f ns with ctl_req low", ctl_ack, $realtime);
+        end
+      end
+    end
+  end
 
   // Read chain lengths and inversions from the chain list
   task automatic read_chains();
@@ -226,19 +245,48 @@ module scan_tb;
     end
   endtask
 
+  task automatic check_register(input logic [11:0] address, input logic [31:0] expected,
+                                input string name);
+    logic [31:0] data;
+    read_register(address, data);
+    if (data !== expected) begin
+      $error("scan_tb: %s (0x%03h) reads 0x%08h, expected 0x%08h", name, address, data,
+             expected);
+      errors++;
+    end else begin
+      $display("scan_tb: %s reads 0x%08h", name, data);
+    end
+  endtask
+
+  task automatic write_refused(input logic [11:0] address, input logic [31:0] data,
+                               input string name);
+    logic error;
+    logic [31:0] read_data;
+    request(1'b1, address, data, error, read_data);
+    if (error !== 1'b1) begin
+      $error("scan_tb: %s (0x%03h) answered ctl_err=%b, expected a refusal", name, address,
+             error);
+      errors++;
+    end else begin
+      $display("scan_tb: %s refused", name);
+    end
+  endtask
+
   // Load and read one table word (LOAD_LO, LOAD_HI, READ_SEL, READ_LO, READ_HI)
   task automatic load_word(input logic [33:0] word, input logic [31:0] place);
     write_register(12'h000, word[31:0]);
     write_register(12'h001, place | 32'(word[33:32]));
   endtask
 
-  task automatic check_word(input logic [33:0] word, input logic [31:0] place, input string when);
+  task automatic check_word(input logic [33:0] word, input logic [31:0] place, input string when,
+                            output bit kept);
     logic [31:0] low;
     logic [31:0] high;
     write_register(12'h002, place);
     read_register(12'h003, low);
     read_register(12'h004, high);
-    if ({high[1:0], low} !== word) begin
+    kept = {high[1:0], low} === word;
+    if (!kept) begin
       $error("scan_tb: %s, table %0d bank %0d slot %0d reads %h, loaded %h", when,
              place[27:24], place[16], place[15:8], {high[1:0], low}, word);
       errors++;
@@ -265,9 +313,13 @@ module scan_tb;
     int random_state = seed;
     string clock_name = control ? "ctl_clk" : "clk";
     logic pattern [CHAINS][$];
-    for (int chain = first; chain <= last; chain++) begin
+
+    // Run both clocks for the longest chain of either, so that the short
+    // control chain also ends on random data rather than a flushed constant
+    for (int chain = 0; chain < CHAINS; chain++) begin
       longest = chain_length[chain] > longest ? chain_length[chain] : longest;
     end
+
     for (int cycle = 0; cycle < longest + FLUSH; cycle++) begin
       if (control) begin
         @(negedge ctl_clk);
@@ -302,8 +354,16 @@ module scan_tb;
 
   initial begin
     int seed;
+    string exit_order;
+    bit kept;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
+    end
+    if (!$value$plusargs("exit=%s", exit_order)) begin
+      exit_order = "ordered";
+    end
+    if (exit_order != "ordered" && exit_order != "together") begin
+      $fatal(1, "scan_tb: FAIL, +exit=%s, expected ordered or together", exit_order);
     end
     read_chains();
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -321,7 +381,7 @@ module scan_tb;
       load_word(words[index], places[index]);
     end
     for (int index = 0; index < WORDS; index++) begin
-      check_word(words[index], places[index], "before shift");
+      check_word(words[index], places[index], "before shift", kept);
     end
 
     // Shift every chain at 100 MHz in test mode
@@ -336,33 +396,65 @@ module scan_tb;
       shift(1'b1, seed + 1);
     join
 
-    // Leave shift under reset, and hold the resets until test mode has ended,
-    // because the synchronizers hold shifted data until they are reset.
-    $display("scan_tb: leave shift, reset and read the words back");
-    @(negedge ctl_clk);
-    scan_en = 1'b0;
-    rst_n = 1'b0;
-    ctl_rst_n = 1'b0;
-    repeat (4) @(negedge ctl_clk);
-    test_mode = 1'b0;
-    core_half = 0.5;
-    reset_all(4);
+    if (exit_order == "ordered") begin
+      // Leave shift under reset, and hold the resets until test mode has ended,
+      // because the synchronizers hold shifted data until they are reset.
+      $display("scan_tb: leave shift in order, reset and read the words back");
+      @(negedge ctl_clk);
+      scan_en = 1'b0;
+      rst_n = 1'b0;
+      ctl_rst_n = 1'b0;
+      ack_watching = 1'b1;
+      repeat (4) @(negedge ctl_clk);
+      test_mode = 1'b0;
+      core_half = 0.5;
+      reset_all(4);
+    end else begin
+      // Drop test mode together with the resets. The synchronizers and the
+      // access registers still hold shifted data for the first edges, so
+      // this order is expected to fail.
+      $display("scan_tb: leave shift and test mode at once, reset and read the words back");
+      @(negedge ctl_clk);
+      scan_en = 1'b0;
+      test_mode = 1'b0;
+      rst_n = 1'b0;
+      ctl_rst_n = 1'b0;
+      core_half = 0.5;
+      ack_watching = 1'b1;
+      reset_all(4);
+    end
     watching = 1'b0;
-    $display("scan_tb: %0d SRAM clock edges with chip enable from shift to the end of reset",
-             sram_enables);
+    $display("scan_tb: %0d SRAM clock edges with chip enable (%0d writes) %s",
+             sram_enables, sram_writes, "from shift to the end of reset");
     if (sram_enables != 0) begin
       $error("scan_tb: an SRAM was enabled during shift or the reset after it");
       errors++;
     end
+
+    // Check the control port is cleared
+    check_register(12'h010, 32'h0000_0000, "STATUS");
+    check_register(12'h011, 32'h0000_0400, "FLAGS");
+    check_register(12'h002, 32'h0000_0000, "READ_SEL");
+    check_register(12'h004, 32'h0000_0000, "READ_HI");
+
+    // Aim the refused upper half at a loaded word with other upper bits, so
+    // that a write that slips through also shows in the readback
+    write_refused(12'h001, places[0] | {30'd0, ~words[0][33:32]}, "LOAD_HI before LOAD_LO");
+
+    // Read the words back
     for (int index = 0; index < WORDS; index++) begin
-      check_word(words[index], places[index], "after shift");
+      check_word(words[index], places[index], "after shift", kept);
+      words_changed += kept ? 0 : 1;
     end
 
+    $display("scan_tb: exit %s: %0d SRAM enables (%0d writes), %0d words changed, %0d false acks",
+             exit_order, sram_enables, sram_writes, words_changed, false_acks);
     if (errors == 0) begin
-      $display("scan_tb: PASS, %0d chains shifted, %0d table words kept", CHAINS, WORDS);
+      $display("scan_tb: PASS, exit %s, %0d chains shifted, %0d table words kept, port cleared",
+               exit_order, CHAINS, WORDS);
       $finish;
     end else begin
-      $fatal(1, "scan_tb: FAIL, %0d errors", errors);
+      $fatal(1, "scan_tb: FAIL, exit %s, %0d errors", exit_order, errors);
     end
   end
 
