@@ -1838,6 +1838,17 @@ module opn_tb;
     run_cycles(16 * 6);
   endtask
 
+  // Assert the core reset a whole number of cycles from now, a quarter cycle after the falling edge, so that
+  // consecutive offsets move it by exactly one cycle
+  task automatic core_reset_after(input int offset, input int hold_cycles);
+    repeat (offset) @(negedge clk);
+    #(0.25 * period_ns);
+    rst_n = 1'b0;
+    repeat (hold_cycles) @(negedge clk);
+    #(0.25 * period_ns);
+    rst_n = 1'b1;
+  endtask
+
   // Core resets moved across the flight of loads and reads. A load answered without ctl_err must read back.
   task automatic test_reset_race();
     logic [33:0] word;
@@ -1879,8 +1890,7 @@ module opn_tb;
       side_done = 1'b0;
       fork
         begin
-          repeat (offset) @(negedge clk);
-          core_reset_pulse(2 + flow.below(4));
+          core_reset_after(offset, 2 + flow.below(4));
           side_done = 1'b1;
         end
       join_none
@@ -1909,8 +1919,7 @@ module opn_tb;
       side_done = 1'b0;
       fork
         begin
-          repeat (offset) @(negedge clk);
-          core_reset_pulse(2 + flow.below(4));
+          core_reset_after(offset, 2 + flow.below(4));
           side_done = 1'b1;
         end
       join_none
