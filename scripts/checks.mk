@@ -24,3 +24,8 @@ ci:
 .PHONY: signoff
 signoff:
 	bash scripts/signoff.sh
+
+# Copies of the RTL with one control hazard each must fail their bench runs
+.PHONY: check-hazards
+check-hazards:
+	python3 tests/cases/hazard_copies.py --out build/hazards --threads 4

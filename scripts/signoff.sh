@@ -46,6 +46,8 @@ step platform-bad make check-platform-bad
 step clocks make clock-report
 step grid make grid-report
 step scan-shift make scan-sim SCAN_NETLIST=build/flow/final.v
+step scan-shift-bad make scan-sim-bad SCAN_NETLIST=build/flow/final.v
+step hazards make check-hazards
 step four-state make xprop-sim XPROP_NETLIST=build/flow/final.v
 step four-state-bad make xprop-sim-bad XPROP_NETLIST=build/flow/final.v
 
