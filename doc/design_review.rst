@@ -133,3 +133,75 @@ Later changes to the architecture get the same review.
      - serious
      - Reads of the running bank are refused with ``ctl_err``.
      - Bench run ``readback``
+
+Second review
+-------------
+
+A second reading of the plan against the requirements, after the block was
+signed off, raised the cases below. Each was turned into a directed bench run
+or a scan shift run and run on the design as it stood. They are numbered on
+from the first review. Four held without a change. One showed that the
+specification left the exit from scan shift too loose, and was fixed there,
+with no RTL change. Each directed run was also seen to fail
+on an RTL copy that has the hazard (``runs/second_review.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Case
+     - Result
+     - Fix or reason for none
+     - Covered by
+   * - 16
+     - A read of the armed bank is accepted, and ``seq_start`` makes that
+       bank run while the read is on its way. The read then meets the slot
+       counter's fetch at the single SRAM port, and either the schedule runs
+       the wrong word or the read returns one, both with good parity.
+     - held
+     - The refusal is judged in the table, in the cycle of the SRAM access,
+       against that cycle's banks, and the access bus has no stage between
+       the check and the SRAM. The order against the strobe is free and now
+       stated in the specification.
+     - Bench run ``armed_read`` (strobe moved cycle by cycle across the
+       flight of reads of the armed bank and of loads into the running bank)
+   * - 17
+     - The tables of one activation take it at different strobes, so some
+       run the new schedule and others the old one.
+     - held
+     - One register holds the activation and drives all nine tables in the
+       same cycle, and one registered ``seq_start`` feeds all slot counters.
+       The specification now states that every table of the mask changes at
+       the same strobe.
+     - Bench run ``activate_race`` (64 activations of all tables, half with
+       strobes in their flight, every table's bank read at the ports in every
+       cycle)
+   * - 18
+     - A core reset right after a load has been answered drops the SRAM write,
+       so a word answered as written is missing. A read caught in the same
+       way waits forever.
+     - held
+     - The core answers a load or read only after the table's answer, one
+       cycle after the SRAM access, and a core reset before it ends the
+       access with ``ctl_err``.
+     - Bench run ``reset_race`` (core reset moved cycle by cycle across the
+       flight of loads and reads, each load read back)
+   * - 19
+     - Test mode is left with ``test_mode`` lowered as the resets are
+       asserted. The reset synchronizers still hold shifted data for two
+       edges, so shifted access registers write a table, and the control port
+       keeps shifted state that only the control reset clears.
+     - fixed
+     - The specification now gives the exit order: both resets asserted
+       while ``test_mode`` is still 1, ``test_mode`` lowered under them, then
+       released. The loose order enabled SRAMs in every seed tried.
+     - Scan shift simulation of the routed netlist, which also checks that
+       the control port is cleared after the exit
+   * - 20
+     - An insert that names only lane 24 leaves the other half of the ring
+       word open: passed on, zero, or an old lane word.
+     - held
+     - The specification and the model send the unnamed half as zero with the
+       insert's tag, and the station masks it.
+     - Bench run ``ring`` (single-word inserts counted and checked)

@@ -230,9 +230,13 @@ on, and your patterns must follow the chain order and the inversions of
 open while ``scan_en`` is 1, so the gated registers shift too.
 
 While ``test_mode`` is 1 the SRAMs' chip enables are held low, so shift leaves
-the command tables as they were. You must apply a core reset after shift and
-before the first functional cycle. In functional operation ``scan_out`` shows
-the last register of each chain and is not defined.
+the command tables as they were. Leave test mode under both resets: set
+``scan_en`` to 0, assert ``rst_n`` and ``ctl_rst_n`` for at least two cycles of
+each clock with ``test_mode`` still 1, lower ``test_mode`` while both stay
+asserted, then release them. With ``test_mode`` lowered together with the
+resets, a shifted access register can write a table before the reset has
+passed its synchronizer. In functional operation ``scan_out`` shows the last
+register of each chain and is not defined.
 
 Power
 -----

@@ -482,6 +482,16 @@ until the next core reset. Its running bank is its active bank. A load or
 read of the bank that a table is not running is allowed while the other bank
 runs, which is how you reload the idle bank of a ping-pong pair.
 
+A load or read is judged in the core cycle in which it reaches the table's
+SRAM, against the banks of that cycle, and the schedule's read of the running
+bank never shares a cycle with it. A request that is in flight when
+``seq_start`` swaps the banks therefore has a free order. A read of the armed
+bank returns the word that it names, or is refused because the bank now runs.
+A load into the bank that ran is refused, or written because the bank is now
+idle. The schedule always executes its own slot. The core answers a load or
+read only after the SRAM access, so a load answered without ``ctl_err`` has
+been written, even when a core reset follows at once.
+
 Activation
 ~~~~~~~~~~
 
@@ -490,7 +500,9 @@ earlier armed bank. An armed table takes the bank at its next ``seq_start``:
 from slot 0 on it runs the armed bank, and its armed bit clears. Any activation
 whose ``ctl_ack`` has been seen before ``seq_start`` rises is taken at that
 strobe. For an activation still in flight when ``seq_start`` rises, the order
-is free: it is taken at that strobe or at the next one, never in between.
+is free: it is taken at that strobe or at a later one, no later than the first
+strobe after its ``ctl_ack``. Every table in the mask takes it at the same
+strobe, so the tables always change together at slot 0.
 An activation that arrives in the core in the very cycle in which a table
 takes a strobe is taken at the following strobe.
 Repeating an activation is harmless, and activating the bank that already
@@ -571,8 +583,24 @@ Test mode
 In functional operation ``scan_en`` and ``test_mode`` are 0. With
 ``test_mode`` = 1 both reset pins act on their registers directly (without
 the synchronizers), and the SRAMs' chip enables are held low, so scan shift
-leaves the tables' contents as they were. The first functional cycle after
-shift must be preceded by a core reset. Scan chain 15 holds the ``ctl_clk``
+leaves the tables' contents as they were. Scan chain 15 holds the ``ctl_clk``
 registers and chains 0 to 14 the ``clk`` registers. Scan cells have an
 inverting output, so a chain inverts the bit between some cells; the chain
 order and inversions are given by the netlist.
+
+Shift leaves arbitrary values in every register, the reset synchronizers and
+both halves of the control port included. Leave test mode in this order:
+
+1. Set ``scan_en`` to 0 and keep ``test_mode`` at 1.
+2. Drive ``rst_n`` and ``ctl_rst_n`` low and run both clocks for at least two
+   cycles each. The resets act directly, so every register is cleared while
+   the SRAMs stay disabled.
+3. Set ``test_mode`` to 0 while both resets stay low. The synchronizers now
+   hold the asserted reset.
+4. Release both resets as in normal operation.
+
+Both resets are needed, because the control port and the core half of the
+crossing are cleared only by the control reset. If ``test_mode`` falls in the
+same cycle as the resets are asserted, the resets still have to pass their
+synchronizers, and a shifted access register can write a table in the first
+cycles.

@@ -334,8 +334,13 @@ flops after the floorplan and stitched by location after the first global
 placement.
 
 The SRAMs keep their chip enables low while ``test_mode`` is high, so shift
-leaves the table contents as they were. You must apply a core reset after
-shift and before the first functional cycle.
+leaves the table contents as they were. Shift also leaves arbitrary values in
+the reset synchronizers and in both halves of the control port, so test mode
+is left under both resets. ``scan_en`` falls first, both resets are asserted
+and act directly while ``test_mode`` is still 1, ``test_mode`` falls while
+they are held, and the resets are then released through their synchronizers.
+The order is specified in *Operand network interface* (section "Test mode")
+and checked by the scan shift simulation.
 
 Floorplan
 ---------
