@@ -164,8 +164,9 @@ on an RTL copy that has the hazard (``runs/second_review.rst``).
        against that cycle's banks, and the access bus has no stage between
        the check and the SRAM. The order against the strobe is free and now
        stated in the specification.
-     - Bench run ``armed_read`` (strobe moved cycle by cycle across the
-       flight of reads of the armed bank and of loads into the running bank)
+     - Bench run ``races``, first part (strobe moved cycle by cycle across
+       the flight of reads of the armed bank and of loads into the running
+       bank)
    * - 17
      - The tables of one activation take it at different strobes, so some
        run the new schedule and others the old one.
@@ -174,9 +175,9 @@ on an RTL copy that has the hazard (``runs/second_review.rst``).
        same cycle, and one registered ``seq_start`` feeds all slot counters.
        The specification now states that every table of the mask changes at
        the same strobe.
-     - Bench run ``activate_race`` (64 activations of all tables, half with
-       strobes in their flight, every table's bank read at the ports in every
-       cycle)
+     - Bench run ``races``, second part (64 activations of all tables, half
+       with strobes in their flight, every table's bank read at the ports in
+       every cycle)
    * - 18
      - A core reset right after a load has been answered drops the SRAM write,
        so a word answered as written is missing. A read caught in the same
@@ -185,8 +186,8 @@ on an RTL copy that has the hazard (``runs/second_review.rst``).
      - The core answers a load or read only after the table's answer, one
        cycle after the SRAM access, and a core reset before it ends the
        access with ``ctl_err``.
-     - Bench run ``reset_race`` (core reset moved cycle by cycle across the
-       flight of loads and reads, each load read back)
+     - Bench run ``races``, third part (core reset moved cycle by cycle
+       across the flight of loads and reads, each load read back)
    * - 19
      - Test mode is left with ``test_mode`` lowered as the resets are
        asserted. The reset synchronizers still hold shifted data for two
