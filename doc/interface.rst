@@ -593,8 +593,8 @@ both halves of the control port included. Leave test mode in this order:
 
 1. Set ``scan_en`` to 0 and keep ``test_mode`` at 1.
 2. Drive ``rst_n`` and ``ctl_rst_n`` low and run both clocks for at least two
-   cycles each. The resets act directly, so every register is cleared while
-   the SRAMs stay disabled.
+   cycles each. The resets act directly, so every register that a reset
+   reaches is cleared while the SRAMs stay disabled.
 3. Set ``test_mode`` to 0 while both resets stay low. The synchronizers now
    hold the asserted reset.
 4. Release both resets as in normal operation.

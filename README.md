@@ -61,7 +61,12 @@ full run had failed `drc`, `crossings`, `power`, `ir` and `record`, each for
 a cause that was fixed (`runs/signoff_first.rst`).
 
 The RTL is frozen at commit 3da6505. No report, review or failing test since
-has called for an RTL change, and later changes need one.
+has called for an RTL change, and later changes need one. A second review of
+the plan raised five cases of requests meeting strobes, resets and the scan
+exit. Each became a directed run on the design as it stood: four held, and one
+led to a stricter exit order from scan shift in the specification, with no
+RTL change (`doc/design_review.rst`, items 16 to 20, and
+`runs/second_review.rst`).
 
 Known weaknesses:
 
@@ -73,6 +78,12 @@ Known weaknesses:
   file allowed, so the planned size was corrected and no logic was added.
 - Hold repair needs about four buffers at each input-port register, because
   the platform bars the delay cells.
+- While an activation is in flight at a strobe, the reference model cannot
+  tell which strobe takes it, so that part of the `races` run checks each
+  table's bank at the ports rather than every operand.
+- A scan exit that lowers `test_mode` together with the resets enabled and
+  wrote SRAMs in every seed tried. The interface forbids that order, and the
+  design relies on the tester to keep it.
 
 ## Using the repository
 
@@ -86,6 +97,7 @@ steps they run are described in `tools/README.rst`.
 |---|---|
 | `make ci` | The test command: function sign-off (bench, coverage, mutants), flow through placement with its checks, equivalence, early sign-off, and the floorplan, scan and Vt checks |
 | `make bench` | The self-checking testbench, every run |
+| `make check-hazards` | RTL copies with the reviewed control hazards, each of which its bench run must fail |
 | `make place` | Synthesis, floorplan, scan insertion and placement |
 | `make final gds` | Clock trees, routing, fill, extraction and the GDS |
 | `make views` | Hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC |
