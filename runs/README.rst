@@ -83,3 +83,12 @@ something has its own record beside this table.
      - 0
      - 6,144.8 um2 cells, 53.5%
      - ``signoff_record.rst``
+   * - Full sign-off after the second review, clean checkout
+     - sign-off
+     - +86.7
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 6,144.8 um2 cells, 53.5%
+     - ``signoff_record.rst``, ``second_review.rst``

@@ -3,7 +3,8 @@ Own checks on the routed block
 
 These are the project's own checks of the targets that the sign-off command
 does not measure, run on the routed block of ``make final`` and its GDS, the
-same database that the first full sign-off judged. Each one was also run on a
+same database that the first full sign-off judged. The scan and hazard rows
+are from the clean rebuild after the second review (``signoff_record.rst``). Each one was also run on a
 bad input and failed there, as the ``-bad`` targets show.
 
 .. list-table::
@@ -32,11 +33,21 @@ bad input and failed there, as the ``-bad`` targets show.
      - ``make check-platform``
      - PASS
      - A copy with M8 fails
-   * - Scan shift through every chain, tables kept across shift
+   * - Scan shift through every chain, tables kept across shift, control
+       port cleared by the specified exit
      - ``make scan-sim SCAN_NETLIST=build/flow/final.v``
-     - PASS: 1,029 bits shifted with none wrong, 0 SRAM clock edges with
-       chip enable from shift to the end of reset, 18 words read back
-     - Wrong chain lengths fail
+     - PASS: 1,431 bits compared with none wrong (965 on ``clk``, 466 on
+       ``ctl_clk``), 0 SRAM clock edges with chip enable from shift to the
+       end of reset, no ``ctl_ack`` without a request, ``STATUS`` 0,
+       ``FLAGS`` 0x400, ``READ_SEL`` 0, ``READ_HI`` 0, ``LOAD_HI`` refused,
+       18 words read back
+     - Wrong chain lengths fail, and ``make scan-sim-bad`` (``test_mode``
+       lowered with the resets) fails with 6 SRAM enables
+   * - Bench runs catch the reviewed control hazards
+     - ``make check-hazards``
+     - PASS: four RTL copies, each failed by its run (``second_review.rst``)
+     - A copy whose hazard goes unseen fails the check, as the first version
+       of the reset race showed
    * - No control output unknown after reset (four states, from all X)
      - ``make xprop-sim XPROP_NETLIST=build/flow/final.v``
      - PASS: every output but ``scan_out`` defined for 300 ``ctl_clk``

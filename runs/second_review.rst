@@ -66,7 +66,7 @@ and runs the part aimed at it:
      - ``ring``
      - FAIL, ``ring_out`` upper half not zero
 
-The third copy passed at first. The shared reset pulse waited a random part
+The third copy passed at first. The bench's general reset pulse waited a random part
 of a cycle, so consecutive offsets sometimes moved the reset by two cycles
 and skipped the one cycle in which a reset meets the write. The run now
 asserts the reset exactly a whole number of cycles after the request. The

@@ -64,3 +64,29 @@ came out byte for byte equal to those of the recorded run. The sign-off took
    signoff: scan-shift: pass (3 s)
    signoff: four-state: pass (17 s)
    16 passed, 0 failed
+
+After the second review
+-----------------------
+
+The second review (``second_review.rst``) changed the bench, the scan
+simulation, the own checks and the documents, and no RTL, constraint or flow
+script. ``make signoff`` ran again from a clean checkout of commit e34d6ca
+with 8 cores. It rebuilt the layout, GDS and views in 209 s, with a netlist
+and DEF byte for byte equal to the recorded run's. The sign-off took 2,363 s.
+The ``bench`` and ``gatesim`` checks now include the ``races`` run (12 runs in
+all), and the record check held every figure to ``signoff.csv``.
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 1359 s
+   PASS  gatesim      24 of 24 items passed, 2352 s
+   PASS  mutants      2 of 2 items passed, 2354 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS opn: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff: scan-shift: pass (2 s)
+   signoff: scan-shift-bad: pass (2 s)
+   signoff: hazards: pass (317 s)
+   18 passed, 0 failed
+
+The same two mutants survive as before. A CI run in a clean clone of the same
+commit passed all 11 steps.

@@ -51,10 +51,10 @@ tables) is an estimate, and the SRAM is a black box in the GDS.
 
 ## Status
 
-**Signed off.** `make signoff` from a clean checkout of commit 94950da rebuilt
+**Signed off.** `make signoff` from a clean checkout of commit e34d6ca rebuilt
 every result (layout, GDS and views) and gave **SIGNOFF PASS opn: 29 passed**,
 with the `record` check holding the main figures within 2% of
-`runs/signoff.csv`, and all 16 steps of the project's own checks passed
+`runs/signoff.csv`, and all 18 steps of the project's own checks passed
 (`runs/signoff_record.rst`, `runs/own_checks.rst`). The clean rebuild gave a
 netlist and DEF byte for byte equal to those of the recorded run. The first
 full run had failed `drc`, `crossings`, `power`, `ir` and `record`, each for
