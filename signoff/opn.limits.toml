@@ -3,8 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size about 51,000 cells; held at twice that, since synthesis settings alone move the count by half
-cells = 102000
+# Planned size corrected at the first synthesis to about 30,000 cells at RF_ENTRIES = 8; held at twice that, since synthesis settings alone move the count by half
+cells = 60000
 
 [limits]
 ir_drop_pct = 3.0
@@ -92,3 +92,8 @@ min = 26.0
 figure = "throughput_gbps"
 value = "bench_moves_per_cycle * 32 / period_ns"
 min = 832.0
+
+# Outline at RTL freeze: the 1.3:1 core at 47% starting utilization of the frozen netlist (178.3 x 137.2 um) with its die margin
+[[goal]]
+figure = "die_area_um2"
+max = 25200.0
