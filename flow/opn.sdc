@@ -45,6 +45,10 @@ if {$mode eq "func"} {
     set_case_analysis 1 [get_ports scan_en]
     # Scan shift: reset pins bypass their synchronizers
     set_case_analysis 1 [get_ports test_mode]
+    # The test protocol holds both resets inactive through shift, so their
+    # direct paths to the register reset pins carry no transition to time
+    set_case_analysis 1 [get_ports rst_n]
+    set_case_analysis 1 [get_ports ctl_rst_n]
 }
 
 # Drivers and loads
@@ -111,23 +115,25 @@ set_input_delay -min 0 {*}$control [get_ports {scan_in[15]}]
 set_output_delay -max $control_test_delay {*}$control [get_ports {scan_out[15]}]
 set_output_delay -min 0 {*}$control [get_ports {scan_out[15]}]
 
-# Resets
-set_input_delay -max 0 {*}$core [get_ports rst_n]
-set_input_delay -min 0 {*}$core [get_ports rst_n]
-set_input_delay -max 0 {*}$control [get_ports ctl_rst_n]
-set_input_delay -min 0 {*}$control [get_ports ctl_rst_n]
+# Resets, timed in functional operation only
+if {$mode eq "func"} {
+    set_input_delay -max 0 {*}$core [get_ports rst_n]
+    set_input_delay -min 0 {*}$core [get_ports rst_n]
+    set_input_delay -max 0 {*}$control [get_ports ctl_rst_n]
+    set_input_delay -min 0 {*}$control [get_ports ctl_rst_n]
 
-# The core reset is asynchronous and enters through two-flop synchronizers.
-# Bound its wire to their first stage at one core period.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
-# Hold is not defined for an asynchronous reset pin
-set_false_path -hold -from [get_ports rst_n]
+    # The core reset is asynchronous and enters through two-flop synchronizers.
+    # Bound its wire to their first stage at one core period.
+    set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+    # Hold is not defined for an asynchronous reset pin
+    set_false_path -hold -from [get_ports rst_n]
 
-# The control reset is asynchronous and enters synchronizers in both domains.
-# Bound it like the core reset, which also covers its crossing into clk.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports ctl_rst_n]
-# Hold is not defined for an asynchronous reset pin
-set_false_path -hold -from [get_ports ctl_rst_n]
+    # The control reset is asynchronous and enters synchronizers in both domains.
+    # Bound it like the core reset, which also covers its crossing into clk.
+    set_max_delay 1000 -ignore_clock_latency -from [get_ports ctl_rst_n]
+    # Hold is not defined for an asynchronous reset pin
+    set_false_path -hold -from [get_ports ctl_rst_n]
+}
 
 # Clock domain crossings
 # Request, acknowledge and held data cross through opn_sync: bound the data at one core period
