@@ -9,13 +9,52 @@ source flow/routing.tcl
 
 # Build both trees from LVT buffers. The SRAM clock pins hang behind their
 # own clock gates, whose clock pins are sinks of the register tree like those
-# of every other gate, so the SRAMs share its insertion delay. The clock nets
-# get no non-default rule, because sign-off reads the DEF with the kit's full
-# stack, where a rule that names no M8 and M9 does not parse.
+# of every other gate, so the SRAMs share its insertion delay.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
     BUFx16f_ASAP7_75t_L}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L -apply_ndr none \
     {*}$cts_options
+
+# Give the trunks double spacing on the clock layers, away from the buses
+# beside them. Nets that reach registers, clock gates or SRAMs keep the
+# default rule for pin access.
+create_ndr -name CLOCK_TRUNK -spacing {M1:M3 *1 M4:M7 *2} -width {M1:M7 *1}
+set block [ord::get_db_block]
+set pending {}
+foreach port {clk ctl_clk} {
+    lappend pending [$block findNet $port]
+}
+set trunks {}
+set leaves 0
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set next {}
+    set leaf 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
+            set leaf 1
+            continue
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend next [$output getNet]
+            }
+        }
+    }
+    if {$leaf} {
+        incr leaves
+    } else {
+        lappend trunks $net
+    }
+    lappend pending {*}$next
+}
+foreach net $trunks {
+    assign_ndr -ndr CLOCK_TRUNK -net [$net getName]
+}
+puts "cts: [llength $trunks] trunk nets with the rule CLOCK_TRUNK, $leaves leaf nets without"
 
 # Take the port budgets from the mean clock arrival of the built tree
 set ::clock_tree_built 1

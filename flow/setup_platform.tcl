@@ -43,3 +43,12 @@ while {[gets $rc_in line] >= 0} {
 close $rc_in
 close $rc_out
 puts "setup_platform: wrote [file join $out_dir layer_rc.tcl]"
+
+# Link the cell and SRAM views beside the technology, so that sign-off reads
+# the layout with the same LEF files as the flow
+foreach name {asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_256x34.lef} {
+    set link [file join $out_dir $name]
+    file delete $link
+    file link -symbolic $link [file join $kit lef $name]
+    puts "setup_platform: linked $link"
+}

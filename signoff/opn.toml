@@ -17,6 +17,11 @@ sdc = ["flow/opn.sdc"]
 name = "shift"
 sdc = ["flow/opn.sdc"]
 
+# Read the layout with the technology it was built on, cut to M7
+[platform]
+lef = ["build/platform/asap7_tech_m7.lef", "build/platform/asap7sc7p5t_28_L_1x_220121a.lef",
+    "build/platform/asap7sc7p5t_28_SL_1x_220121a.lef", "build/platform/fakeram7_256x34.lef"]
+
 [[macro]]
 name = "fakeram7_256x34"
 model = ["tb/fakeram7_256x34.sv"]
