@@ -2,12 +2,14 @@
 
 source flow/common.tcl
 
-# Run the hook on the stage before, where the hook exists
+# Run the hooks on the stage before, where they exist
 load_stage $::env(HOOK_IN)
-if {[file exists $::env(HOOK_SCRIPT)]} {
-    puts "hook: running $::env(HOOK_SCRIPT)"
-    source $::env(HOOK_SCRIPT)
-} else {
-    puts "hook: no $::env(HOOK_SCRIPT), design passed on unchanged"
+foreach script $::env(HOOK_SCRIPT) {
+    if {[file exists $script]} {
+        puts "hook: running $script"
+        source $script
+    } else {
+        puts "hook: no $script, design passed on unchanged"
+    }
 }
 save_stage $::env(HOOK_OUT)

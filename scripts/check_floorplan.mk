@@ -19,7 +19,7 @@ CHECK_FLOORPLAN_ARGS = \
 	$(if $(CHECK_HALO),--halo $(CHECK_HALO)) \
 	--chains $(CHECK_CHAINS)
 
-.PHONY: check-floorplan check-floorplan-bad
+.PHONY: check-floorplan check-floorplan-bad check-spares-bad
 
 check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py $(CHECK_FLOORPLAN_ARGS) --def $(CHECK_DEF)
@@ -34,3 +34,14 @@ check-floorplan-bad:
 	if [ $$status -eq 0 ]; then echo "check-floorplan-bad: the check passed a turned SRAM"; exit 1; fi
 	grep -q "FAIL macro orientation" $(CHECK_DIR)/macro_r90.log
 	@echo "check-floorplan-bad: the check failed on the turned SRAM, as it must"
+
+# Take one spare group's tie away, and pass only if the check then fails on it
+check-spares-bad:
+	mkdir -p $(CHECK_DIR)
+	sed 's/- spare_0_0_tie TIELOx1/- spare_0_0_tie TIEHIx1/' $(CHECK_DEF) > $(CHECK_DIR)/spare_tie_high.def
+	$(PYTHON) scripts/check_floorplan.py $(CHECK_FLOORPLAN_ARGS) \
+		--def $(CHECK_DIR)/spare_tie_high.def > $(CHECK_DIR)/spare_tie_high.log; \
+	status=$$?; cat $(CHECK_DIR)/spare_tie_high.log; \
+	if [ $$status -eq 0 ]; then echo "check-spares-bad: the check passed a group tied high"; exit 1; fi
+	grep -q "FAIL spare cells" $(CHECK_DIR)/spare_tie_high.log
+	@echo "check-spares-bad: the check failed on the group tied high, as it must"

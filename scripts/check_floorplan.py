@@ -18,6 +18,8 @@ BOTTOM_LAYER = "M2"
 CHAIN_COUNT = 16
 CONTROL_CHAIN = 15
 PIN_SIDE_SLACK_UM = 0.5
+SPARE_GROUPS = 48
+SPARE_PREFIX = "spare_"
 
 # Pin edges by port name
 PIN_SIDES = [
@@ -421,6 +423,14 @@ def check_size(report, design, macros, netlist):
                  f"/ {core_area:.0f} um2 core, {sum(counts.values())} instances "
                  f"(target {UTILIZATION}% +-{UTILIZATION_TOLERANCE})")
 
+    spares = {name: component for name, component in design.components.items()
+              if name.startswith(SPARE_PREFIX)}
+    spare_area = sum(macros[component["master"]].width * macros[component["master"]].height
+                     for component in spares.values())
+    with_spares = 100.0 * (cell_area + macro_area + spare_area) / core_area
+    print(f"check_floorplan: utilization {utilization:.2f}% without spare cells, {with_spares:.2f}% "
+          f"with {len(spares)} spare cells of {spare_area:.1f} um2", flush=True)
+
 
 def core_box(design):
     boxes = [(x, y, x + count * step, y) for _, x, y, count, step in design.rows]
@@ -560,10 +570,42 @@ def check_layers(report, design, layers, minimum, maximum):
                  else "below " + BOTTOM_LAYER + ": " + ", ".join(low_pins))
 
 
+def check_spares(report, design, macros):
+    """Spare groups: each with its tie, inputs tied low, outputs open."""
+    groups = defaultdict(list)
+    for name in design.components:
+        match = re.match(rf"^{SPARE_PREFIX}(\d+)_(\d+)_", name)
+        if match:
+            groups[match.groups()].append(name)
+    faults = []
+    for group, names in sorted(groups.items()):
+        tie = f"{SPARE_PREFIX}{group[0]}_{group[1]}_tie"
+        low = design.pin_net.get((tie, "L"))
+        if low is None or not design.components.get(tie, {}).get("master", "").startswith("TIELO"):
+            faults.append(f"group {group} has no tie-low net")
+            continue
+        for name in names:
+            if name == tie:
+                continue
+            macro = macros[design.components[name]["master"]]
+            for pin, direction in macro.pins.items():
+                net = design.pin_net.get((name, pin))
+                if direction == "INPUT" and pin != "CLK" and net != low:
+                    faults.append(f"{name}/{pin} on {net}, not {low}")
+                if direction == "OUTPUT" and net is not None:
+                    faults.append(f"{name}/{pin} drives {net}")
+    count = sum(len(names) for names in groups.values())
+    report.check(len(groups) == SPARE_GROUPS and not faults, "spare cells",
+                 f"{len(groups)} groups, {count} cells, inputs tied low, outputs open"
+                 if len(groups) == SPARE_GROUPS and not faults
+                 else f"{len(groups)} groups of {SPARE_GROUPS}; " + "; ".join(faults[:5]))
+
+
 def check_chains(report, design, macros, chain_file):
     scan_cells = {name for name, component in design.components.items()
                   if "SI" in macros[component["master"]].pins
-                  and "SE" in macros[component["master"]].pins}
+                  and "SE" in macros[component["master"]].pins
+                  and not name.startswith(SPARE_PREFIX)}
     plain = sorted(name for name, component in design.components.items()
                    if SEQUENTIAL.match(component["master"])
                    and not component["master"].startswith(("SDF", "ICG")))
@@ -612,6 +654,13 @@ def check_chains(report, design, macros, chain_file):
                  f"{len(placed)} of {len(scan_cells)} scan cells, each in exactly one chain"
                  if not twice and not missing
                  else f"{len(missing)} in no chain, {len(twice)} in several")
+
+    spare_flops = sorted(name for name in design.components
+                         if name.startswith(SPARE_PREFIX) and SEQUENTIAL.match(design.components[name]["master"]))
+    chained = [name for name in spare_flops if name in placed]
+    report.check(bool(spare_flops) and not chained, "spare flops out of chains",
+                 f"{len(spare_flops)} spare flops, none in a chain" if spare_flops and not chained
+                 else f"{len(spare_flops)} spare flops, {len(chained)} in a chain")
 
     lengths = [len(chains[chain]) for chain in range(CONTROL_CHAIN)]
     report.check(max(lengths) - min(lengths) <= 1, "chain balance",
@@ -668,6 +717,7 @@ def main():
     check_macros(report, design, macros, halo[0], halo[-1])
     check_pins(report, design)
     check_layers(report, design, layers, settings.get("min_layer"), settings.get("max_layer"))
+    check_spares(report, design, macros)
     check_chains(report, design, macros, args.chains)
 
     if report.failures:

@@ -45,6 +45,7 @@ step early signoff run -j "${CI_CORES:-8}" signoff/opn.toml --early build/flow/3
 # Floorplan, scan and threshold-voltage targets
 step floorplan make check-floorplan
 step floorplan-bad make check-floorplan-bad
+step spares-bad make check-spares-bad
 step vt make check-vt
 step vt-bad make check-vt-bad
 

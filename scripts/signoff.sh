@@ -37,6 +37,7 @@ step signoff signoff run -j "$cores" signoff/opn.toml --out build/signoff/opn
 # Own checks of the targets that the sign-off command does not measure
 step floorplan make check-floorplan CHECK_DEF=build/flow/final.def
 step floorplan-bad make check-floorplan-bad CHECK_DEF=build/flow/final.def
+step spares-bad make check-spares-bad CHECK_DEF=build/flow/final.def
 step vt make check-vt VT_NETLIST=build/flow/final.v
 step vt-bad make check-vt-bad VT_NETLIST=build/flow/final.v
 step gds-layers make check-gds
