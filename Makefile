@@ -13,7 +13,7 @@ RTL_FILES := rtl/opn_pkg.sv $(filter-out rtl/opn_pkg.sv,$(sort $(wildcard rtl/*.
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
 .PHONY: platform check-platform check-platform-bad synth floorplan global-place place route-trial \
-	picture grid-report cts global-route route final clock-report timing-report \
+	picture grid-report cts global-route route route-eco final clock-report timing-report exception-report \
 	ci-flow ci-equiv clean-flow
 
 # Reduced technology
@@ -45,9 +45,11 @@ grid-report: $(FLOW_DIR)/grid_report.txt
 cts: $(FLOW_DIR)/4_cts.odb
 global-route: $(FLOW_DIR)/5_1_global_route.odb
 route: $(FLOW_DIR)/5_2_route.odb
+route-eco: $(FLOW_DIR)/5_3_eco.odb
 final: $(FLOW_DIR)/final.odb
 clock-report: $(FLOW_DIR)/4_cts.clocks.txt $(FLOW_DIR)/final.clocks.txt
 timing-report: $(FLOW_DIR)/final.timing.txt
+exception-report: $(FLOW_DIR)/exceptions.txt
 
 clean-flow:
 	rm -rf $(FLOW_DIR) $(PLATFORM_DIR)

@@ -2,7 +2,7 @@
 
 source flow/common.tcl
 source flow/corners.tcl
-load_built_stage 5_2_route
+load_built_stage 5_3_eco
 
 # Fill every gap in the rows, with fill of the neighbours' threshold voltage.
 # Decap cells stay out, since cells added after routing must not come near

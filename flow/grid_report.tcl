@@ -1,9 +1,9 @@
 # Power grid report
 
-# Load the placement at the typical corner
+# Load the final layout at the typical corner
 source flow/platform.tcl
 set flow_dir build/flow
-set stage 3_place
+set stage final
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
 read_lef $macro_lef
