@@ -80,13 +80,13 @@ $(FLOW_DIR)/3_1_global_place.odb $(FLOW_DIR)/3_1_global_place.def $(FLOW_DIR)/3_
 	@grep -h "^worst slack\|^tns" $(FLOW_DIR)/3_1_global_place.log
 
 # Scan stitch hook, after the first global placement
-$(FLOW_DIR)/3_2_scan_stitch.sum: $(FLOW_DIR)/3_1_global_place.def flow/hook.tcl $(wildcard flow/scan_stitch.tcl) \
+$(FLOW_DIR)/3_2_scan_stitch.sum: $(FLOW_DIR)/3_1_global_place.def flow/hook.tcl $(wildcard flow/scan_stitch.tcl) flow/spares.tcl \
 		$(LAYOUT_FILES) FORCE
 	$(call record_inputs,$(LAYOUT_VERSION))
 
 $(FLOW_DIR)/3_2_scan_stitch.odb $(FLOW_DIR)/3_2_scan_stitch.def $(FLOW_DIR)/3_2_scan_stitch.v &: $(FLOW_DIR)/3_2_scan_stitch.sum
-	$(call run_layout,3_2_scan_stitch,flow/hook.tcl,HOOK_IN=3_1_global_place HOOK_OUT=3_2_scan_stitch HOOK_SCRIPT=flow/scan_stitch.tcl)
-	@grep -h "^hook:\|^scan_stitch: core" $(FLOW_DIR)/3_2_scan_stitch.log
+	$(call run_layout,3_2_scan_stitch,flow/hook.tcl,HOOK_IN=3_1_global_place HOOK_OUT=3_2_scan_stitch HOOK_SCRIPT="flow/scan_stitch.tcl flow/spares.tcl")
+	@grep -h "^hook:\|^scan_stitch: core\|^spares:" $(FLOW_DIR)/3_2_scan_stitch.log
 
 $(FLOW_DIR)/3_place.sum: $(FLOW_DIR)/3_2_scan_stitch.def flow/place.tcl $(LAYOUT_FILES) FORCE
 	$(call record_inputs,$(LAYOUT_VERSION))
@@ -103,7 +103,7 @@ $(FLOW_DIR)/3_place.congestion.txt: $(FLOW_DIR)/3_place.def flow/route_trial.tcl
 	@cat $@
 
 # IR drop and the routing tracks that the grid takes
-$(FLOW_DIR)/grid_report.txt: $(FLOW_DIR)/3_place.def flow/grid_report.tcl $(LAYOUT_FILES)
+$(FLOW_DIR)/grid_report.txt: $(FLOW_DIR)/final.def flow/grid_report.tcl $(LAYOUT_FILES)
 	$(call run_layout,grid_report,flow/grid_report.tcl)
 	@cat $@
 
@@ -184,8 +184,16 @@ $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/5_2_route.def $(FLOW_DIR)/5_2_route.v &: $
 	$(call run_layout,5_2_route,flow/route.tcl,$(REPAIR_ENV))
 	@grep -h "^route:\|DRT-0199" $(FLOW_DIR)/5_2_route.log | tail -4
 
+# Timing ECO on the extracted wires, which passes a closed layout on unchanged
+$(FLOW_DIR)/5_3_eco.sum: $(FLOW_DIR)/5_2_route.def flow/route_eco.tcl $(REPAIR_FILES) $(KIT_DIR)/rcx_patterns.rules FORCE
+	$(call record_inputs,$(LAYOUT_VERSION))
+
+$(FLOW_DIR)/5_3_eco.odb $(FLOW_DIR)/5_3_eco.def $(FLOW_DIR)/5_3_eco.v &: $(FLOW_DIR)/5_3_eco.sum
+	$(call run_layout,5_3_eco,flow/route_eco.tcl,$(REPAIR_ENV))
+	@grep -h "^eco:\|DRT-0199" $(FLOW_DIR)/5_3_eco.log | tail -4
+
 # Fill, final views and extraction
-$(FLOW_DIR)/final.sum: $(FLOW_DIR)/5_2_route.def flow/finish.tcl $(REPAIR_FILES) $(KIT_DIR)/rcx_patterns.rules FORCE
+$(FLOW_DIR)/final.sum: $(FLOW_DIR)/5_3_eco.def flow/finish.tcl $(REPAIR_FILES) $(KIT_DIR)/rcx_patterns.rules FORCE
 	$(call record_inputs,$(LAYOUT_VERSION))
 
 $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef &: $(FLOW_DIR)/final.sum
@@ -207,3 +215,13 @@ $(FLOW_DIR)/final.timing.txt: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.spef flow/
 	@mv $@.new $@
 	@cat $@
 
+
+# Endpoints under each timing exception, by mode
+$(FLOW_DIR)/exceptions.txt: $(FLOW_DIR)/final.def flow/exception_report.tcl $(LAYOUT_FILES)
+	@for mode in func shift; do \
+		REPORT_MODE=$$mode laypnr -exit -no_splash -threads $(THREADS) flow/exception_report.tcl \
+			> $(FLOW_DIR)/exceptions_$$mode.log 2>&1 \
+			|| { tail -20 $(FLOW_DIR)/exceptions_$$mode.log; echo "exception report: FAIL"; exit 1; }; \
+	done
+	@cat $(FLOW_DIR)/exceptions_func.txt $(FLOW_DIR)/exceptions_shift.txt > $@
+	@cat $@
