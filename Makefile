@@ -59,6 +59,7 @@ include tools/flow.mk
 -include tools/scan.mk
 -include tools/xprop.mk
 include scripts/check_floorplan.mk
+include scripts/clock_rule.mk
 include scripts/checks.mk
 include scripts/views.mk
 include tools/views.mk

@@ -45,6 +45,8 @@ step gds-layers-bad make check-gds-bad
 step platform make check-platform
 step platform-bad make check-platform-bad
 step clocks make clock-report
+step clock-rule make check-clock-rule
+step clock-rule-bad make check-clock-rule-bad
 step grid make grid-report
 step scan-shift make scan-sim SCAN_NETLIST=build/flow/final.v
 step scan-shift-bad make scan-sim-bad SCAN_NETLIST=build/flow/final.v
