@@ -31,6 +31,14 @@ puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, u
     $cell_area $macro_area $core_width $core_height \
     [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
+# Stop on a netlist that no longer fits the outline frozen with the RTL. A
+# change after the freeze goes in as an ECO on the frozen layout.
+set frozen_core {178.308 137.160}
+if {abs($core_width - [lindex $frozen_core 0]) > 0.001 || abs($core_height - [lindex $frozen_core 1]) > 0.001} {
+    error [format "floorplan: core %.3f x %.3f um differs from the frozen %s um" \
+        $core_width $core_height [join $frozen_core " x "]]
+}
+
 # Leave a margin of whole sites and rows between core and die
 set margin_x [expr {20 * $site_width}]
 set margin_y [expr {4 * $row_height}]
