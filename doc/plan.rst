@@ -305,6 +305,118 @@ The core half of the crossing is reset by the control reset and not by the
 core reset, so a core reset can neither cut a response short nor leave a
 request to run twice.
 
+Clock tree
+----------
+
+Both trees are built from LVT buffers (BUFx4 to BUFx16f) with a skew bound of
+30 ps. The SRAM clock pins hang behind their own clock gates, whose clock pins
+are sinks of the register tree like those of every other gate, so the SRAMs
+share the registers' insertion delay.
+
+The nets above the leaf level, from the clock pin to the last buffer before a
+register, clock gate or SRAM, get the non-default rule ``CLOCK_TRUNK``. Leaf
+nets keep the default rule, because they end on cell pins in dense rows where
+extra spacing costs pin access.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Layers
+     - Width
+     - Spacing
+     - Reason
+   * - M1 to M3
+     - Default
+     - Default
+     - Only the vias down to the buffer pins
+   * - M4, M5
+     - 0.024 um (default)
+     - 0.048 um (double)
+     - Trunks beside source-bus and lane bits
+   * - M6, M7
+     - 0.032 um (default)
+     - 0.064 um (double)
+     - Trunks beside source-bus and lane bits
+
+In the signed-off layout the rule covers 37 trunk nets with 1,638 um of wire.
+The longest two, near the root of the core tree, carry about 200 um each and run
+across the crossbar band, beside bits of the source bus and the lane words
+that can all switch in the same cycle. At the default spacing about half of a
+wire's capacitance is to its neighbours, so a bus edge moves the trunk's
+arrival by a share of that. Double spacing leaves one free track on each side
+and cuts the coupling to the nearest aggressors by about half, for two tracks
+of each layer along the trunk instead of one.
+
+Width stays at the default. A 100 um branch on M5 (19.3 ohm and 0.17 fF a
+micron) has an Elmore delay of about 16 ps, so a double width would gain at
+most about 8 ps of slew on the longest branches, while the clock slew at the
+registers is 41 ps at the slow corner against the 60 ps limit. A wider wire
+would also leave the 48 nm and 64 nm track grids, and the router would then
+have to block a third track.
+
+Spare cells
+-----------
+
+A block of this kind gets its late functional fixes by metal only, so 48
+groups of spare cells are placed with the logic. Each group holds the cells
+that the likely fixes need: a changed select or enable, an extra term in a
+decode, a parity fix, a buffer for a longer wire, and one register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 62
+
+   * - Cell
+     - Count
+     - Use
+   * - ``INVx2``
+     - 2
+     - Inversions, and the select of a multiplexer
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - Gating and decode terms
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - Two-term and-or logic
+   * - ``AO22x1``
+     - 1
+     - A two-input multiplexer with a spare inverter, since the library has no
+       multiplexer cell
+   * - ``XOR2x1``
+     - 1
+     - Parity and compare fixes
+   * - ``BUFx4``
+     - 1
+     - A buffer for a rewired net
+   * - ``SDFHx1``
+     - 1
+     - A scan-capable register
+   * - ``TIELOx1``
+     - 1
+     - Ties every input of the group low
+
+The groups stand on a grid of 8 columns by 6 rows, 22.3 um by 22.9 um apart,
+so that no logic lies more than about 23 um (Manhattan) from a group. A fix
+wire of that length on M3 or M4 adds about 5 fF and 10 ps to 20 ps at the
+slow corner, which the setup slack of the layout covers. A grid point that
+falls on an SRAM or its keep-out moves to the nearer free side. The grid
+covers the cluster columns, the crossbar band, the ring strip and the control
+block. The placement names the unit whose cells lie nearest to each group:
+29 groups lie beside register files, 8 in the crossbar band, 6 beside the
+table channels, 2 in the control block, 2 beside the result registers and 1
+beside the ring station. The 48 groups hold 624 cells and ties of 75.6 um2,
+1.6% of the netlist's cell area and 0.3% of the core.
+
+The groups are added after the scan chains are stitched, so their flops join
+no chain, and each group's tie cell holds all its inputs low. Outputs are
+left open. The flops take their clock from ``clk``, or from ``ctl_clk`` in the
+control block, so that a metal fix can use them without a new clock wire and
+the clock tree balances them with the other registers. The gates and the tie
+cells are kept from the repairs by a don't-touch, while the flops stay free,
+since the tree builder must reach their clock pins. A metal-only change finds
+them by their names (``spare_<row>_<column>_<kind>_<index>``).
+
 Scan
 ----
 
@@ -354,6 +466,14 @@ which at 1.3:1 is about 180 um wide and 139 um high. The flow recomputes the
 outline from the netlist that enters the floorplan. The first synthesis gave
 4,744 um2 of cells, so the core is 178.3 um x 137.2 um, and the four columns
 are 37.86 um wide with an east strip of 26.86 um.
+
+This outline was frozen with the RTL. With a margin of 20 sites and 4 rows
+around the core, the die is 180.468 um x 139.320 um, or 25,142.8 um2. The
+floorplan script still derives the core from the netlist, and it stops when
+the result differs from the frozen outline, so a change after the freeze goes
+in as an ECO on the frozen layout. The spare cells are placed inside the
+outline after the first placement and are not counted in the 47%. With them
+the utilization is 47.3%.
 
 The widths inside the core are set by the tables. A facing pair of banks takes
 2 x 8.93 um + 7 um = 24.9 um, and a cluster column holds its pair, its register
@@ -573,6 +693,61 @@ period (worst slack of -50 ps or better), with scan flops, clock gates, OCV and
 uncertainty in. Hold is the larger risk. All input ports, all SRAM inputs
 (50 ps hold) and all shift paths need repair at the fast corner, so hold is
 planned from the first placement.
+
+Timing exceptions
+-----------------
+
+Each exception covers only the paths that its reason names. The counts come
+from ``make exception-report`` on the final layout, which counts the distinct
+endpoints that each exception selects.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 36 12 42
+
+   * - Mode
+     - Exception
+     - Endpoints
+     - Reason
+   * - func
+     - Case analysis 0 on ``scan_en`` and ``test_mode``
+     - (mode)
+     - Functional operation: scan muxes pass data, resets pass their
+       synchronizers
+   * - func
+     - Maximum delay 1000 ps and no hold from ``rst_n``
+     - 2
+     - Asynchronous pin into the first stages of its synchronizers
+   * - func
+     - Maximum delay 1000 ps and no hold from ``ctl_rst_n``
+     - 4
+     - Asynchronous pin into the first stages of its synchronizers in both
+       domains
+   * - both
+     - Maximum delay 1000 ps and no hold from ``ctl_clk`` to ``clk``
+     - 87 (func), 86 (shift)
+     - Request level and held request bus, see the crossing
+   * - both
+     - Maximum delay 1000 ps and no hold from ``clk`` to ``ctl_clk``
+     - 45
+     - Acknowledge level, held response and flags, see the crossing
+   * - shift
+     - Case analysis 1 on ``scan_en`` and ``test_mode``
+     - (mode)
+     - Scan shift: scan muxes pass the chains, reset pins bypass the
+       synchronizers
+   * - shift
+     - Case analysis 1 on ``rst_n`` and ``ctl_rst_n``
+     - (mode)
+     - The test protocol holds both resets inactive through shift
+
+Of 16,990 timed endpoints in functional mode, 138 lie under a path
+exception. In shift mode both resets are held inactive, as the test protocol
+of *Operand network interface* (Test mode) requires, so their paths past the
+synchronizers to the register reset inputs carry no transition and are not
+timed. Before this case analysis, the reset bounds also covered those paths
+in shift mode, about 7,600 register reset inputs, which made up most of the
+8,658 excepted endpoints that sign-off recorded for the first layout.
 
 Sizes and margins
 -----------------
