@@ -745,9 +745,10 @@ Of 16,990 timed endpoints in functional mode, 138 lie under a path
 exception. In shift mode both resets are held inactive, as the test protocol
 of *Operand network interface* (Test mode) requires, so their paths past the
 synchronizers to the register reset inputs carry no transition and are not
-timed. Before this case analysis, the reset bounds also covered those paths
-in shift mode, about 7,600 register reset inputs, which made up most of the
-8,658 excepted endpoints that sign-off recorded for the first layout.
+timed. Before this case analysis the reset bounds also held in shift mode,
+where they covered the reset inputs of the registers. Sign-off counted 8,658
+excepted endpoints then and counts 538 now, with 14 exceptions in place of 12
+(the two new case analyses).
 
 Sizes and margins
 -----------------
