@@ -84,8 +84,9 @@ and 8 ps of hold uncertainty on both.
 The block's own tree delays each clock from its pin to the registers. The
 port budgets below count from the mean of that arrival, so the registers of
 the clusters, the ring neighbours and the control master should be clocked at
-about the same time as the block's registers. The figures were measured on the
-extracted wires and are also contained in the timing models.
+about the same time as the block's registers. Each arrival below is taken
+midway between the early and the late arrival under the block's 5% OCV, on
+the extracted wires. The figures are also contained in the timing models.
 
 .. list-table::
    :header-rows: 1
@@ -96,17 +97,20 @@ extracted wires and are also contained in the timing models.
      - At FF
      - Spread at SS
    * - ``clk`` (7,480 registers)
-     - 205 ps
-     - 151 ps
-     - 121 ps
+     - 184 ps
+     - 138 ps
+     - 113 ps
      - 36 ps
    * - ``ctl_clk`` (97 registers)
-     - 117 ps
-     - 87 ps
-     - 70 ps
+     - 103 ps
+     - 78 ps
+     - 63 ps
      - 3 ps
 
-The SRAMs' clocks arrive from 179 ps to 198 ps at SS.
+The SRAMs' clocks arrive from 159 ps to 177 ps at SS. In ``opn_func.sdc``
+every port delay names as its reference pin the clock pin of the register
+whose arrival lies nearest the mean. At SS that arrival is 184 ps for ``clk``
+(170 ps early, 199 ps late) and 103 ps for ``ctl_clk``.
 
 Resets
 ------
@@ -131,9 +135,14 @@ the block.
      - 2 cycles of ``ctl_clk`` (20 ns)
      - ``ctl_clk``, and the core half of the control crossing in ``clk``
 
-Each reset can be applied alone. What it clears and what it leaves running is
-given in *Operand network interface* (section "Resets"). With ``test_mode``
-at 1 the pins act on the registers directly, without the synchronizers.
+Assert both resets at power-up, because the core and the control port are
+each cleared only by their own. They may be released in either order. A
+control request made while the core is still in reset is answered at once
+with ``ctl_err``. Each reset can also be applied alone later, and what each
+clears and what it leaves running is given in *Operand network interface*
+(section "Resets"). With ``test_mode`` at 1 the pins act on the
+registers directly, without the synchronizers, so both must stay high through
+scan shift (see below).
 
 Port budgets
 ------------
@@ -202,8 +211,8 @@ must be static in functional operation.
 Test mode and scan
 ------------------
 
-All flops are scan flops, in 16 chains. Shift runs at 100 MHz on both clocks
-with ``scan_en`` and ``test_mode`` at 1.
+Every flop except the spare ones is a scan flop, in 16 chains. Shift runs at
+100 MHz on both clocks with ``scan_en`` and ``test_mode`` at 1.
 
 .. list-table::
    :header-rows: 1
@@ -230,13 +239,26 @@ on, and your patterns must follow the chain order and the inversions of
 open while ``scan_en`` is 1, so the gated registers shift too.
 
 While ``test_mode`` is 1 the SRAMs' chip enables are held low, so shift leaves
-the command tables as they were. Leave test mode under both resets: set
-``scan_en`` to 0, assert ``rst_n`` and ``ctl_rst_n`` for at least two cycles of
-each clock with ``test_mode`` still 1, lower ``test_mode`` while both stay
-asserted, then release them. With ``test_mode`` lowered together with the
-resets, a shifted access register can write a table before the reset has
-passed its synchronizer. In functional operation ``scan_out`` shows the last
-register of each chain and is not defined.
+the command tables as they were, and the reset pins act on the registers
+directly. You must therefore hold ``rst_n`` and ``ctl_rst_n`` high (inactive)
+for the whole of shift, or a reset pulse clears the chains. The shift-mode
+constraints assume this and hold both reset pins at 1, so no path from them is
+timed in shift. Capture cycles (``scan_en`` at 0, ``test_mode`` at 1) have no
+mode of their own in the constraints.
+
+Shift leaves arbitrary values in every register. Leave test mode under both
+resets, in this order:
+
+1. Set ``scan_en`` to 0 and keep ``test_mode`` at 1.
+2. Assert ``rst_n`` and ``ctl_rst_n`` and run both clocks for at least two
+   cycles each.
+3. Lower ``test_mode`` while both resets stay asserted.
+4. Release both resets.
+
+With ``test_mode`` lowered together with the resets, a shifted access register
+can write a table before the reset has passed its synchronizer. In functional
+operation ``scan_out`` shows the last register of each chain and is not
+defined.
 
 Power
 -----
@@ -272,17 +294,103 @@ share, and the chip's grid and bumps must stay within the rest.
      - 1.40% (9.8 mV)
      - 1.60% (11.2 mV)
 
+These drops were measured on the first placement. The grid shares M1 to M7
+with the signal wiring, and the table below gives the share of each layer's
+routing tracks in the core that the grid takes, beside the drop that the same
+grid gives on the final layout. A track counts as taken where a wire of the
+layer's minimum width on it would come closer than the minimum spacing to a
+grid wire or via.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Tracks taken by the grid
+   * - M1
+     - vertical
+     - to be filled from the final sign-off run
+   * - M2
+     - horizontal
+     - to be filled from the final sign-off run
+   * - M3
+     - vertical
+     - to be filled from the final sign-off run
+   * - M4
+     - horizontal
+     - to be filled from the final sign-off run
+   * - M5
+     - vertical
+     - to be filled from the final sign-off run
+   * - M6
+     - horizontal
+     - to be filled from the final sign-off run
+   * - M7
+     - vertical
+     - to be filled from the final sign-off run
+   * - Static IR drop, ``VDD`` and ``VSS``
+     -
+     - to be filled from the final sign-off run
+
+Spare cells
+-----------
+
+The block contains 48 groups of spare cells for metal-only fixes, on a grid
+of 8 columns by 6 rows spread evenly over the core. A group that would fall on
+an SRAM or its keep-out is moved to the nearer free side. Every group has its
+own ``TIELOx1`` cell, which ties all inputs of the group low, and every output
+is left open. The spare flop is clocked by ``clk``, or by ``ctl_clk`` where the
+group lies in the control block. It is in no scan chain, so the chain lengths
+above are unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - Cell
+     - Per group
+     - Instance name
+   * - ``INVx2_ASAP7_75t_L``
+     - 2
+     - ``spare_<row>_<column>_inv_<index>``
+   * - ``NAND2x1_ASAP7_75t_L``
+     - 2
+     - ``spare_<row>_<column>_nand_<index>``
+   * - ``NOR2x1_ASAP7_75t_L``
+     - 2
+     - ``spare_<row>_<column>_nor_<index>``
+   * - ``AOI22x1_ASAP7_75t_L``
+     - 1
+     - ``spare_<row>_<column>_aoi_0``
+   * - ``OAI22x1_ASAP7_75t_L``
+     - 1
+     - ``spare_<row>_<column>_oai_0``
+   * - ``AO22x1_ASAP7_75t_L``
+     - 1
+     - ``spare_<row>_<column>_ao_0``
+   * - ``XOR2x1_ASAP7_75t_L``
+     - 1
+     - ``spare_<row>_<column>_xor_0``
+   * - ``BUFx4_ASAP7_75t_L``
+     - 1
+     - ``spare_<row>_<column>_buf_0``
+   * - ``SDFHx1_ASAP7_75t_L``
+     - 1
+     - ``spare_<row>_<column>_flop_0``
+   * - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - ``spare_<row>_<column>_tie``, driving net ``spare_<row>_<column>_low``
+
+Rows count from 0 at the south and columns from 0 at the west, and the index
+counts from 0. The library has no two-input multiplexer, so a multiplexer fix
+uses the AO22 with the group's spare inverter on its select.
+
 Views
 -----
 
 ``make views`` writes the views to ``build/views/`` from the routed block,
 building whatever stage of the layout is out of date first. Each view is
-written again only when the content of its inputs changes. ``make
-check-views`` reads them back in OpenSTA and holds them against each other:
-the models and the LEF must have the netlist's 1,584 port bits, every signal
-pin must lie on the edge, the supply pins on M7, the constraints must time the
-netlist and parasitics without sourcing any other file, and the clock to output
-must fall from SS to TT to FF.
+written again only when the content of its inputs changes.
 
 .. list-table::
    :header-rows: 1
@@ -305,30 +413,104 @@ must fall from SS to TT to FF.
      - Routed netlist without supply pins, taps or fill
    * - ``opn.spef``
      - Parasitics extracted from the routed block
-   * - ``opn.sdc``
+   * - ``opn_func.sdc``
      - Constraints of the functional mode, as the block was signed off,
        without driving cells
+   * - ``opn_shift.sdc``
+     - Constraints of scan shift, likewise
 
 Each model was written in a session of its own with only its corner's
-libraries, the extracted parasitics and ``opn.sdc``. In one session with
+libraries, the extracted parasitics and ``opn_func.sdc``. In one session with
 several corners, every model would get the slow clock to output and hide
 hold misses at the chip level. The models contain setup and hold checks at the
 inputs, clock to output at the outputs and the clock tree's delays. Their
 setup and hold checks include the block's 5% OCV (10% on the SRAMs). Their
-clock to output is written without it, so your own derates cover it.
+clock to output is written without it, so your own derates cover it. No model
+is written for scan shift, which you time with ``opn.v``.
 
-``opn.sdc`` is written from the block's own constraints on the routed block.
-Every port delay names as its reference pin the clock pin of the register
-whose arrival lies nearest the mean, so the file applies to ``opn.v`` and
-not to the model. The ``set_driving_cell`` lines are left out, because a
-timing model counts the clock pin's driver into every arc.
+The constraints are written from the block's own constraints on the routed
+block, one file for each mode. Every port delay names as its reference pin
+the clock pin of the register whose arrival lies nearest the mean, so the
+files apply to ``opn.v`` and not to the model. The ``set_driving_cell`` lines
+are left out, because a timing model counts the clock pin's driver into every
+arc.
+
+View checks
+~~~~~~~~~~~
+
+``make check-views`` reads every view back in the tool that you would read it
+with and fails if any check fails. The logs are ``build/views/check_*.log``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 58
+
+   * - View
+     - Read with
+     - Checked
+   * - ``opn_func.sdc``, ``opn_shift.sdc``
+     - OpenSTA ``read_sdc`` on ``opn.v`` and ``opn.spef``
+     - No driving cell and no sourced file. ``scan_en`` held at 0 in func and
+       at 1 in shift. The functional port delays equal the budgets above.
+       Each file reads on the linked netlist without a warning, so every
+       object that it names exists. ``report_checks`` at SS in each mode
+       shows no negative setup or hold slack.
+   * - ``opn.v``
+     - OpenSTA ``read_verilog`` and ``link_design`` with the SS cell
+       libraries
+     - Links without a warning, so no cell becomes a black box.
+   * - ``opn.spef``
+     - OpenSTA ``read_spef``
+     - Reads without a warning. No net is partly annotated, and every
+       unannotated driver has no load. These are 136 carry outputs of full
+       adders whose sum alone is used.
+   * - ``opn_ss.lib``, ``opn_tt.lib``, ``opn_ff.lib``
+     - OpenSTA ``read_liberty``
+     - Cell ``opn`` with the netlist's 1,584 port bits and their directions.
+       Every input has a setup and a hold arc from the clock of its port
+       delay, except that the resets have no hold arc and the static
+       ``scan_en`` and ``test_mode`` have none. Every output has a clock to
+       output arc from its clock. The shortest clock to output falls from SS
+       to TT to FF.
+   * - ``opn_ss.lib`` in a top level
+     - OpenSTA, with the port delays of ``opn_func.sdc`` and the block's
+       derates
+     - No port has negative setup or hold slack, with each input delay
+       moved later and each output delay earlier by the reference
+       register's clock arrival. Every port's slack is within 20 ps of the
+       netlist's, except at the resets, whose bound is a path exception
+       that a model cannot carry. The largest difference is 14 ps (hold at
+       ``ctl_req``).
+   * - ``opn.lef``
+     - OpenROAD ``read_lef`` over the kit's full stack
+     - Macro ``opn`` of class ``BLOCK``, its size equal to the routed die.
+       One pin for each port bit, with its direction, on the port's edge
+       and on that edge's layer (M3 north and south, M4 east and west).
+       ``VDD`` and ``VSS`` on M7 alone. An obstruction over the whole block
+       on every routing layer up to M7, and no shape above M7.
+   * - ``opn.gds``
+     - KLayout
+     - One top cell ``opn``, whose bounding box equals the LEF size from
+       the origin. No shape on M8 or V7 and above. ``fakeram7_256x34``
+       placed 18 times and empty.
+
+``make check-views-bad`` breaks every view in a copy under
+``build/views/bad/`` and passes only if each check above reports its fault.
+
+The checks leave out the following, which sign-off or the chip covers:
+timing at TT and FF on the netlist, and through the TT and FF models against
+the budgets; the capture cycles of scan test; the positions of the LEF pins
+against the GDS; DRC and LVS of ``opn.gds``; and the accuracy of the
+extraction itself.
 
 Caveats
 -------
 
-The SRAM view is abstract and typical only. The models therefore carry the
-same SRAM timing, derated by 10%, at every corner, and the SRAM power and the
-IR drop over the command tables are estimates. The kit has no layout for the
+The SRAM view is abstract and typical only, so the following figures are
+estimates: the SRAM timing in every model, which is the typical timing
+derated by 10% at every corner; the setup and hold slack of every path that
+starts or ends at an SRAM; the SRAMs' clock arrival; the SRAM power; and the
+static IR drop of both rails. The kit has no layout for the
 SRAM, so ``opn.gds`` holds ``fakeram7_256x34`` as an empty cell, which the
 chip's GDS merge must fill or treat as a black box in DRC and LVS.
 

@@ -1,11 +1,12 @@
 # Constraints for integration
 
-# Read the functional mode on the routed block, with the tree built and the
-# extracted wires in, so that every port delay counts from the mean clock
-# arrival at its registers as at sign-off
+# Read one mode on the routed block, with the tree built and the extracted
+# wires in, so that every port delay counts from the mean clock arrival at its
+# registers as at sign-off
 source flow/platform.tcl
 set flow_dir build/flow
 set view_dir $::env(VIEW_DIR)
+set mode $::env(VIEW_MODE)
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
 read_lef $macro_lef
@@ -13,18 +14,19 @@ foreach lib $slow_libs { read_liberty $lib }
 read_db $flow_dir/final.odb
 read_spef $flow_dir/final.spef
 set ::clock_tree_built 1
-set ::SIGNOFF_MODE func
+set ::SIGNOFF_MODE $mode
 read_sdc flow/opn.sdc
 
 # Write the constraints as resolved, which needs none of the procedures that
 # the source file calls
-write_sdc $view_dir/opn.sdc.written
+set name opn_$mode.sdc
+write_sdc $view_dir/$name.written
 
 # Leave out the driving cells. Each names a buffer of the slow library, and a
 # timing model counts the clock port's driver into every arc.
-set source [open $view_dir/opn.sdc.written]
-set target [open $view_dir/opn.sdc.new w]
-puts $target "# Operand network constraints for integration, functional mode"
+set source [open $view_dir/$name.written]
+set target [open $view_dir/$name.new w]
+puts $target "# Operand network constraints for integration, $mode mode"
 puts $target "# Written by flow/view_sdc.tcl from flow/opn.sdc on build/flow/final.odb"
 set kept 0
 set dropped 0
@@ -38,6 +40,6 @@ while {[gets $source line] >= 0} {
 }
 close $source
 close $target
-file delete $view_dir/opn.sdc.written
-file rename -force $view_dir/opn.sdc.new $view_dir/opn.sdc
-puts "view_sdc: wrote $view_dir/opn.sdc, $kept lines, $dropped driving cells left out"
+file delete $view_dir/$name.written
+file rename -force $view_dir/$name.new $view_dir/$name
+puts "view_sdc: wrote $view_dir/$name, $kept lines, $dropped driving cells left out"

@@ -16,7 +16,7 @@ read_db $flow_dir/final.odb
 # Time the integration constraints on the extracted wires. The SPEF is read
 # after the constraints, because a load set later is not timed until the
 # parasitics are read again.
-read_sdc $view_dir/opn.sdc
+read_sdc $view_dir/opn_func.sdc
 read_spef $flow_dir/final.spef
 puts "view_timing: $corner"
 report_worst_slack -max

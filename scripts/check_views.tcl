@@ -1,136 +1,169 @@
-# Hand-off view check
+# Netlist, parasitics and constraints check
 
 source flow/platform.tcl
-set view_dir build/views
-if {[info exists ::env(VIEW_DIR)]} {
-    set view_dir $::env(VIEW_DIR)
-}
-set failures 0
+set check_name check_views
+source scripts/check_common.tcl
 
-proc result {ok text} {
-    if {$ok} {
-        puts "check_views: PASS $text"
-    } else {
-        puts "check_views: FAIL $text"
-        incr ::failures
+# Check that each mode's constraints stand alone, name no driving cell and
+# set the mode's scan enable
+set modes {func shift}
+set scan_enable {func 0 shift 1}
+foreach mode $modes {
+    set name opn_$mode.sdc
+    if {![file exists $view_dir/$name]} {
+        result 0 "$name stands alone: the file is missing"
+        continue
     }
+    set sdc [read_text $view_dir/$name]
+    set drivers [regexp -all -line {^set_driving_cell } $sdc]
+    set sourced [regexp -all -line {^\s*source } $sdc]
+    result [expr {!$drivers && !$sourced}] "$name stands alone: $drivers driving cells, $sourced sourced files"
+    set value [dict get $scan_enable $mode]
+    set cased [regexp -line "^set_case_analysis $value \\\[get_ports \\{scan_en\\}\\\]" $sdc]
+    result $cased "$name is the $mode mode: scan_en held at $value"
 }
 
-proc read_text {path} {
-    set channel [open $path]
-    set text [read $channel]
-    close $channel
-    return $text
+# Check the port budgets of the functional mode against the targets, in ps
+set budgets {
+    {^(res_c|seq_start)} input 400
+    {^opd_c} output 450
+    {^ring_in_} input 650
+    {^ring_out_} output 650
+    {^ctl_(req|write|addr|wdata)} input 4000
+    {^ctl_(ack|err|rdata|irq)} output 4000
+}
+set ports [netlist_ports $view_dir/opn.v]
+puts "$check_name: opn.v declares [dict size $ports] port bits"
+if {[file exists $view_dir/opn_func.sdc]} {
+    set budgeted [dict create]
+    set wrong {}
+    foreach command [sdc_commands $view_dir/opn_func.sdc] {
+        if {![regexp {^set_(input|output)_delay (\S+) .*-max .*\[get_ports \{(\S+)\}\]$} $command -> direction value port]} {
+            continue
+        }
+        foreach {pattern wanted_direction budget} $budgets {
+            if {[regexp $pattern $port]} {
+                dict set budgeted $port 1
+                if {$direction ne $wanted_direction || $value != $budget} {
+                    lappend wrong "$port $direction $value"
+                }
+            }
+        }
+    }
+    set unbudgeted {}
+    foreach port [dict keys $ports] {
+        foreach {pattern wanted_direction budget} $budgets {
+            if {[regexp $pattern $port] && ![dict exists $budgeted $port]} {
+                lappend unbudgeted $port
+            }
+        }
+    }
+    result [expr {![llength $wrong] && ![llength $unbudgeted]}] "opn_func.sdc port budgets: results and strobe\
+        400 ps in, operands 450 ps out, ring 650 ps each way, control 4 ns each way; [dict size $budgeted] ports,\
+        [llength $wrong] differ[examples $wrong], [llength $unbudgeted] without a budget[examples $unbudgeted]"
 }
 
-# Check that the constraints stand alone and name no driving cell
-set sdc [read_text $view_dir/opn.sdc]
-set drivers [regexp -all -line {^set_driving_cell } $sdc]
-set sourced [regexp -all -line {^\s*source } $sdc]
-result [expr {!$drivers && !$sourced}] "opn.sdc has $drivers driving cells and sources $sourced files"
-
-# Time the netlist, parasitics and constraints as handed off, at the slow corner
 foreach lib $slow_libs { read_liberty $lib }
-read_verilog $view_dir/opn.v
-link_design opn
-read_sdc $view_dir/opn.sdc
-read_spef $view_dir/opn.spef
-set setup [worst_slack -max]
-set hold [worst_slack -min]
-result [expr {$setup >= 0 && $hold >= 0}] [format "netlist, SPEF and SDC time at SS: setup %.1f ps, hold %.1f ps" $setup $hold]
 
-# Collect the port bits, which get_ports lists without their buses
-set ports [lsort [lmap port [get_ports *] { get_full_name $port }]]
-puts "check_views: netlist has [llength $ports] port bits"
+# Time each mode on a freshly linked netlist. Reading the netlist again is
+# the only way to clear the constraints of the mode before.
+foreach mode $modes {
+    puts "$check_name: $mode mode at SS"
 
-# Check each corner's model against the port bits
-foreach corner {ss tt ff} {
-    read_liberty $view_dir/opn_$corner.lib
-    set pins {}
-    foreach pin [get_lib_pins opn_$corner/opn/*] {
-        if {![$pin is_bus]} {
-            lappend pins [get_name $pin]
-        }
+    # Link the netlist against the cell libraries
+    sta::redirect_string_begin
+    set link_failed [catch {read_verilog $view_dir/opn.v; link_design opn} message]
+    set messages [sta::redirect_string_end]
+    set problems [regexp -all -inline -line {^(?:Warning|Error).*$} $messages]
+    if {$link_failed} {
+        lappend problems $message
     }
-    set pins [lsort $pins]
-    result [expr {$pins eq $ports}] "opn_$corner.lib has cell opn with the netlist's [llength $ports] port bits ([llength $pins] pins)"
-}
+    if {[llength $problems]} {
+        result 0 "opn.v links against the cell libraries:[examples $problems 3]"
+        break
+    }
+    result 1 "opn.v links against the cell libraries: [llength [get_cells *]] instances"
 
-# Check that every port bit is a LEF pin on the block's edge, and that VDD
-# and VSS are M7 pins
-set lef_pins {}
-set off_edge {}
-set name ""
-foreach line [split [read_text $view_dir/opn.lef] \n] {
-    set line [string trim $line]
-    if {[regexp {^SIZE (\S+) BY (\S+) ;} $line -> width height]} {
+    # Read the constraints and list every warning, such as an unmatched object
+    sta::redirect_string_begin
+    set read_failed [catch {read_sdc $view_dir/opn_$mode.sdc} message]
+    set messages [sta::redirect_string_end]
+    set warnings [regexp -all -inline -line {^Warning.*$} $messages]
+    if {$read_failed} {
+        lappend warnings $message
+    }
+    result [expr {![llength $warnings]}] \
+        "$mode mode: opn_$mode.sdc reads on opn.v with [llength $warnings] warnings[examples $warnings 3]"
+    if {$read_failed} {
         continue
     }
-    if {[regexp {^PIN (\S+)$} $line -> name]} {
-        set use SIGNAL
-        set layers {}
-        set shapes 0
-        set touches 0
-    } elseif {$name eq ""} {
+
+    # Read the parasitics
+    sta::redirect_string_begin
+    set read_failed [catch {read_spef $view_dir/opn.spef} message]
+    set messages [sta::redirect_string_end]
+    set warnings [regexp -all -inline -line {^Warning.*$} $messages]
+    if {$read_failed} {
+        lappend warnings $message
+    }
+    result [expr {![llength $warnings]}] \
+        "$mode mode: opn.spef reads with [llength $warnings] warnings[examples $warnings 3]"
+
+    # Time setup and hold, and list the worst path of each
+    set setup [worst_slack -max]
+    set hold [worst_slack -min]
+    report_checks -path_delay min_max -digits 1
+    result [expr {$setup >= 0 && $hold >= 0}] \
+        [format "$mode mode: report_checks at SS, worst setup slack %.1f ps, hold %.1f ps" $setup $hold]
+
+    if {$mode ne "func"} {
         continue
-    } elseif {[regexp {^USE (\S+) ;} $line -> word]} {
-        set use $word
-    } elseif {[regexp {^LAYER (\S+) ;} $line -> layer]} {
-        lappend layers $layer
-    } elseif {[regexp {^RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]} {
-        incr shapes
-        if {$x0 == 0 || $y0 == 0 || $x1 == $width || $y1 == $height} {
-            set touches 1
-        }
-    } elseif {$line eq "END $name"} {
-        if {$use in {POWER GROUND}} {
-            set layers [lsort -unique $layers]
-            result [expr {$layers eq "M7"}] "supply pin $name has $shapes shapes on $layers"
-        } else {
-            lappend lef_pins $name
-            if {!$touches} {
-                lappend off_edge $name
-            }
-        }
-        set name ""
     }
-}
-result [expr {[lsort $lef_pins] eq $ports}] "opn.lef has the netlist's port bits as pins ([llength $lef_pins] signal pins)"
-result [expr {![llength $off_edge]}] "every signal pin of opn.lef lies on the block's edge ([llength $off_edge] do not)"
 
-# Compare the clock to output of the corners. A model written with several
-# corners loaded carries the slow one's in every file.
-proc fastest_output {path} {
-    set fastest ""
-    set edge 0
-    set table 0
-    set channel [open $path]
-    while {[gets $channel line] >= 0} {
-        if {[string match "*timing_type : rising_edge;*" $line]} {
-            set edge 1
-        } elseif {[string match "*timing_type :*" $line]} {
-            set edge 0
-        } elseif {[regexp {^\s*cell_(rise|fall)\(} $line]} {
-            set table $edge
-        } elseif {$table && [regexp {^\s*values\("([0-9.]+)} $line -> delay]} {
-            if {$fastest eq "" || $delay < $fastest} {
-                set fastest $delay
-            }
-            set table 0
+    # Allow an unannotated driver only where its net has no load, which is
+    # the case for the carry outputs of full adders whose sum alone is used
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set annotation [sta::redirect_string_end]
+    set unannotated 0
+    set partial 0
+    regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
+    regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
+    set loaded {}
+    foreach line [split $annotation \n] {
+        if {![regexp {^ (\S+)$} $line -> driver]} {
+            continue
+        }
+        set net [get_nets -of_objects [get_pins $driver]]
+        if {[llength [get_pins -of_objects $net]] + [llength [get_ports -of_objects $net]] > 1} {
+            lappend loaded $driver
         }
     }
-    close $channel
-    return $fastest
-}
-set delays {}
-foreach corner {ss tt ff} {
-    lappend delays [fastest_output $view_dir/opn_$corner.lib]
-}
-lassign $delays slow typical fast
-result [expr {$slow > $typical && $typical > $fast}] "shortest clock to output: SS $slow ps, TT $typical ps, FF $fast ps"
+    result [expr {![llength $loaded] && !$partial}] \
+        "opn.spef annotates every loaded net: $unannotated unannotated drivers, [llength $loaded] of them\
+        loaded[examples $loaded], $partial partly annotated"
 
-if {$failures} {
-    puts "check_views: FAIL, $failures checks failed"
-    exit 1
+    # Record the clock arrival at each reference pin and the slack of every
+    # port bit, which the timing model check compares against
+    set arrivals [dict create]
+    foreach command [sdc_commands $view_dir/opn_func.sdc] {
+        if {[regexp {^set_input_delay .*-clock \[get_clocks \{(\S+)\}\].*-reference_pin \[get_pins \{(\S+)\}\]} \
+                $command -> clock reference]} {
+            dict set arrivals $clock $reference
+        }
+    }
+    set record [open $view_dir/check_ss_ports.txt w]
+    dict for {clock reference} $arrivals {
+        set pin [get_pins $reference]
+        set late [get_property $pin arrival_max_rise]
+        set early [get_property $pin arrival_min_rise]
+        puts $record [list arrival $clock $late $early]
+        puts [format "$check_name: %s arrives at %s at %.1f ps late, %.1f ps early" $clock $reference $late $early]
+    }
+    foreach port [get_ports *] {
+        puts $record [list port [get_full_name $port] [get_property $port slack_max] [get_property $port slack_min]]
+    }
+    close $record
 }
-puts "check_views: PASS"
+
+finish

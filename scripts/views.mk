@@ -52,3 +52,69 @@ $(FLOW_DIR)/final.%.setup.png $(FLOW_DIR)/final.%.hold.png &: $(FLOW_DIR)/final.
 	@grep -A4 "^Endpoint" $(FLOW_DIR)/final_picture_$*.log | grep "MET\|VIOLATED" | head -4
 
 pictures: $(PICTURES)
+
+# Hand-off views, written by the rules in tools/views.mk
+VIEW_DIR := build/views
+VIEW_CORNERS := ss tt ff
+VIEW_MODES := func shift
+VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/opn_$(corner).lib)
+VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/opn_$(mode).sdc)
+VIEW_COPIES := $(VIEW_DIR)/opn.gds $(VIEW_DIR)/opn.v $(VIEW_DIR)/opn.spef
+VIEWS := $(VIEW_COPIES) $(VIEW_DIR)/opn.lef $(VIEW_LIBS) $(VIEW_SDCS)
+VIEW_CHECKS := scripts/check_common.tcl scripts/check_views.tcl scripts/check_models.tcl \
+	scripts/check_abstract.tcl scripts/check_layout_view.py scripts/check_gds_layers.py flow/platform.tcl
+
+.PHONY: check-views check-views-bad
+
+# Read the views in $(1) back, each in the tool that a chip team reads it
+# with, and fail if any check fails. The timing model check needs the clock
+# arrivals that the netlist check records, so the two run in this order.
+define check_views
+	@rm -f $(1)/check_*.log $(1)/check_ss_ports.txt
+	@echo "check-views: $(1), logs in $(1)/check_*.log"
+	@status=0; \
+	VIEW_DIR=$(1) sta -no_splash -exit scripts/check_views.tcl > $(1)/check_views.log 2>&1 || status=1; \
+	grep "^check_views:" $(1)/check_views.log; \
+	VIEW_DIR=$(1) sta -no_splash -exit scripts/check_models.tcl > $(1)/check_models.log 2>&1 || status=1; \
+	grep "^check_models:" $(1)/check_models.log; \
+	VIEW_DIR=$(1) VIEW_DEF=$(FLOW_DIR)/final.def openroad -no_splash -exit -threads 1 \
+		scripts/check_abstract.tcl > $(1)/check_abstract.log 2>&1 || status=1; \
+	grep "^check_abstract:" $(1)/check_abstract.log; \
+	$(GDS_PYTHON) scripts/check_layout_view.py $(1) --layer-map $(LAYER_MAP) > $(1)/check_layout.log 2>&1 || status=1; \
+	grep "^check_layout:" $(1)/check_layout.log; \
+	for check in views models abstract layout; do \
+		tail -1 $(1)/check_$$check.log | grep -q "^check_$$check: PASS$$" || status=1; \
+	done; \
+	exit $$status
+endef
+
+check-views: $(VIEWS) $(VIEW_CHECKS)
+	$(call check_views,$(VIEW_DIR))
+	@echo "check-views: PASS"
+
+# Break every view in a copy of the folder and pass only if each check then
+# fails as listed by the script that broke them. A netlist that does not link
+# is checked in a folder of its own, because nothing else can be timed on it.
+BAD_VIEW_DIR := $(VIEW_DIR)/bad
+
+check-views-bad: $(VIEWS) $(VIEW_CHECKS) tests/cases/broken_views.py
+	$(GDS_PYTHON) tests/cases/broken_views.py $(VIEW_DIR) $(BAD_VIEW_DIR)
+	@if $(MAKE) --no-print-directory check-views-in VIEW_CHECK_DIR=$(BAD_VIEW_DIR)/views; then \
+		echo "check-views-bad: the checks passed the broken views"; exit 1; fi
+	@if $(MAKE) --no-print-directory check-views-in VIEW_CHECK_DIR=$(BAD_VIEW_DIR)/netlist; then \
+		echo "check-views-bad: the checks passed the broken netlist"; exit 1; fi
+	@missing=0; \
+	while IFS='|' read -r folder start detail; do \
+		if grep -hF "$$start" $(BAD_VIEW_DIR)/$$folder/check_*.log | grep -qF "$$detail"; then \
+			echo "check-views-bad: seen in $$folder: $$start ... $$detail"; \
+		else \
+			echo "check-views-bad: not seen in $$folder: $$start ... $$detail"; missing=1; \
+		fi; \
+	done < $(BAD_VIEW_DIR)/expected.txt; \
+	exit $$missing
+	@echo "check-views-bad: every check failed on its broken view, as it must"
+
+# Check the views in any folder
+.PHONY: check-views-in
+check-views-in:
+	$(call check_views,$(VIEW_CHECK_DIR))
