@@ -21,9 +21,13 @@ check-vt-bad:
 ci:
 	bash scripts/ci.sh
 
-.PHONY: signoff
+.PHONY: signoff release
 signoff:
 	bash scripts/signoff.sh
+
+# The same from a clean checkout, with the sign-off's release bars
+release:
+	SIGNOFF_RELEASE=1 bash scripts/signoff.sh
 
 # Copies of the RTL with one control hazard each must fail their bench runs
 .PHONY: check-hazards

@@ -31,8 +31,8 @@ step() {
 step layout make final gds
 step views make views
 
-# Run the sign-off command on the whole design
-step signoff signoff run -j "$cores" signoff/opn.toml --out build/signoff/opn
+# Run the sign-off command on the whole design, with the release bars when asked
+step signoff signoff run -j "$cores" signoff/opn.toml ${SIGNOFF_RELEASE:+--release} --out build/signoff/opn
 
 # Own checks of the targets that the sign-off command does not measure
 step floorplan make check-floorplan CHECK_DEF=build/flow/final.def
@@ -44,6 +44,8 @@ step gds-layers make check-gds
 step gds-layers-bad make check-gds-bad
 step platform make check-platform
 step platform-bad make check-platform-bad
+step views-read make check-views
+step views-read-bad make check-views-bad
 step clocks make clock-report
 step clock-rule make check-clock-rule
 step clock-rule-bad make check-clock-rule-bad
