@@ -206,3 +206,70 @@ on an RTL copy that has the hazard (``runs/second_review.rst``).
      - The specification and the model send the unnamed half as zero with the
        insert's tag, and the station masks it.
      - Bench run ``ring`` (single-word inserts counted and checked)
+
+Closure review
+--------------
+
+A reading of the signed-off layout, its worst paths, constraints, flow and
+run records, against the locked limits with the frozen outline, raised the
+findings below. Each was closed at its cause, and the RTL did not change
+(``runs/closure_outline.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Finding
+     - Result
+     - Fix or reason for none
+     - Covered by
+   * - 21
+     - The clock trees had been rebuilt with no non-default rule, because
+       sign-off read ``final.def`` with the kit's full technology, where a
+       rule for M1 to M7 does not parse. The design lost its rule to suit a
+       reader.
+     - fixed
+     - Sign-off now reads the layout with the derived M7 technology and the
+       views that the flow used. The trunks above the leaf level carry
+       double spacing on M4 to M7, and leaf nets keep the default rule.
+     - Sign-off ``routing`` and ``slack`` on the ruled layout, and ``make
+       check-clock-rule``, since sign-off holds ruled nets to the LEF's
+       spacing only
+   * - 22
+     - The hand-off names ECO scripts, but the layout had no spare cells, so
+       a late functional fix could not be made by metal only.
+     - fixed
+     - 48 groups of 14 cells on an 8 by 6 grid, inputs tied low, outputs
+       open, flops clocked and out of the scan chains.
+     - ``make check-floorplan`` (spare cells, spare flops out of chains),
+       equivalence, the scan shift and four-state simulations, and sign-off
+   * - 25
+     - Hold from ``rst_n`` and ``ctl_rst_n`` was cut in both modes, although
+       in scan shift ``test_mode`` routes both pins past their synchronizers
+       to the register reset inputs, where removal is a real check.
+     - fixed
+     - The test protocol holds both resets inactive through shift. This is
+       now stated in the interface and applied as a case analysis in shift
+       mode, and the reset bounds hold in functional mode only.
+     - Sign-off ``sdc`` and ``exceptions``, and the scan shift simulation,
+       which keeps both resets high while it shifts
+   * - 26
+     - The run recorded 12 exceptions over 8,658 of 33,173 timed endpoints,
+       and nothing showed that none was wider than it needed to be.
+     - fixed
+     - The plan lists each exception with its endpoints and reason. Most of
+       the 8,658 were the register reset inputs of finding 25. Sign-off now
+       counts 14 exceptions over 538 endpoints.
+     - ``make exception-report``, and the sign-off ``record`` check, which
+       shows an exception that widens
+   * - 27
+     - The locked limits fix the outline at RTL freeze with a goal of at most
+       25,200 um2 of die, but the floorplan still derived its size from
+       whatever netlist entered it.
+     - fixed
+     - The floorplan stops when its derived core differs from the frozen
+       178.308 um x 137.160 um. Spare cells go inside the outline and are not
+       counted in the 47%.
+     - Sign-off ``goals`` (25,142.8 um2), ``make check-floorplan``
+       (utilization with and without the spare cells)
