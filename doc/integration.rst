@@ -84,9 +84,10 @@ and 8 ps of hold uncertainty on both.
 The block's own tree delays each clock from its pin to the registers. The
 port budgets below count from the mean of that arrival, so the registers of
 the clusters, the ring neighbours and the control master should be clocked at
-about the same time as the block's registers. Each arrival below is taken
-midway between the early and the late arrival under the block's 5% OCV, on
-the extracted wires. The figures are also contained in the timing models.
+about the same time as the block's registers. The mean arrivals below are
+those of the sign-off run that recorded ``runs/signoff.csv``, and the spread
+is that of ``make clock-report``, both on the extracted wires of the final
+layout. The figures are also contained in the timing models.
 
 .. list-table::
    :header-rows: 1
@@ -96,21 +97,22 @@ the extracted wires. The figures are also contained in the timing models.
      - At TT
      - At FF
      - Spread at SS
-   * - ``clk`` (7,480 registers)
-     - 184 ps
-     - 138 ps
-     - 113 ps
-     - 36 ps
-   * - ``ctl_clk`` (97 registers)
-     - 103 ps
-     - 78 ps
-     - 63 ps
-     - 3 ps
+   * - ``clk`` (7,526 registers, 46 spare flops included)
+     - 224 ps
+     - 168 ps
+     - 137 ps
+     - 32 ps
+   * - ``ctl_clk`` (99 registers, 2 spare flops included)
+     - 96 ps
+     - 71 ps
+     - 57 ps
+     - 7 ps
 
-The SRAMs' clocks arrive from 159 ps to 177 ps at SS. In ``opn_func.sdc``
+The SRAMs' clocks arrive from 207 ps to 218 ps at SS. In ``opn_func.sdc``
 every port delay names as its reference pin the clock pin of the register
-whose arrival lies nearest the mean. At SS that arrival is 184 ps for ``clk``
-(170 ps early, 199 ps late) and 103 ps for ``ctl_clk``.
+whose arrival lies nearest the mean. At SS that pin's clock arrives between
+201 ps (early) and 234 ps (late) for ``clk``, and between 78 ps and 91 ps for
+``ctl_clk``, under the block's 5% OCV.
 
 Resets
 ------
@@ -288,18 +290,21 @@ share, and the chip's grid and bumps must stay within the rest.
      - Block
      - Left to the chip
    * - ``VDD``
-     - 1.37% (9.6 mV)
-     - 1.63% (11.4 mV)
+     - 1.38% (9.6 mV)
+     - 1.62% (11.4 mV)
    * - ``VSS``
      - 1.40% (9.8 mV)
      - 1.60% (11.2 mV)
 
-These drops were measured on the first placement. The grid shares M1 to M7
-with the signal wiring, and the table below gives the share of each layer's
-routing tracks in the core that the grid takes, beside the drop that the same
-grid gives on the final layout. A track counts as taken where a wire of the
-layer's minimum width on it would come closer than the minimum spacing to a
-grid wire or via.
+These drops come from ``make grid-report`` on the final layout. The grid
+shares M1 to M7 with the signal wiring, and the table below gives the share of
+each layer's routing tracks in the core that the grid takes, from the same
+report. A track counts as taken where a wire of the layer's minimum width on
+it would come closer than the minimum spacing to a grid wire or via. The
+sign-off run that recorded ``runs/signoff.csv`` measured its own static drop
+on the same grid with the workload's power (92.5 mW, the SRAMs at their
+view's power): 1.01% (7.1 mV) on ``VDD`` and 0.98% (6.8 mV) on ``VSS``. Both
+drop figures rest on the SRAM's abstract view and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -309,28 +314,25 @@ grid wire or via.
      - Tracks taken by the grid
    * - M1
      - vertical
-     - to be filled from the final sign-off run
+     - 17.2%
    * - M2
      - horizontal
-     - to be filled from the final sign-off run
+     - 9.3%
    * - M3
      - vertical
-     - to be filled from the final sign-off run
+     - 0.6%
    * - M4
      - horizontal
-     - to be filled from the final sign-off run
+     - 1.3%
    * - M5
      - vertical
-     - to be filled from the final sign-off run
+     - 8.8%
    * - M6
      - horizontal
-     - to be filled from the final sign-off run
+     - 7.3%
    * - M7
      - vertical
-     - to be filled from the final sign-off run
-   * - Static IR drop, ``VDD`` and ``VSS``
-     -
-     - to be filled from the final sign-off run
+     - 12.2%
 
 Spare cells
 -----------
