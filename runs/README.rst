@@ -92,3 +92,48 @@ something has its own record beside this table.
      - 0
      - 6,144.8 um2 cells, 53.5%
      - ``signoff_record.rst``, ``second_review.rst``
+   * - Clock rule only (no spare cells), trial
+     - routed, extracted
+     - +61.5
+     - 0
+     - +9.9
+     - 0
+     - 0 router markers
+     - 53% utilization
+     - ``closure_outline.rst``
+   * - Spare cells only (no clock rule), trial
+     - routed, extracted
+     - +83.8
+     - 0
+     - +7.2
+     - 0
+     - 0 router markers
+     - 54% utilization
+     - ``closure_outline.rst``
+   * - Clock rule and spare cells
+     - routed, extracted
+     - +86.6
+     - 0
+     - +7.9
+     - 0
+     - 0 router markers
+     - 54% utilization
+     - ``closure_outline.rst``
+   * - Full sign-off of that layout, first
+     - sign-off
+     - +97.4
+     - 0
+     - +0.9
+     - 0
+     - 0
+     - 6,193.1 um2 cells, 53.7%
+     - ``closure_outline.rst`` (failed ``record`` only)
+   * - Full sign-off of that layout, recorded
+     - sign-off
+     - +97.4
+     - 0
+     - +0.9
+     - 0
+     - 0
+     - 6,193.1 um2 cells, 53.7%
+     - ``closure_outline.rst``, ``signoff_record.rst``

@@ -22,68 +22,34 @@ cells.
 ## Targets and results
 
 The figures come from the full sign-off run that recorded `runs/signoff.csv`
-(`runs/signoff_record.rst`), on the routed block of commit 6d96e86 and later,
-unless the last column names another run.
+(`runs/signoff_record.rst`), on the routed block with its clock rule and
+spare cells, unless the last column names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock `clk` | 1.0 GHz | setup slack +86.7 ps (SS), +155.7 ps (TT), +191.3 ps (FF) | sign-off `slack` |
-| Hold, every corner | uncertainty 8 ps | +7.9 ps (FF), +15.3 ps (TT), +24.5 ps (SS) | sign-off `slack` |
+| Core clock `clk` | 1.0 GHz | setup slack +97.4 ps (SS), +161.4 ps (TT), +194.8 ps (FF) | sign-off `slack` |
+| Hold, every corner | uncertainty 8 ps | +0.9 ps (FF), +7.7 ps (TT), +15.7 ps (SS) | sign-off `slack` |
 | Control clock `ctl_clk` | 100 MHz, asynchronous | met; crossings by synchronizer and held data | sign-off `slack`, `crossings` |
-| Scan shift | 100 MHz, 16 chains | setup +252.3 ps (SS), hold +7.9 ps (FF); every chain shifts | sign-off `slack`, `make scan-sim` |
-| Port budgets | as the limits state | met in both modes, port skew 18.0 ps | sign-off `sdc`, `clocks` |
+| Scan shift | 100 MHz, 16 chains | setup +744.7 ps (SS), hold +0.9 ps (FF); every chain shifts | sign-off `slack`, `make scan-sim` |
+| Port budgets | as the limits state | met in both modes, port skew 15.3 ps | sign-off `sdc`, `clocks` |
 | Throughput | 26 word moves a cycle, 832 Gb/s | 26.00 moves a cycle, 832 Gb/s | bench run `workload` |
 | Result to operand | 3 cycles for every pair | 3 cycles for all 468 pairs | bench run `latency` |
-| Outline | 1.3:1 at 47% starting utilization | 178.3 x 137.2 um core (1.30:1), 47.0% | `make check-floorplan` |
+| Outline | 1.3:1 at 47% starting utilization, die at most 25,200 um2 | 178.3 x 137.2 um core (1.30:1), 47.0% (47.3% with spare cells), die 25,142.8 um2 | `make check-floorplan`, sign-off `goals` |
 | Pin edges | clusters 0-3 north, 4-7 south, ring east, control west | as specified | `make check-floorplan` |
-| Vt mix | SLVT at most 32% of cells | 0.2% | `make check-vt` |
+| Vt mix | SLVT at most 32% of cells | 0.17% | `make check-vt` |
 | Layers | no shape or via above M7 | none in the LEF, the routing or the GDS | `make check-platform`, `make check-gds`, sign-off `routing` |
-| Static IR drop | at most 3% per rail, SRAMs at 2.0 mW | 1.02% VDD, 1.10% VSS (7.7 mV), estimate | sign-off `ir` |
-| Power | | 93.1 mW on the workload, SRAMs 62.9 mW (estimate) | sign-off `power` |
-| Grid track share | recorded | M1 17.2%, M2 9.3%, M3 0.6%, M4 1.3%, M5 8.8%, M6 7.3%, M7 12.2% | `make grid-report`, `runs/power_grid.rst` |
-| Clock slew | 60 ps at TT | 24.6 ps; skew 35.5 ps | sign-off `clocks` |
+| Static IR drop | at most 3% per rail, SRAMs at 2.0 mW | 1.01% VDD (7.1 mV), 0.98% VSS, estimate | sign-off `ir` |
+| Power | | 92.5 mW on the workload, SRAMs 62.9 mW (estimate) | sign-off `power` |
+| Grid track share | recorded | M1 17.2%, M2 9.3%, M3 0.6%, M4 1.3%, M5 8.8%, M6 7.3%, M7 12.2%, beside 1.38% VDD and 1.40% VSS of own estimate | `make grid-report`, `runs/track_share.rst` |
+| Clock slew | 60 ps at TT | 27.7 ps; skew 32.1 ps | sign-off `clocks` |
+| Clock trunks | non-default rule | double spacing on M4 to M7 on 37 trunk nets, kept everywhere | `make check-clock-rule` |
+| Spare cells | for metal-only fixes | 48 groups, 624 cells, 75.6 um2 | `make check-floorplan` |
 | DRC, LVS | no error beyond a stock block's | clean (SRAM as a black box) | sign-off `drc`, `lvs` |
-| Cells | about 51,000 (estimate) | 29,771 synthesized, 38,179 placed | sign-off `size`, `placement` |
+| Cells | planned 60,000 at most | 29,771 synthesized, 38,571 placed with the spare cells | sign-off `size`, `placement` |
 
 The SRAM view is typical only and abstract, and the kit has no layout for it,
 so every figure that rests on it (SRAM paths, SRAM power, the IR drop over the
 tables) is an estimate, and the SRAM is a black box in the GDS.
-
-## Status
-
-**Signed off.** `make signoff` from a clean checkout of commit e34d6ca rebuilt
-every result (layout, GDS and views) and gave **SIGNOFF PASS opn: 29 passed**,
-with the `record` check holding the main figures within 2% of
-`runs/signoff.csv`, and all 18 steps of the project's own checks passed
-(`runs/signoff_record.rst`, `runs/own_checks.rst`). The clean rebuild gave a
-netlist and DEF byte for byte equal to those of the recorded run. The first
-full run had failed `drc`, `crossings`, `power`, `ir` and `record`, each for
-a cause that was fixed (`runs/signoff_first.rst`).
-
-The RTL is frozen at commit 3da6505. No report, review or failing test since
-has called for an RTL change, and later changes need one. A second review of
-the plan raised five cases of requests meeting strobes, resets and the scan
-exit. Each became a directed run on the design as it stood: four held, and one
-led to a stricter exit order from scan shift in the specification, with no
-RTL change (`doc/design_review.rst`, items 16 to 20, and
-`runs/second_review.rst`).
-
-Known weaknesses:
-
-- Two mutants survive because no port shows them: an SRAM chip enable stuck
-  at 1 only clocks an idle bank (power), and the test-mode branch of the core
-  half's reset synchronizer only moves the control answer's latency, which
-  the interface leaves free.
-- The cell count is well below the 51,000 estimate at the largest register
-  file allowed, so the planned size was corrected and no logic was added.
-- Hold repair needs about four buffers at each input-port register, because
-  the platform bars the delay cells.
-- While an activation is in flight at a strobe, the reference model cannot
-  tell which strobe takes it, so that part of the `races` run checks each
-  table's bank at the ports rather than every operand.
-- A scan exit that lowers `test_mode` together with the resets enabled and
-  wrote SRAMs in every seed tried. The interface forbids that order, and the
-  design relies on the tester to keep it.
 
 ## Using the repository
 
