@@ -389,6 +389,12 @@ which delays the answer but does not change it. A request raised in the
 cycle that follows ``ctl_ack`` can be taken one cycle later than one raised
 afterwards.
 
+With the edges of the two clocks apart, the core carries out a request in the
+``clk`` cycle that ends at the fourth ``clk`` edge after the ``ctl_clk`` edge
+that takes it. A core reset in that cycle refuses the request, and a control
+reset decides by that cycle whether a dropped write has taken effect (see
+`Resets`_).
+
 .. list-table::
    :header-rows: 1
    :widths: 10 14 8 68
@@ -465,7 +471,8 @@ core is in reset changes nothing at all.
    * - Request
      - Refused when
    * - any
-     - The core is in reset (answered at once)
+     - The core is in reset in the cycle that carries the request out
+       (answered at once)
    * - any
      - The address is not in the register table, or a read-only register is
        written, or a write-only register is read
@@ -491,6 +498,15 @@ A load into the bank that ran is refused, or written because the bank is now
 idle. The schedule always executes its own slot. The core answers a load or
 read only after the SRAM access, so a load answered without ``ctl_err`` has
 been written, even when a core reset follows at once.
+
+Each bank is one SRAM, which is enabled in a cycle when its clock pulses with
+its chip enable high. A table that runs enables the SRAM of its running bank
+in every cycle, from cycle *t* + 3 of the strobe in cycle *t* that starts it,
+in which it reads slot 0. An idle bank's SRAM is enabled only in the cycle of
+a load or read-back access to it, so a refused request enables none. Because
+one request is in flight at a time, at most one idle bank is enabled in a
+cycle, and never in two cycles in a row. No SRAM is enabled in a core reset
+cycle or while ``test_mode`` is 1.
 
 Activation
 ~~~~~~~~~~
@@ -569,7 +585,11 @@ Control reset (``ctl_rst_n``) alone:
 - Clears the control port, the staging register and its staging-loaded bit,
   ``READ_SEL`` and the latched upper bits, in both clock domains. A request
   in flight is dropped without ``ctl_ack``, and a load among them may or may
-  not have been written.
+  not have been written. Any other write has taken effect when the ``clk``
+  cycle that carries it out ends before the first ``clk`` edge at which the
+  control reset resets the core half, and has no effect when that cycle ends
+  after it. When the cycle ends at that edge, the write may or may not take
+  effect.
 - Holds ``ctl_ack``, ``ctl_err``, ``ctl_rdata`` and ``ctl_irq`` at 0 while
   it lasts.
 - Leaves the running schedule, the tables, the armed activations and the
@@ -587,6 +607,20 @@ leaves the tables' contents as they were. Scan chain 15 holds the ``ctl_clk``
 registers and chains 0 to 14 the ``clk`` registers. Scan cells have an
 inverting output, so a chain inverts the bit between some cells; the chain
 order and inversions are given by the netlist.
+
+In test mode a register is reset at every rising edge of its clock at which
+its reset pin is low. The control port therefore leaves a control reset at the
+first ``ctl_clk`` edge at which ``ctl_rst_n`` is high in its ``ctl_clk`` half,
+and at the first ``clk`` edge at which it is high in its ``clk`` half. A
+request that you hold on the port over both resets is taken at that
+``ctl_clk`` edge. It is refused when ``rst_n`` is still low at the fourth
+``clk`` edge after that edge, and answered as in functional operation when
+``rst_n`` has risen before it.
+
+Hold ``rst_n`` and ``ctl_rst_n`` high (inactive) for the whole of scan shift.
+With ``test_mode`` at 1 a low reset pin clears its registers at the next edge,
+chains included, and the constraints of the shift mode time no path from
+either pin.
 
 Shift leaves arbitrary values in every register, the reset synchronizers and
 both halves of the control port included. Leave test mode in this order:

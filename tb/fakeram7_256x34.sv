@@ -1,5 +1,10 @@
 // SRAM macro behavioural model
 
+// Clock edges with chip enable, summed over every SRAM in the simulation
+package sram_activity;
+  int enables = 0;
+endpackage
+
 module fakeram7_256x34 (
   output reg  [33:0] rd_out,
   input  wire [7:0]  addr_in,
@@ -19,5 +24,10 @@ module fakeram7_256x34 (
         mem[addr_in] <= wd_in;
     end
   end
+
+  // Count an unknown chip enable as well, so that a bench can fail on it
+  always @(posedge clk)
+    if (ce_in !== 1'b0)
+      sram_activity::enables++;
 
 endmodule

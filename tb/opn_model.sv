@@ -52,6 +52,8 @@ module opn_model (
   // Set by a run whose strobes meet activations in flight, where the model cannot predict the tables
   bit order_free;
   int reset_answers;
+  int exact_answers;
+  int exact_drops;
 
   // Table contents as the control port left them
   logic [33:0] table_word [9][2][256];
@@ -92,6 +94,13 @@ module opn_model (
   int          insert_words;
   bit [1:0]    insert_named;
 
+  // SRAMs the schedule reads at the last clk edge, from the running bits three edges earlier
+  bit          sram_checking;
+  int          sram_reads;
+  int          running_count [3];
+  int          table_requests;
+  int          table_accesses;
+
   bit [10:0]   flags;
   bit [10:0]   flags_unknown;
   bit          flags_any;
@@ -116,6 +125,19 @@ module opn_model (
   logic [31:0] req_wdata;
   bit          activation_busy;
   bit          irq_hold;
+  int          idle_edges;
+
+  // Control reset as the core half of the port sees it
+  bit          port_sync1;
+  bit          port_sync2;
+
+  // Core edges since the port took the request, and what the core did with it at the fourth
+  bit          take_exact;
+  int          take_edges;
+  bit          decided;
+  bit          decided_in_reset;
+  bit          carried_out;
+  bit          carry_free;
 
   // Core resets seen by the request in flight
   bit          window_reset_at_take;
@@ -196,6 +218,8 @@ module opn_model (
     order_free = 1'b0;
     reset_refusals = 0;
     reset_answers = 0;
+    exact_answers = 0;
+    exact_drops = 0;
     for (int t = 0; t < 9; t++)
       for (int b = 0; b < 2; b++)
         for (int s = 0; s < 256; s++) begin
@@ -210,6 +234,9 @@ module opn_model (
     core_in_reset = 1'b0;
     core_checking = 1'b0;
     core_cycle = 0;
+    sram_checking = 1'b0;
+    table_requests = 0;
+    table_accesses = 0;
     clear_core();
     flags = '0;
     flags_unknown = '0;
@@ -232,6 +259,15 @@ module opn_model (
     req_wdata = '0;
     activation_busy = 1'b0;
     irq_hold = 1'b0;
+    idle_edges = 0;
+    port_sync1 = 1'b1;
+    port_sync2 = 1'b1;
+    take_exact = 1'b0;
+    take_edges = 0;
+    decided = 1'b0;
+    decided_in_reset = 1'b0;
+    carried_out = 1'b0;
+    carry_free = 1'b0;
     window_status_count = 0;
     window_phase = 0;
     clear_port();
@@ -270,6 +306,9 @@ module opn_model (
     ring_out_tag = '0;
     insert_words = 0;
     insert_named = '0;
+    sram_reads = 0;
+    for (int i = 0; i < 3; i++)
+      running_count[i] = 0;
   endfunction
 
   function automatic void clear_port();
@@ -292,18 +331,30 @@ module opn_model (
 
   task automatic core_step();
     bit reset_edge;
+    bit port_reset_edge;
     check_mode_change(test_mode, core_test_mode, rst_n, core_sync1, core_sync2, "rst_n");
+    check_mode_change(test_mode, core_test_mode, ctl_rst_n, port_sync1, port_sync2, "ctl_rst_n in the core clock");
     core_test_mode = test_mode;
 
-    // Take the pin directly in test mode, else two edges late
+    // Take the pins directly in test mode, else two edges late
     reset_edge = test_mode ? !rst_n : !core_sync2;
     core_sync2 = core_sync1;
     core_sync1 = rst_n;
+    port_reset_edge = test_mode ? !ctl_rst_n : !port_sync2;
+    port_sync2 = port_sync1;
+    port_sync1 = ctl_rst_n;
     core_cycle++;
+    count_take_edge(reset_edge, port_reset_edge);
     if (reset_edge) begin
       core_reset_edge();
       return;
     end
+
+    // Test mode holds every SRAM disabled
+    sram_reads = core_test_mode ? 0 : running_count[2];
+    running_count[2] = running_count[1];
+    running_count[1] = running_count[0];
+
     if (core_in_reset) begin
       core_in_reset = 1'b0;
       if (busy) begin
@@ -328,7 +379,25 @@ module opn_model (
     advance_schedule();
     if (seq_start)
       take_strobe();
+    running_count[0] = $countones(running);
   endtask
+
+  // The core carries out a request in the cycle that ends at the fourth clk edge after the ctl_clk edge that took
+  // it, and refuses it when that cycle is a core reset cycle. A control reset that reaches the core half earlier
+  // stops it, and one that reaches it at that fourth edge leaves its effect free.
+  function automatic void count_take_edge(input bit reset_edge, input bit port_reset_edge);
+    if (!busy || ack_seen || decided)
+      return;
+    take_edges++;
+    if (port_reset_edge) begin
+      decided = 1'b1;
+      carry_free = take_edges == 4;
+    end else if (take_edges == 4) begin
+      decided = 1'b1;
+      decided_in_reset = reset_edge;
+      carried_out = 1'b1;
+    end
+  endfunction
 
   task automatic core_reset_edge();
     if (!core_in_reset && busy) begin
@@ -337,6 +406,7 @@ module opn_model (
     end
     core_in_reset = 1'b1;
     core_checking = 1'b1;
+    sram_checking = 1'b1;
     clear_core();
     if (flags != (11'(1) << CORE_RESET_FLAG) || flags_unknown != 0) begin
       flags = 11'(1) << CORE_RESET_FLAG;
@@ -530,6 +600,7 @@ module opn_model (
       clear_port();
       ctl_in_reset = 1'b1;
       ctl_checking = 1'b1;
+      idle_edges = 2;
       return;
     end
     if (ctl_in_reset) begin
@@ -539,10 +610,13 @@ module opn_model (
     if (busy && ack_seen) begin
       busy = 1'b0;
       ack_seen = 1'b0;
+      idle_edges = 0;
     end else if (busy) begin
       busy_cycles++;
     end else if (ctl_req) begin
       take_request();
+    end else begin
+      idle_edges++;
     end
   endtask
 
@@ -555,6 +629,16 @@ module opn_model (
     req_wdata = ctl_wdata;
     activation_busy = ctl_write && ctl_addr == ACTIVATE && ctl_wdata[8:0] != 0;
     irq_hold = ctl_write && ctl_addr == FLAGS;
+    if ((ctl_write && ctl_addr == LOAD_HI) || (!ctl_write && ctl_addr == READ_LO))
+      table_requests++;
+
+    // The edge that takes a request is known unless it follows the last ctl_ack closely
+    take_exact = idle_edges >= 1 && !(ctl_write ? ctl_addr == LOAD_HI : ctl_addr == READ_LO);
+    take_edges = 0;
+    decided = 1'b0;
+    decided_in_reset = 1'b0;
+    carried_out = 1'b0;
+    carry_free = 1'b0;
     window_reset_at_take = core_in_reset;
     window_reset_asserted = 1'b0;
     window_reset_released = 1'b0;
@@ -640,10 +724,12 @@ module opn_model (
       end
       ACTIVATE: err = !req_write;
       STATUS: begin
-        if (req_write)
+        if (req_write) begin
           err = 1'b1;
-        else
+        end else begin
           rdata = {5'h00, status.running, status.armed, status.active};
+          free = {14'h0000, armed_unknown, 9'h000};
+        end
       end
       FLAGS: begin
         if (!req_write) begin
@@ -727,6 +813,7 @@ module opn_model (
         b = int'(req_wdata[16]);
         s = int'(req_wdata[15:8]);
         if (!obs_err) begin
+          table_accesses++;
           table_word[t][b][s] = {req_wdata[1:0], staging_data};
           word_known[t][b][s] = !staging_data_unknown;
           word_has_alt[t][b][s] = 1'b0;
@@ -748,6 +835,7 @@ module opn_model (
       end
       READ_LO: begin
         if (!obs_err) begin
+          table_accesses++;
           if (read_sel_unknown || any_alt) begin
             latched_unknown = 1'b1;
           end else begin
@@ -839,8 +927,15 @@ module opn_model (
     endcase
   endfunction
 
+  // A write that the core carried out before the control reset reached it has taken effect, and one that it did
+  // not reach has none. Only the tables, the armed activations and the flags outlast the reset.
   function automatic void drop_request();
-    maybe_effects(1'b0);
+    if (!take_exact || !decided || carry_free || window_reset_at_take || window_reset_asserted)
+      maybe_effects(1'b0);
+    else if (carried_out && req_write)
+      commit(1'b0, 32'h0, 1'b0, 1'b0, 1'b0, 1'b0);
+    if (take_exact && decided)
+      exact_drops++;
     activation_busy = 1'b0;
     irq_hold = 1'b0;
   endfunction
@@ -850,6 +945,7 @@ module opn_model (
     bit used_alt;
     bit any_alt;
     bit reset_error;
+    bit exact;
     why = "";
     if (!busy || ack_seen) begin
       why = "ctl_ack without a request in flight";
@@ -859,6 +955,16 @@ module opn_model (
     activation_busy = 1'b0;
     irq_hold = 1'b0;
     reset_error = obs_err === 1'b1 && obs_rdata === 32'h0;
+
+    // The cycle that carries the request out decides between a refusal and an answer
+    exact = take_exact && carried_out;
+    if (exact)
+      exact_answers++;
+    if (exact && decided_in_reset && !reset_error) begin
+      why = $sformatf("the core carried out the request to 0x%03h in a core reset cycle, so it must be refused",
+                      req_addr);
+      return 1'b0;
+    end
 
     // No core reset met
     if (!window_reset_at_take && !window_reset_asserted) begin
@@ -904,14 +1010,17 @@ module opn_model (
       end
       return 1'b1;
     end
-    if (reset_error) begin
+    if (reset_error && !(exact && !decided_in_reset)) begin
       if (window_reset_asserted)
         maybe_effects(1'b1);
       else if (req_write && req_addr == LOAD_HI)
         staging_loaded_unknown = 1'b1;
       return 1'b1;
     end
-    why = {"a request around a core reset: ", describe_request()};
+    if (exact && !decided_in_reset)
+      why = {"the core carried the request out after the core reset, so it must be answered: ", describe_request()};
+    else
+      why = {"a request around a core reset: ", describe_request()};
     return 1'b0;
   endfunction
 

@@ -237,6 +237,7 @@ module opn_tb;
   logic [31:0] request_wdata;
   bit          change_fields;
   bit          hold_core_on_request;
+  bit          drop_in_reset;
   int          idle_cycles;
   int          taken_cycles;
 
@@ -250,6 +251,11 @@ module opn_tb;
   int          race_late;
   int          race_in_flight;
   longint      single_inserts;
+
+  // SRAM enables, as the SRAM models count them
+  int          sram_seen;
+  int          sram_accesses;
+  bit          sram_access_last;
 
   // Keep the generators in a class, whose methods Verilator compiles once instead of at every call
   class stimulus;
@@ -456,8 +462,31 @@ module opn_tb;
       check_core();
     if (race_check && !finished)
       check_race();
+    if (model.sram_checking && !finished)
+      check_sram();
+    sram_seen = sram_activity::enables;
     drive_core();
   end
+
+  // The running bank of each table is read at every edge, and an idle bank only in the cycle of its access. One
+  // request is in flight at a time, so two accesses never meet in one cycle or follow in the next.
+  function automatic void check_sram();
+    int enabled;
+    int extra;
+    string state;
+    enabled = sram_activity::enables - sram_seen;
+    extra = enabled - model.sram_reads;
+    if (extra < 0 || extra > 1 || (extra == 1 && (model.core_in_reset || model.core_test_mode))) begin
+      state = model.core_in_reset ? ", in core reset" : model.core_test_mode ? ", in test mode" : "";
+      fail($sformatf("%0d SRAMs enabled at the last clk edge, the schedule reads %0d%s", enabled, model.sram_reads,
+                     state));
+    end else if (extra == 1 && sram_access_last) begin
+      fail("an idle bank enabled in two consecutive cycles");
+    end
+    sram_access_last = extra == 1;
+    if (extra == 1)
+      sram_accesses++;
+  endfunction
 
   function automatic void check_core();
     int source;
@@ -593,6 +622,15 @@ module opn_tb;
             strobe_request = cycle + 1;
           end
           core_clock_hold = 1'b0;
+          idle_cycles = 0;
+          driver_state = 2;
+          -> request_done;
+        end else if (drop_in_reset && model.ctl_in_reset) begin
+          // Lower a request that a control reset dropped, so that the port does not take it again
+          ctl_req = 1'b0;
+          result_err = 1'b1;
+          result_rdata = '0;
+          drop_in_reset = 1'b0;
           idle_cycles = 0;
           driver_state = 2;
           -> request_done;
@@ -1220,12 +1258,28 @@ module opn_tb;
                      seen[0], seen[1], seen[2], seen[3], seen[4]));
   endtask
 
+  // Assert ctl_rst_n the given number of clk edges after the ctl_clk edge that takes a request, and hold it for
+  // four ctl_clk cycles
+  task automatic assert_control_reset_after_take(input int core_edges);
+    @(posedge ctl_clk);
+    repeat (core_edges) @(posedge clk);
+    #((core_edges == 0 ? 0.1 : 0.25) * period_ns);
+    ctl_rst_n = 1'b0;
+    repeat (4) @(negedge ctl_clk);
+    wait_clear(2.0);
+    ctl_rst_n = 1'b1;
+  endtask
+
   // Control reset alone
   task automatic test_control_reset();
     logic [31:0] value;
     logic [33:0] word;
     bit err;
     bit ok;
+    bit done;
+    int taken;
+    string kind;
+    string outcome;
     start_up();
     for (int s = 0; s < 16; s++) begin
       for (int c = 0; c < 8; c++)
@@ -1304,6 +1358,47 @@ module opn_tb;
     read_reg(READ_HI, value);
     read_reg(FLAGS, value);
     run_cycles(16 * 4);
+
+    // The core half is reset at the third clk edge after ctl_rst_n falls, so a write that the core carries out
+    // before then takes effect although ctl_ack never comes
+    $display("control_reset: ctl_rst_n asserted 0 to 7 clk edges after an activation or a flag clear is taken");
+    strobe_period = 0;
+    taken = 0;
+    for (int round = 0; round < 16; round++) begin
+      core_reset_pulse(3);
+      wait_core_reset_over();
+      repeat (4) @(negedge ctl_clk);
+      drop_in_reset = 1'b1;
+      side_done = 1'b0;
+      fork
+        begin
+          while (ctl_req !== 1'b1)
+            @(negedge ctl_clk);
+          assert_control_reset_after_take(round % 8);
+          side_done = 1'b1;
+        end
+      join_none
+      if (round < 8)
+        ctl_access(1'b1, ACTIVATE, 32'h0001_0020, err, value);
+      else
+        ctl_access(1'b1, FLAGS, 32'h0000_0400, err, value);
+      while (!side_done)
+        @(negedge clk);
+      wait_control_reset_over();
+      read_reg(STATUS, value);
+      done = value[14];
+      read_reg(FLAGS, value);
+      if (round >= 8)
+        done = !value[10];
+      kind = (round < 8) ? "activation" : "flag clear";
+      outcome = done ? "took effect" : "had no effect";
+      $display("  %s with the reset %0d clk edges after its take: %s", kind, round % 8, outcome);
+      if (done)
+        taken++;
+      if (done != (round % 8 >= 2) && round % 8 != 1)
+        fail($sformatf("a write with the control reset %0d clk edges after its take %s", round % 8, outcome));
+    end
+    $display("control_reset: %0d of 16 writes took effect before the control reset reached the core", taken);
   endtask
 
   // Core reset swept across the phases of one handshake
@@ -1983,6 +2078,26 @@ module opn_tb;
     ctl_rst_n = 1'b1;
   endtask
 
+  // Release ctl_rst_n shortly before a ctl_clk edge, with no clk edge between, and rst_n after the given number of
+  // clk edges past that ctl_clk edge. A request held on the port is taken at that edge.
+  task automatic release_resets_around_take(input int core_edges);
+    realtime take_time;
+    @(negedge ctl_clk);
+    take_time = ctl_origin + 2.0 * ctl_half_ns + ctl_stretch_ns;
+    while (take_time - $realtime > period_ns)
+      @(posedge clk);
+    #(take_time - 0.1 * period_ns - $realtime);
+    ctl_rst_n = 1'b1;
+    if (core_edges == 0)
+      rst_n = 1'b1;
+    @(posedge ctl_clk);
+    if (core_edges > 0) begin
+      repeat (core_edges) @(posedge clk);
+      #(0.25 * period_ns);
+      rst_n = 1'b1;
+    end
+  endtask
+
   // Test mode with scan_en low, where both reset pins act without their synchronizers
   task automatic test_test_mode();
     logic [31:0] value;
@@ -1992,6 +2107,9 @@ module opn_tb;
     bit ok;
     int slots [4];
     int tables [3];
+    int refused;
+    int answered;
+    string outcome;
     slots = '{0, 77, 128, 255};
     tables = '{0, 4, 8};
     start_up();
@@ -2090,6 +2208,46 @@ module opn_tb;
         @(negedge clk);
       read_reg(FLAGS, value);
     end
+
+    $display("test_mode: a request held over both resets, rst_n released 0 to 7 clk edges after its take");
+    refused = 0;
+    answered = 0;
+    for (int round = 0; round < 16; round++) begin
+      @(negedge clk);
+      wait_clear(period_ns);
+      rst_n = 1'b0;
+      ctl_rst_n = 1'b0;
+      repeat (3) @(negedge ctl_clk);
+      side_done = 1'b0;
+      fork
+        begin
+          while (ctl_req !== 1'b1)
+            @(negedge ctl_clk);
+          release_resets_around_take(round % 8);
+          side_done = 1'b1;
+        end
+      join_none
+      case (round % 4)
+        0: ctl_access(1'b0, STATUS, 32'h0, err, value);
+        1: ctl_access(1'b1, READ_SEL, place(round % 9, 1, 16 * round), err, value);
+        2: ctl_access(1'b1, LOAD_LO, flow.next(), err, value);
+        default: ctl_access(1'b0, READ_SEL, 32'h0, err, value);
+      endcase
+      while (!side_done)
+        @(negedge clk);
+      outcome = err ? "refused" : "answered";
+      $display("  rst_n released %0d clk edges after the take: %s", round % 8, outcome);
+      if (err)
+        refused++;
+      else
+        answered++;
+      if (err != (round % 8 >= 4)) begin
+        outcome = (round % 8 >= 4) ? "refused" : "answered";
+        fail($sformatf("rst_n released %0d clk edges after the take, so the request must be %s", round % 8,
+                       outcome));
+      end
+    end
+    $display("test_mode: %0d requests refused in a reset cycle, %0d answered after it", refused, answered);
 
     $display("test_mode: test_mode lowered under a core reset, then functional operation");
     @(negedge clk);
@@ -2191,6 +2349,7 @@ module opn_tb;
     request_wdata = '0;
     change_fields = 1'b0;
     hold_core_on_request = 1'b0;
+    drop_in_reset = 1'b0;
     idle_cycles = 100;
     taken_cycles = 0;
     race_check = 1'b0;
@@ -2202,6 +2361,9 @@ module opn_tb;
     race_late = 0;
     race_in_flight = 0;
     single_inserts = 0;
+    sram_seen = sram_activity::enables;
+    sram_accesses = 0;
+    sram_access_last = 1'b0;
     core_clock_hold = 1'b0;
     rst_n = 1'b0;
     ctl_rst_n = 1'b0;
@@ -2266,11 +2428,18 @@ module opn_tb;
 
   function automatic void finish_run();
     finished = 1'b1;
+    $display("%s: %0d idle-bank SRAM enables, for %0d table accesses answered and %0d requested", test_name,
+             sram_accesses, model.table_accesses, model.table_requests);
+    if (sram_accesses < model.table_accesses || sram_accesses > model.table_requests)
+      fail("idle-bank SRAM enables do not match the table accesses");
     $display("%s: %0d core cycles, %0d control requests, %0d errors, %0d model errors", test_name, cycle,
              requests, errors, model.model_errors);
     if (model.reset_refusals + model.reset_answers > 0)
       $display("%s: of the requests in flight when a core reset was asserted, %0d were refused and %0d answered",
                test_name, model.reset_refusals, model.reset_answers);
+    if (model.exact_answers + model.exact_drops > 0)
+      $display("%s: %0d requests answered and %0d dropped by a control reset judged by the cycle that carries them out",
+               test_name, model.exact_answers, model.exact_drops);
     if (errors == 0 && model.model_errors == 0) begin
       $display("BENCH PASS");
     end else begin

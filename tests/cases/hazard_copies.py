@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copies of the RTL with one control hazard each, for the races and ring runs."""
+"""Copies of the RTL with one control hazard each, for the runs that must catch them."""
 
 import argparse
 import shutil
@@ -7,7 +7,7 @@ import subprocess
 import sys
 from pathlib import Path
 
-# Each copy changes one file, and the named part of the races run, or the ring run, must fail on it
+# Each copy changes one file, and the named part of the races run, or the named run, must fail on it
 HAZARDS = [
     {
         "name": "late_refusal",
@@ -57,6 +57,38 @@ HAZARDS = [
         "file": "opn_ring_station.sv",
         "old": "  assign insert_data[63:32] = ins_data[1] & {32{ins_named_qq[1]}};",
         "new": "  assign insert_data[63:32] = ins_named_qq[1] ? ins_data[1] : ring_in_data[63:32];",
+    },
+    {
+        "name": "sram_always_enabled",
+        "run": ("test_mode", 11),
+        "why": "every SRAM chip enable is stuck at 1, so idle banks are clocked in every cycle",
+        "file": "opn_sram.sv",
+        "old": "  assign enable = ce & ~hold;",
+        "new": "  assign enable = 1'b1;",
+    },
+    {
+        "name": "one_idle_bank_enabled",
+        "run": ("test_mode", 11),
+        "why": "bank 1 of table 5 is enabled in every cycle, which only its power shows",
+        "file": "opn_cmd_table.sv",
+        "old": "    assign bank_ce[bank] = schedule_read[bank] | access[bank];",
+        "new": "    assign bank_ce[bank] = schedule_read[bank] | access[bank] | (TABLE_ID == 5 && bank == 1);",
+    },
+    {
+        "name": "port_reset_direct",
+        "run": ("control_reset", 7),
+        "why": "the core half of the control port takes ctl_rst_n without its synchronizer in every mode",
+        "file": "opn_ctl.sv",
+        "old": "    .rst_n_in  (ctl_rst_n),\n    .test_mode (test_mode),\n    .rst       (port_rst)",
+        "new": "    .rst_n_in  (ctl_rst_n),\n    .test_mode (1'b1),\n    .rst       (port_rst)",
+    },
+    {
+        "name": "port_reset_synchronized",
+        "run": ("test_mode", 11),
+        "why": "the core half of the control port takes ctl_rst_n through its synchronizer in test mode",
+        "file": "opn_ctl.sv",
+        "old": "    .rst_n_in  (ctl_rst_n),\n    .test_mode (test_mode),\n    .rst       (port_rst)",
+        "new": "    .rst_n_in  (ctl_rst_n),\n    .test_mode (1'b0),\n    .rst       (port_rst)",
     },
 ]
 
