@@ -244,6 +244,33 @@ findings below. Each was closed at its cause, and the RTL did not change
        open, flops clocked and out of the scan chains.
      - ``make check-floorplan`` (spare cells, spare flops out of chains),
        equivalence, the scan shift and four-state simulations, and sign-off
+   * - 23
+     - An idle bank's SRAM chip enable stuck at 1 clocks and reads that
+       macro in every cycle. Only power rises, so no port shows it, and the
+       mutant survived.
+     - fixed
+     - The specification states when each SRAM is enabled: the running bank
+       in every cycle from cycle *t* + 3 of its strobe, an idle bank only in
+       the cycle of its access, none in a core reset or in test mode. The
+       SRAM model counts its enabled edges, and the bench checks the count
+       against the model at every ``clk`` edge.
+     - Every bench run (mutant caught by ``ring``), and ``make
+       check-hazards`` (all enables stuck at 1, one idle bank always enabled)
+   * - 24
+     - The core half of the control port takes ``ctl_rst_n`` past its
+       synchronizer in every mode (the surviving mutant), or through it in
+       test mode. It then stops two ``clk`` cycles early and drops an
+       activation or flag clear that the core was carrying out, or answers a
+       request after a test-mode reset that it should refuse. The interface
+       left that latency free.
+     - fixed
+     - The specification now gives the ``clk`` cycle in which the core
+       carries out a request, which decides a core reset's refusal and
+       whether a control reset's dropped write took effect, and the edges at
+       which the port leaves reset in test mode.
+     - Bench runs ``control_reset`` (control reset 0 to 7 ``clk`` edges after
+       the take) and ``test_mode`` (``rst_n`` released 0 to 7 edges after the
+       take), and ``make check-hazards``
    * - 25
      - Hold from ``rst_n`` and ``ctl_rst_n`` was cut in both modes, although
        in scan shift ``test_mode`` routes both pins past their synchronizers

@@ -180,3 +180,36 @@ without and 47.31% with the 624 spare cells, finds all 48 groups tied low
 with open outputs, and the 48 spare flops in no chain. It failed on a copy
 whose first group's tie cell was made a tie-high, as it must, after a first
 version of the check had passed that copy.
+
+Surviving mutants
+-----------------
+
+The mutants check had left two survivors that no port showed: one SRAM's chip
+enable stuck at 1, and the condition of the test-mode branch of
+``u_ctl.u_port_reset`` stuck at 1, which takes ``ctl_rst_n`` past the
+synchronizer of the control port's core half in every mode. The interface now
+states when each SRAM is enabled and the exact ``clk`` cycle in which the
+core carries out a request, which decides whether a core reset refuses it and
+whether a control reset drops its effect. The bench checks SRAM enables at
+every edge through a count kept in the SRAM model. A first attempt that bound
+a watch into the design failed sign-off's design check ("the bench reaches
+inside the design"). A run with the SRAM check alone still left mutant 5
+("test_mode stuck at 1 as the condition ... in the logic of
+u_ctl.u_port_reset.rst"), and a directed part of ``control_reset`` then
+caught it.
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - Before
+     - After
+   * - Mutants, all draw
+     - 29 of 30, survivor 5
+     - 30 of 30
+   * - Mutants, control draw
+     - 19 of 20, survivor 94
+     - 20 of 20, one proved equivalent
+   * - ``make check-hazards``
+     - 4 RTL copies
+     - 8 RTL copies, each caught
