@@ -62,3 +62,4 @@ include scripts/check_floorplan.mk
 include scripts/checks.mk
 include scripts/views.mk
 include tools/views.mk
+include tools/eco.mk

@@ -52,6 +52,19 @@ step hazards make check-hazards
 step four-state make xprop-sim XPROP_NETLIST=build/flow/final.v
 step four-state-bad make xprop-sim-bad XPROP_NETLIST=build/flow/final.v
 
+# ECOs on the frozen layout, each signed off by its own configuration
+for eco_dir in eco/*/; do
+    [ -f "$eco_dir/rtl.patch" ] || continue
+    name=$(basename "$eco_dir")
+    step "eco-$name" make eco ECO="$name"
+    step "eco-$name-signoff" signoff run -j "$cores" "$eco_dir/opn.toml" --out "build/eco/$name/signoff"
+done
+
+# The ECO flow on its trial change, and on the inputs it must refuse
+step eco-trial make eco-trial
+step eco-trial-bad make eco-trial-bad
+step eco-trial-equiv-bad make eco-trial-equiv-bad
+
 echo "signoff: failed:${failures:- none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -10,8 +10,9 @@ GDS_LEFS := $(PLATFORM_DIR)/asap7_tech_m7.lef $(CELL_LEFS)
 .PHONY: gds check-gds check-gds-bad pictures
 
 # Merge the routed DEF with the cells' layout. The SRAM has no layout in the
-# kit and stays an empty cell, which sign-off takes for a black box.
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/merge_gds.py $(GDS_LEFS) $(CELL_GDS) $(KIT_LYT)
+# kit and stays an empty cell, which sign-off takes for a black box. The
+# rule serves every routed folder under build, the ECOs' included.
+build/%/final.gds: build/%/final.def flow/merge_gds.py $(GDS_LEFS) $(CELL_GDS) $(KIT_LYT)
 	$(GDS_PYTHON) flow/merge_gds.py --def $< --lyt $(KIT_LYT) $(addprefix --lef ,$(GDS_LEFS)) \
 		$(addprefix --gds ,$(CELL_GDS)) --black-box fakeram7_256x34 --out $@.new
 	@mv $@.new $@
