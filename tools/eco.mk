@@ -1,0 +1,125 @@
+# Functional ECOs on the spare cells of the frozen layout
+
+# A change is a folder eco/NAME with rtl.patch and, where the tests change,
+# tb.patch. Its copy, netlists and layout are built in build/eco/NAME.
+ECO ?=
+ECO_SOURCE ?= eco/$(ECO)
+ECO_DIR := build/eco/$(ECO)
+ECO_THREADS ?= 4
+ECO_REACH_UM ?= 60
+ECO_BASE ?= $(FLOW_DIR)
+ECO_START := $(ECO_BASE)/final.odb
+ECO_RTL := $(addprefix $(ECO_DIR)/src/,$(RTL_FILES))
+ECO_ONLY ?= frozen,equiv
+
+.PHONY: eco eco-equiv eco-signoff eco-trial eco-trial-bad eco-trial-equiv-bad
+
+ifneq ($(filter eco eco-equiv eco-signoff,$(MAKECMDGOALS)),)
+ifeq ($(ECO),)
+$(error name the change: make eco ECO=NAME, with its patch in eco/NAME)
+endif
+endif
+
+eco: $(ECO_DIR)/final.gds eco-equiv
+	@echo "eco: $(ECO) done, spares used in $(ECO_DIR)/spares.txt"
+
+# Patched copy of the RTL and the testbench, and its design description
+$(ECO_DIR)/src/patched: $(RTL_FILES) $(wildcard tb/*.sv) design.json flow/eco_patch.py \
+		$(wildcard $(ECO_SOURCE)/*.patch)
+	@test -f $(ECO_SOURCE)/rtl.patch || { echo "eco: no $(ECO_SOURCE)/rtl.patch"; exit 1; }
+	@rm -rf $(ECO_DIR)/src && mkdir -p $(ECO_DIR)/src
+	@cp -r rtl tb $(ECO_DIR)/src/
+	patch -p1 -d $(ECO_DIR)/src -F0 --no-backup-if-mismatch -i $(abspath $(ECO_SOURCE)/rtl.patch)
+	@if [ -f $(ECO_SOURCE)/tb.patch ]; then \
+		patch -p1 -d $(ECO_DIR)/src -F0 --no-backup-if-mismatch -i $(abspath $(ECO_SOURCE)/tb.patch) || exit 1; fi
+	python3 flow/eco_patch.py design --design design.json --source $(ECO_DIR)/src --out $(ECO_DIR)/design.json
+	@touch $@
+
+# Synthesis of the copy with the project's script
+$(ECO_DIR)/1_synth.v: $(ECO_DIR)/src/patched tools/synth.tcl tools/eco_synth.tcl flow/opn.sdc $(SIGNOFF_SDC) \
+		$(PLATFORM_FILES)
+	@echo "eco: gatesyn tools/synth.tcl on the patched copy, log in $(ECO_DIR)/1_synth.log"
+	@rm -rf $(ECO_DIR)/1_synth_stages
+	@ECO_THREADS=$(ECO_THREADS) gatesyn tools/eco_synth.tcl $(ECO_DIR) $(ECO_RTL) > $(ECO_DIR)/1_synth.log 2>&1 \
+		|| { tail -40 $(ECO_DIR)/1_synth.log; echo "eco: synthesis FAIL"; exit 1; }
+	@grep -h "FLOW-040" $(ECO_DIR)/1_synth.log || true
+
+# Difference against the frozen layout's netlist, cut to a patch. ECO_BASE
+# may name an earlier ECO's folder instead, whose layout is then the start.
+$(ECO_DIR)/patch/patch.v: $(ECO_DIR)/1_synth.v $(ECO_BASE)/final.v $(ECO_BASE)/final.def flow/eco_patch.py
+	python3 flow/eco_patch.py diff --frozen $(ECO_BASE)/final.v --frozen-def $(ECO_BASE)/final.def \
+		--new $(ECO_DIR)/1_synth.v $(addprefix --lib ,$(SLOW_LIBS)) --const scan_en=0 --ignore-port 'scan_out*' \
+		--out $(ECO_DIR)/patch
+
+# The patch mapped onto the spare kinds alone, by synthesis
+$(ECO_DIR)/patch/mapped.v: $(ECO_DIR)/patch/patch.v tools/eco_map.tcl flow/platform.tcl
+	@echo "eco: gatesyn tools/eco_map.tcl, log in $(ECO_DIR)/patch/map.log"
+	@gatesyn tools/eco_map.tcl $(ECO_DIR)/patch > $(ECO_DIR)/patch/map.log 2>&1 \
+		|| { tail -20 $(ECO_DIR)/patch/map.log; echo "eco: mapping FAIL"; exit 1; }
+	@cat $(ECO_DIR)/patch/mapped.cells.txt
+
+$(ECO_DIR)/patch/plan.tcl: $(ECO_DIR)/patch/mapped.v flow/eco_patch.py
+	python3 flow/eco_patch.py plan --mapped $< --name $(ECO) --out $(ECO_DIR)/patch
+
+# Spares wired and the touched nets routed again on the frozen layout
+$(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final.spef &: $(ECO_DIR)/patch/plan.tcl \
+		$(ECO_START) flow/spare_eco.tcl $(REPAIR_FILES) $(KIT_DIR)/rcx_patterns.rules
+	@echo "eco: laypnr flow/spare_eco.tcl, log in $(ECO_DIR)/final.log"
+	@rm -f $(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final.spef
+	@ECO_DIR=$(ECO_DIR) ECO_START=$(ECO_START) ECO_REACH_UM=$(ECO_REACH_UM) \
+		laypnr -exit -no_splash -threads $(ECO_THREADS) flow/spare_eco.tcl > $(ECO_DIR)/final.log 2>&1 \
+		|| { grep -h "^spare_eco:" $(ECO_DIR)/final.log; tail -5 $(ECO_DIR)/final.log; echo "eco: layout FAIL"; exit 1; }
+	@grep -h "^spare_eco:\|^worst slack\|^tns" $(ECO_DIR)/final.log | grep -v " free "
+	@cat $(ECO_DIR)/spares.txt
+
+# Equivalence of the ECO netlist with the patched RTL, run as ci-equiv runs
+ECO_NETLIST ?= $(ECO_DIR)/final.v
+ECO_EQ_NAME ?= equiv
+ECO_EQ_DIR = $(realpath build)/eco/$(ECO)/$(ECO_EQ_NAME)
+eco-equiv: $(ECO_NETLIST) tools/eqcheck_job.tcl tools/eco_names.tcl
+	@rm -rf $(ECO_EQ_DIR) && mkdir -p $(ECO_EQ_DIR)/in
+	@echo "eqcheck: reference from the patched RTL, log in $(ECO_EQ_DIR)/ref.log"
+	@gatesyn ref --top opn $(addprefix --lib ,$(SLOW_LIBS)) \
+		--remove-port scan_out -o $(ECO_EQ_DIR)/in/ref.v $(ECO_RTL) > $(ECO_EQ_DIR)/ref.log 2>&1 \
+		|| { tail -20 $(ECO_EQ_DIR)/ref.log; echo "eqcheck: FAIL, no reference"; exit 1; }
+	@tclsh tools/eco_names.tcl $(ECO_NETLIST) $(ECO_DIR)/registers.txt $(ECO_EQ_DIR)/named.v
+	@tclsh tools/eqcheck_job.tcl $(ECO_EQ_DIR)/named.v $(ECO_EQ_DIR) $(ECO_DIR)/1_synth_stages $(SLOW_LIBS)
+	@sed -i 's/^threads: .*/threads: $(ECO_THREADS)/' $(ECO_EQ_DIR)/job.yaml
+	@echo "eqcheck: $(ECO_NETLIST) against the patched RTL, log in $(ECO_EQ_DIR)/eqcheck.log"
+	@cd $(ECO_EQ_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -3 eqcheck.log; \
+		if [ $$status -ne 0 ]; then echo "eqcheck: FAIL (exit $$status)"; exit 1; fi
+	@echo "eqcheck: PASS"
+
+# Sign-off of the ECO by its own configuration, the groups in ECO_ONLY
+eco-signoff: $(ECO_DIR)/final.def $(ECO_DIR)/final.gds
+	signoff run $(ECO_SOURCE)/opn.toml -j $(ECO_THREADS) --only $(ECO_ONLY) \
+		--out $(ECO_DIR)/signoff_$(subst $(comma),_,$(ECO_ONLY))
+
+comma := ,
+
+# Trial change kept as a test input: the interrupt output registered, which
+# takes a spare flop on the control clock, and a status bit added
+eco-trial:
+	$(MAKE) eco ECO=trial ECO_SOURCE=tests/cases/eco_trial
+	$(MAKE) eco-signoff ECO=trial ECO_SOURCE=tests/cases/eco_trial ECO_ONLY=frozen,equiv
+
+# A change larger than the spares nearby must stop before any edit
+eco-trial-bad:
+	@rm -rf build/eco/trial_bad && mkdir -p build/eco
+	@if $(MAKE) eco ECO=trial_bad ECO_SOURCE=tests/cases/eco_trial_bad > build/eco/trial_bad.log 2>&1; then \
+		tail -20 build/eco/trial_bad.log; echo "eco-trial-bad: the flow took a patch that the spares cannot hold"; exit 1; fi
+	@sed -n '/^spare_eco: FAIL/,/nothing is written/p' build/eco/trial_bad.log | head -20
+	@grep -q "^spare_eco: FAIL" build/eco/trial_bad.log
+	@test ! -e build/eco/trial_bad/final.odb
+	@echo "eco-trial-bad: the flow stopped before any edit, as it must"
+
+# The frozen netlist, which lacks the trial change, must fail the trial's
+# equivalence check
+eco-trial-equiv-bad:
+	$(MAKE) build/eco/trial/final.v ECO=trial ECO_SOURCE=tests/cases/eco_trial
+	@if $(MAKE) eco-equiv ECO=trial ECO_SOURCE=tests/cases/eco_trial ECO_NETLIST=$(FLOW_DIR)/final.v \
+		ECO_EQ_NAME=equiv_frozen > build/eco/trial_equiv_bad.log 2>&1; then \
+		tail -5 build/eco/trial_equiv_bad.log; echo "eco-trial-equiv-bad: the check passed the frozen netlist"; exit 1; fi
+	@grep -h "Verdict\|^eqcheck:" build/eco/trial_equiv_bad.log | cut -c1-200
+	@grep -q "^eqcheck: FAIL (exit 1)" build/eco/trial_equiv_bad.log
+	@echo "eco-trial-equiv-bad: the frozen netlist failed the trial's equivalence check, as it must"
