@@ -63,3 +63,4 @@ include scripts/clock_rule.mk
 include scripts/checks.mk
 include scripts/views.mk
 include tools/views.mk
+include tools/eco.mk
