@@ -417,6 +417,62 @@ cells are kept from the repairs by a don't-touch, while the flops stay free,
 since the tree builder must reach their clock pins. A metal-only change finds
 them by their names (``spare_<row>_<column>_<kind>_<index>``).
 
+ECO stages
+----------
+
+The flow's last layout stage before fill, ``5_3_eco``, is a timing ECO on the
+routed database. It extracts the wires and times both corners. Where setup,
+hold, slew or capacitance miss, it locks the routed cells, repairs with an
+incremental global route open, so that only new and resized cells move, takes
+the wires off each net whose pins changed or moved, and routes those nets
+alone. A closed layout passes on unchanged, and the stage says so in its log.
+
+Metal-only ECOs
+~~~~~~~~~~~~~~~
+
+Once the block is signed off, a change of logic is made without moving a
+cell, on the spare cells described above.
+
+The frozen RTL and flow scripts are never edited, so make still rebuilds
+``build/flow``. A change is kept as a patch in ``eco/NAME/`` (``rtl.patch``,
+and ``tb.patch`` when the tests change), and ``make eco ECO=NAME`` then runs
+these steps in ``build/eco/NAME``:
+
+1. The patches are applied to a copy of ``rtl/`` and ``tb/``, and the copy is
+   synthesized with the project's synthesis script.
+2. The new netlist and the netlist of ``build/flow/final.odb`` are simulated
+   on the same random values of ports, register outputs and SRAM outputs.
+   Each register input, SRAM input, clock gate enable or output port whose
+   value differs is a changed point. Registers and ports match by name.
+3. The new logic of each point is traced back until a net has the value of a
+   frozen net, or its complement. Gates match by value, and of equal frozen
+   nets the one driven nearest the point is taken. A pin whose new value only
+   adds cases to its old one (or only removes some) may instead be built as
+   its old net OR (AND) one smaller term, whichever needs fewer gates.
+4. The cone is mapped by synthesis with every cell barred but the spare gate
+   kinds.
+5. Each gate takes the nearest free spare of its kind within 60 um of the
+   places it connects to, and each new register a spare flop on its clock.
+   The changed pins are moved to their new nets, the touched nets lose their
+   wires, and the router routes them again (incremental global route, then
+   detailed route) around the other wires, which it may move to make way.
+6. The layout, netlist, SPEF and GDS are written with the list of spares
+   used, and the ECO netlist is proved equal to the patched RTL.
+
+Each ECO has its own sign-off configuration, ``eco/NAME/opn.toml``. It
+includes the block's limits file, so the targets are the same, and its
+``[frozen]`` table takes ``build/flow/final.def`` as the start and holds
+placement, base layers, clock tree, pins, pin order, outline and ports. The
+logic is not held, since a functional ECO changes it, and ``files.synth`` is
+the netlist of the patched RTL. Its own goals allow no added or moved cell
+and at most 40 rerouted nets.
+
+The flow stops before any edit, with a message, when a cell of the patch finds
+no free spare of its kind within reach, when a new register is behind a clock
+gate or needs a pin that the spare flop lacks, and when the change adds a port
+or needs a constant 1. Clock pins are not compared, so a change of clocking is
+found by the equivalence proof and not mended.
+
 Scan
 ----
 

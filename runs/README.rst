@@ -137,3 +137,12 @@ something has its own record beside this table.
      - 0
      - 6,193.1 um2 cells, 53.7%
      - ``closure_outline.rst``, ``signoff_record.rst``
+   * - Trial metal-only ECO on the spare cells
+     - routed, extracted
+     - +97.4
+     - 0
+     - +0.9
+     - 0
+     - 0 router markers
+     - no cell added or moved, 13 nets rerouted
+     - ``eco_trial.rst``
