@@ -90,3 +90,49 @@ all), and the record check held every figure to ``signoff.csv``.
 
 The same two mutants survive as before. A CI run in a clean clone of the same
 commit passed all 11 steps.
+
+At the frozen outline
+---------------------
+
+The clock rule, the spare cells, the shift-mode case analysis and the timing
+ECO stage changed the layout (``closure_outline.rst``). A full run on that
+layout passed every check but ``record``, since the exceptions had moved as
+intended, and a second run recorded the new figures with ``--record``:
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed
+           note: the design has 29754 of the 60000 cells planned
+   PASS  slack        33 of 33 items passed, 687 s
+   PASS  routing      6 of 6 items passed, 1584 s
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS opn: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The figures that moved, against the first recorded run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First layout
+     - Frozen outline
+   * - Setup slack, SS
+     - +86.7 ps
+     - +97.4 ps
+   * - Hold slack, FF
+     - +7.9 ps
+     - +0.9 ps
+   * - Exceptions, excepted endpoints
+     - 12, 8,658
+     - 14, 538
+   * - Cell area
+     - 6,144.8 um2
+     - 6,193.1 um2 (spare cells in)
+   * - Wire length
+     - 417,267 um
+     - 418,056 um
+   * - Power on the workload
+     - 93.1 mW
+     - 92.5 mW
