@@ -51,6 +51,57 @@ The SRAM view is typical only and abstract, and the kit has no layout for it,
 so every figure that rests on it (SRAM paths, SRAM power, the IR drop over the
 tables) is an estimate, and the SRAM is a black box in the GDS.
 
+## Status
+
+**Release 1.0, signed off.** `make release` from a clean checkout of commit
+b5406bb rebuilt every result (layout, GDS and views, with a netlist and DEF
+byte for byte equal to those of the recorded run), ran the sign-off with its
+release bars and gave **SIGNOFF PASS opn: 29 passed**, with nothing pending,
+and all 26 steps of the project's own checks passed, the metal-only ECO flow
+on its trial change included (`runs/release.rst`, `runs/own_checks.rst`).
+Later commits change documents only. A CI run in a clean clone passed 12 of
+12 steps.
+
+The RTL is frozen at commit 3da6505. No report, review or failing test since
+has called for an RTL change. After the first sign-off the block was closed
+again at its frozen outline, against limits that add a goal on the die area:
+the clock trunks regained a non-default rule of double spacing, 48 groups of
+spare cells were placed for metal-only fixes, both resets are held inactive
+in shift mode, and the flow ends with a timing ECO stage on the routed
+database, which passed the closed layout on unchanged
+(`runs/closure_outline.rst`). The two mutants that no port showed are now
+caught, after the specification settled when each SRAM is enabled and the
+cycle in which the core carries out a control request. Three reviews of the
+plan and the layout are entered in `doc/design_review.rst` (findings 1 to
+27).
+
+Known weaknesses:
+
+- Hold at FF is met by 0.9 ps at sign-off, on an input port into its R1
+  register behind a clock gate. The flow reads 10.1 ps on the same path,
+  because sign-off takes its port reference from a register whose early
+  arrival is 6 ps sooner and extracts the input net with 1.5 fF less. The
+  flow's hold margin did not cover that gap.
+- Sign-off holds the clock trunks to the LEF's spacing only. Their double
+  spacing rests on the router and on `make check-clock-rule`, which measures
+  wires, patches and via pads of the trunks on M4 to M7 against other signal
+  and clock nets.
+- The spare flops sit on the clock tree and lengthened it by about 24 ps at
+  SS, with 8 ps more slew at the registers (41 ps at SS, 28 ps at TT against
+  the 60 ps limit).
+- The cell count is well below the 51,000 estimate at the largest register
+  file allowed, so the planned size was corrected and no logic was added.
+- Hold repair needs about four buffers at each input-port register, because
+  the platform bars the delay cells.
+- While an activation is in flight at a strobe, the reference model cannot
+  tell which strobe takes it, so that part of the `races` run checks each
+  table's bank at the ports rather than every operand.
+- A scan exit that lowers `test_mode` together with the resets enabled and
+  wrote SRAMs in every seed tried. The interface forbids that order, and the
+  design relies on the tester to keep it.
+- DRC ran on the deck's sampled windows (54 of 266), and the SRAM is a black
+  box in the GDS.
+
 ## Using the repository
 
 You need the installed ASAP7 platform of OpenROAD-flow-scripts, OpenROAD,
@@ -63,11 +114,16 @@ steps they run are described in `tools/README.rst`.
 |---|---|
 | `make ci` | The test command: function sign-off (bench, coverage, mutants), flow through placement with its checks, equivalence, early sign-off, and the floorplan, scan and Vt checks |
 | `make bench` | The self-checking testbench, every run |
-| `make check-hazards` | RTL copies with the reviewed control hazards, each of which its bench run must fail |
-| `make place` | Synthesis, floorplan, scan insertion and placement |
-| `make final gds` | Clock trees, routing, fill, extraction and the GDS |
+| `make check-hazards` | RTL copies with the reviewed control hazards and the two formerly surviving mutants, each of which its bench run must fail |
+| `make place` | Synthesis, floorplan, scan insertion, spare cells and placement |
+| `make final gds` | Clock trees, routing, the timing ECO stage, fill, extraction and the GDS |
+| `make eco ECO=NAME` | A metal-only ECO from the patches in `eco/NAME` onto the spare cells, with its equivalence check (`eco/README.rst`) |
 | `make views` | Hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC |
 | `make signoff` | Rebuilds every result from a clean checkout, runs the whole sign-off and the project's own checks |
+| `make release` | The same, with the sign-off's release bars, under which nothing may be pending |
+| `make check-floorplan`, `make check-clock-rule` | Floorplan, scan chains and spare cells; spacing of the clock trunks |
+| `make exception-report` | Endpoints under each timing exception, by mode |
+| `make check-views` | Reads every hand-off view back with the tool that a chip team would use for it |
 
 `build/` holds every result and is never committed. CI runs `.ci/run`, which
 calls `make ci`.
@@ -80,4 +136,7 @@ calls `make ci`.
   verify from
 - `doc/design_review.rst`: the review findings and what covers each
 - `doc/integration.rst`: notes for chip integration
-- `runs/`: the table of runs and a record of each run that decided something
+- `eco/README.rst`: how a metal-only change is made on the spare cells
+- `runs/`: the table of runs and a record of each run that decided something,
+  among them `runs/closure_outline.rst`, `runs/eco_trial.rst`,
+  `runs/track_share.rst` and `runs/release.rst`
