@@ -146,3 +146,12 @@ something has its own record beside this table.
      - 0 router markers
      - no cell added or moved, 13 nets rerouted
      - ``eco_trial.rst``
+   * - Release 1.0, ``make release`` from a clean checkout
+     - sign-off, release bars
+     - +97.4
+     - 0
+     - +0.9
+     - 0
+     - 0
+     - 6,193.1 um2 cells, 53.7%
+     - ``release.rst``

@@ -1,8 +1,11 @@
 Pictures
 ========
 
-The pictures are drawn by ``make pictures`` from ``build/flow/final.def`` of
-the routed block that the first full sign-off judged (``signoff_first.rst``).
+The pictures are drawn by ``make pictures`` from ``build/flow/final.def``.
+``layout.png`` shows the released layout, with its clock rule and spare cells
+(``release.rst``); the groups of spare cells show as short rows of cells in
+the empty south-east corner. The two path pictures are of the routed block
+that the first full sign-off judged (``signoff_first.rst``).
 
 .. list-table::
    :header-rows: 1

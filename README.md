@@ -112,7 +112,7 @@ steps they run are described in `tools/README.rst`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: function sign-off (bench, coverage, mutants), flow through placement with its checks, equivalence, early sign-off, and the floorplan, scan and Vt checks |
+| `make ci` | The test command: function sign-off (bench, coverage, mutants), flow through placement with its checks, equivalence, early sign-off, and the floorplan, spare-cell, scan and Vt checks |
 | `make bench` | The self-checking testbench, every run |
 | `make check-hazards` | RTL copies with the reviewed control hazards and the two formerly surviving mutants, each of which its bench run must fail |
 | `make place` | Synthesis, floorplan, scan insertion, spare cells and placement |
