@@ -125,6 +125,18 @@ steps they run are described in `tools/README.rst`.
 | `make exception-report` | Endpoints under each timing exception, by mode |
 | `make check-views` | Reads every hand-off view back with the tool that a chip team would use for it |
 
+`make views` writes the hand-off views into `build/views` from the signed-off
+database, and `make check-views` reads each back: the netlist and SPEF in
+OpenSTA (linked, every loaded net annotated, timed in both modes), the SDC of
+each mode on that netlist (no unmatched object, every port budget as the
+limits state), the Liberty models at SS, TT and FF (pins and arcs against the
+netlist, and at SS the budgets met and each port within 20 ps of the
+netlist's timing), the LEF abstract in OpenROAD (size, pins on their edges
+and layers, obstructions through M7, supply pins on M7) and the GDS in
+KLayout (top cell, outline, nothing above M7, the SRAM an empty cell). TT and
+FF timing of the models against the netlist, and the LEF pins against the GDS
+pin shapes, are not checked (`doc/integration.rst`, section Views).
+
 `build/` holds every result and is never committed. CI runs `.ci/run`, which
 calls `make ci`.
 
