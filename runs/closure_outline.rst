@@ -90,8 +90,39 @@ E1 (the tag compare, or a data bit in the first layout). How many hold
 buffers the repair puts on those paths decides the slack, so the spread says
 little about the rule itself.
 
-Sign-off's figures for the layout with both changes are in the sign-off
-record below.
+Sign-off's own figures, for the first layout (``signoff_record.rst``) and
+for the layout with both changes (the recorded run below):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - First layout
+     - Rule and spares
+   * - Setup, SS
+     - +86.7 ps
+     - +97.4 ps
+   * - Hold, FF
+     - +7.9 ps
+     - +0.9 ps
+   * - ``clk`` skew at the registers
+     - 35.5 ps
+     - 32.1 ps
+   * - Skew at the port registers
+     - 18.0 ps
+     - 15.3 ps
+   * - ``clk`` mean arrival at the registers, SS / FF
+     - 205.6 / 121.9 ps
+     - 223.8 / 137.4 ps
+   * - ``ctl_clk`` mean arrival, SS
+     - 117.2 ps
+     - 95.9 ps
+   * - Clock slew
+     - 24.6 ps
+     - 27.7 ps
+   * - Router markers
+     - 0
+     - 0
 
 Resets in shift mode and the exceptions
 ---------------------------------------
