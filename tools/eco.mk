@@ -6,15 +6,20 @@ ECO ?=
 ECO_SOURCE ?= eco/$(ECO)
 ECO_DIR := build/eco/$(ECO)
 ECO_THREADS ?= 4
+# A change may set its own make variables, such as a longer reach for scarce
+# spare kinds, in eco/NAME/settings.mk
+-include $(ECO_SOURCE)/settings.mk
 ECO_REACH_UM ?= 60
+ECO_EQ_RESET ?=
+ECO_EQ_RESET_CYCLES ?= 8
 ECO_BASE ?= $(FLOW_DIR)
 ECO_START := $(ECO_BASE)/final.odb
 ECO_RTL := $(addprefix $(ECO_DIR)/src/,$(RTL_FILES))
 ECO_ONLY ?= frozen,equiv
 
-.PHONY: eco eco-equiv eco-signoff eco-trial eco-trial-bad eco-trial-equiv-bad
+.PHONY: eco eco-equiv eco-signoff eco-trial eco-trial-bad eco-trial-equiv-bad eco-model-bad
 
-ifneq ($(filter eco eco-equiv eco-signoff,$(MAKECMDGOALS)),)
+ifneq ($(filter eco eco-equiv eco-signoff eco-model-bad,$(MAKECMDGOALS)),)
 ifeq ($(ECO),)
 $(error name the change: make eco ECO=NAME, with its patch in eco/NAME)
 endif
@@ -63,7 +68,7 @@ $(ECO_DIR)/patch/plan.tcl: $(ECO_DIR)/patch/mapped.v flow/eco_patch.py
 
 # Spares wired and the touched nets routed again on the frozen layout
 $(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final.spef &: $(ECO_DIR)/patch/plan.tcl \
-		$(ECO_START) flow/spare_eco.tcl $(REPAIR_FILES) $(KIT_DIR)/rcx_patterns.rules
+		$(ECO_START) flow/spare_eco.tcl $(wildcard $(ECO_SOURCE)/settings.mk) $(REPAIR_FILES) $(KIT_DIR)/rcx_patterns.rules
 	@echo "eco: laypnr flow/spare_eco.tcl, log in $(ECO_DIR)/final.log"
 	@rm -f $(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final.spef
 	@ECO_DIR=$(ECO_DIR) ECO_START=$(ECO_START) ECO_REACH_UM=$(ECO_REACH_UM) \
@@ -85,6 +90,9 @@ eco-equiv: $(ECO_NETLIST) tools/eqcheck_job.tcl tools/eco_names.tcl
 	@tclsh tools/eco_names.tcl $(ECO_NETLIST) $(ECO_DIR)/registers.txt $(ECO_EQ_DIR)/named.v
 	@tclsh tools/eqcheck_job.tcl $(ECO_EQ_DIR)/named.v $(ECO_EQ_DIR) $(ECO_DIR)/1_synth_stages $(SLOW_LIBS)
 	@sed -i 's/^threads: .*/threads: $(ECO_THREADS)/' $(ECO_EQ_DIR)/job.yaml
+	@if [ -n "$(ECO_EQ_RESET)" ]; then \
+		printf 'reset: {%s}\nreset_cycles: %s\n' "$(ECO_EQ_RESET)" "$(ECO_EQ_RESET_CYCLES)" >> $(ECO_EQ_DIR)/job.yaml; \
+		echo "eqcheck: reset $(ECO_EQ_RESET) held for $(ECO_EQ_RESET_CYCLES) ticks"; fi
 	@echo "eqcheck: $(ECO_NETLIST) against the patched RTL, log in $(ECO_EQ_DIR)/eqcheck.log"
 	@cd $(ECO_EQ_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -3 eqcheck.log; \
 		if [ $$status -ne 0 ]; then echo "eqcheck: FAIL (exit $$status)"; exit 1; fi
@@ -123,3 +131,43 @@ eco-trial-equiv-bad:
 	@grep -h "Verdict\|^eqcheck:" build/eco/trial_equiv_bad.log | cut -c1-200
 	@grep -q "^eqcheck: FAIL (exit 1)" build/eco/trial_equiv_bad.log
 	@echo "eco-trial-equiv-bad: the frozen netlist failed the trial's equivalence check, as it must"
+
+# The patched bench with the frozen model on the patched RTL must fail in the
+# run that the change names in ECO_MODEL_RUN, which shows that the change
+# needs its model patch. The log must hold the model's error.
+ECO_MODEL_RUN ?= test_mode/11
+ECO_MODEL_ERROR ?= MODEL ERROR
+ECO_MODEL_DIR = $(ECO_DIR)/model_bad
+
+eco-model-bad: $(ECO_DIR)/src/patched
+	@test -f $(ECO_SOURCE)/tb.patch || { echo "eco-model-bad: $(ECO_SOURCE) has no tb.patch"; exit 1; }
+	@rm -rf $(ECO_MODEL_DIR) && mkdir -p $(ECO_MODEL_DIR)
+	@cp -r $(ECO_DIR)/src/rtl $(ECO_DIR)/src/tb $(ECO_MODEL_DIR)/
+	@cp tb/opn_model.sv $(ECO_MODEL_DIR)/tb/opn_model.sv
+	@if $(MAKE) --no-print-directory bench BENCH_DIR=$(ECO_MODEL_DIR)/bench BENCH_RUNS=$(ECO_MODEL_RUN) \
+		BENCH_SOURCES="$(ECO_MODEL_DIR)/rtl/opn_pkg.sv $(filter-out $(ECO_MODEL_DIR)/rtl/opn_pkg.sv,$(sort $(wildcard $(ECO_DIR)/src/rtl/*.sv))) \
+		$(addprefix $(ECO_MODEL_DIR)/tb/,fakeram7_256x34.sv kit_cells.sv opn_model.sv opn_tb.sv)" \
+		> $(ECO_MODEL_DIR)/bench.log 2>&1; then \
+		tail -5 $(ECO_MODEL_DIR)/bench.log; echo "eco-model-bad: FAIL, the frozen model passed the patched bench"; exit 1; fi
+	@grep -h "^bench:" $(ECO_MODEL_DIR)/bench.log | head -5
+	@grep -h "$(ECO_MODEL_ERROR)" $(ECO_MODEL_DIR)/bench/*.log | head -3
+	@grep -qh "$(ECO_MODEL_ERROR)" $(ECO_MODEL_DIR)/bench/*.log
+	@echo "eco-model-bad: the frozen model fails the patched bench on the patched RTL, as it must"
+
+# Record of a change: the worst path through each net that it created, at
+# SS (setup) and FF (hold), as signed off and with its own constraints left
+# out; the nets routed again with their lengths; and the spares used and
+# left, by kind and region
+.PHONY: eco-report
+
+eco-report: $(ECO_DIR)/final.odb $(ECO_DIR)/final.spef $(ECO_DIR)/final.def flow/eco_report.tcl flow/eco_nets.py
+	@for corner in ss ff; do for free in 0 1; do \
+		echo "eco-report: laypnr flow/eco_report.tcl, $$corner, free $$free"; \
+		ECO_DIR=$(ECO_DIR) ECO_NAME=$(ECO) REPORT_CORNER=$$corner ECO_REPORT_FREE=$$free \
+			laypnr -exit -no_splash -threads $(ECO_THREADS) flow/eco_report.tcl \
+			> $(ECO_DIR)/report_$${corner}_free$$free.log 2>&1 \
+			|| { tail -20 $(ECO_DIR)/report_$${corner}_free$$free.log; echo "eco-report: FAIL"; exit 1; }; \
+	done; done
+	@grep -h "^eco_report:\|^worst slack" $(ECO_DIR)/report_*_free*.log > $(ECO_DIR)/new_paths.txt
+	python3 flow/eco_nets.py --before $(ECO_BASE)/final.def --after $(ECO_DIR)/final.def --out $(ECO_DIR)/nets.txt
+	@echo "eco-report: $(ECO_DIR)/new_paths.txt and $(ECO_DIR)/nets.txt"
