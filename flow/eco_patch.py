@@ -356,6 +356,7 @@ class Design:
         self.driver = {}
         self.waiting_on = {}
         self.leaf_of = {}
+        self.order = {}
         for name in netlist.inputs:
             self.values[name] = MASK if constants.get(name) else (0 if name in constants else leaves.value(name))
             self.leaf_of[name] = ("port", name)
@@ -458,6 +459,7 @@ class Design:
             if pin in pins and tree is not None:
                 self.values[pins[pin]] = evaluate(tree, values)
                 done.append(pins[pin])
+        self.order[item] = len(self.order)
         return done
 
 
@@ -505,6 +507,325 @@ def read_locations(def_path):
     return locations, spare_masters
 
 
+def clock_port(design, net):
+    """Follow a clock net back through buffers and clock gates to its port."""
+    seen = set()
+    while net is not None and net not in design.netlist.inputs and net not in seen:
+        seen.add(net)
+        driver = design.driver.get(net)
+        if driver is None:
+            return None
+        if driver[0] == "assign":
+            net = driver[1]
+            continue
+        master, pins = design.netlist.instances[driver[0]]
+        if "CLK" in pins:
+            net = pins["CLK"]
+        else:
+            inputs = [pins[pin] for pin in ("A",) if pin in pins]
+            if not inputs:
+                return None
+            net = inputs[0]
+    return net
+
+
+def rewire_search(frozen, new, frozen_points, new_points, changed, added, cells):
+    """Find frozen gate pins that, moved from a frozen net to that net combined
+    with a new register, make the changed points equal.
+
+    The candidates are the gate pins on the frozen nets that the new registers
+    read, and each may take the net OR or AND one new register's output, in
+    either polarity. Pins whose fan-out reaches the same points are tried
+    together, by coordinate descent on the number of differing pattern bits
+    at those points, and a set is kept only if it makes every changed point
+    it reaches equal and breaks none."""
+    import heapq
+    netlist = frozen.netlist
+    if not changed:
+        return []
+
+    # Gate loads of every frozen net, and the points that read each net
+    loads = {}
+    for name, (master, pins) in netlist.instances.items():
+        cell = cells.get(master)
+        if cell is None or cell.storage:
+            continue
+        for pin in cell.inputs:
+            if pin in pins:
+                loads.setdefault(pins[pin], []).append((name, pin))
+    assign_loads = {}
+    for left, right in netlist.assigns:
+        assign_loads.setdefault(right, []).append(left)
+    points_on = {}
+    for key, (name, net) in frozen_points.items():
+        if key in new_points:
+            points_on.setdefault(net, []).append(key)
+    changed_set = set(changed)
+
+    # The new registers, their output nets, and the frozen nets that their
+    # next-state logic reads
+    frozen_by_value = {}
+    for net, value in frozen.values.items():
+        if net in frozen.driver or net in netlist.inputs:
+            frozen_by_value.setdefault(value, net)
+    registers = {}
+    register_clocks = {}
+    read_nets = set()
+    for key in added:
+        name, net = new_points[key]
+        if name == "port" or key[1] != "D":
+            continue
+        master, pins = new.netlist.instances[name]
+        if "QN" not in pins:
+            continue
+        registers[base_name(name)] = new.values[pins["QN"]]
+        register_clocks[base_name(name)] = clock_port(new, pins.get("CLK"))
+        stack, seen = [net], set()
+        while stack:
+            item = stack.pop()
+            if item in seen or len(seen) > 50:
+                continue
+            seen.add(item)
+            value = new.values.get(item)
+            if value is None or value in (0, MASK):
+                continue
+            for wanted in (value, value ^ MASK):
+                if wanted in frozen_by_value:
+                    read_nets.add(frozen_by_value[wanted])
+                    break
+            else:
+                driver = new.driver.get(item)
+                if driver is None:
+                    continue
+                if driver[0] == "assign":
+                    stack.append(driver[1])
+                    continue
+                d_master, d_pins = new.netlist.instances[driver[0]]
+                d_cell = cells.get(d_master)
+                if d_cell is None or d_cell.storage:
+                    continue
+                stack.extend(d_pins[pin] for pin in d_cell.inputs if pin in d_pins)
+    if not registers or not read_nets:
+        return []
+
+    # Fan-out of a pin through gates, as nets
+    def reach(instance):
+        master, pins = netlist.instances[instance]
+        nets = [pins[pin] for pin in cells[master].outputs if pin in pins]
+        seen = set(nets)
+        index = 0
+        while index < len(nets):
+            net = nets[index]
+            index += 1
+            following = [n for item, _ in loads.get(net, []) for n in
+                         (netlist.instances[item][1][pin] for pin in cells[netlist.instances[item][0]].outputs
+                          if pin in netlist.instances[item][1])]
+            following += assign_loads.get(net, [])
+            for other in following:
+                if other not in seen:
+                    seen.add(other)
+                    nets.append(other)
+        return seen
+
+    # Clock of each register point, to match a pin with the new registers of
+    # the clock its fan-out reaches
+    def point_clock(key):
+        name = frozen_points[key][0]
+        if name == "port":
+            return None
+        master, pins = netlist.instances[name]
+        return clock_port(frozen, pins.get("CLK")) if "CLK" in pins else None
+
+    pins_tried = []
+    for net in sorted(read_nets):
+        for instance, pin in loads.get(net, []):
+            nets = reach(instance)
+            keys = {key for n in nets for key in points_on.get(n, [])}
+            if keys & changed_set:
+                clocks = {point_clock(key) for key in keys & changed_set} - {None}
+                pins_tried.append(((instance, pin), net, keys, clocks))
+    if not pins_tried:
+        return []
+
+    # Join pins whose reach shares a changed point
+    parent = list(range(len(pins_tried)))
+
+    def root(index):
+        while parent[index] != index:
+            parent[index] = parent[parent[index]]
+            index = parent[index]
+        return index
+    owner = {}
+    for index, (_, _, keys, _) in enumerate(pins_tried):
+        for key in keys & changed_set:
+            if key in owner:
+                parent[root(index)] = root(owner[key])
+            else:
+                owner[key] = index
+    groups = {}
+    for index in range(len(pins_tried)):
+        groups.setdefault(root(index), []).append(index)
+
+    def simulate(overrides):
+        overlay = {}
+        heap = []
+        queued = set()
+        for instance, _ in overrides:
+            if instance not in queued:
+                queued.add(instance)
+                heapq.heappush(heap, (frozen.order.get(instance, 0), instance))
+        while heap:
+            _, instance = heapq.heappop(heap)
+            master, pins = netlist.instances[instance]
+            cell = cells[master]
+            values = {}
+            for pin in cell.inputs:
+                if pin in pins:
+                    values[pin] = overrides.get((instance, pin), overlay.get(pins[pin], frozen.values.get(pins[pin])))
+            for pin, tree in cell.outputs.items():
+                if pin not in pins or tree is None:
+                    continue
+                net = pins[pin]
+                value = evaluate(tree, values)
+                if value == overlay.get(net, frozen.values.get(net)):
+                    continue
+                todo = [(net, value)]
+                while todo:
+                    changed_net, changed_value = todo.pop()
+                    overlay[changed_net] = changed_value
+                    todo.extend((left, changed_value) for left in assign_loads.get(changed_net, []))
+                    for load, _ in loads.get(changed_net, []):
+                        if load not in queued:
+                            queued.add(load)
+                            heapq.heappush(heap, (frozen.order.get(load, 0), load))
+        return overlay
+
+    def target(key):
+        return new.values.get(new_points[key][1])
+
+    def distance(overlay, keys):
+        total = 0
+        for key in keys:
+            net = frozen_points[key][1]
+            value = overlay.get(net, frozen.values.get(net))
+            wanted = target(key)
+            if value is None or wanted is None:
+                return 1 << 60
+            total += (value ^ wanted).bit_count()
+        return total
+
+    candidates = []
+    for register, value in sorted(registers.items()):
+        for inverted in (False, True):
+            term = value ^ MASK if inverted else value
+            for operator in ("|", "&"):
+                candidates.append((register, inverted, operator, term))
+
+    found = []
+    for members in groups.values():
+        members = members[:16]
+        keys = set().union(*(pins_tried[index][2] for index in members))
+        choice = {index: None for index in members}
+
+        def overrides_of(choice):
+            result = {}
+            for index, candidate in choice.items():
+                if candidate is None:
+                    continue
+                (instance, pin), net, _, _ = pins_tried[index]
+                _, _, operator, term = candidate
+                base = frozen.values[net]
+                result[(instance, pin)] = base | term if operator == "|" else base & term
+            return result
+
+        # Moves: one pin, or two pins of gates next to each other, such as the
+        # two gates of a multiplexer, which must change together
+        def outputs_of(index):
+            instance = pins_tried[index][0][0]
+            master, pins = netlist.instances[instance]
+            return {pins[pin] for pin in cells[master].outputs if pin in pins}
+
+        def inputs_of(index):
+            instance = pins_tried[index][0][0]
+            master, pins = netlist.instances[instance]
+            return {pins[pin] for pin in cells[master].inputs if pin in pins}
+
+        def next_nets(nets):
+            return {n for net in nets for item, _ in loads.get(net, [])
+                    for n in outputs_of_instance(item)}
+
+        def outputs_of_instance(instance):
+            master, pins = netlist.instances[instance]
+            return {pins[pin] for pin in cells[master].outputs if pin in pins}
+
+        moves = [(index,) for index in members]
+        for first in members:
+            for second in members:
+                if first >= second:
+                    continue
+                a, b = outputs_of(first), outputs_of(second)
+                if a & inputs_of(second) or b & inputs_of(first) or next_nets(a) & next_nets(b):
+                    moves.append((first, second))
+
+        best = distance(simulate(overrides_of(choice)), keys)
+        start = best
+        for _ in range(6):
+            improved = False
+            for move in moves:
+                clocks = set().union(*(pins_tried[index][3] for index in move))
+                for candidate in [None] + [c for c in candidates if not clocks or register_clocks[c[0]] in clocks]:
+                    if all(choice[index] == candidate for index in move):
+                        continue
+                    trial = dict(choice)
+                    for index in move:
+                        trial[index] = candidate
+                    score = distance(simulate(overrides_of(trial)), keys)
+                    if score < best:
+                        best, choice, improved = score, trial, True
+            if not improved or best == 0:
+                break
+        # Drop each rewire that the rest makes needless
+        for index in members:
+            if choice[index] is None:
+                continue
+            trial = dict(choice)
+            trial[index] = None
+            if distance(simulate(overrides_of(trial)), keys) <= best:
+                choice = trial
+        overlay = simulate(overrides_of(choice))
+        still = [key for key in keys if overlay.get(frozen_points[key][1], frozen.values.get(frozen_points[key][1]))
+                 != target(key)]
+        broken = [key for key in still if key not in changed_set]
+        fixed = [key for key in keys & changed_set if key not in still]
+        used = [index for index in members if choice[index] is not None]
+        for index in members:
+            (instance, pin), net, _, clocks = pins_tried[index]
+            say(f"rewire:   pin {instance}/{pin} on {net}, reaching {', '.join(sorted(clocks)) or 'ports'}")
+        say(f"rewire: {len(members)} pins reaching {len(keys)} points, distance {start} -> {best}, "
+            f"{len(fixed)} changed points fixed, {len(still)} still differ, {len(broken)} broken")
+        if broken or not fixed or not used:
+            continue
+        for index in used:
+            (instance, pin), net, _, _ = pins_tried[index]
+            register, inverted, operator, _ = choice[index]
+            found.append({"instance": instance, "pin": pin, "operator": operator,
+                          "terms": [(("net", net), False), (("register", register), inverted)]})
+            say(f"rewire: {instance}/{pin} from {net} to {net} {operator} {'~' if inverted else ''}{register}")
+
+    # Take the rewires into the frozen values, so that the rest of the cut
+    # sees the layout as it will be
+    if found:
+        overrides = {}
+        for rewire in found:
+            net = rewire["terms"][0][0][1]
+            register, inverted = rewire["terms"][1][0][1], rewire["terms"][1][1]
+            term = registers[register] ^ MASK if inverted else registers[register]
+            base = frozen.values[net]
+            overrides[(rewire["instance"], rewire["pin"])] = base | term if rewire["operator"] == "|" else base & term
+        frozen.values.update(simulate(overrides))
+    return found
+
+
 def diff(arguments):
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -545,12 +866,22 @@ def diff(arguments):
                      if key not in new_points and not re.fullmatch(r"spare_\d+_\d+_[a-z]+_\d+", key[0]))
     say(f"{len(new_points)} points compared, {len(changed)} changed, {len(added)} new, {len(removed)} gone")
 
+    # Where the change moves a frozen signal at a few gate pins, as a new term
+    # on an input does, rewire those pins rather than rebuild every register
+    # behind them
+    rewires = rewire_search(frozen, new, frozen_points, new_points, changed, added, cells)
+    if rewires:
+        changed = [key for key, (name, net) in sorted(new_points.items())
+                   if key in frozen_points and new.values.get(net) != frozen.values.get(frozen_points[key][1])]
+        say(f"after {len(rewires)} rewired pins, {len(changed)} points changed")
+
     # Index the frozen nets by value
     locations, spare_masters = read_locations(arguments.frozen_def)
     (out / "spare_masters.txt").write_text("\n".join(sorted(spare_masters)) + "\n")
     by_value = {}
+    redriven = {key[1] for key in changed + added if key[0] == "port"}
     for net, value in frozen.values.items():
-        if net.startswith("1'b") or net.startswith("spare_") or value in (0, MASK):
+        if net.startswith("1'b") or net.startswith("spare_") or value in (0, MASK) or net in redriven:
             continue
         if net not in frozen.driver and net not in frozen_netlist.inputs:
             continue
@@ -600,6 +931,10 @@ def diff(arguments):
             candidates = by_value.get(wanted)
             if not candidates:
                 continue
+            # Take a port's buffered copy where the layout has one, so that
+            # no new gate sits on a port without its buffer
+            inner = [candidate for candidate in candidates if candidate not in frozen_netlist.inputs]
+            candidates = inner or candidates
             if anchor is None:
                 return candidates[0], inverted
 
@@ -764,6 +1099,21 @@ def diff(arguments):
         return f"({old_name} {operator} {to_verilog(cell.outputs['Y'], names)})"
 
     report = []
+    for rewire in rewires:
+        anchor = locations.get(rewire["instance"])
+        terms = []
+        for term, inverted in rewire["terms"]:
+            if term[0] == "net":
+                name = input_name(term[1], {"kind": "net", "net": term[1], "place": place_of_net(term[1])})
+            else:
+                name = input_name("register:" + term[1], {"kind": "register", "register": term[1]})
+            terms.append(f"~{name}" if inverted else name)
+        expression = f"({terms[0]} {rewire['operator']} {terms[1]})"
+        output = f"point{len(outputs)}"
+        target = {"kind": "pin", "instance": rewire["instance"], "pin": rewire["pin"], "place": anchor,
+                  "output": output}
+        outputs.append((output, expression, target))
+        report.append(f"{'rewire':9s} {rewire['instance']} {rewire['pin']} = {expression}")
     for key in changed + added:
         name, net = new_points[key]
         if name == "port":
