@@ -64,3 +64,4 @@ include scripts/checks.mk
 include scripts/views.mk
 include tools/views.mk
 include tools/eco.mk
+include scripts/formal.mk

@@ -52,17 +52,36 @@ step clock-rule-bad make check-clock-rule-bad
 step grid make grid-report
 step scan-shift make scan-sim SCAN_NETLIST=build/flow/final.v
 step scan-shift-bad make scan-sim-bad SCAN_NETLIST=build/flow/final.v
+# Release 1.0 keeps its scan exit rule: the exit with test_mode lowered
+# together with the resets fails on its netlist, at every seed
+step scan-exit-1.0-fails make scan-exit-sweep-bad SCAN_NETLIST=build/flow/final.v SCAN_DIR=build/scan_1.0
 step hazards make check-hazards
 step four-state make xprop-sim XPROP_NETLIST=build/flow/final.v
 step four-state-bad make xprop-sim-bad XPROP_NETLIST=build/flow/final.v
 
-# ECOs on the frozen layout, each signed off by its own configuration
+# ECOs on the frozen layout, each signed off by its own configuration with
+# the release bars when asked, its views read back, and its netlist run
+# through scan shift and the four-state reset
 for eco_dir in eco/*/; do
     [ -f "$eco_dir/rtl.patch" ] || continue
     name=$(basename "$eco_dir")
     step "eco-$name" make eco ECO="$name"
-    step "eco-$name-signoff" signoff run -j "$cores" "$eco_dir/opn.toml" --out "build/eco/$name/signoff"
+    step "eco-$name-signoff" signoff run -j "$cores" "$eco_dir/opn.toml" ${SIGNOFF_RELEASE:+--release} \
+        --out "build/eco/$name/signoff"
+    step "eco-$name-views-read" make eco-check-views ECO="$name"
+    step "eco-$name-scan-shift" make scan-sim SCAN_NETLIST="build/eco/$name/final.v" SCAN_DIR="build/eco/$name/scan"
+    step "eco-$name-four-state" make xprop-sim XPROP_NETLIST="build/eco/$name/final.v" \
+        XPROP_DIR="build/eco/$name/xprop"
+    if [ -f "$eco_dir/tb.patch" ]; then
+        step "eco-$name-model-bad" make eco-model-bad ECO="$name"
+    fi
 done
+
+# Release 1.1: the exit from shift with test_mode lowered together with the
+# resets, at 36 phase pairs and 20 seeds, passes on the change's netlist
+if [ -f eco/scan_exit/rtl.patch ]; then
+    step scan-exit-1.1 make scan-exit-sweep SCAN_NETLIST=build/eco/scan_exit/final.v SCAN_DIR=build/eco/scan_exit/scan
+fi
 
 # The ECO flow on its trial change, and on the inputs it must refuse
 step eco-trial make eco-trial

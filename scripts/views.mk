@@ -119,3 +119,35 @@ check-views-bad: $(VIEWS) $(VIEW_CHECKS) tests/cases/broken_views.py
 .PHONY: check-views-in
 check-views-in:
 	$(call check_views,$(VIEW_CHECK_DIR))
+
+# Hand-off views of an ECO's layout, by the same scripts and rules as the
+# block's. They run in a folder of links where build/flow is the ECO's
+# folder and flow/opn.sdc carries the ECO's own constraints after the
+# block's, so that the scripts and the frozen layout stay as they are. The
+# ECO's layout files are taken as they are and never rebuilt there.
+ECO_VIEW_ROOT = build/eco/$(ECO)/view_root
+ECO_VIEW_FILES := $(addprefix -o build/flow/final.,odb def v spef gds)
+ECO_VIEW_SDC = $(wildcard eco/$(ECO)/opn_eco.sdc)
+
+.PHONY: eco-view-root eco-views eco-check-views
+
+eco-view-root:
+	@test -n "$(ECO)" || { echo "eco-views: name the change, ECO=NAME"; exit 1; }
+	@test -f build/eco/$(ECO)/final.odb || { echo "eco-views: no layout in build/eco/$(ECO), run make eco ECO=$(ECO)"; exit 1; }
+	@rm -rf $(ECO_VIEW_ROOT) && mkdir -p $(ECO_VIEW_ROOT)/build $(ECO_VIEW_ROOT)/flow build/eco/$(ECO)/views
+	@for entry in *; do \
+		case $$entry in build|flow) ;; *) ln -s $(CURDIR)/$$entry $(ECO_VIEW_ROOT)/$$entry ;; esac; done
+	@for file in flow/*; do \
+		[ "$$file" = flow/opn.sdc ] || ln -s $(CURDIR)/$$file $(ECO_VIEW_ROOT)/$$file; done
+	@{ cat flow/opn.sdc; for sdc in $(ECO_VIEW_SDC); do echo; echo "# From $$sdc"; cat $$sdc; done; } \
+		> $(ECO_VIEW_ROOT)/flow/opn.sdc
+	@ln -s $(CURDIR)/build/eco/$(ECO) $(ECO_VIEW_ROOT)/build/flow
+	@ln -s $(CURDIR)/build/platform $(ECO_VIEW_ROOT)/build/platform
+	@echo "eco-views: $(ECO_VIEW_ROOT) runs the view scripts on build/eco/$(ECO), constraints flow/opn.sdc $(ECO_VIEW_SDC)"
+
+eco-views: eco-view-root
+	@cd $(ECO_VIEW_ROOT) && $(MAKE) --no-print-directory $(ECO_VIEW_FILES) views VIEW_DIR=build/flow/views
+	@echo "eco-views: build/eco/$(ECO)/views holds the views of the change"
+
+eco-check-views: eco-views
+	@cd $(ECO_VIEW_ROOT) && $(MAKE) --no-print-directory $(ECO_VIEW_FILES) check-views VIEW_DIR=build/flow/views

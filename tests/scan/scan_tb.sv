@@ -35,6 +35,8 @@ module scan_tb;
   bit watching = 1'b0;
   int sram_enables = 0;
   int sram_writes = 0;
+  int round_enables = 0;
+  int round_writes = 0;
   bit ack_watching = 1'b0;
   int false_acks = 0;
   int words_changed = 0;
@@ -43,8 +45,25 @@ module scan_tb;
   logic [33:0] words [WORDS];
   logic [31:0] places [WORDS];
 
-  always #(core_half) clk = ~clk;
+  // The core clock can be stretched once by core_pause, which moves its phase
+  // against the control clock
+  realtime core_pause = 0;
+
+  always begin
+    #(core_half);
+    clk = ~clk;
+    if (core_pause > 0) begin
+      #(core_pause);
+      core_pause = 0;
+    end
+  end
+
   always #(control_half) ctl_clk = ~ctl_clk;
+
+  // Exit phases: offsets of the exit after a ctl_clk edge and after a clk
+  // edge, the edges themselves and one step either side included
+  realtime control_offsets [6] = '{-0.001, 0.0, 0.001, 2.5, 5.0, 7.5};
+  realtime core_offsets [6] = '{-0.001, 0.0, 0.001, 0.25, 0.5, 0.75};
 
   opn dut (
     .clk            (clk),
@@ -164,6 +183,19 @@ module scan_tb;
         if (false_acks <= 10) begin
           $error("scan_tb: ctl_ack=%b at %.1f ns with ctl_req low", ctl_ack, $realtime);
         end
+      end
+    end
+  end
+
+  // With the sweep of exit phases, watch the acknowledge at every change too,
+  // from one step after the exit, since the host samples it at any edge
+  bit ack_watching_always = 1'b0;
+  always @(ctl_ack or ack_watching_always) begin
+    if (ack_watching_always && ctl_ack !== 1'b0 && ctl_req !== 1'b1) begin
+      false_acks++;
+      errors++;
+      if (false_acks <= 10) begin
+        $error("scan_tb: ctl_ack=%b at %.3f ns with ctl_req low", ctl_ack, $realtime);
       end
     end
   end
@@ -352,6 +384,109 @@ module scan_tb;
              longest + FLUSH, clock_name, compared, failed);
   endtask
 
+
+  // Counts and the cleared port after one exit from shift
+  task automatic check_after_exit(input string when);
+    $display("scan_tb: %0d SRAM clock edges with chip enable (%0d writes) %s%s",
+             sram_enables - round_enables, sram_writes - round_writes, "from shift to the end of reset", when);
+    if (sram_enables != round_enables) begin
+      $error("scan_tb: an SRAM was enabled during shift or the reset after it%s", when);
+      errors++;
+    end
+
+    // Check the control port is cleared
+    check_register(12'h010, 32'h0000_0000, "STATUS");
+    check_register(12'h011, 32'h0000_0400, "FLAGS");
+    check_register(12'h002, 32'h0000_0000, "READ_SEL");
+    check_register(12'h004, 32'h0000_0000, "READ_HI");
+
+    // Aim the refused upper half at a loaded word with other upper bits, so
+    // that a write that slips through also shows in the readback
+    write_refused(12'h001, places[0] | {30'd0, ~words[0][33:32]}, "LOAD_HI before LOAD_LO");
+  endtask
+
+  // Read the words back and give the verdict
+  task automatic finish_run(input string exit_order);
+    bit kept;
+    for (int index = 0; index < WORDS; index++) begin
+      check_word(words[index], places[index], "after shift", kept);
+      words_changed += kept ? 0 : 1;
+    end
+
+    $display("scan_tb: exit %s: %0d SRAM enables (%0d writes), %0d words changed, %0d false acks",
+             exit_order, sram_enables, sram_writes, words_changed, false_acks);
+    if (errors == 0) begin
+      $display("scan_tb: PASS, exit %s, %0d chains shifted, %0d table words kept, port cleared",
+               exit_order, CHAINS, WORDS);
+      $finish;
+    end else begin
+      $fatal(1, "scan_tb: FAIL, exit %s, %0d errors", exit_order, errors);
+    end
+  endtask
+
+  // Release 1.1: shift, then lower scan_en, test_mode and both resets in one
+  // step, at each pair of phases against ctl_clk and clk. The SRAMs must stay
+  // disabled, no acknowledge may come without a request, and the port must
+  // be cleared after each exit.
+  task automatic sweep_phases(input int seed);
+    int round = 0;
+    foreach (control_offsets[control_index]) begin
+      foreach (core_offsets[core_index]) begin
+        realtime control_edge;
+        realtime exit_time;
+        realtime core_edge;
+        realtime shift_by;
+        realtime control_offset = control_offsets[control_index];
+        realtime core_offset = core_offsets[core_index];
+        round++;
+
+        // Shift at 100 MHz, then run clk at 1 GHz while still in shift
+        @(negedge ctl_clk);
+        core_half = control_half;
+        test_mode = 1'b1;
+        scan_en = 1'b1;
+        round_enables = sram_enables;
+        round_writes = sram_writes;
+        watching = 1'b1;
+        fork
+          shift(1'b0, seed * 1000 + round);
+          shift(1'b1, seed * 1000 + round + 500);
+        join
+        @(negedge ctl_clk);
+        core_half = 0.5;
+
+        // Place the exit after a ctl_clk edge, and move the clk edges to it
+        @(posedge ctl_clk);
+        control_edge = $realtime;
+        exit_time = control_edge + 2.0 * control_half + control_offset;
+        @(posedge clk);
+        core_edge = $realtime;
+        shift_by = (exit_time - core_offset) - core_edge;
+        shift_by = shift_by - $floor(shift_by);
+        if (shift_by >= 0.0005 && shift_by <= 0.9995) begin
+          core_pause = shift_by;
+        end
+        #(exit_time - $realtime);
+        scan_en = 1'b0;
+        test_mode = 1'b0;
+        rst_n = 1'b0;
+        ctl_rst_n = 1'b0;
+        #0.001;
+        ack_watching_always = 1'b1;
+        $display("scan_tb: round %0d: exit at %.3f ns, %.3f ns after a ctl_clk edge, %.3f ns after a clk edge",
+                 round, exit_time, control_offset, core_offset);
+        repeat (4) @(negedge ctl_clk);
+        rst_n = 1'b1;
+        ctl_rst_n = 1'b1;
+        repeat (4) @(negedge ctl_clk);
+        watching = 1'b0;
+        check_after_exit($sformatf(", round %0d", round));
+        ack_watching_always = 1'b0;
+      end
+    end
+    $display("scan_tb: %0d exits swept", round);
+  endtask
+
   initial begin
     int seed;
     string exit_order;
@@ -362,8 +497,8 @@ module scan_tb;
     if (!$value$plusargs("exit=%s", exit_order)) begin
       exit_order = "ordered";
     end
-    if (exit_order != "ordered" && exit_order != "together") begin
-      $fatal(1, "scan_tb: FAIL, +exit=%s, expected ordered or together", exit_order);
+    if (exit_order != "ordered" && exit_order != "together" && exit_order != "phases") begin
+      $fatal(1, "scan_tb: FAIL, +exit=%s, expected ordered, together or phases", exit_order);
     end
     read_chains();
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -382,6 +517,11 @@ module scan_tb;
     end
     for (int index = 0; index < WORDS; index++) begin
       check_word(words[index], places[index], "before shift", kept);
+    end
+
+    if (exit_order == "phases") begin
+      sweep_phases(seed);
+      finish_run(exit_order);
     end
 
     // Shift every chain at 100 MHz in test mode
@@ -424,38 +564,8 @@ module scan_tb;
       reset_all(4);
     end
     watching = 1'b0;
-    $display("scan_tb: %0d SRAM clock edges with chip enable (%0d writes) %s",
-             sram_enables, sram_writes, "from shift to the end of reset");
-    if (sram_enables != 0) begin
-      $error("scan_tb: an SRAM was enabled during shift or the reset after it");
-      errors++;
-    end
-
-    // Check the control port is cleared
-    check_register(12'h010, 32'h0000_0000, "STATUS");
-    check_register(12'h011, 32'h0000_0400, "FLAGS");
-    check_register(12'h002, 32'h0000_0000, "READ_SEL");
-    check_register(12'h004, 32'h0000_0000, "READ_HI");
-
-    // Aim the refused upper half at a loaded word with other upper bits, so
-    // that a write that slips through also shows in the readback
-    write_refused(12'h001, places[0] | {30'd0, ~words[0][33:32]}, "LOAD_HI before LOAD_LO");
-
-    // Read the words back
-    for (int index = 0; index < WORDS; index++) begin
-      check_word(words[index], places[index], "after shift", kept);
-      words_changed += kept ? 0 : 1;
-    end
-
-    $display("scan_tb: exit %s: %0d SRAM enables (%0d writes), %0d words changed, %0d false acks",
-             exit_order, sram_enables, sram_writes, words_changed, false_acks);
-    if (errors == 0) begin
-      $display("scan_tb: PASS, exit %s, %0d chains shifted, %0d table words kept, port cleared",
-               exit_order, CHAINS, WORDS);
-      $finish;
-    end else begin
-      $fatal(1, "scan_tb: FAIL, exit %s, %0d errors", exit_order, errors);
-    end
+    check_after_exit("");
+    finish_run(exit_order);
   end
 
 endmodule
