@@ -10,8 +10,6 @@ ECO_THREADS ?= 4
 # spare kinds, in eco/NAME/settings.mk
 -include $(ECO_SOURCE)/settings.mk
 ECO_REACH_UM ?= 60
-ECO_EQ_RESET ?=
-ECO_EQ_RESET_CYCLES ?= 8
 ECO_BASE ?= $(FLOW_DIR)
 ECO_START := $(ECO_BASE)/final.odb
 ECO_RTL := $(addprefix $(ECO_DIR)/src/,$(RTL_FILES))
@@ -77,26 +75,39 @@ $(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final.sp
 	@grep -h "^spare_eco:\|^worst slack\|^tns" $(ECO_DIR)/final.log | grep -v " free "
 	@cat $(ECO_DIR)/spares.txt
 
-# Equivalence of the ECO netlist with the patched RTL, run as ci-equiv runs
+# Equivalence of the ECO netlist with the patched RTL, in two proofs that
+# chain: the ECO netlist against the netlist synthesized from the patched
+# RTL, register by register (mode strict), and that synthesized netlist
+# against the patched RTL, as ci-equiv runs. A change that rewires the reset
+# of thousands of registers left a single proof of the ECO netlist against
+# the RTL undecided after 30 minutes; each of the two took under a minute.
+# Both run with scan_en at 0 and test_mode free.
 ECO_NETLIST ?= $(ECO_DIR)/final.v
 ECO_EQ_NAME ?= equiv
 ECO_EQ_DIR = $(realpath build)/eco/$(ECO)/$(ECO_EQ_NAME)
-eco-equiv: $(ECO_NETLIST) tools/eqcheck_job.tcl tools/eco_names.tcl
-	@rm -rf $(ECO_EQ_DIR) && mkdir -p $(ECO_EQ_DIR)/in
-	@echo "eqcheck: reference from the patched RTL, log in $(ECO_EQ_DIR)/ref.log"
+
+# Run one proof in $(1): reference $(2) from the files $(3), candidate $(4),
+# hints from synthesis when $(5) is "hints", else register by register
+define eco_proof
+	@rm -rf $(1) && mkdir -p $(1)/in
 	@gatesyn ref --top opn $(addprefix --lib ,$(SLOW_LIBS)) \
-		--remove-port scan_out -o $(ECO_EQ_DIR)/in/ref.v $(ECO_RTL) > $(ECO_EQ_DIR)/ref.log 2>&1 \
-		|| { tail -20 $(ECO_EQ_DIR)/ref.log; echo "eqcheck: FAIL, no reference"; exit 1; }
-	@tclsh tools/eco_names.tcl $(ECO_NETLIST) $(ECO_DIR)/registers.txt $(ECO_EQ_DIR)/named.v
-	@tclsh tools/eqcheck_job.tcl $(ECO_EQ_DIR)/named.v $(ECO_EQ_DIR) $(ECO_DIR)/1_synth_stages $(SLOW_LIBS)
-	@sed -i 's/^threads: .*/threads: $(ECO_THREADS)/' $(ECO_EQ_DIR)/job.yaml
-	@if [ -n "$(ECO_EQ_RESET)" ]; then \
-		printf 'reset: {%s}\nreset_cycles: %s\n' "$(ECO_EQ_RESET)" "$(ECO_EQ_RESET_CYCLES)" >> $(ECO_EQ_DIR)/job.yaml; \
-		echo "eqcheck: reset $(ECO_EQ_RESET) held for $(ECO_EQ_RESET_CYCLES) ticks"; fi
-	@echo "eqcheck: $(ECO_NETLIST) against the patched RTL, log in $(ECO_EQ_DIR)/eqcheck.log"
-	@cd $(ECO_EQ_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -3 eqcheck.log; \
+		--remove-port scan_out -o $(1)/in/ref.v $(3) > $(1)/ref.log 2>&1 \
+		|| { tail -20 $(1)/ref.log; echo "eqcheck: FAIL, no reference from $(2)"; exit 1; }
+	@tclsh tools/eqcheck_job.tcl $(4) $(1) $(ECO_DIR)/1_synth_stages $(SLOW_LIBS)
+	@sed -i 's/^threads: .*/threads: $(ECO_THREADS)/' $(1)/job.yaml
+	@if [ "$(5)" != hints ]; then \
+		sed -i 's/^mode: .*/mode: strict/; /^hints:/d; /^golden_x:/d' $(1)/job.yaml; fi
+	@echo "eqcheck: $(4) against $(2), log in $(1)/eqcheck.log"
+	@cd $(1) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -1 eqcheck.log | cut -c1-300; \
 		if [ $$status -ne 0 ]; then echo "eqcheck: FAIL (exit $$status)"; exit 1; fi
-	@echo "eqcheck: PASS"
+endef
+
+eco-equiv: $(ECO_NETLIST) $(ECO_DIR)/1_synth.v tools/eqcheck_job.tcl tools/eco_names.tcl
+	@rm -rf $(ECO_EQ_DIR) && mkdir -p $(ECO_EQ_DIR)
+	@tclsh tools/eco_names.tcl $(ECO_NETLIST) $(ECO_DIR)/registers.txt $(ECO_EQ_DIR)/named.v
+	$(call eco_proof,$(ECO_EQ_DIR)/netlist,the synthesized patched RTL,$(ECO_DIR)/1_synth.v,$(ECO_EQ_DIR)/named.v,strict)
+	$(call eco_proof,$(ECO_EQ_DIR)/synth,the patched RTL,$(ECO_RTL),$(ECO_DIR)/1_synth.v,hints)
+	@echo "eqcheck: PASS, $(ECO_NETLIST) equals the patched RTL"
 
 # Sign-off of the ECO by its own configuration, the groups in ECO_ONLY
 eco-signoff: $(ECO_DIR)/final.def $(ECO_DIR)/final.gds
