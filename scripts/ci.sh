@@ -49,6 +49,16 @@ step spares-bad make check-spares-bad
 step vt make check-vt
 step vt-bad make check-vt-bad
 
+# Release 1.1 at the source level: the scan exit change applied to a copy of
+# the RTL and bench, its bench runs, the proof behind its functional-mode
+# constraints with its bad copy, and the frozen model failing its bench
+step eco-source make build/eco/scan_exit/src/patched ECO=scan_exit
+step function-1.1 signoff run -j "${CI_CORES:-8}" eco/scan_exit/opn.toml --only design,bench \
+    --out build/signoff/ci_function_1.1
+step held-proof make check-held-proof
+step held-proof-bad make check-held-proof-bad
+step model-bad-1.1 make eco-model-bad ECO=scan_exit
+
 echo "ci: failed:${failures:- none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -11,27 +11,34 @@ HELD_RTL := build/eco/$(HELD_ECO)/src/rtl/opn_reset_sync.sv
 
 .PHONY: check-held-proof check-held-proof-bad
 
-define held_proof
+define held_prepare
 	@rm -rf $(FORMAL_DIR)/$(1) && mkdir -p $(FORMAL_DIR)/$(1)
 	@cp tests/formal/held_props.sv tests/formal/held_props.sby $(FORMAL_DIR)/$(1)/
 	@cp $(HELD_RTL) $(FORMAL_DIR)/$(1)/opn_reset_sync.sv
-	$(2)
+endef
+
+define held_run
 	@cd $(FORMAL_DIR)/$(1) && timeout 600 sby -f held_props.sby > sby.log 2>&1; echo $$? > sby.status
 	@grep -h "Assert failed\|DONE" $(FORMAL_DIR)/$(1)/sby.log | head -3
 endef
 
+HELD_BREAK := s/held <= test_mode | (held & stage1_n & .*;/held <= test_mode | (held \& stage1_n);/
+
 check-held-proof:
 	@$(MAKE) --no-print-directory build/eco/$(HELD_ECO)/src/patched ECO=$(HELD_ECO) > /dev/null
-	$(call held_proof,held,)
+	$(call held_prepare,held)
+	$(call held_run,held)
 	@grep -q "DONE (PASS" $(FORMAL_DIR)/held/sby.log && test "$$(cat $(FORMAL_DIR)/held/sby.status)" = 0 \
 		|| { echo "check-held-proof: FAIL"; exit 1; }
 	@echo "check-held-proof: PASS, held and after are 0 in functional operation"
 
 check-held-proof-bad:
 	@$(MAKE) --no-print-directory build/eco/$(HELD_ECO)/src/patched ECO=$(HELD_ECO) > /dev/null
-	$(call held_proof,held_bad,@sed -i 's/held <= test_mode | (held & stage1_n & .*;/held <= test_mode | (held \& stage1_n);/' $(FORMAL_DIR)/held_bad/opn_reset_sync.sv)
+	$(call held_prepare,held_bad)
+	@sed -i '$(HELD_BREAK)' $(FORMAL_DIR)/held_bad/opn_reset_sync.sv
 	@grep -q "held <= test_mode | (held & stage1_n);" $(FORMAL_DIR)/held_bad/opn_reset_sync.sv \
 		|| { echo "check-held-proof-bad: FAIL, the copy was not changed"; exit 1; }
+	$(call held_run,held_bad)
 	@grep -q "DONE (FAIL" $(FORMAL_DIR)/held_bad/sby.log \
 		|| { echo "check-held-proof-bad: FAIL, the proof did not fail on a hold that ends only on a reset"; exit 1; }
 	@echo "check-held-proof-bad: the proof fails on a hold that ends only on a reset, as it must"

@@ -81,6 +81,9 @@ done
 # resets, at 36 phase pairs and 20 seeds, passes on the change's netlist
 if [ -f eco/scan_exit/rtl.patch ]; then
     step scan-exit-1.1 make scan-exit-sweep SCAN_NETLIST=build/eco/scan_exit/final.v SCAN_DIR=build/eco/scan_exit/scan
+    step held-proof make check-held-proof
+    step held-proof-bad make check-held-proof-bad
+    step eco-scan_exit-report make eco-report ECO=scan_exit
 fi
 
 # The ECO flow on its trial change, and on the inputs it must refuse
