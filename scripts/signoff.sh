@@ -27,12 +27,53 @@ step() {
     fi
 }
 
+# Run one named step in the background, and collect its result later
+declare -A background
+step_start() {
+    local name=$1
+    shift
+    echo "signoff: $name: $* (in the background)"
+    rm -f "$log_dir/$name.status"
+    ( start=$(date +%s); "$@" > "$log_dir/$name.log" 2>&1; echo "$? $(( $(date +%s) - start ))" > "$log_dir/$name.status" ) &
+    background[$name]=$!
+}
+step_wait() {
+    local name=$1
+    local status=1
+    local seconds=0
+    wait "${background[$name]}"
+    [ -f "$log_dir/$name.status" ] && read -r status seconds < "$log_dir/$name.status"
+    if [ "$status" = 0 ]; then
+        passed=$((passed + 1))
+        echo "signoff: $name: pass ($seconds s)"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        tail -30 "$log_dir/$name.log"
+        echo "signoff: $name: FAIL ($seconds s), log in $log_dir/$name.log"
+    fi
+}
+
 # Build the routed layout, its GDS and the hand-off views
 step layout make final gds
 step views make views
 
-# Run the sign-off command on the whole design, with the release bars when asked
-step signoff signoff run -j "$cores" signoff/opn.toml ${SIGNOFF_RELEASE:+--release} --out build/signoff/opn
+# Run the sign-off command on the whole design, with the release bars when
+# asked. It runs beside the ECOs' builds and sign-offs, each with half the
+# cores; each whole sign-off took under 8 GB.
+half=$(( (cores + 1) / 2 ))
+step_start signoff signoff run -j "$half" signoff/opn.toml ${SIGNOFF_RELEASE:+--release} --out build/signoff/opn
+
+# ECOs on the frozen layout, each signed off by its own configuration with
+# the release bars when asked
+for eco_dir in eco/*/; do
+    [ -f "$eco_dir/rtl.patch" ] || continue
+    name=$(basename "$eco_dir")
+    step "eco-$name" make eco ECO="$name"
+    step "eco-$name-signoff" signoff run -j "$half" "$eco_dir/opn.toml" ${SIGNOFF_RELEASE:+--release} \
+        --out "build/eco/$name/signoff"
+done
+step_wait signoff
 
 # Own checks of the targets that the sign-off command does not measure
 step floorplan make check-floorplan CHECK_DEF=build/flow/final.def
@@ -59,15 +100,11 @@ step hazards make check-hazards
 step four-state make xprop-sim XPROP_NETLIST=build/flow/final.v
 step four-state-bad make xprop-sim-bad XPROP_NETLIST=build/flow/final.v
 
-# ECOs on the frozen layout, each signed off by its own configuration with
-# the release bars when asked, its views read back, and its netlist run
-# through scan shift and the four-state reset
+# Each ECO's views read back, and its netlist run through scan shift and the
+# four-state reset
 for eco_dir in eco/*/; do
     [ -f "$eco_dir/rtl.patch" ] || continue
     name=$(basename "$eco_dir")
-    step "eco-$name" make eco ECO="$name"
-    step "eco-$name-signoff" signoff run -j "$cores" "$eco_dir/opn.toml" ${SIGNOFF_RELEASE:+--release} \
-        --out "build/eco/$name/signoff"
     step "eco-$name-views-read" make eco-check-views ECO="$name"
     step "eco-$name-scan-shift" make scan-sim SCAN_NETLIST="build/eco/$name/final.v" SCAN_DIR="build/eco/$name/scan"
     step "eco-$name-four-state" make xprop-sim XPROP_NETLIST="build/eco/$name/final.v" \
