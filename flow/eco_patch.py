@@ -1120,6 +1120,14 @@ def diff(arguments):
             frozen_driver = frozen.driver.get(key[1])
             anchor = locations.get(frozen_driver[0]) if frozen_driver else None
             target = {"kind": "port", "port": key[1], "place": anchor}
+            # Keep the port's output buffer, and move its input instead
+            if frozen_driver and frozen_driver[0] != "assign":
+                buffer_master, buffer_pins = frozen_netlist.instances[frozen_driver[0]]
+                buffer_cell = cells.get(buffer_master)
+                if (buffer_cell is not None and not buffer_cell.storage and buffer_cell.inputs == ["A"]
+                        and buffer_cell.outputs.get(frozen_driver[1]) == ("var", "A")):
+                    target = {"kind": "pin", "instance": frozen_driver[0], "pin": "A", "place": anchor,
+                              "port": key[1]}
         elif key in frozen_points:
             frozen_name = frozen_points[key][0]
             anchor = locations.get(frozen_name)
@@ -1128,7 +1136,7 @@ def diff(arguments):
             anchor = None
             target = {"kind": "register", "register": key[0], "clock": new_registers[key[0]]["clock"]}
         expression = None
-        if target["kind"] == "pin":
+        if target["kind"] == "pin" and name != "port":
             expression = resubstitute(net, frozen_points[key][1], anchor)
         if expression is None:
             expression = signal(net, anchor)
