@@ -300,3 +300,45 @@ findings below. Each was closed at its cause, and the RTL did not change
        counted in the 47%.
      - Sign-off ``goals`` (25,142.8 um2), ``make check-floorplan``
        (utilization with and without the spare cells)
+
+Release 1.1
+-----------
+
+The scan exit that release 1.0 left to the tester program was taken up as
+the first metal-only change on the signed-off layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Finding
+     - Result
+     - Fix or reason for none
+     - Covered by
+   * - 28
+     - Lowering ``scan_en``, ``test_mode`` and both resets in one step after
+       shift, as a test controller that drives them from one register does,
+       breaks release 1.0: the reset synchronizers hold shifted values, so
+       for up to three edges the resets do not act. On the routed 1.0
+       netlist, over 36 exit phases against both clocks in each of seeds 1
+       to 20, every seed failed: 106 to 201 SRAM clock edges with chip
+       enable per seed, writes in 17 seeds, one loaded word overwritten
+       (seed 1), and 17 to 22 acknowledges without a request.
+     - fixed in 1.1
+     - Each reset synchronizer holds test mode after it ends until it gives
+       the pin's value, so the resets act without a gap; the SRAM hold takes
+       the held test mode; the port holds ``ctl_ack``, ``ctl_err`` and
+       ``ctl_irq`` at 0 while the control reset acts in that window. Made
+       on spare cells by ``eco/scan_exit`` (six spare flops, 35 spare gates,
+       six rewired pins of the 1.0 reset multiplexers and hold term, and
+       the inputs of the three output buffers moved to the new gates). The
+       interface gives the exit of each release. Release 1.0 keeps its rule.
+     - ``make scan-exit-sweep`` on the 1.1 netlist (20 of 20 seeds pass, 0
+       enables, 0 words changed, 0 false acknowledges) and
+       ``make scan-exit-sweep-bad`` on the 1.0 netlist (20 of 20 fail); bench
+       run ``test_mode`` (six exits in one step at phases of both clocks) on
+       the patched RTL, and ``make eco-model-bad`` (the 1.0 model fails it);
+       ``make check-held-proof`` (the held registers are 0 in functional
+       operation) and its bad copy; the sign-off of ``eco/scan_exit/opn.toml``
+       with ``--release``

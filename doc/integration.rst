@@ -213,7 +213,9 @@ must be static in functional operation.
 Test mode and scan
 ------------------
 
-Every flop except the spare ones is a scan flop, in 16 chains. Shift runs at
+Every flop except the spare ones is a scan flop, in 16 chains. In release
+1.1 six spare flops hold the scan exit change; like every spare flop they are
+in no chain. Shift runs at
 100 MHz on both clocks with ``scan_en`` and ``test_mode`` at 1.
 
 .. list-table::
@@ -248,8 +250,11 @@ constraints assume this and hold both reset pins at 1, so no path from them is
 timed in shift. Capture cycles (``scan_en`` at 0, ``test_mode`` at 1) have no
 mode of their own in the constraints.
 
-Shift leaves arbitrary values in every register. Leave test mode under both
-resets, in this order:
+Shift leaves arbitrary values in every register. How you leave test mode
+depends on the release you integrate.
+
+Release 1.0 and release 1.1: leave test mode under both resets, in this
+order:
 
 1. Set ``scan_en`` to 0 and keep ``test_mode`` at 1.
 2. Assert ``rst_n`` and ``ctl_rst_n`` and run both clocks for at least two
@@ -257,10 +262,27 @@ resets, in this order:
 3. Lower ``test_mode`` while both resets stay asserted.
 4. Release both resets.
 
-With ``test_mode`` lowered together with the resets, a shifted access register
-can write a table before the reset has passed its synchronizer. In functional
-operation ``scan_out`` shows the last register of each chain and is not
-defined.
+Release 1.0 only: with ``test_mode`` lowered together with the resets, a
+shifted access register can write a table before the reset has passed its
+synchronizer, and ``ctl_ack`` can rise without a request. The scan exit
+sweep failed every one of 20 seeds on the 1.0 netlist (``runs/eco_scan_exit.rst``).
+
+Release 1.1 also allows the exit in one step, as a test controller that
+drives ``scan_en``, ``test_mode`` and both resets from one register does:
+
+1. Set ``scan_en`` and ``test_mode`` to 0 and assert ``rst_n`` and
+   ``ctl_rst_n``, in the same cycle, at any phase of either clock.
+2. Keep both resets asserted for at least four ``ctl_clk`` cycles.
+3. Release both resets.
+
+In this exit the SRAMs stay disabled and ``ctl_ack``, ``ctl_err`` and
+``ctl_irq`` stay 0. ``ctl_rdata`` may show a shifted value until the second
+``ctl_clk`` edge after ``test_mode`` falls, and ``opd_*`` and ``ring_out_*``
+until the first ``clk`` edge, so sample none of them there. *Operand network
+interface* (Test mode) gives the rules of both releases side by side.
+
+In functional operation ``scan_out`` shows the last register of each chain
+and is not defined.
 
 Power
 -----
@@ -390,9 +412,16 @@ uses the AO22 with the group's spare inverter on its select.
 Views
 -----
 
-``make views`` writes the views to ``build/views/`` from the routed block,
-building whatever stage of the layout is out of date first. Each view is
-written again only when the content of its inputs changes.
+``make views`` writes the views of release 1.0 to ``build/views/`` from the
+routed block, building whatever stage of the layout is out of date first.
+Each view is written again only when the content of its inputs changes.
+``make eco-views ECO=scan_exit`` writes the views of release 1.1 to
+``build/eco/scan_exit/views/`` from the ECO's routed layout, with the same
+scripts, the same files and the same names. Its ``opn_func.sdc`` also holds
+the constraints of ``eco/scan_exit/opn_eco.sdc``: case analysis 1 on the
+inverted outputs of the six registers that hold test mode, which are 0 in
+functional operation. ``make check-views`` and ``make eco-check-views
+ECO=scan_exit`` read the two sets back with the same checks.
 
 .. list-table::
    :header-rows: 1

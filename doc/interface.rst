@@ -634,7 +634,67 @@ both halves of the control port included. Leave test mode in this order:
 4. Release both resets as in normal operation.
 
 Both resets are needed, because the control port and the core half of the
-crossing are cleared only by the control reset. If ``test_mode`` falls in the
-same cycle as the resets are asserted, the resets still have to pass their
-synchronizers, and a shifted access register can write a table in the first
-cycles.
+crossing are cleared only by the control reset. In release 1.0, if ``test_mode`` falls
+in the same cycle as the resets are asserted, the resets still have to pass
+their synchronizers, and a shifted access register can write a table in the
+first cycles. Release 1.0 therefore requires the order above.
+
+Leaving test mode, by release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both releases exist, so each rule below names the releases it is for.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 14 14
+
+   * - Rule
+     - 1.0
+     - 1.1
+   * - The order above (resets asserted under ``test_mode``, then
+       ``test_mode`` lowered, then the resets released) leaves shift with the
+       tables kept and the port cleared.
+     - yes
+     - yes
+   * - ``scan_en``, ``test_mode``, ``rst_n`` and ``ctl_rst_n`` lowered in one
+       step, at any phase of ``clk`` and ``ctl_clk``, then both resets held
+       low for at least four ``ctl_clk`` cycles and released as in normal
+       operation.
+     - no: SRAMs may be enabled and written, and ``ctl_ack`` may rise
+       without a request
+     - yes
+   * - ``test_mode`` lowered with a reset pin high whose synchronizer has
+       sampled it high for two edges (no shift before).
+     - yes
+     - yes
+
+In release 1.1 each reset synchronizer holds test mode after ``test_mode``
+falls, so that its reset pin keeps acting directly, until the synchronizer
+gives what the pin gives: at the edge where its first stage holds the reset
+(the second stage takes the reset at that edge), or, with the pin high, at
+the second edge after ``test_mode`` fell where both stages hold it high. So
+when ``test_mode`` falls in the step that asserts both resets, every reset
+acts from that step on without a gap, whatever the shifted synchronizers
+held. In that exit release 1.1 also gives:
+
+- The SRAMs' chip enables stay low from shift to the end of the resets, so
+  no table word changes. The SRAM hold term takes the held test mode as well
+  as the core reset, so it stays high while one hands over to the other.
+- ``ctl_ack``, ``ctl_err`` and ``ctl_irq`` stay 0 without a request: while
+  the control reset acts, they are held at 0 from the end of test mode until
+  one ``ctl_clk`` edge after the held test mode ends in the ``ctl_clk``
+  half, by which edge the reset has cleared the port registers.
+- ``ctl_rdata`` is not held at 0 in that window. It may show a shifted value
+  until the second ``ctl_clk`` edge after ``test_mode`` falls, as it does
+  while ``test_mode`` is 1. Read it only with ``ctl_ack``.
+- ``opd_*`` and ``ring_out_*`` may show shifted values until the first
+  ``clk`` edge after ``test_mode`` falls, as in test mode, and are cleared
+  from that edge on.
+- When both resets have ended, the port reads as after the order above:
+  ``STATUS`` 0, ``FLAGS`` with only the core-reset flag (0x400), ``READ_SEL``
+  0, ``READ_HI`` 0, and a ``LOAD_HI`` before a ``LOAD_LO`` refused.
+
+In release 1.1 a reset asserted in the first two cycles of its clock after
+``test_mode`` falls with the pin high acts at once, as in test mode, rather
+than two edges later. In release 1.0, ``ctl_ack``, ``ctl_err`` and
+``ctl_irq`` follow their registers in every mode.

@@ -444,19 +444,32 @@ these steps in ``build/eco/NAME``:
    on the same random values of ports, register outputs and SRAM outputs.
    Each register input, SRAM input, clock gate enable or output port whose
    value differs is a changed point. Registers and ports match by name.
-3. The new logic of each point is traced back until a net has the value of a
-   frozen net, or its complement. Gates match by value, and of equal frozen
+3. Where the change moves a frozen signal at a few gate pins, as a new term
+   on an input or a synchronizer output does, the flow first looks for pins
+   to rewire rather than rebuild every register behind them. It takes the
+   gate pins on the frozen nets that the new registers read, and lets each
+   take its net OR (AND) one new register's output of the same clock, in
+   either polarity. Pins whose fan-out reaches the same points are tried
+   together, one pin or two neighbouring pins (the two gates of a
+   multiplexer) at a time, by descent on the number of differing pattern
+   bits at those points. A set is kept only if it makes every changed point
+   it reaches equal and breaks none, and each rewire that the rest makes
+   needless is dropped.
+4. The new logic of each point left is traced back until a net has the
+   value of a frozen net, or its complement. Gates match by value, and of equal frozen
    nets the one driven nearest the point is taken. A pin whose new value only
    adds cases to its old one (or only removes some) may instead be built as
    its old net OR (AND) one smaller term, whichever needs fewer gates.
-4. The cone is mapped by synthesis with every cell barred but the spare gate
+5. The cone is mapped by synthesis with every cell barred but the spare gate
    kinds.
-5. Each gate takes the nearest free spare of its kind within 60 um of the
-   places it connects to, and each new register a spare flop on its clock.
+6. Each gate takes the nearest free spare of its kind within 60 um of the
+   places it connects to (a change may set a longer reach in
+   ``eco/NAME/settings.mk``), and each new register a spare flop on its
+   clock.
    The changed pins are moved to their new nets, the touched nets lose their
    wires, and the router routes them again (incremental global route, then
    detailed route) around the other wires, which it may move to make way.
-6. The layout, netlist, SPEF and GDS are written with the list of spares
+7. The layout, netlist, SPEF and GDS are written with the list of spares
    used, and the ECO netlist is proved equal to the patched RTL.
 
 Each ECO has its own sign-off configuration, ``eco/NAME/opn.toml``. It
@@ -465,13 +478,89 @@ includes the block's limits file, so the targets are the same, and its
 placement, base layers, clock tree, pins, pin order, outline and ports. The
 logic is not held, since a functional ECO changes it, and ``files.synth`` is
 the netlist of the patched RTL. Its own goals allow no added or moved cell
-and at most 40 rerouted nets.
+and bound the rerouted nets (40 for the trial, 80 for the scan exit change).
+An ECO may add constraints of its own in ``eco/NAME/opn_eco.sdc``, which its
+configuration reads after ``flow/opn.sdc``, and ``make eco-views ECO=NAME``
+writes its hand-off views with the block's view scripts.
 
 The flow stops before any edit, with a message, when a cell of the patch finds
 no free spare of its kind within reach, when a new register is behind a clock
 gate or needs a pin that the spare flop lacks, and when the change adds a port
 or needs a constant 1. Clock pins are not compared, so a change of clocking is
 found by the equivalence proof and not mended.
+
+Release 1.1: the scan exit change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 is the 1.0 layout with the metal-only change ``eco/scan_exit``,
+which lets test mode end in the same step as both resets are asserted
+(*Operand network interface*, Test mode). In release 1.0 the synchronizers
+hold shifted values when ``test_mode`` falls, so for up to three edges the
+resets do not act, the shifted access registers enable the SRAMs, and the
+shifted port registers show ``ctl_ack``.
+
+Each of the three reset synchronizers (core reset and core half of the
+port in ``clk``, control reset in ``ctl_clk``) gains two registers with no
+reset and no enable, which a spare flop can hold:
+
+- ``held`` = ``test_mode`` or (``held`` and first stage high and not
+  (``after`` and second stage high and pin high)). The multiplexer that picks
+  the pin or the synchronizer selects the pin while ``test_mode`` or
+  ``held`` is 1. ``held`` ends at the edge where the first stage holds the
+  reset, which the second stage takes at that edge, so both inputs of the
+  multiplexer give the reset and the reset acts without a gap. With the pin
+  high it ends at the second edge after ``test_mode`` falls, where both
+  stages hold the pin's value.
+- ``after`` = ``held`` and not ``test_mode``: test mode ended at the last
+  edge while held.
+
+The SRAM hold term is the held test mode of the core synchronizer or the
+core reset, so it stays high while one hands over to the other. The control
+port keeps ``ctl_ack``, ``ctl_err`` and ``ctl_irq`` at 0 while the control
+reset acts and (``held`` and not ``test_mode``) or ``after`` of the
+control synchronizer is 1. In functional operation, after the first reset,
+``held`` and ``after`` are 0 and the block behaves as release 1.0.
+
+Timing of the new registers. ``test_mode`` is a case-analysis constant in
+both modes, but no constant passes a register, so the new registers are
+timed as data:
+
+- Functional mode (``test_mode`` 0): ``held`` selects the pin path of the
+  multiplexers, so ``held`` to every register that a reset reaches is timed
+  at the clock period (1 ns for ``clk``, 10 ns for ``ctl_clk``), and the
+  reset pins reach those registers through the pin path under their
+  existing 1000 ps bound. ``after`` and ``held`` reach the three control
+  outputs at 10 ns with the 4 ns output budget. The control reset pin now
+  reaches the three outputs through gates; the host drives it from its
+  ``ctl_clk`` register, so ``eco/scan_exit/opn_eco.sdc`` bounds that path at
+  one control period (with the 4 ns output budget) in place of the 1000 ps
+  bound meant for the synchronizers. That is one exception more.
+- Shift mode (``test_mode`` 1): every multiplexer select and the SRAM hold
+  are 1 through the OR with ``test_mode``, ``held`` takes 1 and ``after``
+  0, so the new paths carry constants and nothing new is timed.
+
+Why ``held`` needs no synchronizer: it samples the fall of ``test_mode``
+only when its first stage already holds the reset (else its next value is 1
+whatever ``test_mode`` does). At that edge the second stage takes the reset
+too, so both multiplexer inputs give the reset, and the SRAM hold is 1 by
+the core reset. Whichever way ``held`` resolves, the reset and the hold do
+not change. ``after`` samples the fall as well, but it only widens the
+output hold, which (``held`` and not ``test_mode``) already covers at that
+edge. A false acknowledge would need ``test_mode`` to fall inside the
+setup and hold window of a ``ctl_clk`` edge while the shifted first stage
+holds the reset and both new registers resolve to 0; zero-delay simulation
+cannot show such window effects, and the plan lists this as a residual
+risk.
+
+Scan. The six spare flops stand in no scan chain, and in test mode the OR
+with ``test_mode`` masks ``held`` and ``after`` at every multiplexer, hold
+term and output gate. So scan capture tests neither the new registers nor
+the inputs of the patch gates that they drive: their stuck-at faults are
+untested by scan. They are covered by function instead: the scan exit sweep
+of the routed 1.1 netlist (``make scan-exit-sweep``) drives every new
+register through its fall in every seed, the four-state reset simulation
+resolves them from X, the bench runs ``test_mode`` and ``control_reset`` on
+the patched RTL, and the ECO netlist is proved equal to the patched RTL.
 
 Scan
 ----

@@ -8,9 +8,9 @@ stay as they are, so that make still rebuilds the frozen database in
 to a copy of the RTL and testbench, and the change reaches the layout only
 through the spare cells and new metal.
 
-No change has been made this way yet. The trial change in
-``tests/cases/eco_trial`` shows the flow at work and is rebuilt by
-``make eco-trial``. It registers ``ctl_irq`` and reports a staged low half in
+One change has been made this way: ``scan_exit``, which is release 1.1 (see
+``scan_exit`` below). The trial change in ``tests/cases/eco_trial`` shows the
+flow at work and is rebuilt by ``make eco-trial``. It registers ``ctl_irq`` and reports a staged low half in
 bit 31 of the status word, with the model changed to match, and takes five
 spare gates and one spare flop.
 
@@ -105,3 +105,57 @@ clock, or behind another gate) is found by the equivalence proof and not
 mended. ``make eco-trial-bad`` runs a change to odd parity on the command
 words, which changes 301 registers of the nine tables and maps to 584 spare
 gates, and passes only if the flow refuses it.
+
+A change's folder may also hold:
+
+- ``settings.mk``: make variables of the change, such as ``ECO_REACH_UM``
+  (how far a cell may lie from the places it connects to), the bench run and
+  model error of ``make eco-model-bad``, and ``ECO_EQ_RESET``, the reset under
+  which the equivalence proof compares the designs.
+- ``opn_eco.sdc``: constraints that the change adds, read after
+  ``flow/opn.sdc`` by its sign-off configuration and written into its views.
+
+More targets for a change:
+
+- ``make eco-views ECO=NAME`` writes its hand-off views to
+  ``build/eco/NAME/views`` with the block's view scripts, and
+  ``make eco-check-views ECO=NAME`` reads them back.
+- ``make eco-model-bad ECO=NAME`` runs the patched bench on the patched RTL
+  with the frozen model, and passes only if the model then reports an
+  error, which shows that the change needs its model patch.
+
+Rewired pins
+------------
+
+Before it cuts cones, the comparison looks for frozen gate pins to move.
+Where a change puts a new term on a signal that many registers depend on,
+such as a reset multiplexer's select, every register behind it changes, and
+rebuilding their logic would take far more spares than there are. The flow
+instead tries moving the gate pins on the frozen nets that the new registers
+read to that net OR (AND) a new register's output of the same clock, alone
+or two neighbouring pins together, and keeps a set that makes every changed
+point it reaches equal and breaks none. The moved pins become points of the
+patch like any other.
+
+scan_exit
+---------
+
+Release 1.1. It lets test mode end in the same step as both resets are
+asserted (*Operand network interface*, Test mode): each reset synchronizer
+holds test mode until it gives the pin's value, the SRAM hold takes the held
+test mode, and the control port holds ``ctl_ack``, ``ctl_err`` and
+``ctl_irq`` at 0 while the control reset acts in that window.
+
+- ``rtl.patch``: ``opn_reset_sync`` gains ``held`` and ``after``, ``opn``
+  feeds the held test mode to the tables, ``opn_ctl`` gates the three
+  outputs.
+- ``tb.patch``: the model holds test mode as the RTL does and takes the exit
+  in one step; the ``test_mode`` run adds six such exits at phases of both
+  clocks.
+- ``opn_eco.sdc``: case analysis on the six new registers in functional
+  mode, where ``make check-held-proof`` proves them 0.
+- ``settings.mk``: a reach of 120 um, since both spare flops of ``ctl_clk``
+  are needed and lie about 100 um apart; the equivalence reset.
+- ``opn.toml``: its sign-off, with at most 80 rerouted nets.
+
+Its record is ``runs/eco_scan_exit.rst``.

@@ -16,3 +16,20 @@ opn,synth_cells,29771
 opn,throughput_gbps,832
 opn,timed_endpoints,33170
 opn,wire_length_um,418056
+opn-eco-scan_exit,bench_moves_per_cycle,26
+opn-eco-scan_exit,bench_window_end_ns,277465
+opn-eco-scan_exit,bench_window_start_ns,276953
+opn-eco-scan_exit,cell_area_um2,6193.13
+opn-eco-scan_exit,core_area_um2,24456.7
+opn-eco-scan_exit,die_area_um2,25142.8
+opn-eco-scan_exit,excepted_endpoints,546
+opn-eco-scan_exit,exceptions,15
+opn-eco-scan_exit,hold_slack_ns,0.000717
+opn-eco-scan_exit,max_delays_ns,1
+opn-eco-scan_exit,period_ns,1
+opn-eco-scan_exit,power_mw,92.4808
+opn-eco-scan_exit,setup_slack_ns,0.097407
+opn-eco-scan_exit,synth_cells,29596
+opn-eco-scan_exit,throughput_gbps,832
+opn-eco-scan_exit,timed_endpoints,33174
+opn-eco-scan_exit,wire_length_um,419971
