@@ -32,6 +32,11 @@ check-held-proof:
 		|| { echo "check-held-proof: FAIL"; exit 1; }
 	@echo "check-held-proof: PASS, held and after are 0 in functional operation"
 
+# The second bad copy is the mutant that survived the bench runs of the
+# change's sign-off: the clearing term of held stuck at 1, so that the hold
+# ends at the first edge after test mode whatever the synchronizer holds
+HELD_MUTANT := s/~(after & stage2_n & rst_n_in)/~(1'b1)/
+
 check-held-proof-bad:
 	@$(MAKE) --no-print-directory build/eco/$(HELD_ECO)/src/patched ECO=$(HELD_ECO) > /dev/null
 	$(call held_prepare,held_bad)
@@ -41,4 +46,11 @@ check-held-proof-bad:
 	$(call held_run,held_bad)
 	@grep -q "DONE (FAIL" $(FORMAL_DIR)/held_bad/sby.log \
 		|| { echo "check-held-proof-bad: FAIL, the proof did not fail on a hold that ends only on a reset"; exit 1; }
-	@echo "check-held-proof-bad: the proof fails on a hold that ends only on a reset, as it must"
+	$(call held_prepare,held_mutant)
+	@sed -i "$(HELD_MUTANT)" $(FORMAL_DIR)/held_mutant/opn_reset_sync.sv
+	@grep -q "~(1'b1)" $(FORMAL_DIR)/held_mutant/opn_reset_sync.sv \
+		|| { echo "check-held-proof-bad: FAIL, the mutant copy was not changed"; exit 1; }
+	$(call held_run,held_mutant)
+	@grep -q "DONE (FAIL" $(FORMAL_DIR)/held_mutant/sby.log \
+		|| { echo "check-held-proof-bad: FAIL, the proof did not fail on the hold that ends at the first edge"; exit 1; }
+	@echo "check-held-proof-bad: the proof fails on a hold that ends only on a reset and on one that ends at the first edge, as it must"

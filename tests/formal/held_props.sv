@@ -4,7 +4,8 @@
 // register that holds test mode is 0, and at six edges so is the register
 // that marks its end, whatever the reset pin does and whatever state the
 // registers start in. The functional mode's constraints of the change take
-// both as 0.
+// both as 0. And a reset pin that falls in the step that ends test mode and
+// stays low keeps the reset on without a gap, from any start state.
 module held_props (
   input logic clk,
   input logic rst_n_in,
@@ -34,7 +35,24 @@ module held_props (
     end
   end
 
+  // Whether the reset pin has been low at every edge since test_mode was
+  // last 1 at an edge
+  logic low_since_test = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (test_mode) begin
+      low_since_test <= 1'b1;
+    end else begin
+      low_since_test <= low_since_test & !rst_n_in;
+    end
+  end
+
   always_comb begin
+    // A reset asserted in the step that ends test mode, and held, acts
+    // without a gap, whatever the synchronizer held when test mode ended
+    if (!test_mode && low_since_test && !rst_n_in) begin
+      assert (rst);
+    end
     if (free_edges >= 4'd5 && !test_mode) begin
       assert (!test_hold);
     end
