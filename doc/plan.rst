@@ -522,22 +522,29 @@ control synchronizer is 1. In functional operation, after the first reset,
 ``held`` and ``after`` are 0 and the block behaves as release 1.0.
 
 Timing of the new registers. ``test_mode`` is a case-analysis constant in
-both modes, but no constant passes a register, so the new registers are
-timed as data:
+both modes, but no constant passes a register, so a tool would time the new
+registers as data unless told their value:
 
-- Functional mode (``test_mode`` 0): ``held`` selects the pin path of the
-  multiplexers, so ``held`` to every register that a reset reaches is timed
-  at the clock period (1 ns for ``clk``, 10 ns for ``ctl_clk``), and the
-  reset pins reach those registers through the pin path under their
-  existing 1000 ps bound. ``after`` and ``held`` reach the three control
-  outputs at 10 ns with the 4 ns output budget. The control reset pin now
-  reaches the three outputs through gates; the host drives it from its
-  ``ctl_clk`` register, so ``eco/scan_exit/opn_eco.sdc`` bounds that path at
-  one control period (with the 4 ns output budget) in place of the 1000 ps
-  bound meant for the synchronizers. That is one exception more.
+- Functional mode (``test_mode`` 0): ``held`` and ``after`` are 0 from the
+  fifth and sixth edge after test mode ends, whatever the reset pins do and
+  whatever state they start in (``make check-held-proof``). The change's
+  constraints (``eco/scan_exit/opn_eco.sdc``) state that by case analysis 1
+  on their inverted outputs, as they state ``test_mode`` 0. So the resets
+  come through their synchronizers as in 1.0, sign-off's crossing search
+  finds the same structure, and the new registers' paths carry constants.
+  Timed as data instead (``make eco-report``, free), ``held`` reaches every
+  register behind the core reset with 254 ps of setup to spare at 1 ns and
+  the SRAM enables with 417 ps, and the control reset pin reaches the three
+  outputs through the gates in about 0.6 ns of the 6 ns that the host gives
+  it. The transitions that do happen, at the end of test mode, change
+  neither the resets nor the SRAM hold (see below), so the case analysis
+  hides no functional timing of the exit.
 - Shift mode (``test_mode`` 1): every multiplexer select and the SRAM hold
   are 1 through the OR with ``test_mode``, ``held`` takes 1 and ``after``
   0, so the new paths carry constants and nothing new is timed.
+
+The case analysis is one exception more than in 1.0: 15 over 546 endpoints
+in the change's sign-off.
 
 Why ``held`` needs no synchronizer: it samples the fall of ``test_mode``
 only when its first stage already holds the reset (else its next value is 1
@@ -885,6 +892,12 @@ endpoints that each exception selects.
      - Case analysis 1 on ``rst_n`` and ``ctl_rst_n``
      - (mode)
      - The test protocol holds both resets inactive through shift
+   * - func, release 1.1
+     - Case analysis 1 on the inverted outputs of the six registers that
+       hold test mode (``eco/scan_exit/opn_eco.sdc``)
+     - (mode)
+     - They are 0 in functional operation from the fifth edge after test
+       mode (``make check-held-proof``)
 
 Of 16,990 timed endpoints in functional mode, 138 lie under a path
 exception. In shift mode both resets are held inactive, as the test protocol

@@ -155,3 +155,13 @@ something has its own record beside this table.
      - 0
      - 6,193.1 um2 cells, 53.7%
      - ``release.rst``
+   * - Release 1.1: ``eco/scan_exit`` on the 1.0 layout, full sign-off
+       with ``--record``
+     - sign-off of the ECO
+     - +97.4
+     - 0
+     - +0.7
+     - 0
+     - 0
+     - no cell added or moved, 65 nets routed again, 41 spares used
+     - ``eco_scan_exit.rst``

@@ -212,3 +212,84 @@ about 0.6 ns of the 6 ns that the host gives it. The worst slack of the
 whole layout by the same script is +86.6 ps (SS) and +8.1 ps (FF), against
 +86.6 ps and +7.9 ps on the 1.0 layout (``flow/eco_report.tcl`` run on
 ``build/flow``); sign-off's own figures for both releases follow.
+
+Sign-off
+--------
+
+``signoff run eco/scan_exit/opn.toml -j 10 --record`` on the layout above:
+**SIGNOFF PASS opn-eco-scan_exit: 29 passed**, with ``record`` writing the
+change's row of ``runs/signoff.csv`` (``--record`` cannot be combined with
+``--release``; the release run below signs off with ``--release`` against
+this row). Beside the recorded sign-off of release 1.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0
+     - 1.1
+   * - Setup, functional mode, SS
+     - +97.4 ps, ``ring_in_tag[0]`` to ``u_ring.ext_valid_q``
+     - +97.4 ps, the same path
+   * - Hold, functional mode, FF
+     - +0.9 ps, ``res_c3_0_data[27]`` into its R1 register
+     - +0.7 ps, the same path
+   * - Setup, shift mode, SS
+     - +744.7 ps
+     - +744.7 ps
+   * - Hold, shift mode, FF
+     - +0.9 ps
+     - +0.7 ps
+   * - Output setup (SS) and hold (FF), functional mode
+     - +175.5 ps, +40.9 ps
+     - +175.4 ps, +41.0 ps
+   * - Port skew ``clk`` (SS), clock slew (TT)
+     - 15.3 ps, 27.7 ps
+     - 15.3 ps, 27.7 ps
+   * - IR drop VDD, VSS
+     - 1.01%, 0.98%
+     - 1.01%, 0.98%
+   * - Power, workload
+     - 92.48 mW
+     - 92.48 mW
+   * - Wire length
+     - 418,056 um
+     - 419,971 um
+   * - Exceptions, excepted endpoints
+     - 14, 538
+     - 15, 546
+   * - Timed endpoints
+     - 33,170
+     - 33,174
+   * - Frozen
+     - 
+     - 0 changes in placement, base layers, clock tree, pins, pin order,
+       outline and ports
+   * - Coverage, mutants
+     - 100%; 30 of 30, 20 of 20
+     - 100% (309 lines, 123 branches); 29 of 30, 20 of 20
+
+The one mutant that survived every bench run is the clearing term of
+``held`` stuck at 1 in the port's core-half synchronizer, so that the hold
+ends at the first edge after test mode whatever the synchronizer holds. In
+zero-delay simulation that leaves, after a one-step exit, one cycle of no
+reset only after every register of that half has been cleared once, and no
+bench run, sweep or gate-level run showed it. The proof of the reset
+synchronizer (``make check-held-proof``) now asserts that a reset held from
+the end of test mode acts without a gap, from any start state, and
+``make check-held-proof-bad`` applies this mutant to a copy and requires
+the proof to fail; it does.
+
+The first full sign-off of the change failed four checks, each mended at
+its cause before this run:
+
+- ``crossings``: with the new registers timed as data, the reset pins
+  reached every register through the multiplexers, and the synchronizers'
+  reset took the new registers. The functional mode now holds them at 0 by
+  case analysis (``eco/scan_exit/opn_eco.sdc``), which the proof backs.
+- ``electrical``, ``port_buffers``: new gates sat directly on the reset
+  pins and then on the three control outputs. The flow now takes a port's
+  buffered copy and keeps each output buffer, moving its input.
+- ``exceptions``: a bound that the case analysis made needless matched no
+  path, and was taken out.
+- ``record``: the change had no row in ``runs/signoff.csv`` yet.
