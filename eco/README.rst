@@ -65,8 +65,10 @@ What make eco does
      - ``final.odb``, ``.def``, ``.v``, ``.spef``, ``spares.txt``
    * - Merge the GDS
      - ``final.gds``
-   * - Prove the ECO netlist equal to the patched RTL
-     - ``equiv/``
+   * - Prove the ECO netlist equal to the netlist synthesized from the
+       patched RTL (register by register), and that netlist equal to the
+       patched RTL
+     - ``equiv/netlist/``, ``equiv/synth/``
 
 The comparison simulates both netlists on the same random values of the
 ports, register outputs and SRAM outputs. A register, SRAM pin, clock gate
@@ -109,9 +111,8 @@ gates, and passes only if the flow refuses it.
 A change's folder may also hold:
 
 - ``settings.mk``: make variables of the change, such as ``ECO_REACH_UM``
-  (how far a cell may lie from the places it connects to), the bench run and
-  model error of ``make eco-model-bad``, and ``ECO_EQ_RESET``, the reset under
-  which the equivalence proof compares the designs.
+  (how far a cell may lie from the places it connects to) and the bench run
+  and model error of ``make eco-model-bad``.
 - ``opn_eco.sdc``: constraints that the change adds, read after
   ``flow/opn.sdc`` by its sign-off configuration and written into its views.
 
@@ -155,7 +156,7 @@ test mode, and the control port holds ``ctl_ack``, ``ctl_err`` and
 - ``opn_eco.sdc``: case analysis on the six new registers in functional
   mode, where ``make check-held-proof`` proves them 0.
 - ``settings.mk``: a reach of 120 um, since both spare flops of ``ctl_clk``
-  are needed and lie about 100 um apart; the equivalence reset.
+  are needed and lie about 100 um apart; the model check's run and error.
 - ``opn.toml``: its sign-off, with at most 80 rerouted nets.
 
 Its record is ``runs/eco_scan_exit.rst``.
