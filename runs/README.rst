@@ -165,3 +165,13 @@ something has its own record beside this table.
      - 0
      - no cell added or moved, 65 nets routed again, 41 spares used
      - ``eco_scan_exit.rst``
+   * - Release 1.1, ``make release`` from a clean checkout (both
+       releases)
+     - sign-off, release bars, of 1.0 and of 1.1
+     - +97.4
+     - 0
+     - +0.9 (1.0), +0.7 (1.1)
+     - 0
+     - 0
+     - 37 of 37 steps, both layouts byte for byte
+     - ``release_1_1.rst``

@@ -51,7 +51,75 @@ The SRAM view is typical only and abstract, and the kit has no layout for it,
 so every figure that rests on it (SRAM paths, SRAM power, the IR drop over the
 tables) is an estimate, and the SRAM is a black box in the GDS.
 
-## Status
+## Releases
+
+Two releases of the block exist. Release 1.1 is release 1.0's base layers
+with the metal-only change `eco/scan_exit`: the same cells in the same
+places, the same clock tree and pins, with 41 spare cells rewired and 65
+nets routed again. It lets test mode end in the same step as both resets
+are asserted, which release 1.0 forbids (*Operand network interface*, Test
+mode, gives the rules of each release). `make release` rebuilds release 1.0
+byte for byte, then the change, and signs off both.
+
+| Figure | Release 1.0 | Release 1.1 | Run |
+|---|---|---|---|
+| Setup, functional mode, SS | +97.4 ps | +97.4 ps | sign-off `slack` |
+| Hold, functional mode, FF | +0.9 ps | +0.7 ps (same input port path) | sign-off `slack` |
+| Scan shift, setup SS and hold FF | +744.7 ps, +0.9 ps | +744.7 ps, +0.7 ps | sign-off `slack` |
+| Clock slew (TT), port skew (SS) | 27.7 ps, 15.3 ps | 27.7 ps, 15.3 ps | sign-off `clocks` |
+| Static IR drop | 1.01% VDD, 0.98% VSS | 1.01% VDD, 0.98% VSS | sign-off `ir` |
+| Power on the workload | 92.5 mW | 92.5 mW | sign-off `power` |
+| DRC, LVS | clean | clean | sign-off `drc`, `lvs` |
+| Timing exceptions | 14 over 538 endpoints | 15 over 546 (case analysis on the six new registers) | sign-off `exceptions` |
+| Coverage, mutants | 100% lines and branches; 30 of 30 and 20 of 20 | 100%; 29 of 30 and 20 of 20, the survivor killed by `make check-held-proof-bad` | sign-off `coverage`, `mutants` |
+| Frozen against 1.0 | | placement, base layers, clock tree, pins, outline, ports unchanged; no cell added or moved; 65 nets routed again | sign-off `frozen`, `goals` |
+| Spare cells used | 0 of 624 | 41 of 624 (6 flops, 35 gates); no `ctl_clk` flop left | `runs/eco_scan_exit.rst` |
+| Scan exit in one step, 20 seeds x 36 phases | fails every seed | passes every seed: 0 SRAM enables, 0 words changed, 0 false acknowledges | `make scan-exit-sweep(-bad)` |
+| Equivalence | netlist = RTL | ECO netlist = patched RTL, test_mode free | `make eco ECO=scan_exit` |
+
+**Release 1.1, signed off.** `make release` from a clean checkout of commit
+3cc558b rebuilt release 1.0 with a netlist and DEF byte for byte those of the
+1.0 release, built the change on it with a netlist and DEF byte for byte those
+of its recorded sign-off, and gave **SIGNOFF PASS opn: 29 passed** and
+**SIGNOFF PASS opn-eco-scan_exit: 30 passed**, both with the release bars and
+nothing pending, and 37 of 37 own-check steps passed (`runs/release_1_1.rst`).
+The 1.1 figures above come from that run and from the recorded sign-off of
+the change (`runs/eco_scan_exit.rst`). Later commits change documents only.
+`make signoff` runs the same steps without the release bars and was not run
+separately. A CI run in a clean clone passed 17 of 17 steps.
+
+What 1.1 closes: the loose scan exit of release 1.0. The exit in one step
+passes on the routed 1.1 netlist at every phase and seed tried and still
+fails on the 1.0 netlist, whose rule stays as it was
+(`runs/eco_scan_exit.rst`, `doc/design_review.rst` finding 28).
+
+What stays open or weak in 1.1, beside the 1.0 list below:
+
+- Hold at FF is met by 0.7 ps at sign-off on the same input port path as in
+  1.0 (0.9 ps there); the router moved four neighbouring nets and the path's
+  extraction changed by that much.
+- The six new registers are in no scan chain, and in test mode the OR with
+  `test_mode` masks them at every gate they drive, so scan capture tests
+  neither them nor the inputs of the patch gates that they drive. Their
+  function is covered by the scan exit sweep, the four-state simulation, the
+  bench on the patched RTL, the proofs of `make check-held-proof` and the
+  equivalence proof, not by scan test.
+- Their fall is sampled from an asynchronous pin. The plan argues that a
+  metastable `held` cannot change the reset or the SRAM hold; a false
+  acknowledge would need `test_mode` to fall inside the setup and hold
+  window of a `ctl_clk` edge while three shifted values line up, which
+  zero-delay simulation cannot show.
+- `ctl_rdata` is not held at 0 in the first `ctl_clk` cycle after the exit
+  in one step (read it only with `ctl_ack`); `opd_*` and `ring_out_*` show
+  shifted values until the first `clk` edge.
+- Both spare flops on `ctl_clk` are used, one 104 um from its logic, so a
+  later change that needs a `ctl_clk` register has no spare flop for it.
+- The functional-mode constraints hold the six new registers at 0 (proven
+  from the fifth edge after test mode), so the sign-off times none of their
+  paths; `make eco-report` times them as data and finds at least 254 ps of
+  setup and 34 ps of hold at 1 ns.
+
+## Status of release 1.0
 
 **Release 1.0, signed off.** `make release` from a clean checkout of commit
 b5406bb rebuilt every result (layout, GDS and views, with a netlist and DEF
@@ -96,37 +164,45 @@ Known weaknesses:
 - While an activation is in flight at a strobe, the reference model cannot
   tell which strobe takes it, so that part of the `races` run checks each
   table's bank at the ports rather than every operand.
-- A scan exit that lowers `test_mode` together with the resets enabled and
-  wrote SRAMs in every seed tried. The interface forbids that order, and the
-  design relies on the tester to keep it.
+- Release 1.0 only: a scan exit that lowers `test_mode` together with the
+  resets enabled and wrote SRAMs in every seed tried (20 of 20 seeds fail
+  `make scan-exit-sweep-bad`). The 1.0 interface forbids that order, and
+  release 1.0 relies on the tester to keep it. Release 1.1 removes it.
 - DRC ran on the deck's sampled windows (54 of 266), and the SRAM is a black
   box in the GDS.
 
 ## Using the repository
 
 You need the installed ASAP7 platform of OpenROAD-flow-scripts, OpenROAD,
-Verilator, KLayout, Python 3 and the sign-off command `signoff`, which judges
+Verilator, KLayout, SymbiYosys, Python 3 and the sign-off command `signoff`, which judges
 the design and is not part of this repository. The tools that synthesize,
 place and route, simulate and check equivalence, their versions and the
 steps they run are described in `tools/README.rst`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: function sign-off (bench, coverage, mutants), flow through placement with its checks, equivalence, early sign-off, and the floorplan, spare-cell, scan and Vt checks |
+| `make ci` | The test command: function sign-off (bench, coverage, mutants), flow through placement with its checks, equivalence, early sign-off, the floorplan, spare-cell, scan and Vt checks, and release 1.1 at the source level (its bench, its proof and the 1.0 model failing its bench) |
 | `make bench` | The self-checking testbench, every run |
 | `make check-hazards` | RTL copies with the reviewed control hazards and the two formerly surviving mutants, each of which its bench run must fail |
 | `make place` | Synthesis, floorplan, scan insertion, spare cells and placement |
 | `make final gds` | Clock trees, routing, the timing ECO stage, fill, extraction and the GDS |
-| `make eco ECO=NAME` | A metal-only ECO from the patches in `eco/NAME` onto the spare cells, with its equivalence check (`eco/README.rst`) |
+| `make eco ECO=NAME` | A metal-only ECO from the patches in `eco/NAME` onto the spare cells, with its equivalence check (`eco/README.rst`); `make eco ECO=scan_exit` builds release 1.1 |
+| `make eco-views ECO=NAME`, `make eco-check-views ECO=NAME` | The hand-off views of an ECO's layout, and their read-back |
+| `make eco-report ECO=NAME` | The worst path through each net that an ECO created, its rerouted nets and the spares left |
+| `make scan-exit-sweep SCAN_NETLIST=...` | Shift, then leave test mode in one step at 36 phase pairs, seeds 1 to 20; `scan-exit-sweep-bad` requires every seed to fail |
+| `make check-held-proof`, `make check-held-proof-bad` | Proof that release 1.1's held test mode is 0 in operation and its resets act without a gap, and its failure on two bad copies |
 | `make views` | Hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC |
-| `make signoff` | Rebuilds every result from a clean checkout, runs the whole sign-off and the project's own checks |
+| `make signoff` | Rebuilds every result from a clean checkout, release 1.0 and then release 1.1, runs the whole sign-off of both and the project's own checks |
 | `make release` | The same, with the sign-off's release bars, under which nothing may be pending |
 | `make check-floorplan`, `make check-clock-rule` | Floorplan, scan chains and spare cells; spacing of the clock trunks |
 | `make exception-report` | Endpoints under each timing exception, by mode |
 | `make check-views` | Reads every hand-off view back with the tool that a chip team would use for it |
 
-`make views` writes the hand-off views into `build/views` from the signed-off
-database, and `make check-views` reads each back: the netlist and SPEF in
+`make views` writes the hand-off views of release 1.0 into `build/views` from
+the signed-off database, and `make eco-views ECO=scan_exit` those of release
+1.1 into `build/eco/scan_exit/views`, with the same scripts; the 1.1
+constraints also hold the six new registers at 0 in functional mode.
+`make check-views` and `make eco-check-views ECO=scan_exit` read each back: the netlist and SPEF in
 OpenSTA (linked, every loaded net annotated, timed in both modes), the SDC of
 each mode on that netlist (no unmatched object, every port budget as the
 limits state), the Liberty models at SS, TT and FF (pins and arcs against the
@@ -148,7 +224,9 @@ calls `make ci`.
   verify from
 - `doc/design_review.rst`: the review findings and what covers each
 - `doc/integration.rst`: notes for chip integration
-- `eco/README.rst`: how a metal-only change is made on the spare cells
+- `eco/README.rst`: how a metal-only change is made on the spare cells, and
+  the change of release 1.1
 - `runs/`: the table of runs and a record of each run that decided something,
   among them `runs/closure_outline.rst`, `runs/eco_trial.rst`,
-  `runs/track_share.rst` and `runs/release.rst`
+  `runs/track_share.rst`, `runs/release.rst` (release 1.0),
+  `runs/eco_scan_exit.rst` and `runs/release_1_1.rst` (release 1.1)
