@@ -202,6 +202,64 @@ that the registers are timed as data. Slack in ps, worst over the new nets
      - +5,378.9 (``ctl_ack``)
      - +93.4 (``ctl_err``)
 
+Each new path, by net and kind of endpoint, from ``new_paths.txt`` as
+``make eco-report`` wrote it in the release run (``runs/release_1_1.rst``);
+a dash is no path, and the nets missing carry none in any of the four:
+
+.. code-block:: text
+
+   net                                        to         SS signed FF signed   SS free   FF free
+   eco_scan_exit__002_                        register       444.4      97.8     427.9      78.0
+   eco_scan_exit__003_                        register      9457.6     126.5    9444.5     126.5
+   eco_scan_exit__003_                        port               -         -    5505.4     159.7
+   eco_scan_exit__004_                        register           -         -    9633.0     110.4
+   eco_scan_exit__005_                        register           -         -    9596.4     110.4
+   eco_scan_exit__006_                        register           -         -    9601.8     103.1
+   eco_scan_exit__007_                        register           -         -     612.5     103.1
+   eco_scan_exit__008_                        register           -         -     699.6      61.7
+   eco_scan_exit__009_                        register           -         -     699.6      61.7
+   eco_scan_exit__010_                        register           -         -     659.3      60.4
+   eco_scan_exit__011_                        register           -         -     564.0      60.4
+   eco_scan_exit__012_                        register           -         -     706.3      89.9
+   eco_scan_exit__013_                        register           -         -     706.3      50.2
+   eco_scan_exit__014_                        register           -         -     615.4      78.0
+   eco_scan_exit__015_                        register           -         -     615.4      33.6
+   eco_scan_exit__016_                        port          5723.3      93.4    5718.0      93.4
+   eco_scan_exit__017_                        port               -         -    5378.9     202.9
+   eco_scan_exit__018_                        port               -         -    5378.9     149.9
+   eco_scan_exit__019_                        port               -         -    5378.9     149.9
+   eco_scan_exit__020_                        port          5676.1     111.8    5673.8     111.8
+   eco_scan_exit__021_                        port          5607.4     115.4    5604.4     115.4
+   eco_scan_exit_point0                       sram_gate          -         -     417.3     182.8
+   eco_scan_exit_point0                       clock_gate         -         -     257.0     171.0
+   eco_scan_exit_point0                       register           -         -     254.4      88.2
+   eco_scan_exit_point10                      register           -         -     564.0      60.4
+   eco_scan_exit_point11                      register           -         -    9690.4      92.8
+   eco_scan_exit_point11                      port               -         -    5378.9     202.9
+   eco_scan_exit_point12                      register           -         -     612.5     103.1
+   eco_scan_exit_point13                      register           -         -     672.2      75.0
+   eco_scan_exit_point14                      register           -         -     615.4      33.6
+   eco_scan_exit_point2                       register           -         -     400.2      95.0
+   eco_scan_exit_point3                       register           -         -    9413.2     136.5
+   eco_scan_exit_point3                       port               -         -    5380.4     202.6
+   eco_scan_exit_point4                       register       444.4      97.8     369.2      91.3
+   eco_scan_exit_point5                       register      9457.6     126.5    9372.0     126.5
+   eco_scan_exit_point5                       port               -         -    5437.9     159.7
+   eco_scan_exit_point6                       port          5676.1     111.8    5378.9     111.8
+   eco_scan_exit_point7                       port          5723.3      93.4    5403.6      93.4
+   eco_scan_exit_point8                       port          5607.4     115.4    5401.5     115.4
+   eco_scan_exit_point9                       register           -         -     740.4      57.9
+   eco_scan_exit_q_u_core_reset_after         register           -         -     659.3      64.9
+   eco_scan_exit_q_u_core_reset_held          sram_gate          -         -     417.3     182.8
+   eco_scan_exit_q_u_core_reset_held          clock_gate         -         -     257.0     171.0
+   eco_scan_exit_q_u_core_reset_held          register           -         -     254.4      57.9
+   eco_scan_exit_q_u_ctl_u_ctl_reset_after    register           -         -    9623.6     103.1
+   eco_scan_exit_q_u_ctl_u_ctl_reset_after    port               -         -    5551.8     149.9
+   eco_scan_exit_q_u_ctl_u_ctl_reset_held     register           -         -    9372.0      92.8
+   eco_scan_exit_q_u_ctl_u_ctl_reset_held     port               -         -    5378.9     179.2
+   eco_scan_exit_q_u_ctl_u_port_reset_after   register           -         -     755.7      33.6
+   eco_scan_exit_q_u_ctl_u_port_reset_held    register           -         -     369.2      75.0
+
 As signed off, the paths that remain are those of the 1.0 logic through the
 new gates: the port synchronizer's second stage through its new OR into the
 read-select registers, and the port registers through the output gates. Free,
