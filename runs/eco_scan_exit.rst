@@ -62,7 +62,9 @@ keep their output buffers, whose inputs move to the new gates:
    spare_eco: 41 spares used, 61 nets to route again
    spare_eco: 0 router violations
    spare_eco: 370892 cells, none added, removed, resized or moved
-   eqcheck: PASS, build/eco/scan_exit/final.v equals the patched RTL
+
+The equivalence checker then proved the ECO netlist equal to the patched
+RTL, in two chained proofs with ``test_mode`` free.
 
 ``_3816_`` and ``_3860_`` are the core reset multiplexer, whose OR gate also
 gives the SRAM hold term; ``u_ctl._0854_`` and ``_0855_`` the multiplexer

@@ -28,13 +28,10 @@ The verdicts:
 
 The change's sign-off ran with ``--release``, so its ``record`` check
 compared its 19 figures with the row written by the recorded run and
-passed. Its equivalence in ``make eco``:
-
-.. code-block:: text
-
-   Verdict: EQUIVALENT (exit 0): ... mode strict, register by register ...   (ECO netlist, synthesized patched RTL)
-   Verdict: EQUIVALENT (exit 0): ... mode replace ...                        (synthesized patched RTL, patched RTL)
-   eqcheck: PASS, build/eco/scan_exit/final.v equals the patched RTL
+passed. In ``make eco`` the equivalence checker proved the ECO netlist equal
+to the netlist synthesized from the patched RTL register by register, and
+that netlist equal to the patched RTL, both with ``test_mode`` free
+(``tools/README.rst`` names the tool and its modes).
 
 The scan exit in one step, 36 phase pairs in each of seeds 1 to 20:
 
