@@ -6,6 +6,7 @@
 
 views: $(VIEWS)
 	@echo "views: $(VIEW_DIR) holds $(notdir $(VIEWS))"
+	@$(MAKE) --no-print-directory eco-views-built
 
 # Run one view script, $(1) the log's name, $(2) the script, $(3) its settings
 define run_view
