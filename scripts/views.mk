@@ -91,6 +91,16 @@ endef
 
 check-views: $(VIEWS) $(VIEW_CHECKS)
 	$(call check_views,$(VIEW_DIR))
+	@echo "check-views: $(VIEW_DIR) PASS"
+ifeq ($(ECO_VIEWS_NESTED),)
+	@for name in $(ECO_NAMES); do \
+		if [ ! -f build/eco/$$name/final.odb ]; then \
+			echo "check-views: building release $$name first"; \
+			$(MAKE) --no-print-directory eco ECO=$$name > build/eco_$$name.log 2>&1 \
+				|| { tail -20 build/eco_$$name.log; echo "check-views: FAIL, no layout of $$name"; exit 1; }; fi; \
+		$(MAKE) --no-print-directory eco-check-views ECO=$$name || { echo "check-views: FAIL in $$name"; exit 1; }; \
+		echo "check-views: build/eco/$$name/views PASS"; done
+endif
 	@echo "check-views: PASS"
 
 # Break every view in a copy of the folder and pass only if each check then
@@ -125,6 +135,7 @@ check-views-in:
 # folder and flow/opn.sdc carries the ECO's own constraints after the
 # block's, so that the scripts and the frozen layout stay as they are. The
 # ECO's layout files are taken as they are and never rebuilt there.
+ECO_NAMES := $(patsubst eco/%/rtl.patch,%,$(wildcard eco/*/rtl.patch))
 ECO_VIEW_ROOT = build/eco/$(ECO)/view_root
 ECO_VIEW_FILES := $(addprefix -o build/flow/final.,odb def v spef gds)
 ECO_VIEW_SDC = $(wildcard eco/$(ECO)/opn_eco.sdc)
@@ -146,8 +157,21 @@ eco-view-root:
 	@echo "eco-views: $(ECO_VIEW_ROOT) runs the view scripts on build/eco/$(ECO), constraints flow/opn.sdc $(ECO_VIEW_SDC)"
 
 eco-views: eco-view-root
-	@cd $(ECO_VIEW_ROOT) && $(MAKE) --no-print-directory $(ECO_VIEW_FILES) views VIEW_DIR=build/flow/views
+	@cd $(ECO_VIEW_ROOT) && $(MAKE) --no-print-directory $(ECO_VIEW_FILES) views VIEW_DIR=build/flow/views \
+		ECO_VIEWS_NESTED=1
 	@echo "eco-views: build/eco/$(ECO)/views holds the views of the change"
 
 eco-check-views: eco-views
-	@cd $(ECO_VIEW_ROOT) && $(MAKE) --no-print-directory $(ECO_VIEW_FILES) check-views VIEW_DIR=build/flow/views
+	@cd $(ECO_VIEW_ROOT) && $(MAKE) --no-print-directory $(ECO_VIEW_FILES) check-views VIEW_DIR=build/flow/views \
+		ECO_VIEWS_NESTED=1
+
+# With make views, the views of each release whose ECO layout is built; a
+# release whose layout is not built yet is named, and make check-views
+# builds it before reading its views back
+.PHONY: eco-views-built
+eco-views-built:
+	@[ -n "$(ECO_VIEWS_NESTED)" ] || for name in $(ECO_NAMES); do \
+		if [ -f build/eco/$$name/final.odb ]; then \
+			$(MAKE) --no-print-directory eco-views ECO=$$name || exit 1; \
+		else echo "views: $$name has no layout yet (make eco ECO=$$name), so its views are not written now"; fi; \
+	done
