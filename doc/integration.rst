@@ -415,13 +415,16 @@ Views
 ``make views`` writes the views of release 1.0 to ``build/views/`` from the
 routed block, building whatever stage of the layout is out of date first.
 Each view is written again only when the content of its inputs changes.
-``make eco-views ECO=scan_exit`` writes the views of release 1.1 to
-``build/eco/scan_exit/views/`` from the ECO's routed layout, with the same
-scripts, the same files and the same names. Its ``opn_func.sdc`` also holds
+Once ``make eco ECO=scan_exit`` has built the ECO's routed layout,
+``make views`` also writes the views of release 1.1 to
+``build/eco/scan_exit/views/`` from it (``make eco-views ECO=scan_exit``
+writes them alone), with the same scripts, the same files and the same
+names. Its ``opn_func.sdc`` also holds
 the constraints of ``eco/scan_exit/opn_eco.sdc``: case analysis 1 on the
 inverted outputs of the six registers that hold test mode, which are 0 in
-functional operation. ``make check-views`` and ``make eco-check-views
-ECO=scan_exit`` read the two sets back with the same checks.
+functional operation. ``make check-views`` reads both sets back with the same checks, building
+the ECO's layout first where it is missing (``make eco-check-views
+ECO=scan_exit`` reads the 1.1 set alone).
 
 .. list-table::
    :header-rows: 1

@@ -83,3 +83,26 @@ Every step, with its time in seconds:
    signoff: eco-trial-equiv-bad: pass (19 s)
    signoff: failed: none
    37 passed, 0 failed
+
+After the release run
+---------------------
+
+Commits ff330c6 and 39af38f then made ``make views`` also write the views
+of release 1.1 once its ECO database is built, and ``make check-views`` read
+back those of both releases, building the ECO database first where it is
+missing (before, ``make eco-views`` and ``make eco-check-views`` did this,
+and the release run above ran them as ``eco-scan_exit-views-read``). In a
+clean clone of 39af38f with an empty ``HOME``, ``make views`` and then
+``make check-views`` ran:
+
+.. code-block:: text
+
+   views: build/views holds opn.gds opn.v opn.spef opn.lef opn_ss.lib opn_tt.lib opn_ff.lib opn_func.sdc opn_shift.sdc
+   views: scan_exit has no layout yet (make eco ECO=scan_exit), so its views are not written now
+   check-views: build/views PASS
+   check-views: building release scan_exit first
+   check-views: build/eco/scan_exit/views PASS
+   check-views: PASS
+
+The whole release was not run again on these commits; its sign-offs and
+other steps do not depend on them.

@@ -191,18 +191,20 @@ steps they run are described in `tools/README.rst`.
 | `make eco-report ECO=NAME` | The worst path through each net that an ECO created, its rerouted nets and the spares left |
 | `make scan-exit-sweep SCAN_NETLIST=...` | Shift, then leave test mode in one step at 36 phase pairs, seeds 1 to 20; `scan-exit-sweep-bad` requires every seed to fail |
 | `make check-held-proof`, `make check-held-proof-bad` | Proof that release 1.1's held test mode is 0 in operation and its resets act without a gap, and its failure on two bad copies |
-| `make views` | Hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC |
+| `make views` | Hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, of release 1.0 and of release 1.1 once its ECO is built |
 | `make signoff` | Rebuilds every result from a clean checkout, release 1.0 and then release 1.1, runs the whole sign-off of both and the project's own checks |
 | `make release` | The same, with the sign-off's release bars, under which nothing may be pending |
 | `make check-floorplan`, `make check-clock-rule` | Floorplan, scan chains and spare cells; spacing of the clock trunks |
 | `make exception-report` | Endpoints under each timing exception, by mode |
-| `make check-views` | Reads every hand-off view back with the tool that a chip team would use for it |
+| `make check-views` | Reads every hand-off view of both releases back with the tool that a chip team would use for it |
 
 `make views` writes the hand-off views of release 1.0 into `build/views` from
-the signed-off database, and `make eco-views ECO=scan_exit` those of release
-1.1 into `build/eco/scan_exit/views`, with the same scripts; the 1.1
-constraints also hold the six new registers at 0 in functional mode.
-`make check-views` and `make eco-check-views ECO=scan_exit` read each back: the netlist and SPEF in
+the signed-off database, and those of release 1.1 into
+`build/eco/scan_exit/views` from the ECO database once `make eco
+ECO=scan_exit` has built it (`make eco-views ECO=scan_exit` writes them
+alone), with the same scripts; the 1.1 constraints also hold the six new
+registers at 0 in functional mode. `make check-views` reads both sets back,
+building the ECO database first where it is missing: the netlist and SPEF in
 OpenSTA (linked, every loaded net annotated, timed in both modes), the SDC of
 each mode on that netlist (no unmatched object, every port budget as the
 limits state), the Liberty models at SS, TT and FF (pins and arcs against the
