@@ -84,9 +84,12 @@ of its recorded sign-off, and gave **SIGNOFF PASS opn: 29 passed** and
 **SIGNOFF PASS opn-eco-scan_exit: 30 passed**, both with the release bars and
 nothing pending, and 37 of 37 own-check steps passed (`runs/release_1_1.rst`).
 The 1.1 figures above come from that run and from the recorded sign-off of
-the change (`runs/eco_scan_exit.rst`). Later commits change documents only.
-`make signoff` runs the same steps without the release bars and was not run
-separately. A CI run in a clean clone passed 17 of 17 steps.
+the change (`runs/eco_scan_exit.rst`). Later commits change documents, and
+let `make views` and `make check-views` cover release 1.1 as well, which a
+clean clone then ran with both sets of views read back
+(`runs/release_1_1.rst`). `make signoff` runs the same steps without the
+release bars and was not run separately. A CI run in a clean clone of the
+last code commit passed 17 of 17 steps.
 
 What 1.1 closes: the loose scan exit of release 1.0. The exit in one step
 passes on the routed 1.1 netlist at every phase and seed tried and still
