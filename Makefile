@@ -4,11 +4,29 @@
 ifeq ($(FLOW_HOME),)
 $(error FLOW_HOME must name the installed flow scripts, whose platforms/asap7 holds the kit)
 endif
-FLOW_DIR := build/flow
 PLATFORM_DIR := build/platform
 KIT_DIR := $(FLOW_HOME)/platforms/asap7
 THREADS ?= 8
-RTL_FILES := rtl/opn_pkg.sv $(filter-out rtl/opn_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_SOURCES := rtl/opn_pkg.sv $(filter-out rtl/opn_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# Speed grade: release 1.0 by default, or GRADE=1200 for the 1.2 GHz grade of
+# release 2.0, which lays out the RTL of release 1.1 in a build folder of its
+# own. Scripts and constraints take the grade from OPN_GRADE.
+GRADE ?=
+ifeq ($(GRADE),)
+FLOW_DIR := build/flow
+RTL_FILES := $(RTL_SOURCES)
+GRADE_FILES :=
+else ifeq ($(GRADE),1200)
+GRADE_DIR := build/grade_1200
+FLOW_DIR := $(GRADE_DIR)/flow
+RTL_FILES := $(addprefix $(GRADE_DIR)/src/,$(RTL_SOURCES))
+GRADE_FILES := flow/grade_1200.tcl flow/opn_1200.sdc flow/held_rtl.sdc eco/scan_exit/opn_eco.sdc
+export OPN_GRADE := 1200
+else
+$(error GRADE must be empty, for release 1.0, or 1200)
+endif
+export FLOW_DIR
 
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
@@ -54,6 +72,7 @@ exception-report: $(FLOW_DIR)/exceptions.txt
 clean-flow:
 	rm -rf $(FLOW_DIR) $(PLATFORM_DIR)
 
+include scripts/grade.mk
 include tools/flow.mk
 -include tools/sim.mk
 -include tools/scan.mk

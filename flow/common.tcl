@@ -4,6 +4,18 @@ source flow/platform.tcl
 set flow_dir build/flow
 set sdc_file flow/opn.sdc
 
+# Take the speed grade and its build folder from make
+set grade 1000
+if {[info exists ::env(OPN_GRADE)] && $::env(OPN_GRADE) ne ""} {
+    set grade $::env(OPN_GRADE)
+}
+if {[info exists ::env(FLOW_DIR)] && $::env(FLOW_DIR) ne ""} {
+    set flow_dir $::env(FLOW_DIR)
+}
+if {$grade != 1000} {
+    source flow/grade_$grade.tcl
+}
+
 proc read_views {} {
     read_lef $::tech_lef
     foreach lef $::cell_lefs { read_lef $lef }

@@ -11,9 +11,39 @@ if {$mode ni {func shift}} {
     error "opn.sdc: unknown mode $mode"
 }
 
+# Select the speed grade that sign-off or the flow names, 1000 MHz by default
+set grade 1000
+if {[info exists ::OPN_GRADE] && $::OPN_GRADE ne ""} {
+    set grade $::OPN_GRADE
+} elseif {[info exists ::env(OPN_GRADE)] && $::env(OPN_GRADE) ne ""} {
+    set grade $::env(OPN_GRADE)
+}
+
+# Core period, port budgets and crossing bounds of each grade, in ps. The
+# 1200 MHz grade keeps the budgets' share of the cycle, except on the ring,
+# where the 300 ps link between arrays does not scale with the clock and
+# leaves (833 - 300) / 2 ps on each side of the station register.
+switch -- $grade {
+    1000 {
+        set func_period 1000
+        set func_result_delay 400
+        set func_operand_delay 450
+        set func_ring_delay 650
+    }
+    1200 {
+        set func_period 833
+        set func_result_delay 333.2
+        set func_operand_delay 374.9
+        set func_ring_delay 566.5
+    }
+    default {
+        error "opn.sdc: unknown grade $grade"
+    }
+}
+
 # Clocks
 if {$mode eq "func"} {
-    set core_period 1000
+    set core_period $func_period
     set control_period 10000
 } else {
     set core_period 10000
@@ -67,9 +97,9 @@ set operand_ports [get_ports opd_c*]
 set ring_inputs [get_ports ring_in_*]
 set ring_outputs [get_ports ring_out_*]
 if {$mode eq "func"} {
-    set result_delay 400
-    set operand_delay 450
-    set ring_delay 650
+    set result_delay $func_result_delay
+    set operand_delay $func_operand_delay
+    set ring_delay $func_ring_delay
 } else {
     set result_delay [expr {0.4 * $core_period}]
     set operand_delay [expr {0.4 * $core_period}]
@@ -124,23 +154,23 @@ if {$mode eq "func"} {
 
     # The core reset is asynchronous and enters through two-flop synchronizers.
     # Bound its wire to their first stage at one core period.
-    set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+    set_max_delay $func_period -ignore_clock_latency -from [get_ports rst_n]
     # Hold is not defined for an asynchronous reset pin
     set_false_path -hold -from [get_ports rst_n]
 
     # The control reset is asynchronous and enters synchronizers in both domains.
     # Bound it like the core reset, which also covers its crossing into clk.
-    set_max_delay 1000 -ignore_clock_latency -from [get_ports ctl_rst_n]
+    set_max_delay $func_period -ignore_clock_latency -from [get_ports ctl_rst_n]
     # Hold is not defined for an asynchronous reset pin
     set_false_path -hold -from [get_ports ctl_rst_n]
 }
 
 # Clock domain crossings
 # Request, acknowledge and held data cross through opn_sync: bound the data at one core period
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ctl_clk] -to [get_clocks clk]
+set_max_delay $func_period -ignore_clock_latency -from [get_clocks ctl_clk] -to [get_clocks clk]
 # The clocks are asynchronous, so hold between them has no meaning
 set_false_path -hold -from [get_clocks ctl_clk] -to [get_clocks clk]
 # Responses and status flags cross back through opn_sync: bound them at one core period
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ctl_clk]
+set_max_delay $func_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ctl_clk]
 # The clocks are asynchronous, so hold between them has no meaning
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ctl_clk]

@@ -4,7 +4,11 @@
 # repair also sees the scan shift paths and the reset bypass, which sign-off
 # times in its shift mode
 set ::SIGNOFF_MODE func
-source flow/opn.sdc
+if {[info exists ::sdc_file]} {
+    source $::sdc_file
+} else {
+    source flow/opn.sdc
+}
 unset_case_analysis [get_ports {scan_en test_mode}]
 
 # Both pins are static in functional operation and sign-off times their setup

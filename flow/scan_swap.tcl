@@ -14,18 +14,44 @@ if {$scan_enable_net eq "NULL"} {
     $scan_enable_port connect $scan_enable_net
 }
 
+# Read the registers that stay out of the chains, a name pattern a line
+set unscanned_patterns {}
+set stream [open flow/unscanned.txt]
+foreach line [split [read $stream] \n] {
+    set line [string trim $line]
+    if {$line ne "" && ![string match "#*" $line]} {
+        lappend unscanned_patterns $line
+    }
+}
+close $stream
+proc scan_unscanned {name} {
+    foreach pattern $::unscanned_patterns {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Collect plain flops by master name
 set plain_flops {}
 set other_flops {}
+set unscanned {}
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
-    if {[regexp {^DFFHQNx[123]_ASAP7_75t_(L|SL|R)$} $master_name]} {
+    if {[regexp {^DFFHQNx[123]_ASAP7_75t_(L|SL|R)$} $master_name] && [scan_unscanned [$inst getName]]} {
+        lappend unscanned [$inst getName]
+    } elseif {[regexp {^DFFHQNx[123]_ASAP7_75t_(L|SL|R)$} $master_name]} {
         lappend plain_flops $inst
     } elseif {[regexp {^(DFF|DHL|DLL|SDFL)} $master_name]} {
         lappend other_flops "[$inst getName] ($master_name)"
     }
 }
 puts "scan_swap: [llength $plain_flops] plain flops to replace"
+puts "scan_swap: [llength $unscanned] registers left out of the chains by flow/unscanned.txt"
+foreach name [lsort $unscanned] {
+    puts "  $name"
+}
 if {[llength $other_flops] > 0} {
     puts "scan_swap: registers without a scan twin:"
     foreach name [lrange $other_flops 0 19] {
