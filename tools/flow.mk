@@ -38,7 +38,7 @@ $(PLATFORM_DIR)/asap7_tech_m7.lef $(PLATFORM_DIR)/layer_rc.tcl &: $(PLATFORM_DIR
 PLATFORM_FILES := $(PLATFORM_DIR)/asap7_tech_m7.lef $(PLATFORM_DIR)/layer_rc.tcl flow/platform.tcl $(KIT_FILES)
 
 # Synthesis
-$(FLOW_DIR)/1_synth.sum: $(RTL_FILES) tools/synth.tcl flow/opn.sdc flow/unit_cells.tcl $(SIGNOFF_SDC) \
+$(FLOW_DIR)/1_synth.sum: $(RTL_FILES) tools/synth.tcl flow/opn.sdc $(GRADE_FILES) flow/unit_cells.tcl $(SIGNOFF_SDC) \
 		$(PLATFORM_FILES) FORCE
 	$(call record_inputs,$(SYNTH_VERSION))
 
@@ -53,7 +53,7 @@ $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/1_synth.sdc &: $(FLOW_DIR)/1_synth.sum
 	@cat $(FLOW_DIR)/1_synth.units.txt
 
 # Layout stages, each from the DEF sum of the one before
-LAYOUT_FILES := flow/common.tcl flow/routing.tcl flow/opn.sdc $(SIGNOFF_SDC) $(PLATFORM_FILES)
+LAYOUT_FILES := flow/common.tcl flow/routing.tcl flow/opn.sdc $(GRADE_FILES) $(SIGNOFF_SDC) $(PLATFORM_FILES)
 
 $(FLOW_DIR)/2_1_floorplan.sum: $(FLOW_DIR)/1_synth.v flow/floorplan.tcl flow/tracks.tcl flow/macros.tcl \
 		flow/pins.tcl flow/taps.tcl flow/pdn.tcl $(LAYOUT_FILES) FORCE
@@ -64,7 +64,7 @@ $(FLOW_DIR)/2_1_floorplan.odb $(FLOW_DIR)/2_1_floorplan.def $(FLOW_DIR)/2_1_floo
 	@grep -h "^floorplan:\|^macros: col" $(FLOW_DIR)/2_1_floorplan.log
 
 # Scan flop swap hook, after the floorplan
-$(FLOW_DIR)/2_2_scan_swap.sum: $(FLOW_DIR)/2_1_floorplan.def flow/hook.tcl $(wildcard flow/scan_swap.tcl) \
+$(FLOW_DIR)/2_2_scan_swap.sum: $(FLOW_DIR)/2_1_floorplan.def flow/hook.tcl $(wildcard flow/scan_swap.tcl) flow/unscanned.txt \
 		$(LAYOUT_FILES) FORCE
 	$(call record_inputs,$(LAYOUT_VERSION))
 

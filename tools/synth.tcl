@@ -6,6 +6,12 @@ set rtl_files [lrange $argv 1 end]
 source flow/platform.tcl
 set_thread_count 8
 
+# Take the speed grade's settings, where make names a grade
+set synthesis_sdc_files {}
+if {[info exists ::env(OPN_GRADE)] && $::env(OPN_GRADE) ni {"" 1000}} {
+    source flow/grade_$::env(OPN_GRADE).tcl
+}
+
 # Read the slow corner, LVT first, and the layout views
 read_liberty {*}$slow_libs
 read_lef $tech_lef
@@ -26,6 +32,9 @@ set_keep_hierarchy -all -across
 # Build for the functional mode
 read_rtl -top opn {*}$rtl_files
 read_sdc -read_dir /opt/signoff flow/opn.sdc
+foreach file $synthesis_sdc_files {
+    read_sdc $file
+}
 synthesize -stages $out_dir/1_synth_stages
 
 # Write the netlist and reports
