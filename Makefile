@@ -21,7 +21,8 @@ else ifeq ($(GRADE),1200)
 GRADE_DIR := build/grade_1200
 FLOW_DIR := $(GRADE_DIR)/flow
 RTL_FILES := $(addprefix $(GRADE_DIR)/src/,$(RTL_SOURCES))
-GRADE_FILES := flow/grade_1200.tcl flow/opn_1200.sdc flow/held_rtl.sdc eco/scan_exit/opn_eco.sdc
+GRADE_FILES := flow/grade_1200.tcl flow/opn_1200.sdc flow/held_rtl.sdc eco/scan_exit/opn_eco.sdc flow/extract.tcl
+EXTRACT_APART := 1
 export OPN_GRADE := 1200
 else
 $(error GRADE must be empty, for release 1.0, or 1200)
@@ -32,7 +33,7 @@ export FLOW_DIR
 .DELETE_ON_ERROR:
 .PHONY: platform check-platform check-platform-bad synth floorplan global-place place route-trial \
 	picture grid-report cts global-route route route-eco final clock-report timing-report exception-report \
-	ci-flow ci-equiv clean-flow
+	ci-flow ci-equiv clean-flow class-report held-report
 
 # Reduced technology
 platform: $(PLATFORM_DIR)/asap7_tech_m7.lef

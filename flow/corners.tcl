@@ -14,9 +14,17 @@ proc read_corner_views {} {
 
 # Load a stage behind the clock tree, timed with propagated clocks and port
 # budgets from the mean clock arrival
-proc load_built_stage {name} {
+proc load_built_stage {name {spef ""}} {
     read_corner_views
     read_db $::flow_dir/$name.odb
+
+    # Annotate extracted wires ahead of the constraints, whose port budgets
+    # take their reference register from the clock arrivals
+    if {$spef ne ""} {
+        foreach corner {slow fast} {
+            read_spef -corner $corner $spef
+        }
+    }
     set ::clock_tree_built 1
     read_sdc $::repair_sdc
     source flow/routing.tcl
@@ -33,4 +41,11 @@ set hold_margin 10
 set cts_options {}
 if {[info exists ::env(LAYOUT_OPTIONS)]} {
     source $::env(LAYOUT_OPTIONS)
+}
+
+# Extract the routed wires into a SPEF and time on it
+proc extract_routed {spef} {
+    extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
 }

@@ -8,12 +8,22 @@ read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
 read_lef $macro_lef
 foreach lib [set ${corner}_libs] { read_liberty $lib }
-read_db $flow_dir/final.odb
+
+# The grade is timed in OpenROAD from its DEF, as sign-off times it, so that
+# the port budgets count from the same reference register
+if {[info exists ::env(ROUTED_DEF)] && $::env(ROUTED_DEF) ne ""} {
+    read_def $::env(ROUTED_DEF)
+} else {
+    read_db $flow_dir/final.odb
+}
+
+# Read the extracted wires ahead of the constraints, whose port budgets take
+# their reference register from the clock arrivals
+read_spef $flow_dir/final.spef
 set ::clock_tree_built 1
 set ::SIGNOFF_MODE $mode
 read_sdc $sdc_file
 source flow/routing.tcl
-read_spef $flow_dir/final.spef
 
 # Print the figures and write the worst paths
 set name final.$mode.$corner

@@ -21,10 +21,13 @@ write_def $flow_dir/final.def
 write_verilog -remove_cells [concat $tap_cell $fill_cells] $flow_dir/final.v
 puts "finish: wrote $flow_dir/final.odb, .def and .v"
 
-# Extract the routed wires with the kit's rules
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $flow_dir/final.spef
-read_spef $flow_dir/final.spef
+# Extract the routed wires with the kit's rules, unless make extracts them
+# apart, as sign-off does
+if {[info exists ::env(ROUTED_SPEF)] && $::env(ROUTED_SPEF) ne ""} {
+    puts "finish: wires extracted apart into $::env(ROUTED_SPEF)"
+    exit 0
+}
+extract_routed $flow_dir/final.spef
 
 # Report timing on the extracted wires at both corners
 puts "finish: extracted"

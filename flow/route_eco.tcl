@@ -2,16 +2,23 @@
 
 source flow/common.tcl
 source flow/corners.tcl
-load_built_stage 5_2_route
+
+# Where make extracted the routed stage apart, as sign-off does, time both
+# corners on that SPEF
+set routed_spef ""
+if {[info exists ::env(ROUTED_SPEF)]} {
+    set routed_spef $::env(ROUTED_SPEF)
+}
+load_built_stage 5_2_route $routed_spef
 set block [ord::get_db_block]
 
 # Time the routed wires as extracted
 proc eco_extract {} {
-    extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules
-    write_spef $::flow_dir/5_3_eco.spef
-    read_spef $::flow_dir/5_3_eco.spef
+    extract_routed $::flow_dir/5_3_eco.spef
 }
-eco_extract
+if {$routed_spef eq ""} {
+    eco_extract
+}
 proc eco_state {} {
     set setup [sta::worst_slack -max]
     set hold [sta::worst_slack -min]
