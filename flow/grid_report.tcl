@@ -1,15 +1,14 @@
 # Power grid report
 
 # Load the final layout at the typical corner
-source flow/platform.tcl
-set flow_dir build/flow
+source flow/common.tcl
 set stage final
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
 read_lef $macro_lef
 foreach lib $typical_libs { read_liberty $lib }
 read_db $flow_dir/$stage.odb
-read_sdc flow/opn.sdc
+read_sdc $sdc_file
 source flow/routing.tcl
 estimate_parasitics -placement
 set block [ord::get_db_block]
@@ -21,8 +20,11 @@ proc say {text} {
 }
 say "Power grid of $flow_dir/$stage.odb"
 
-# Count each SRAM at its own clocked power plus the 2.0 mW of the specification
-set sram_watts 4.8e-3
+# Count each SRAM at its own clocked power plus the specification's 2.0 mW,
+# or the grade's own figure
+if {![info exists sram_watts]} {
+    set sram_watts 4.8e-3
+}
 set srams 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $macro_name} {

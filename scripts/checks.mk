@@ -1,7 +1,7 @@
 # Own target checks
 
-VT_NETLIST ?= build/flow/3_place.v
-VT_DIR ?= build/checks
+VT_NETLIST ?= $(FLOW_DIR)/3_place.v
+VT_DIR ?= $(if $(GRADE_DIR),$(GRADE_DIR)/checks,build/checks)
 
 .PHONY: check-vt check-vt-bad
 

@@ -1,9 +1,9 @@
 # Clock trunk spacing check
 
 PYTHON ?= python3
-CLOCK_RULE_DEF ?= build/flow/final.def
+CLOCK_RULE_DEF ?= $(FLOW_DIR)/final.def
 CLOCK_RULE_LEF ?= build/platform/asap7_tech_m7.lef
-CLOCK_RULE_DIR ?= build/clock_rule
+CLOCK_RULE_DIR ?= $(if $(GRADE_DIR),$(GRADE_DIR)/clock_rule,build/clock_rule)
 
 .PHONY: check-clock-rule check-clock-rule-bad
 
