@@ -123,16 +123,20 @@ ci-flow: $(FLOW_DIR)/3_2_scan_stitch.odb
 # Equivalence of that netlist with the RTL. eqcheck refuses paths through a
 # link and inputs in its working folder, so it runs in the real build folder
 # with its inputs one level down.
-EQ_DIR = $(realpath build)/flow/eqcheck
-ci-equiv: $(FLOW_DIR)/3_2_scan_stitch.v tools/eqcheck_job.tcl
+# EQ_NETLIST and EQ_NAME take another netlist of the flow, such as the
+# routed final.v, into a folder of its own.
+EQ_NETLIST ?= $(FLOW_DIR)/3_2_scan_stitch.v
+EQ_NAME ?= eqcheck
+EQ_DIR = $(realpath build)/$(patsubst build/%,%,$(FLOW_DIR))/$(EQ_NAME)
+ci-equiv: $(EQ_NETLIST) tools/eqcheck_job.tcl
 	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	@echo "eqcheck: reference from the RTL, log in $(EQ_DIR)/ref.log"
 	@gatesyn ref --top opn $(addprefix --lib ,$(SLOW_LIBS)) \
 		--remove-port scan_out -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 \
 		|| { tail -20 $(EQ_DIR)/ref.log; echo "eqcheck: FAIL, no reference"; exit 1; }
-	@tclsh tools/eqcheck_job.tcl $(FLOW_DIR)/3_2_scan_stitch.v $(EQ_DIR) $(FLOW_DIR)/1_synth_stages \
+	@tclsh tools/eqcheck_job.tcl $(EQ_NETLIST) $(EQ_DIR) $(FLOW_DIR)/1_synth_stages \
 		$(SLOW_LIBS)
-	@echo "eqcheck: $(FLOW_DIR)/3_2_scan_stitch.v against the RTL, log in $(EQ_DIR)/eqcheck.log"
+	@echo "eqcheck: $(EQ_NETLIST) against the RTL, log in $(EQ_DIR)/eqcheck.log"
 	@cd $(EQ_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; \
 		if [ $$status -ne 0 ]; then echo "eqcheck: FAIL (exit $$status)"; exit 1; fi
 	@echo "eqcheck: PASS"
@@ -188,8 +192,18 @@ $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/5_2_route.def $(FLOW_DIR)/5_2_route.v &: $
 $(FLOW_DIR)/5_3_eco.sum: $(FLOW_DIR)/5_2_route.def flow/route_eco.tcl $(REPAIR_FILES) $(KIT_DIR)/rcx_patterns.rules FORCE
 	$(call record_inputs,$(LAYOUT_VERSION))
 
+# The grade's routed stages are extracted apart by OpenROAD, as sign-off
+# extracts them, since the router's own extraction differs from it
+define extract_apart
+	@echo "$(1): openroad flow/extract.tcl, log in $(FLOW_DIR)/$(1)_extract.log"
+	@EXTRACT_DEF=$(FLOW_DIR)/$(1).def EXTRACT_SPEF=$(FLOW_DIR)/$(1).spef \
+		openroad -exit -no_splash -threads $(THREADS) flow/extract.tcl > $(FLOW_DIR)/$(1)_extract.log 2>&1 \
+		|| { tail -20 $(FLOW_DIR)/$(1)_extract.log; echo "$(1): extraction FAIL"; exit 1; }
+endef
+
 $(FLOW_DIR)/5_3_eco.odb $(FLOW_DIR)/5_3_eco.def $(FLOW_DIR)/5_3_eco.v &: $(FLOW_DIR)/5_3_eco.sum
-	$(call run_layout,5_3_eco,flow/route_eco.tcl,$(REPAIR_ENV))
+	$(if $(EXTRACT_APART),$(call extract_apart,5_2_route))
+	$(call run_layout,5_3_eco,flow/route_eco.tcl,$(REPAIR_ENV) $(if $(EXTRACT_APART),ROUTED_SPEF=$(FLOW_DIR)/5_2_route.spef))
 	@grep -h "^eco:\|DRT-0199" $(FLOW_DIR)/5_3_eco.log | tail -4
 
 # Fill, final views and extraction
@@ -197,17 +211,21 @@ $(FLOW_DIR)/final.sum: $(FLOW_DIR)/5_3_eco.def flow/finish.tcl $(REPAIR_FILES) $
 	$(call record_inputs,$(LAYOUT_VERSION))
 
 $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef &: $(FLOW_DIR)/final.sum
-	$(call run_layout,final,flow/finish.tcl,$(REPAIR_ENV))
+	$(call run_layout,final,flow/finish.tcl,$(REPAIR_ENV) $(if $(EXTRACT_APART),ROUTED_SPEF=$(FLOW_DIR)/final.spef))
+	$(if $(EXTRACT_APART),$(call extract_apart,final))
 	@grep -h "^finish:\|DPL-0001\|^worst slack\|^tns\|^Design area" $(FLOW_DIR)/final.log
 
 $(FLOW_DIR)/final.clocks.txt: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.spef flow/clock_report.tcl $(LAYOUT_FILES)
 	$(call report_clocks,final,$@,$(FLOW_DIR)/final.spef)
 
-# Timing of the final layout in each mode at the slow and the fast corner
+# Timing of the final layout in each mode at the slow and the fast corner.
+# The grade is timed in OpenROAD from its DEF, as sign-off does, because the
+# router's timer picks another reference register for the port budgets.
+FINAL_TIMER = $(if $(EXTRACT_APART),ROUTED_DEF=$(FLOW_DIR)/final.def openroad,laypnr)
 $(FLOW_DIR)/final.timing.txt: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.spef flow/final_report.tcl $(LAYOUT_FILES)
 	@rm -f $@.new
 	@for mode in func shift; do for corner in slow fast; do \
-		REPORT_MODE=$$mode REPORT_CORNER=$$corner laypnr -exit -no_splash -threads $(THREADS) \
+		REPORT_MODE=$$mode REPORT_CORNER=$$corner $(FINAL_TIMER) -exit -no_splash -threads $(THREADS) \
 			flow/final_report.tcl > $(FLOW_DIR)/final_$${mode}_$$corner.log 2>&1 \
 			|| { tail -20 $(FLOW_DIR)/final_$${mode}_$$corner.log; echo "timing report: FAIL"; exit 1; }; \
 		grep -h "^final_report:\|^worst slack\|^tns" $(FLOW_DIR)/final_$${mode}_$$corner.log >> $@.new; \
@@ -225,3 +243,27 @@ $(FLOW_DIR)/exceptions.txt: $(FLOW_DIR)/final.def flow/exception_report.tcl $(LA
 	done
 	@cat $(FLOW_DIR)/exceptions_func.txt $(FLOW_DIR)/exceptions_shift.txt > $@
 	@cat $@
+
+# Worst setup slack by path class at each saved stage
+CLASS_STAGES ?= 3_place 4_cts 5_1_global_route final
+class-report: flow/class_report.tcl $(foreach stage,$(CLASS_STAGES),$(FLOW_DIR)/$(stage).odb)
+	@rm -f $(FLOW_DIR)/class_report.txt
+	@for stage in $(CLASS_STAGES); do \
+		if [ $$stage = final ]; then timer="$(FINAL_TIMER)"; else timer=laypnr; fi; \
+		CLASS_STAGE=$$stage $$timer -exit -no_splash -threads $(THREADS) flow/class_report.tcl \
+			> $(FLOW_DIR)/class_report_$$stage.log 2>&1 \
+			|| { tail -20 $(FLOW_DIR)/class_report_$$stage.log; echo "class report: FAIL"; exit 1; }; \
+		grep -h "^class_report:" $(FLOW_DIR)/class_report_$$stage.log >> $(FLOW_DIR)/class_report.txt; \
+	done
+	@cat $(FLOW_DIR)/class_report.txt
+
+# The held test mode registers timed as data, at the slow and the fast corner
+held-report: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef flow/held_report.tcl flow/unscanned.txt
+	@rm -f $(FLOW_DIR)/held_report.txt
+	@for corner in ss ff; do \
+		REPORT_CORNER=$$corner laypnr -exit -no_splash -threads $(THREADS) flow/held_report.tcl \
+			> $(FLOW_DIR)/held_report_$$corner.log 2>&1 \
+			|| { tail -20 $(FLOW_DIR)/held_report_$$corner.log; echo "held report: FAIL"; exit 1; }; \
+		grep -h "^held_report:" $(FLOW_DIR)/held_report_$$corner.log >> $(FLOW_DIR)/held_report.txt; \
+	done
+	@cat $(FLOW_DIR)/held_report.txt

@@ -1,8 +1,8 @@
 # Scan shift simulation in Poppy
 
-SCAN_DIR ?= build/scan
-SCAN_NETLIST ?= $(firstword $(wildcard build/flow/6_final.v build/flow/3_place.v))
-SCAN_CHAINS ?= build/flow/scan_chains.txt
+SCAN_DIR ?= $(if $(GRADE_DIR),$(GRADE_DIR)/scan,build/scan)
+SCAN_NETLIST ?= $(firstword $(wildcard $(FLOW_DIR)/final.v $(FLOW_DIR)/3_place.v))
+SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
 SCAN_SEED ?= 1
 SCAN_THREADS ?= 4
 SCAN_EXIT ?= ordered

@@ -1,8 +1,8 @@
 # Four-state reset simulation of the netlist in Poppy
 
-XPROP_DIR ?= build/xprop
-XPROP_NETLIST ?= build/flow/3_place.v
-XPROP_CHAINS ?= build/flow/scan_chains.txt
+XPROP_DIR ?= $(if $(GRADE_DIR),$(GRADE_DIR)/xprop,build/xprop)
+XPROP_NETLIST ?= $(FLOW_DIR)/3_place.v
+XPROP_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
 XPROP_SEED ?= 1
 XPROP_CYCLES ?= 300
 XPROP_CELLS := $(XPROP_DIR)/asap7_cells.v
