@@ -342,3 +342,147 @@ the first metal-only change on the signed-off layout.
        ``make check-held-proof`` (the held registers are 0 in functional
        operation) and its bad copy; the sign-off of ``eco/scan_exit/opn.toml``
        with ``--release``
+
+Release 2.0
+-----------
+
+Before the layout of the 1.2 GHz grade began, one reviewer read the
+requirements, the grade's limits and the project as released in 1.1, and
+worked concrete cases through the grade's budgets, limits and mode changes.
+Each finding below changed the grade's limits or plan before its layout, and
+*Operand network plan* (section "The 1.2 GHz grade (release 2.0)") gives the
+result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 29
+     - The 1.0 outline, the specification's 47% starting utilization and a
+       fresh synthesis at 0.833 ns hold together only while the cell area
+       moves by under 0.5%, because the floorplan script derives the core
+       from the netlist. One more row makes the die 25,244 um2, over the
+       goal of 25,200 um2.
+     - serious
+     - The grade keeps the 1.0 core and die as fixed figures. Its starting
+       utilization is recorded and held to the floorplan check's window of
+       47% +-1%, and timing closes after placement by sizing and Vt, not by
+       a synthesis that adds area.
+     - The grade's floorplan check, and sign-off ``goals`` on the grade
+   * - 30
+     - Ring budgets at 65% of the cycle assume that the link between arrays
+       speeds up with the clock. 291.5 + 250 + 291.5 ps makes the 833 ps hop
+       only if the 300 ps link becomes 250 ps, so both stations would sign
+       off while the hop in the chip missed by 50 ps.
+     - serious
+     - The ring budgets are 68% (566.5 ps). The link keeps its 300 ps and
+       each side of the station register gets (833 - 300) / 2 = 266.5 ps.
+       The integration notes give the link's budget.
+     - Sign-off ``sdc`` and ``slack`` on the grade
+   * - 31
+     - Full scan and the six ``held`` and ``after`` registers kept out of
+       the chains contradict each other in a new layout. The floorplan check
+       fails on any register left unscanned, and the 1.1 registers passed
+       only as spare flops. Put into a chain, ``held`` can be a shifted 0 at
+       the exit, and the reset gap of release 1.0 comes back.
+     - serious
+     - The scan step and the floorplan check take the six by an explicit
+       list with its reason (``flow/unscanned.txt``), which matches nothing
+       in 1.0. Scan coverage is lost for them: scan capture tests neither the
+       six nor the inputs of the gates that they drive, which the OR with
+       ``test_mode`` masks in test mode. Their function is covered instead
+       by the scan exit sweep, the four-state simulation, the bench of
+       release 1.1, ``make check-held-proof`` and the equivalence proof.
+     - The grade's floorplan check, and ``make scan-exit-sweep`` (seeds 1 to
+       20, 36 phase pairs) on the grade's routed netlist
+   * - 32
+     - The locked design description gives ``clk`` at 1.0 ns, which sign-off
+       passes to every bench run, and the power check needs the workload's
+       period within 1% of the constraints' 0.833 ns, so it fails on the
+       grade.
+     - medium
+     - The grade has its own design description, made from the locked one
+       with ``clk`` at 0.833 ns and every bench run kept, and its sign-off
+       configuration names it.
+     - Sign-off ``power`` on the grade
+   * - 33
+     - The 1.0 checks and scripts hold the budgets as fixed figures. The
+       views check expects the 1.0 port budgets (400, 450 and 650 ps) and
+       would fail on the grade's constraints, and the crossing and reset
+       bounds are written as 1,000 ps.
+     - medium
+     - Port delays, bounds and the budgets that the views check expects come
+       from each release's own settings, and the 1.0 build stays byte for
+       byte.
+     - ``make check-views`` on all three releases, and sign-off
+       ``constrained`` and ``crossings`` on the grade
+
+The review also noted two margins that it left to the grade's closure. The
+bar for the port registers falls to 41.7 ps (5% of the cycle), and in 1.0
+the R1 register of the worst hold path sat about 35 ps from the mean clock
+arrival. The SRAM power of 2.4 mW is added to the view's own energy, which
+already scales with the clock, so the IR drop figure errs on the safe side.
+
+Findings of the grade's closure
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The closure of the grade showed three more faults. Each is entered here with
+its failing case, and ``runs/closure_grade.rst`` and ``runs/release_2_0.rst``
+give the runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 34
+     - The bench run ``test_mode`` (seed 11) stops at 0.833 ns in every seed.
+       In the part that releases both resets around a request's take, the
+       bench waits ``take_time - 0.1 period - now``, which comes out at
+       -0.061 ns in round 3, and the simulator stops on a delay into the
+       past. The same run passes at 0.8, 0.9 and 1.0 ns.
+     - serious
+     - None in the project: the bench is locked while the grade closes. The
+       run, and the coverage, mutant and gate-level items that rest on it,
+       stand open in ``signoff/pending`` for the grade. The wait needs a
+       bound at zero, or a take time taken from the next clock edge, in the
+       bench. The same RTL and bench pass every run, coverage and mutants
+       at 1.0 ns in the sign-off of release 1.1.
+     - Sign-off ``bench``, ``coverage``, ``mutants`` and ``gatesim`` on the
+       grade (open); the sign-off of release 1.1
+   * - 35
+     - The flow's hold at the fast corner did not match sign-off's. The
+       router's extraction gave small nets about 6% more capacitance, and the
+       flow read its constraints before the extracted wires, so the port
+       budgets took another reference register (early arrival 115.7 ps
+       against sign-off's 120.2 ps). On the grade's first layout the flow
+       read +7.8 ps on a result port where sign-off read more than +9 ps.
+     - medium
+     - The grade extracts its routed stages apart from the DEF as sign-off
+       does, reads the SPEF ahead of the constraints, and times its final
+       layout in OpenROAD from the DEF. Release 1.0 keeps its flow, so that
+       it rebuilds byte for byte.
+     - ``make timing-report GRADE=1200`` against sign-off ``slack``: +9.07 ps
+       on the same path in both
+   * - 36
+     - Synthesis of the release 1.1 RTL at 833 ps timed the control reset
+       pin into ``ctl_ack``, ``ctl_err`` and ``ctl_irq`` through the term that
+       quiets them after the scan exit, found it 3.2 ns over the pin's bound
+       and stopped optimizing the control clock. That term is constant in
+       functional operation.
+     - minor
+     - ``flow/held_rtl.sdc`` gives synthesis the case analysis of the six
+       held registers by their RTL names and cuts that pin's path to the
+       three outputs, for synthesis alone. Sign-off times the netlist with
+       the case analysis of ``eco/scan_exit/opn_eco.sdc``.
+     - The grade's synthesis log; sign-off ``slack`` and ``exceptions`` on
+       the grade

@@ -10,6 +10,10 @@ and the array sequencer and control master to the west. What the block does at
 its ports is specified in *Operand network interface*, and its floorplan,
 clocking and budgets are derived in *Operand network plan*.
 
+Release 2.0 is the same block laid out again for a core clock of 1.2 GHz, in
+the same outline and with the same pins. What differs for you is given in
+section "The 1.2 GHz grade (release 2.0)".
+
 Pins
 ----
 
@@ -48,7 +52,7 @@ Each cluster owns a column of the block. Its result and operand registers sit
 just inside its pins, and its command tables and register file lie further
 down the same column, so you should place cluster C beside its column. The ring
 pins keep to the middle of the east edge because the station register must
-lie within 350 ps of them on either side. The control port and the strobe enter
+lie within 350 ps of them on either side (266.5 ps in release 2.0). The control port and the strobe enter
 on the west edge beside the control block. The LEF blocks M1 to M7 over the
 whole block, so no chip wiring can cross it.
 
@@ -149,8 +153,9 @@ scan shift (see below).
 Port budgets
 ------------
 
-The block assumes the budgets below, which come from its locked limits and
-its constraints. Each delay is the share of the cycle that lies outside the
+The block assumes the budgets below in releases 1.0 and 1.1, which come
+from its locked limits and its constraints. Those of release 2.0 are given
+in section "The 1.2 GHz grade (release 2.0)". Each delay is the share of the cycle that lies outside the
 block, counted from the mean clock arrival at the block's registers. The
 minimum delay is 0 for every port, so you must keep each input stable until
 that mean arrival. The block in turn keeps every output stable until it.
@@ -536,6 +541,140 @@ timing at TT and FF on the netlist, and through the TT and FF models against
 the budgets; the capture cycles of scan test; the positions of the LEF pins
 against the GDS; DRC and LVS of ``opn.gds``; and the accuracy of the
 extraction itself.
+
+The 1.2 GHz grade (release 2.0)
+-------------------------------
+
+Release 2.0 is the RTL of release 1.1 laid out anew for a core clock of
+1.2 GHz (833 ps) at the slow corner. Its function, registers and latencies in
+cycles are those of release 1.1, so everything that this page and *Operand
+network interface* say about cycles holds unchanged. It keeps the outline of
+release 1.0: the die of 180.468 um x 139.32 um, every signal pin on the same
+edge, layer and place, the M7 supply straps and the obstruction through M7.
+Its abstract can therefore take the place of the 1.0 abstract in the chip
+without a change to the chip's floorplan or wiring.
+
+Port budgets by release
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets count from the mean clock arrival at the block's registers, as
+in section "Port budgets", and the minimum delay is 0 for every port. Drivers
+and loads are the same in every release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 14 23 23
+
+   * - Ports
+     - Dir
+     - Clock
+     - Releases 1.0 and 1.1
+     - Release 2.0
+   * - ``clk`` period
+     -
+     -
+     - 1,000 ps
+     - 833 ps
+   * - ``res_*``, ``seq_start``
+     - in
+     - ``clk``
+     - 400 ps
+     - 333.2 ps
+   * - ``opd_*``
+     - out
+     - ``clk``
+     - 450 ps
+     - 374.9 ps
+   * - ``ring_in_*``
+     - in
+     - ``clk``
+     - 650 ps
+     - 566.5 ps
+   * - ``ring_out_*``
+     - out
+     - ``clk``
+     - 650 ps
+     - 566.5 ps
+   * - ``ctl_*``
+     - in, out
+     - ``ctl_clk``
+     - 4 ns
+     - 4 ns
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - in, out
+     - ``clk``
+     - 40% of the period
+     - 40% of the period
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - in, out
+     - ``ctl_clk``
+     - 40% of the period
+     - 40% of the period
+
+``ctl_clk`` and scan shift stay at 10 ns, and the uncertainty at 30 ps for
+setup and 8 ps for hold. The wire from each reset pin to its synchronizers is
+bounded at 833 ps inside the block in release 2.0, and ``rst_n`` must be held
+low for two ``clk`` cycles (1.67 ns). The clock arrivals given in section
+"Clocks" are those of release 1.0. The grade's own arrivals come from its
+sign-off and are contained in its timing models.
+
+Ring link
+~~~~~~~~~
+
+The ring budgets of both grades assume the same link between two arrays,
+from the ``ring_out_*`` pins of one block to the ``ring_in_*`` pins of the
+next. In release 1.0 a ring port has 650 ps outside the block, of which the
+neighbouring station takes 350 ps beside its station register, and that
+leaves 300 ps for the link. The link does not speed up with the clock. At
+833 ps the two stations therefore share 833 - 300 = 533 ps, which gives
+266.5 ps on each side of the station register and 300 + 266.5 = 566.5 ps
+outside each ring port. You must keep every link of the ring within 300 ps at
+the slow corner, whichever release you integrate.
+
+SRAM power and the grid
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each SRAM counts 2.4 mW for power and static IR drop in release 2.0, the
+2.0 mW of release 1.0 scaled with the clock. Sign-off adds it to the power
+that the SRAM's view gives, which already rises with the clock, so the
+grade's drop errs on the safe side. The grid, its straps and the supply pins
+are those of release 1.0, so the chip's feed lands on the same M7 straps. The
+drops and track shares of section "Power" are those of release 1.0. For
+release 2.0 the block's share of the 3% is the drop that its own grid report
+and sign-off give, and the chip keeps the rest. Those figures are estimates,
+as in release 1.0.
+
+Test mode and spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 has the 16 chains, clocks and shift rules of release 1.0. The six
+registers that hold test mode after its end (``held`` and ``after`` in each
+reset synchronizer) are ordinary registers in the grade, and they stay out
+of the chains, as the spare flops that hold them in release 1.1 do. The
+grade was stitched afresh, so take the chain order, lengths and inversions
+from its own ``opn.v`` and from ``build/grade_1200/flow/scan_chains.txt``.
+
+Both ways of leaving test mode that section "Test mode and scan" gives for
+release 1.1 hold in release 2.0: the order under both resets, and the exit in
+one step with the resets held for at least four ``ctl_clk`` cycles.
+
+The grade holds the 48 groups of spare cells of release 1.0 on the same grid
+and with the same names. None of them is used, because its scan exit logic
+is synthesized with the rest of the RTL.
+
+Views of release 2.0
+~~~~~~~~~~~~~~~~~~~~
+
+You build the grade with ``GRADE=1200`` on the make targets of the flow (for
+example ``make final gds GRADE=1200``), in ``build/grade_1200``. ``make
+views`` writes its views into ``build/grade_1200/views``, beside those of
+release 1.0 in ``build/views`` and of release 1.1 in
+``build/eco/scan_exit/views``, with the same scripts and the file names of
+section "Views". Its ``opn_func.sdc`` holds the case analysis on the six
+registers that hold test mode, as that of release 1.1 does, and its models
+are timed at 833 ps. ``make check-views`` reads all three sets back with the
+same checks, each against the port budgets of its own release, and compares
+the grade's ``opn.lef`` with that of release 1.0 in size and pins.
 
 Caveats
 -------

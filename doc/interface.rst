@@ -28,7 +28,7 @@ Ports
      - in
      - 1
      -
-     - Core clock, 1.0 GHz
+     - Core clock, 1.0 GHz, or 1.2 GHz in release 2.0
    * - ``rst_n``
      - in
      - 1
@@ -155,6 +155,61 @@ changes only after a rising edge of its clock. Every output bit is defined in
 every cycle after reset, except ``scan_out``. Each ``scan_out`` bit shows the
 last register of its chain, which in functional operation can be a data
 register that no reset reaches, so it is defined only in scan shift.
+
+Port timing by release
+----------------------
+
+Three releases of the block exist. Release 1.1 is release 1.0 with the scan
+exit change, and release 2.0 is the RTL of release 1.1 laid out anew for a
+core clock of 1.2 GHz. Function, registers and latencies in cycles are the
+same in release 1.1 and release 2.0, so every rule on this page that holds
+for release 1.1 holds for release 2.0 as well. Only the time that a cycle
+takes differs.
+
+Each delay below is the part of the cycle that lies outside the block,
+counted from the mean clock arrival at the block's registers. The minimum
+delay is 0 for every port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Releases 1.0 and 1.1
+     - Release 2.0
+   * - ``clk`` period in func
+     - 1,000 ps (1.0 GHz)
+     - 833 ps (1.2 GHz)
+   * - Uncertainty, setup and hold
+     - 30 ps, 8 ps
+     - 30 ps, 8 ps
+   * - ``res_*``, ``seq_start`` input
+     - 400 ps (40%)
+     - 333.2 ps (40%)
+   * - ``opd_*`` output
+     - 450 ps (45%)
+     - 374.9 ps (45%)
+   * - ``ring_in_*`` input, ``ring_out_*`` output
+     - 650 ps each
+     - 566.5 ps each (68%)
+   * - ``ctl_clk`` period, ``ctl_*`` input and output
+     - 10 ns, 4 ns
+     - 10 ns, 4 ns
+   * - ``scan_*`` in func
+     - 40% of the period of their clock
+     - 40% of the period of their clock
+   * - Scan shift, both clocks
+     - 10 ns, every port 40% (4 ns)
+     - 10 ns, every port 40% (4 ns)
+   * - Core throughput, 26 moves a cycle
+     - 832 Gb/s
+     - 998.8 Gb/s
+
+The ring budgets of release 2.0 leave 300 ps for the link between two arrays,
+as release 1.0 does, and 266.5 ps on each side of the station register. A
+latency given in cycles on this page (three cycles from a result to an
+operand, one cycle for a ring hop, the offsets from ``seq_start``) is the
+same number of cycles in every release.
 
 Crossbar sources and lanes
 --------------------------
@@ -642,18 +697,21 @@ first cycles. Release 1.0 therefore requires the order above.
 Leaving test mode, by release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Both releases exist, so each rule below names the releases it is for.
+Each rule below names the releases it is for. Release 2.0 has the RTL of
+release 1.1 and follows its rules.
 
 .. list-table::
    :header-rows: 1
-   :widths: 42 14 14
+   :widths: 42 14 14 14
 
    * - Rule
      - 1.0
      - 1.1
+     - 2.0
    * - The order above (resets asserted under ``test_mode``, then
        ``test_mode`` lowered, then the resets released) leaves shift with the
        tables kept and the port cleared.
+     - yes
      - yes
      - yes
    * - ``scan_en``, ``test_mode``, ``rst_n`` and ``ctl_rst_n`` lowered in one
@@ -663,8 +721,10 @@ Both releases exist, so each rule below names the releases it is for.
      - no: SRAMs may be enabled and written, and ``ctl_ack`` may rise
        without a request
      - yes
+     - yes
    * - ``test_mode`` lowered with a reset pin high whose synchronizer has
        sampled it high for two edges (no shift before).
+     - yes
      - yes
      - yes
 

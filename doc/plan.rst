@@ -19,7 +19,9 @@ bit x 1.0 GHz = 832 Gb/s.
 
 The block is implemented flat in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) on a
 stack that ends at M7. Ports, command words, control registers, schedule timing
-and reset behaviour are specified in *Operand network interface*.
+and reset behaviour are specified in *Operand network interface*. Release 2.0
+lays out the same block again for a part that runs at 1.2 GHz, as specified in
+section "The 1.2 GHz grade (release 2.0)".
 
 Units
 -----
@@ -892,7 +894,7 @@ endpoints that each exception selects.
      - Case analysis 1 on ``rst_n`` and ``ctl_rst_n``
      - (mode)
      - The test protocol holds both resets inactive through shift
-   * - func, release 1.1
+   * - func, releases 1.1 and 2.0
      - Case analysis 1 on the inverted outputs of the six registers that
        hold test mode (``eco/scan_exit/opn_eco.sdc``)
      - (mode)
@@ -987,3 +989,397 @@ and IR figures that rest on it are estimates.
 
 The cell count of the units lies well below the requirements' 51,000, and the
 outline rests on that figure, as noted above.
+
+The 1.2 GHz grade (release 2.0)
+-------------------------------
+
+Release 2.0 is a second layout of the block for a faster part, in which the
+array, its clusters and the ring run at 1.2 GHz. It takes the RTL of release
+1.1 (the frozen RTL with the scan exit change ``eco/scan_exit/rtl.patch``),
+synthesizes it afresh for the shorter cycle and places it in the outline of
+release 1.0, so that its abstract can take the place of the 1.0 abstract in
+the chip. The grade has its own locked limits (``signoff/opn_1200.limits.toml``)
+and its own sign-off configuration (``signoff/opn_1200.toml``). Level,
+clocks, modes and port names stay as they are.
+
+You build the grade by adding ``GRADE=1200`` to a make target of the flow,
+for example ``make final gds GRADE=1200``. It then works in
+``build/grade_1200``, with the patched sources in ``build/grade_1200/src``
+and the layout stages in ``build/grade_1200/flow`` under the same file names
+as in ``build/flow``. Its settings are in ``flow/grade_1200.tcl`` and its
+constraints in ``flow/opn_1200.sdc``, and every figure that differs between
+the grades is taken from the grade's own settings, so the 1.0 build stays
+byte for byte as it was.
+
+Clock and port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The core clock has a period of 833 ps, the 1.2 GHz of the part as the limits
+give it (0.833 ns). Uncertainty stays at 30 ps for setup and 8 ps for hold.
+``ctl_clk`` and scan shift keep their 10 ns. With all 26 destinations busy,
+the block makes 26 x 32 bit / 0.833 ns = 998.8 Gb/s, against the goal of
+998.4 Gb/s.
+
+The clusters and the sequencer move to the same clock as the block, so the
+result, strobe and operand ports keep the share of the cycle that their 1.0
+budgets give them. The ring ports do not, as derived below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 14 16 12 18
+
+   * - Ports
+     - Share
+     - 1.0 outside
+     - 2.0 outside
+     - 2.0 inside
+     - Inside holds
+   * - ``res_*``, ``seq_start``
+     - 40%
+     - 400 ps
+     - 333.2 ps
+     - 499.8 ps
+     - Input buffer, hold buffers, R1 or ``seq_q`` setup
+   * - ``opd_*``
+     - 45%
+     - 450 ps
+     - 374.9 ps
+     - 458.1 ps
+     - O clock to output, output buffer into 5 fF
+   * - ``ring_in_*``, ``ring_out_*``
+     - 68% (65% in 1.0)
+     - 650 ps
+     - 566.5 ps
+     - 266.5 ps
+     - See below
+   * - ``ctl_*``
+     - 4 ns
+     - 4 ns
+     - 4 ns
+     - 6 ns
+     - Against ``ctl_clk``
+   * - ``scan_*``, func
+     - 40%
+     - 400 ps, 4 ns
+     - 333.2 ps, 4 ns
+     - 60%
+     - On ``clk`` (chains 0 to 14) and ``ctl_clk`` (chain 15)
+   * - Every port, shift
+     - 40% of 10 ns
+     - 4 ns
+     - 4 ns
+     - 6 ns
+     - Both clocks at 10 ns
+
+45% of 833 ps is 374.85 ps. The constraints set 374.9 ps, which leaves the
+block 0.05 ps less than the limit gives and so errs on the safe side.
+
+Ring link
+~~~~~~~~~
+
+In release 1.0 each ring port has 650 ps outside the block. Of these, the
+neighbouring station takes 350 ps beside its own station register, which
+leaves 300 ps for the link between the two arrays. That link lies in the
+chip, and its delay does not shrink with the clock. A hop from one
+station register to the next must still fit in one cycle, so at 833 ps the
+two stations share 833 - 300 = 533 ps, or 266.5 ps on each side of the
+station register. Each ring port then has 300 + 266.5 = 566.5 ps outside.
+The limits give this as 68% of the cycle (566.4 ps), and the constraints set
+the 566.5 ps that the link gives, which errs on the safe side by 0.06 ps. Budgets that kept the 65% of release 1.0
+would give 291.5 ps on each side and only 250 ps to the link, so both
+stations would sign off while the hop between them missed by 50 ps.
+
+Inside the 266.5 ps, the input side keeps 211.5 ps after 30 ps of
+uncertainty and 25 ps of setup, or about 200 ps of nominal delay after OCV,
+for the input buffer, the wire and the tag compare into the valid flops of E0
+and E1, or the insert mux into S. The output side keeps 236.5 ps after
+uncertainty, or about 225 ps after OCV, of which S's clock to output takes
+50 ps and the output buffer into 10 fF with its wire about 175 ps. In release
+1.0 sign-off found the worst ring path, ``ring_in_tag[0]`` through the tag
+compare to ``u_ring.ext_valid_q``, 97.4 ps inside its 350 ps, so it took
+252.6 ps with uncertainty. At the same delay it keeps about +14 ps in the
+grade. S and E therefore stay at the east edge beside the ring pins.
+
+Margins at 833 ps
+~~~~~~~~~~~~~~~~~
+
+The internal budgets of section "Timing budgets" at the grade's period, in
+ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Path
+     - With OCV
+     - Slack at 1,000 ps
+     - Slack at 833 ps
+   * - R1 to X
+     - 391
+     - 609
+     - 442
+   * - X to O
+     - 370
+     - 630
+     - 463
+   * - SRAM to CMD
+     - 484
+     - 516
+     - 349
+
+The 1.0 layout came out tighter than these budgets on some paths. With the
+delays that release 1.0 showed, and the cycle 167 ps shorter (the ring windows
+83.5 ps shorter), the classes below are the ones that the grade's closure
+must watch. The figures of the last column are scaled, not measured.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Path class
+     - Release 1.0
+     - At the same delay at 833 ps
+   * - Ring tag compare into ``u_ring.ext_valid_q``
+     - +97.4 ps at sign-off
+     - about +14 ps
+   * - Ring table's command register, behind the bank select and the
+       parity tree
+     - +190 ps at the first placement (ideal clocks)
+     - about +23 ps
+   * - ``ring_out_*`` ports
+     - +190 ps at the first placement
+     - about +107 ps
+   * - R1 to X, X to O
+     - +446 ps and +454 ps at the first placement
+     - about +279 ps and +287 ps
+   * - Port registers against the mean clock arrival
+     - Port skew 15.3 ps, and the R1 register of the worst hold path about
+       35 ps after the mean, against 50 ps
+     - The same, against 41.7 ps
+
+Port registers must sit within 5% of the cycle of the mean clock arrival,
+which is 41.7 ps in the grade. The R1 registers behind their clock gates are
+the ones closest to that bar.
+
+Crossing and reset bounds
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bound of one core period in section "Clock-domain crossing" and section
+"Timing exceptions" is 833 ps in the grade, in place of 1,000 ps: the held
+bus and the request level from ``ctl_clk`` to ``clk``, the response, the
+acknowledge level and the flags from ``clk`` to ``ctl_clk``, and the wire
+from ``rst_n`` and ``ctl_rst_n`` to the first stages of their synchronizers.
+The receiving side still samples a held bus no earlier than two edges of its
+clock after the qualifying level changes, so the bound keeps the bus settled
+with a margin of at least one core period. On the return path the bound is
+8.3% of the ``ctl_clk`` period. ``rst_n`` must be held low for two ``clk``
+cycles, 1.67 ns.
+
+Synthesis reads two constraints more in the grade (``flow/held_rtl.sdc``).
+It sees the six registers that hold test mode before mapping, under their RTL
+names, and holds them at 0 in functional mode. Synthesis does not carry a case
+value through logic, so it would time ``ctl_rst_n`` through the term that
+quiets ``ctl_ack``, ``ctl_err`` and ``ctl_irq`` after test mode, and the pin's
+bound of one core period would miss the outputs' 4 ns budget by about 3 ns.
+That file therefore cuts the paths from ``ctl_rst_n`` to those three outputs.
+The constraints of the layout and of sign-off have no such cut. There the
+timer carries the case analysis on the netlist's registers through the
+logic.
+
+Outline
+~~~~~~~
+
+The grade keeps the core of release 1.0, 178.308 um x 137.160 um, and its die
+of 180.468 um x 139.320 um (25,142.8 um2), as fixed figures in its settings,
+so that it takes the same place in the chip. For release 1.0 the floorplan
+script derives the core from the netlist at 47% and 1.3:1. That core stays
+the same only while the cell area lies between about 4,721 um2 and
+4,766 um2, within 0.5% of the frozen netlist's 4,744 um2. One row more gives
+a core of 178.686 um x 137.430 um and a die of 25,244 um2, over the goal of
+25,200 um2, and a synthesis at a shorter period can easily move the area by
+that much.
+
+The grade's starting utilization, its synthesized cells and the SRAMs over
+the fixed core, is written by the floorplan step and held by the floorplan
+check to its window of 47% +-1%. With 6,751.1 um2 of SRAMs in a core of
+24,456.7 um2, the window admits between about 4,499 um2 and 4,988 um2 of
+cells, about 5% either side of release 1.0. The first synthesis at 0.833 ns
+counted 29,904 cells and 7,583 registers (release 1.0 has 29,789 and 7,577,
+and the six more are the registers that hold test mode), with 4,750.9 um2 of
+cells, which is 47.0%. Timing is closed after placement, by sizing and Vt,
+and not by a synthesis that adds area.
+
+What changes and what stays
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Item
+     - In release 2.0
+   * - RTL
+     - The RTL of release 1.1, synthesized afresh at 0.833 ns. No pipeline
+       change.
+   * - Latencies
+     - Counted in cycles, so unchanged: three cycles from a result to an
+       operand for every pair of ports, and one cycle for a ring hop. No path
+       is pipelined to gain speed.
+   * - Outline, pins, grid
+     - The 1.0 core and die, pin places, power grid and M7 supply pins, so
+       that the grade's LEF abstract matches that of 1.0 in size and pins
+   * - Clock trees
+     - The ``CLOCK_TRUNK`` rule of double spacing on M4 to M7 above the leaf
+       level
+   * - Spare cells
+     - The 48 groups of 1.0 on the same grid, all free
+   * - Vt
+     - SLVT where a path needs it, at most 32% of cells. The share and the
+       leakage that it costs are recorded.
+   * - Scan
+     - 16 chains as in 1.0, with the six registers that hold test mode left
+       out (see below)
+   * - Modes
+     - ``func`` and ``shift``, full scan and clock gating as in 1.0
+   * - Design description
+     - Its own, with ``clk`` at 0.833 ns (see below)
+
+The grade closes its timing by placement, sizing and Vt. An RTL change is
+made only when a timing report of the grade shows a path that these cannot
+close. Such a change names that report, keeps every latency in cycles and
+passes the whole bench, coverage, mutants and equivalence.
+
+The flow's worst hold at FF must lie within 2 ps of sign-off's on the same
+path. In release 1.0 the two differed by about 9 ps on the worst input port path,
+because they took their port reference from different registers and
+extracted the input net differently. Hold at FF is recorded against 1.0's
++0.9 ps.
+
+Scan and the registers that hold test mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The six registers ``held`` and ``after`` of the three reset synchronizers
+stay out of the scan chains, as they were on the spare flops of release 1.1.
+In the grade they are ordinary registers of the netlist (for example
+``u_core_reset.held$_SDFF_PP1_``), which the scan step would otherwise swap
+and stitch. The exit from shift in one step relies on ``held`` being 1 when
+``test_mode`` falls, which holds because it takes 1 from ``test_mode`` at
+every edge of shift. In a chain it would hold a shifted value instead. A 0 there
+would let the shifted synchronizer stages drive the resets at the exit, and
+the reset gap of release 1.0 would come back.
+
+The scan step and the floorplan check take the six by an explicit list,
+``flow/unscanned.txt``, which gives the reason and names them by pattern.
+The list matches nothing in release 1.0, and any other register left out of
+a chain still fails the floorplan check. The scan step swaps the other 7,577
+registers to scan flops.
+
+Scan capture tests neither the six nor the inputs of the gates that they
+drive, because in test mode the OR with ``test_mode`` masks them. That
+coverage is lost to scan test, and their function is covered instead by the
+scan exit sweep on the grade's routed netlist (seeds 1 to 20, 36 phase
+pairs), the four-state reset simulation, the bench of release 1.1 and the
+equivalence proof.
+
+In functional mode the grade's constraints hold the six at 0 by case
+analysis, as those of release 1.1 do (``flow/opn_1200.sdc`` reads
+``flow/opn.sdc`` and ``eco/scan_exit/opn_eco.sdc``). ``make
+check-held-proof`` proves that they are 0 from the fifth edge after test
+mode. Because the case analysis takes their paths out of sign-off's timing,
+they are also timed as data on the grade, as ``make eco-report`` times them
+for release 1.1.
+
+Design description and power workload
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The locked design description, ``design.json``, gives ``clk`` at 1.0 ns.
+Sign-off passes that period to every bench run and runs the power workload
+at it, and its power check needs the workload's period to match the
+constraints. The grade therefore has its own description,
+``build/grade_1200/design.json``, which ``scripts/grade_design.py`` makes
+from ``design.json`` with ``clk`` at 0.833 ns, every bench run kept, and the
+RTL and testbench pointed at the patched copies. The grade's configuration
+names it, so the workload runs at the grade's period.
+
+SRAM power and the grid
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each SRAM counts 2.4 mW for power and static IR drop in the grade, the
+2.0 mW of release 1.0 scaled with the clock. Sign-off adds it to the power
+that the SRAM's view gives, which already rises with the clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Bank
+     - Power
+     - Total
+   * - Clocked (running)
+     - 2 x 1.345 pJ / 0.833 ns + 0.129 mW + 2.4 mW
+     - 5.8 mW
+   * - Idle, clock gated
+     - 0.129 mW + 2.4 mW
+     - 2.5 mW
+
+With nine banks clocked and nine idle, the SRAMs draw about 75 mW, or
+107 mA per rail at 0.7 V, against 62 mW and 89 mA in release 1.0. The rise
+of the clock is counted twice, in the added power and in the view's energy
+for each edge, so the IR figure errs on the safe side. The grid of release
+1.0 is kept. Its own estimate for 1.0 was 1.38% on ``VDD`` and 1.40% on
+``VSS``, and with every current raised by the ratio of the clocks it would be
+about 1.7%, inside the 3% limit. The grade's drop and track share are
+recorded from its own layout. Like those of 1.0, these power and drop figures
+rest on the SRAM's abstract view and are estimates.
+
+Sizes and margins of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 50 18
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - Throughput
+     - 26 moves x 32 bit / 0.833 ns
+     - 998.8 Gb/s
+   * - Ring side of S
+     - (833 ps - 300 ps link) / 2
+     - 266.5 ps
+   * - Ring port budget
+     - 300 ps link + 266.5 ps neighbour
+     - 566.5 ps
+   * - Ring input window
+     - (266.5 - 30 - 25) ps / 1.05
+     - about 200 ps
+   * - Ring output window after S
+     - (266.5 - 30) ps / 1.05 - 50 ps
+     - about 175 ps
+   * - Port register bar
+     - 5% x 833 ps
+     - 41.7 ps
+   * - Cell area in the window
+     - (46% to 48%) x 24,456.7 um2 - 6,751.1 um2
+     - 4,499 to 4,988 um2
+   * - Die one row higher
+     - (178.686 + 2.16) um x (137.430 + 2.16) um
+     - 25,244 um2
+   * - SRAM power per rail
+     - (9 x 5.8 + 9 x 2.5) mW / 0.7 V
+     - 107 mA
+   * - Crossing and reset bounds
+     - One core period
+     - 833 ps
+
+Risks of the grade
+~~~~~~~~~~~~~~~~~~
+
+At their 1.0 delays the ring tag compare and the ring table's command
+register keep only about 14 ps and 23 ps at the grade's period, and the port
+registers behind clock gates stand close to the 41.7 ps bar. Each must close by
+placement, sizing and Vt inside the fixed outline.
+
+The scan exit of the grade rests on the six registers kept out of the
+chains, which scan test does not cover.
