@@ -1,7 +1,7 @@
 # Pictures of the routed block
 
 # Read the layout, and for path pictures the timing of one mode and corner
-source flow/platform.tcl
+source flow/common.tcl
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
 read_lef $macro_lef
@@ -12,10 +12,10 @@ if {[info exists ::env(PICTURE_MODE)]} {
 }
 read_def $::env(PICTURE_DEF)
 if {$mode ne ""} {
+    read_spef $::env(PICTURE_SPEF)
     set ::clock_tree_built 1
     set ::SIGNOFF_MODE $mode
-    read_sdc flow/opn.sdc
-    read_spef $::env(PICTURE_SPEF)
+    read_sdc $sdc_file
     report_checks -path_delay max -format end
     report_checks -path_delay min -format end
 }
