@@ -250,7 +250,7 @@ class-report: flow/class_report.tcl $(foreach stage,$(CLASS_STAGES),$(FLOW_DIR)/
 	@rm -f $(FLOW_DIR)/class_report.txt
 	@for stage in $(CLASS_STAGES); do \
 		if [ $$stage = final ]; then timer="$(FINAL_TIMER)"; else timer=laypnr; fi; \
-		CLASS_STAGE=$$stage $$timer -exit -no_splash -threads $(THREADS) flow/class_report.tcl \
+		CLASS_STAGE=$$stage env $$timer -exit -no_splash -threads $(THREADS) flow/class_report.tcl \
 			> $(FLOW_DIR)/class_report_$$stage.log 2>&1 \
 			|| { tail -20 $(FLOW_DIR)/class_report_$$stage.log; echo "class report: FAIL"; exit 1; }; \
 		grep -h "^class_report:" $(FLOW_DIR)/class_report_$$stage.log >> $(FLOW_DIR)/class_report.txt; \
