@@ -23,6 +23,7 @@ FLOW_DIR := $(GRADE_DIR)/flow
 RTL_FILES := $(addprefix $(GRADE_DIR)/src/,$(RTL_SOURCES))
 GRADE_FILES := flow/grade_1200.tcl flow/opn_1200.sdc flow/held_rtl.sdc eco/scan_exit/opn_eco.sdc flow/extract.tcl
 EXTRACT_APART := 1
+PIN_SOURCE := build/flow/2_1_floorplan.def
 export OPN_GRADE := 1200
 else
 $(error GRADE must be empty, for release 1.0, or 1200)

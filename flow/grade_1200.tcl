@@ -17,3 +17,7 @@ set cut_resistance {V0 0.0 V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2}
 # Power grid report: each SRAM at its view's clocked power at 1.2 GHz (2.7 mW
 # at 1.0 GHz, scaled with the clock) plus the grade's 2.4 mW
 set sram_watts 5.64e-3
+
+# Pins: every signal pin of release 1.0, copied with its shape and place
+# from the 1.0 floorplan, so that the abstracts match
+set pin_source build/flow/2_1_floorplan.def
