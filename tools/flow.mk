@@ -56,7 +56,7 @@ $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/1_synth.sdc &: $(FLOW_DIR)/1_synth.sum
 LAYOUT_FILES := flow/common.tcl flow/routing.tcl flow/opn.sdc $(GRADE_FILES) $(SIGNOFF_SDC) $(PLATFORM_FILES)
 
 $(FLOW_DIR)/2_1_floorplan.sum: $(FLOW_DIR)/1_synth.v flow/floorplan.tcl flow/tracks.tcl flow/macros.tcl \
-		flow/pins.tcl flow/taps.tcl flow/pdn.tcl $(LAYOUT_FILES) FORCE
+		flow/pins.tcl flow/taps.tcl flow/pdn.tcl $(PIN_SOURCE) $(LAYOUT_FILES) FORCE
 	$(call record_inputs,$(LAYOUT_VERSION))
 
 $(FLOW_DIR)/2_1_floorplan.odb $(FLOW_DIR)/2_1_floorplan.def $(FLOW_DIR)/2_1_floorplan.v &: $(FLOW_DIR)/2_1_floorplan.sum
