@@ -2,11 +2,12 @@
 
 PYTHON ?= python3
 KIT_LEF_DIR ?= $(FLOW_HOME)/platforms/asap7/lef
-CHECK_DEF ?= build/flow/3_place.def
-CHECK_NETLIST ?= build/flow/1_synth.v
-CHECK_CHAINS ?= build/flow/scan_chains.txt
+CHECK_DEF ?= $(FLOW_DIR)/3_place.def
+CHECK_NETLIST ?= $(FLOW_DIR)/1_synth.v
+CHECK_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
+CHECK_UNSCANNED ?= flow/unscanned.txt
 CHECK_HALO ?=
-CHECK_DIR ?= build/scan/check
+CHECK_DIR ?= $(if $(GRADE_DIR),$(GRADE_DIR)/scan/check,build/scan/check)
 
 CHECK_FLOORPLAN_ARGS = \
 	--tech-lef build/platform/asap7_tech_m7.lef \
@@ -17,9 +18,11 @@ CHECK_FLOORPLAN_ARGS = \
 	--settings flow/routing.tcl \
 	--settings flow/taps.tcl \
 	$(if $(CHECK_HALO),--halo $(CHECK_HALO)) \
-	--chains $(CHECK_CHAINS)
+	--chains $(CHECK_CHAINS) \
+	--unscanned $(CHECK_UNSCANNED) \
+	--grade $(or $(OPN_GRADE),1000)
 
-.PHONY: check-floorplan check-floorplan-bad check-spares-bad
+.PHONY: check-floorplan check-floorplan-bad check-spares-bad check-unscanned-bad
 
 check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py $(CHECK_FLOORPLAN_ARGS) --def $(CHECK_DEF)
@@ -45,3 +48,26 @@ check-spares-bad:
 	if [ $$status -eq 0 ]; then echo "check-spares-bad: the check passed a group tied high"; exit 1; fi
 	grep -q "FAIL spare cells" $(CHECK_DIR)/spare_tie_high.log
 	@echo "check-spares-bad: the check failed on the group tied high, as it must"
+
+# Leave one more register out of the chains, list a register that sits in a
+# chain, and, where the list matches registers, drop one line of it. Pass
+# only if the check fails on each copy, naming the register.
+check-unscanned-bad:
+	mkdir -p $(CHECK_DIR)
+	$(PYTHON) tests/cases/unscanned_register.py --def $(CHECK_DEF) --chains $(CHECK_CHAINS) \
+		--unscanned $(CHECK_UNSCANNED) --out $(CHECK_DIR)
+	@failed=0; \
+	while IFS='|' read -r name def list check detail; do \
+		$(PYTHON) scripts/check_floorplan.py $(CHECK_FLOORPLAN_ARGS) --unscanned $$list --def $$def \
+			> $(CHECK_DIR)/$$name.log; \
+		status=$$?; \
+		grep "unscanned\|registers scanned\|FAIL" $(CHECK_DIR)/$$name.log; \
+		if [ $$status -eq 0 ]; then \
+			echo "check-unscanned-bad: the check passed $$name"; failed=1; \
+		elif grep -F "FAIL $$check:" $(CHECK_DIR)/$$name.log | grep -qF -- "$$detail"; then \
+			echo "check-unscanned-bad: $$name failed $$check on $$detail, as it must"; \
+		else \
+			echo "check-unscanned-bad: $$name did not fail $$check on $$detail"; failed=1; \
+		fi; \
+	done < $(CHECK_DIR)/unscanned_cases.txt; \
+	exit $$failed

@@ -305,6 +305,41 @@ def read_chain_file(path):
     return chains
 
 
+# Unscanned list reading
+
+def read_unscanned(path):
+    """Name patterns of the registers kept out of the chains, a glob a line"""
+    patterns = []
+    with open(path) as stream:
+        for line in stream:
+            line = line.strip()
+            if line and not line.startswith("#"):
+                patterns.append(glob_expression(line))
+    return patterns
+
+
+def glob_expression(pattern):
+    """Expression that matches a name as Tcl's string match, which the scan
+    swap step uses, matches it with the pattern"""
+    parts = []
+    index = 0
+    while index < len(pattern):
+        char = pattern[index]
+        if char == "\\" and index + 1 < len(pattern):
+            parts.append(re.escape(pattern[index + 1]))
+            index += 2
+            continue
+        end = pattern.find("]", index + 1) if char == "[" else -1
+        if end > index:
+            members = pattern[index + 1:end].replace("\\", "")
+            parts.append("[" + "".join(member if member == "-" else re.escape(member) for member in members) + "]")
+            index = end + 1
+            continue
+        parts.append({"*": ".*", "?": "."}.get(char, re.escape(char)))
+        index += 1
+    return re.compile("".join(parts), re.DOTALL)
+
+
 # Connectivity
 
 def is_buffer(macro):
@@ -601,7 +636,7 @@ def check_spares(report, design, macros):
                  else f"{len(groups)} groups of {SPARE_GROUPS}; " + "; ".join(faults[:5]))
 
 
-def check_chains(report, design, macros, chain_file):
+def check_chains(report, design, macros, chain_file, unscanned_file):
     scan_cells = {name for name, component in design.components.items()
                   if "SI" in macros[component["master"]].pins
                   and "SE" in macros[component["master"]].pins
@@ -609,9 +644,27 @@ def check_chains(report, design, macros, chain_file):
     plain = sorted(name for name, component in design.components.items()
                    if SEQUENTIAL.match(component["master"])
                    and not component["master"].startswith(("SDF", "ICG")))
-    report.check(not plain, "all registers scanned",
-                 f"{len(scan_cells)} scan cells" if not plain
-                 else f"{len(plain)} without scan, first {plain[0]}")
+
+    # List the registers that the unscanned list names
+    patterns = read_unscanned(unscanned_file) if unscanned_file else []
+    listed = sorted(name for name, component in design.components.items()
+                    if SEQUENTIAL.match(component["master"]) and not component["master"].startswith("ICG")
+                    and not name.startswith(SPARE_PREFIX)
+                    and any(pattern.fullmatch(name) for pattern in patterns))
+    if unscanned_file:
+        print(f"check_floorplan: {unscanned_file} has {len(patterns)} patterns, "
+              + (f"matching {len(listed)} {'register' if len(listed) == 1 else 'registers'}:" if listed
+                 else "matching no register of this layout"),
+              flush=True)
+    for name in listed:
+        print(f"check_floorplan:   {name} {design.components[name]['master']}", flush=True)
+
+    unlisted = [name for name in plain if name not in listed]
+    report.check(not unlisted, "all registers scanned",
+                 f"{len(scan_cells)} scan cells"
+                 + (f", {len(plain)} plain registers, all on the unscanned list" if plain else ", no plain register")
+                 if not unlisted
+                 else f"{len(unlisted)} without scan and not on the unscanned list, first {unlisted[0]}")
 
     cache = {}
     domain = {}
@@ -655,6 +708,13 @@ def check_chains(report, design, macros, chain_file):
                  if not twice and not missing
                  else f"{len(missing)} in no chain, {len(twice)} in several")
 
+    # A listed register must stay a plain flop, in no chain
+    scanned = [name for name in listed if name in placed or name in scan_cells]
+    report.check(not scanned, "unscanned registers",
+                 (f"{len(listed)} listed registers, each a plain flop in no chain" if listed
+                  else "no listed register in the layout")
+                 if not scanned else f"{len(scanned)} listed registers scanned or in a chain, first {scanned[0]}")
+
     spare_flops = sorted(name for name in design.components
                          if name.startswith(SPARE_PREFIX) and SEQUENTIAL.match(design.components[name]["master"]))
     chained = [name for name in spare_flops if name in placed]
@@ -691,9 +751,12 @@ def main():
     parser.add_argument("--halo", type=float, nargs="+", default=None,
                         help="macro keep-out in um, x and y, in place of the settings")
     parser.add_argument("--chains", help="chain list written by the stitching step")
+    parser.add_argument("--unscanned", help="name patterns of the registers kept out of the chains")
+    parser.add_argument("--grade", default="1000", help="speed grade of the layout in MHz")
     args = parser.parse_args()
 
     report = Report()
+    print(f"check_floorplan: grade {args.grade} MHz, starting utilization from {args.netlist}", flush=True)
     macros, layers = read_lef([args.tech_lef] + args.lef)
     print(f"check_floorplan: read {len(macros)} masters and {len(layers)} layers", flush=True)
     design = read_def(args.def_file)
@@ -718,7 +781,7 @@ def main():
     check_pins(report, design)
     check_layers(report, design, layers, settings.get("min_layer"), settings.get("max_layer"))
     check_spares(report, design, macros)
-    check_chains(report, design, macros, args.chains)
+    check_chains(report, design, macros, args.chains, args.unscanned)
 
     if report.failures:
         print(f"check_floorplan: FAIL, {report.failures} checks failed")
