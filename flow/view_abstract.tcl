@@ -2,8 +2,7 @@
 
 # Write the block as a LEF macro: its pins on the edges, the M7 straps as the
 # VDD and VSS pins, and every layer up to M7 blocked over the whole block
-source flow/platform.tcl
-set flow_dir build/flow
+source flow/common.tcl
 set view_dir $::env(VIEW_DIR)
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }

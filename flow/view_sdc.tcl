@@ -3,8 +3,7 @@
 # Read one mode on the routed block, with the tree built and the extracted
 # wires in, so that every port delay counts from the mean clock arrival at its
 # registers as at sign-off
-source flow/platform.tcl
-set flow_dir build/flow
+source flow/common.tcl
 set view_dir $::env(VIEW_DIR)
 set mode $::env(VIEW_MODE)
 read_lef $tech_lef
@@ -15,7 +14,7 @@ read_db $flow_dir/final.odb
 read_spef $flow_dir/final.spef
 set ::clock_tree_built 1
 set ::SIGNOFF_MODE $mode
-read_sdc flow/opn.sdc
+read_sdc $sdc_file
 
 # Write the constraints as resolved, which needs none of the procedures that
 # the source file calls
@@ -27,7 +26,7 @@ write_sdc $view_dir/$name.written
 set source [open $view_dir/$name.written]
 set target [open $view_dir/$name.new w]
 puts $target "# Operand network constraints for integration, $mode mode"
-puts $target "# Written by flow/view_sdc.tcl from flow/opn.sdc on build/flow/final.odb"
+puts $target "# Written by flow/view_sdc.tcl from $sdc_file on $flow_dir/final.odb"
 set kept 0
 set dropped 0
 while {[gets $source line] >= 0} {

@@ -3,8 +3,7 @@
 # Load only this corner's views. With several corners in one session, every
 # model would get the slow corner's clock to output, which hides hold misses
 # at the chip level.
-source flow/platform.tcl
-set flow_dir build/flow
+source flow/common.tcl
 set view_dir $::env(VIEW_DIR)
 set corner $::env(VIEW_CORNER)
 read_lef $tech_lef

@@ -177,4 +177,89 @@ result [expr {![llength $open]}] "opn.lef blocks every routing layer up to $top_
 result [expr {![llength $above]}] "opn.lef has no shape above $top_metal: [llength $above] shapes\
     above[examples [lsort -unique $above]]"
 
+# Pin shapes of a master by pin name, each shape as its layer and box in um
+proc pin_shapes {master} {
+    set dbu [[$master getLib] getDbUnitsPerMicron]
+    set shapes [dict create]
+    foreach mterm [$master getMTerms] {
+        set boxes {}
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                lappend boxes [list [[$box getTechLayer] getName] {*}[lmap value \
+                    [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {double($value) / $dbu} }]]
+            }
+        }
+        dict set shapes [$mterm getName] [lsort $boxes]
+    }
+    return $shapes
+}
+
+# Compare size and pins with the abstract that the block must replace, read
+# into a database of its own because both name their macro opn
+set reference ""
+if {[info exists ::env(VIEW_REFERENCE)]} {
+    set reference $::env(VIEW_REFERENCE)
+}
+if {$reference ne ""} {
+    set reference_db [odb::dbDatabase_create]
+    set reference_master ""
+    if {[file exists $reference]
+            && ![catch {odb::read_lef $reference_db $kit_dir/lef/asap7_tech_1x_201209.lef
+                odb::read_lef $reference_db $reference}]} {
+        set reference_master [$reference_db findMaster opn]
+    }
+    if {$reference_master eq "" || $reference_master eq "NULL"} {
+        result 0 "opn.lef matches the abstract $reference: it has no macro opn or cannot be read"
+        finish
+    }
+    set reference_dbu [[$reference_master getLib] getDbUnitsPerMicron]
+    set reference_size [list [expr {double([$reference_master getWidth]) / $reference_dbu}] \
+        [expr {double([$reference_master getHeight]) / $reference_dbu}]]
+    result [expr {abs([lindex $size 0] - [lindex $reference_size 0]) < 0.0005
+        && abs([lindex $size 1] - [lindex $reference_size 1]) < 0.0005}] \
+        "opn.lef size [join $size { by }] um equals that of $reference ([join $reference_size { by }] um)"
+
+    # Compare every pin, supplies included, shape by shape
+    set own [pin_shapes $master]
+    set theirs [pin_shapes $reference_master]
+    set missing {}
+    set extra {}
+    set reshaped {}
+    set moved {}
+    set largest {0.0 none}
+    dict for {name boxes} $theirs {
+        if {![dict exists $own $name]} {
+            lappend missing $name
+            continue
+        }
+        set own_boxes [dict get $own $name]
+        if {[lmap box $own_boxes { lindex $box 0 }] ne [lmap box $boxes { lindex $box 0 }]} {
+            lappend reshaped "$name on [join [lmap box $own_boxes { lindex $box 0 }] /]"
+            continue
+        }
+        set difference 0.0
+        foreach own_box $own_boxes box $boxes {
+            foreach own_value [lrange $own_box 1 end] value [lrange $box 1 end] {
+                set difference [expr {max($difference, abs($own_value - $value))}]
+            }
+        }
+        if {$difference > [lindex $largest 0]} {
+            set largest [list $difference $name]
+        }
+        if {$difference >= 0.0005} {
+            lappend moved $name
+        }
+    }
+    foreach name [dict keys $own] {
+        if {![dict exists $theirs $name]} {
+            lappend extra $name
+        }
+    }
+    result [expr {![llength $missing] && ![llength $extra] && ![llength $reshaped] && ![llength $moved]}] \
+        [format "opn.lef pins match those of %s: %d pins for %d, missing %d%s, extra %d%s, with other layers or\
+        shapes %d%s, moved %d%s; largest difference %.3f um (%s)" $reference [dict size $own] [dict size $theirs] \
+        [llength $missing] [examples $missing] [llength $extra] [examples $extra] [llength $reshaped] \
+        [examples $reshaped] [llength $moved] [examples $moved] {*}$largest]
+}
+
 finish

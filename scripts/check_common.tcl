@@ -6,6 +6,15 @@ if {[info exists ::env(VIEW_DIR)]} {
 }
 set failures 0
 
+# Grade whose constraints the views are read against
+set grade 1000
+foreach name {VIEW_GRADE OPN_GRADE} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        set grade $::env($name)
+        break
+    }
+}
+
 proc result {ok text} {
     if {$ok} {
         puts "$::check_name: PASS $text"
@@ -100,4 +109,28 @@ proc sdc_clock_ports {commands} {
         }
     }
     return $ports
+}
+
+# Core period, port budgets and bounds of the functional mode of a grade,
+# in ps, as the block's constraints set them. The file runs in a safe
+# interpreter in which every design command does nothing. A change's own
+# constraints, which views of a change find appended to the file, stop on
+# the registers that they cannot find there, so an error counts only if it
+# comes before the settings are made.
+proc grade_settings {grade {path flow/opn.sdc}} {
+    set sdc [interp create -safe]
+    interp eval $sdc {proc unknown {args} { return "" }}
+    interp eval $sdc [list set ::OPN_GRADE $grade]
+    interp eval $sdc [list set ::SIGNOFF_MODE func]
+    set failed [catch {interp eval $sdc [read_text $path]} message]
+    set settings [dict create]
+    foreach name {func_period func_result_delay func_operand_delay func_ring_delay control_period control_delay} {
+        if {![interp eval $sdc [list info exists $name]]} {
+            interp delete $sdc
+            error "$path sets no $name for grade $grade[expr {$failed ? " ($message)" : ""}]"
+        }
+        dict set settings $name [interp eval $sdc [list set $name]]
+    }
+    interp delete $sdc
+    return $settings
 }

@@ -23,15 +23,24 @@ foreach mode $modes {
     result $cased "$name is the $mode mode: scan_en held at $value"
 }
 
-# Check the port budgets of the functional mode against the targets, in ps
-set budgets {
-    {^(res_c|seq_start)} input 400
-    {^opd_c} output 450
-    {^ring_in_} input 650
-    {^ring_out_} output 650
-    {^ctl_(req|write|addr|wdata)} input 4000
-    {^ctl_(ack|err|rdata|irq)} output 4000
+# Take the grade's period, port budgets and bounds from its constraints
+if {[catch {grade_settings $grade} settings]} {
+    result 0 "grade $grade settings from flow/opn.sdc: $settings"
+    finish
 }
+dict with settings {}
+puts "$check_name: grade $grade from flow/opn.sdc: clk $func_period ps, ctl_clk $control_period ps, results and\
+    strobe $func_result_delay ps in, operands $func_operand_delay ps out, ring $func_ring_delay ps each way,\
+    control $control_delay ps each way"
+
+# Check the port budgets of the functional mode against the grade's, in ps
+set budgets [list \
+    {^(res_c|seq_start)} input $func_result_delay \
+    {^opd_c} output $func_operand_delay \
+    {^ring_in_} input $func_ring_delay \
+    {^ring_out_} output $func_ring_delay \
+    {^ctl_(req|write|addr|wdata)} input $control_delay \
+    {^ctl_(ack|err|rdata|irq)} output $control_delay]
 set ports [netlist_ports $view_dir/opn.v]
 puts "$check_name: opn.v declares [dict size $ports] port bits"
 if {[file exists $view_dir/opn_func.sdc]} {
@@ -44,7 +53,7 @@ if {[file exists $view_dir/opn_func.sdc]} {
         foreach {pattern wanted_direction budget} $budgets {
             if {[regexp $pattern $port]} {
                 dict set budgeted $port 1
-                if {$direction ne $wanted_direction || $value != $budget} {
+                if {$direction ne $wanted_direction || abs($value - $budget) > 0.001} {
                     lappend wrong "$port $direction $value"
                 }
             }
@@ -59,8 +68,51 @@ if {[file exists $view_dir/opn_func.sdc]} {
         }
     }
     result [expr {![llength $wrong] && ![llength $unbudgeted]}] "opn_func.sdc port budgets: results and strobe\
-        400 ps in, operands 450 ps out, ring 650 ps each way, control 4 ns each way; [dict size $budgeted] ports,\
-        [llength $wrong] differ[examples $wrong], [llength $unbudgeted] without a budget[examples $unbudgeted]"
+        $func_result_delay ps in, operands $func_operand_delay ps out, ring $func_ring_delay ps each way, control\
+        $control_delay ps each way; [dict size $budgeted] ports, [llength $wrong] differ[examples $wrong],\
+        [llength $unbudgeted] without a budget[examples $unbudgeted]"
+
+    # Check the clock periods, and the bounds of one core period on the
+    # resets and the crossings
+    set periods [dict create]
+    set bounds [dict create]
+    foreach command [sdc_commands $view_dir/opn_func.sdc] {
+        if {[regexp {^create_clock -name (\S+) -period (\S+) } $command -> clock period]} {
+            dict set periods $clock $period
+        }
+        if {![regexp {^set_max_delay (.*) (\S+)$} $command -> options value]} {
+            continue
+        }
+        set targets ""
+        regexp {^(.*) -to (.*)$} $options -> options targets
+        set from [lmap {match name} [regexp -all -inline {get_(?:ports|clocks) \{(\S+)\}} $options] { set name }]
+        set to [lmap {match name} [regexp -all -inline {get_(?:ports|clocks) \{(\S+)\}} $targets] { set name }]
+        foreach name $from {
+            dict set bounds [expr {[llength $to] ? "$name to [join $to /]" : $name}] $value
+        }
+    }
+    set wrong {}
+    foreach {clock wanted} [list clk $func_period ctl_clk $control_period] {
+        if {![dict exists $periods $clock]} {
+            lappend wrong "$clock none"
+        } elseif {abs([dict get $periods $clock] - $wanted) > 0.001} {
+            lappend wrong "$clock [dict get $periods $clock]"
+        }
+    }
+    result [expr {![llength $wrong]}] "opn_func.sdc clock periods: clk $func_period ps, ctl_clk $control_period ps;\
+        [llength $wrong] differ[examples $wrong]"
+    set wrong {}
+    set missing {}
+    foreach name {rst_n ctl_rst_n {clk to ctl_clk} {ctl_clk to clk}} {
+        if {![dict exists $bounds $name]} {
+            lappend missing $name
+        } elseif {abs([dict get $bounds $name] - $func_period) > 0.001} {
+            lappend wrong "$name [dict get $bounds $name]"
+        }
+    }
+    result [expr {![llength $wrong] && ![llength $missing]}] "opn_func.sdc bounds of one core period,\
+        $func_period ps, on rst_n, ctl_rst_n and both crossings: [dict size $bounds] bounds, [llength $wrong]\
+        differ[examples $wrong], [llength $missing] missing[examples $missing]"
 }
 
 foreach lib $slow_libs { read_liberty $lib }
@@ -119,6 +171,38 @@ foreach mode $modes {
     if {$mode ne "func"} {
         continue
     }
+
+    # Require case analysis on every register that flow/unscanned.txt keeps
+    # out of the chains, which the layout's constraints hold constant
+    set patterns {}
+    foreach line [split [read_text flow/unscanned.txt] \n] {
+        set line [string trim $line]
+        if {$line ne "" && ![string match "#*" $line]} {
+            lappend patterns $line
+        }
+    }
+    set cased [dict create]
+    foreach command [sdc_commands $view_dir/opn_func.sdc] {
+        if {[regexp {^set_case_analysis \S+ \[get_pins \{(\S+)/[^/]+\}\]$} $command -> instance]} {
+            dict set cased $instance 1
+        }
+    }
+    set listed 0
+    set loose {}
+    foreach cell [get_cells *] {
+        set name [get_full_name $cell]
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                incr listed
+                if {![dict exists $cased $name]} {
+                    lappend loose $name
+                }
+                break
+            }
+        }
+    }
+    result [expr {![llength $loose]}] "opn_func.sdc holds the unscanned registers constant: $listed registers of\
+        flow/unscanned.txt in opn.v, [llength $loose] without case analysis[examples $loose]"
 
     # Allow an unannotated driver only where its net has no load, which is
     # the case for the carry outputs of full adders whose sum alone is used

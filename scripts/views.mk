@@ -54,8 +54,11 @@ $(FLOW_DIR)/final.%.setup.png $(FLOW_DIR)/final.%.hold.png &: $(FLOW_DIR)/final.
 
 pictures: $(PICTURES)
 
-# Hand-off views, written by the rules in tools/views.mk
-VIEW_DIR := build/views
+# Hand-off views, written by the rules in tools/views.mk. The 1.2 GHz grade
+# writes its own beside its layout, and its abstract must match release
+# 1.0's, since it takes the same place in the chip.
+VIEW_DIR := $(if $(GRADE_DIR),$(GRADE_DIR)/views,build/views)
+VIEW_REFERENCE := $(if $(GRADE_DIR),build/views/opn.lef)
 VIEW_CORNERS := ss tt ff
 VIEW_MODES := func shift
 VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/opn_$(corner).lib)
@@ -70,15 +73,20 @@ VIEW_CHECKS := scripts/check_common.tcl scripts/check_views.tcl scripts/check_mo
 # Read the views in $(1) back, each in the tool that a chip team reads it
 # with, and fail if any check fails. The timing model check needs the clock
 # arrivals that the netlist check records, so the two run in this order.
+# The budgets are those of the grade in VIEW_GRADE, as its constraints set
+# them.
+VIEW_GRADE ?= $(or $(OPN_GRADE),1000)
+
 define check_views
 	@rm -f $(1)/check_*.log $(1)/check_ss_ports.txt
-	@echo "check-views: $(1), logs in $(1)/check_*.log"
+	@echo "check-views: $(1), logs in $(1)/check_*.log, budgets of grade $(VIEW_GRADE)"
 	@status=0; \
-	VIEW_DIR=$(1) sta -no_splash -exit scripts/check_views.tcl > $(1)/check_views.log 2>&1 || status=1; \
+	VIEW_DIR=$(1) VIEW_GRADE=$(VIEW_GRADE) sta -no_splash -exit scripts/check_views.tcl > $(1)/check_views.log 2>&1 \
+		|| status=1; \
 	grep "^check_views:" $(1)/check_views.log; \
 	VIEW_DIR=$(1) sta -no_splash -exit scripts/check_models.tcl > $(1)/check_models.log 2>&1 || status=1; \
 	grep "^check_models:" $(1)/check_models.log; \
-	VIEW_DIR=$(1) VIEW_DEF=$(FLOW_DIR)/final.def openroad -no_splash -exit -threads 1 \
+	VIEW_DIR=$(1) VIEW_DEF=$(FLOW_DIR)/final.def VIEW_REFERENCE=$(VIEW_REFERENCE) openroad -no_splash -exit -threads 1 \
 		scripts/check_abstract.tcl > $(1)/check_abstract.log 2>&1 || status=1; \
 	grep "^check_abstract:" $(1)/check_abstract.log; \
 	$(GDS_PYTHON) scripts/check_layout_view.py $(1) --layer-map $(LAYER_MAP) > $(1)/check_layout.log 2>&1 || status=1; \
@@ -92,7 +100,7 @@ endef
 check-views: $(VIEWS) $(VIEW_CHECKS)
 	$(call check_views,$(VIEW_DIR))
 	@echo "check-views: $(VIEW_DIR) PASS"
-ifeq ($(ECO_VIEWS_NESTED),)
+ifeq ($(ECO_VIEWS_NESTED)$(GRADE),)
 	@for name in $(ECO_NAMES); do \
 		if [ ! -f build/eco/$$name/final.odb ]; then \
 			echo "check-views: building release $$name first"; \
@@ -100,20 +108,27 @@ ifeq ($(ECO_VIEWS_NESTED),)
 				|| { tail -20 build/eco_$$name.log; echo "check-views: FAIL, no layout of $$name"; exit 1; }; fi; \
 		$(MAKE) --no-print-directory eco-check-views ECO=$$name || { echo "check-views: FAIL in $$name"; exit 1; }; \
 		echo "check-views: build/eco/$$name/views PASS"; done
+	@$(MAKE) --no-print-directory grade-check-views || { echo "check-views: FAIL in the 1.2 GHz grade"; exit 1; }
 endif
 	@echo "check-views: PASS"
 
 # Break every view in a copy of the folder and pass only if each check then
 # fails as listed by the script that broke them. A netlist that does not link
 # is checked in a folder of its own, because nothing else can be timed on it.
+# For the grade, a pin moved along its edge must fail the comparison of
+# abstracts, and the good views read against release 1.0's settings must
+# fail its budgets. A folder's variables.txt holds the make variables that
+# its checks run with.
 BAD_VIEW_DIR := $(VIEW_DIR)/bad
 
 check-views-bad: $(VIEWS) $(VIEW_CHECKS) tests/cases/broken_views.py
-	$(GDS_PYTHON) tests/cases/broken_views.py $(VIEW_DIR) $(BAD_VIEW_DIR)
-	@if $(MAKE) --no-print-directory check-views-in VIEW_CHECK_DIR=$(BAD_VIEW_DIR)/views; then \
-		echo "check-views-bad: the checks passed the broken views"; exit 1; fi
-	@if $(MAKE) --no-print-directory check-views-in VIEW_CHECK_DIR=$(BAD_VIEW_DIR)/netlist; then \
-		echo "check-views-bad: the checks passed the broken netlist"; exit 1; fi
+	$(GDS_PYTHON) tests/cases/broken_views.py $(VIEW_DIR) $(BAD_VIEW_DIR) --grade $(VIEW_GRADE) \
+		$(if $(VIEW_REFERENCE),--moved-pin)
+	@for folder in $$(cut -d'|' -f1 $(BAD_VIEW_DIR)/expected.txt | uniq); do \
+		if $(MAKE) --no-print-directory check-views-in VIEW_CHECK_DIR=$(BAD_VIEW_DIR)/$$folder \
+			$$(cat $(BAD_VIEW_DIR)/$$folder/variables.txt 2>/dev/null); then \
+			echo "check-views-bad: the checks passed the views in $(BAD_VIEW_DIR)/$$folder"; exit 1; fi; \
+	done
 	@missing=0; \
 	while IFS='|' read -r folder start detail; do \
 		if grep -hF "$$start" $(BAD_VIEW_DIR)/$$folder/check_*.log | grep -qF "$$detail"; then \
@@ -123,7 +138,10 @@ check-views-bad: $(VIEWS) $(VIEW_CHECKS) tests/cases/broken_views.py
 		fi; \
 	done < $(BAD_VIEW_DIR)/expected.txt; \
 	exit $$missing
-	@echo "check-views-bad: every check failed on its broken view, as it must"
+	@echo "check-views-bad: every check failed on its broken view in $(BAD_VIEW_DIR), as it must"
+ifeq ($(ECO_VIEWS_NESTED)$(GRADE),)
+	@$(MAKE) --no-print-directory grade-check-views-bad || { echo "check-views-bad: FAIL in the 1.2 GHz grade"; exit 1; }
+endif
 
 # Check the views in any folder
 .PHONY: check-views-in
@@ -167,11 +185,42 @@ eco-check-views: eco-views
 
 # With make views, the views of each release whose ECO layout is built; a
 # release whose layout is not built yet is named, and make check-views
-# builds it before reading its views back
-.PHONY: eco-views-built
-eco-views-built:
-	@[ -n "$(ECO_VIEWS_NESTED)" ] || for name in $(ECO_NAMES); do \
+# builds it before reading its views back. The grade's views follow once its
+# layout is built.
+.PHONY: release-views-built
+release-views-built:
+ifeq ($(ECO_VIEWS_NESTED)$(GRADE),)
+	@for name in $(ECO_NAMES); do \
 		if [ -f build/eco/$$name/final.odb ]; then \
 			$(MAKE) --no-print-directory eco-views ECO=$$name || exit 1; \
 		else echo "views: $$name has no layout yet (make eco ECO=$$name), so its views are not written now"; fi; \
 	done
+	@if [ -f $(GRADE_VIEW_FLOW)/final.odb ]; then \
+		$(MAKE) --no-print-directory grade-views || exit 1; \
+	else echo "views: the 1.2 GHz grade has no layout yet (make final gds GRADE=1200)," \
+		"so its views are not written now"; fi
+else
+	@true
+endif
+
+# Hand-off views of the 1.2 GHz grade, and their read-back, from its routed
+# database in a make of its own. The layout files are taken as they are and
+# never rebuilt there, and a grade without them fails.
+GRADE_VIEW_FLOW := build/grade_1200/flow
+GRADE_VIEW_MAKE = $(MAKE) --no-print-directory GRADE=1200 $(addprefix -o $(GRADE_VIEW_FLOW)/final.,odb def v spef gds)
+
+.PHONY: grade-layout grade-views grade-check-views grade-check-views-bad
+
+grade-layout:
+	@for file in final.odb final.def final.v final.spef final.gds; do \
+		test -f $(GRADE_VIEW_FLOW)/$$file || { echo "grade-views: FAIL, no $(GRADE_VIEW_FLOW)/$$file" \
+			"(make final gds GRADE=1200), so the grade's views cannot be written or read"; exit 1; }; done
+
+grade-views: grade-layout
+	@$(GRADE_VIEW_MAKE) views
+
+grade-check-views: grade-layout
+	@$(GRADE_VIEW_MAKE) check-views
+
+grade-check-views-bad: grade-layout
+	@$(GRADE_VIEW_MAKE) check-views-bad

@@ -33,7 +33,7 @@ EXPECTED = {
         ("check_models: FAIL opn_ss.lib meets the budgets", "short at 1 ports (ring_in_data[5] setup)"),
         ("check_models: FAIL opn_ss.lib agrees with the netlist", "beyond it at 1 ports (ring_in_data[5] setup)"),
         ("check_models: FAIL opn_tt.lib pins match the netlist", "wrong direction 1 (seq_start)"),
-        ("check_views: FAIL opn_func.sdc port budgets", "1 differ (ring_in_data[7] input 700.0000)"),
+        ("check_views: FAIL opn_func.sdc port budgets", "1 differ (ring_in_data[7] input {ring_budget})"),
         ("check_views: FAIL opn_func.sdc port budgets", "1 without a budget (res_c1_0_valid)"),
         ("check_models: FAIL opn_ss.lib arcs", "1 ports without a port delay (res_c1_0_valid)"),
         ("check_views: FAIL func mode: opn_func.sdc reads on opn.v", "u_missing.stage1"),
@@ -48,11 +48,35 @@ EXPECTED = {
     ],
 }
 
+# Where the abstract is compared with another, a pin moved along its edge
+# must fail the comparison. It is compared with the good abstract, so that
+# the moved pin is the only difference.
+MOVED_PIN = "res_c0_0_valid"
+MOVED_UM = 0.288
+EXPECTED_REFERENCE = {
+    "abstract": [
+        ("check_abstract: FAIL opn.lef pins match those of",
+         f"moved 1 ({MOVED_PIN}); largest difference {MOVED_UM:.3f} um ({MOVED_PIN})"),
+    ],
+}
+
+# The good views of another grade, read against release 1.0's settings,
+# must fail its period, budgets and bounds
+EXPECTED_OTHER_GRADE = {
+    "budgets": [
+        ("check_views: FAIL opn_func.sdc clock periods: clk 1000 ps", "1 differ (clk {clock_period})"),
+        ("check_views: FAIL opn_func.sdc port budgets: results and strobe 400 ps in", "0 without a budget"),
+        ("check_views: FAIL opn_func.sdc bounds of one core period, 1000 ps", "4 differ"),
+    ],
+}
+
 
 def parse_args():
     parser = argparse.ArgumentParser()
     parser.add_argument("views", type=Path, help="folder of the good views")
     parser.add_argument("out", type=Path, help="folder for the broken ones")
+    parser.add_argument("--grade", default="1000", help="speed grade of the views in MHz")
+    parser.add_argument("--moved-pin", action="store_true", help="add a folder with a pin of the abstract moved")
     return parser.parse_args()
 
 
@@ -60,6 +84,17 @@ def replace_once(text, old, new, what):
     if old not in text:
         raise SystemExit(f"broken_views: {what}: {old!r} not found")
     return text.replace(old, new, 1)
+
+
+def write_variables(folder, **variables):
+    """Make variables that the checks of one folder run with"""
+    (folder / "variables.txt").write_text(" ".join(f"{name}={value}" for name, value in variables.items()) + "\n")
+
+
+def make_folder(folder):
+    if folder.exists():
+        shutil.rmtree(folder)
+    folder.mkdir(parents=True)
 
 
 def link_good(source, target, names):
@@ -178,17 +213,25 @@ def break_typical_model(source, target):
 
 
 def break_constraints(source_dir, target_dir):
-    # Change one ring budget, drop the delays of one result port and add an
-    # exception on a register that does not exist
+    # Cut one ring budget by 50 ps, which leaves its port's timing met, drop
+    # the delays of one result port and add an exception on a register that
+    # does not exist
     text = (source_dir / "opn_func.sdc").read_text()
     text, count = re.subn(r"^set_input_delay .*\[get_ports \{res_c1_0_valid\}\]\n", "", text, flags=re.MULTILINE)
     if count != 2:
         raise SystemExit(f"broken_views: {count} delays on res_c1_0_valid, not 2")
-    text, count = re.subn(r"^set_input_delay 650\.0000 (.*-max .*\[get_ports \{ring_in_data\[7\]\}\])$",
-                          r"set_input_delay 700.0000 \1", text, count=1, flags=re.MULTILINE)
-    if not count:
+    pattern = re.compile(r"^set_input_delay (\S+) (.*-max .*\[get_ports \{ring_in_data\[7\]\}\])$", re.MULTILINE)
+    match = pattern.search(text)
+    if not match:
         raise SystemExit("broken_views: no ring budget on ring_in_data[7]")
+    ring_budget = f"{float(match.group(1)) - 50.0:.4f}"
+    text = text[:match.start()] + f"set_input_delay {ring_budget} {match.group(2)}" + text[match.end():]
     text += "set_false_path -to [get_pins {u_missing.stage1$_DFF_P_/D}]\n"
+
+    # Release the first register that a case analysis holds, where there is one
+    released = re.search(r"^set_case_analysis \S+ \[get_pins \{(\S+)/[^/]+\}\]\n", text, re.MULTILINE)
+    if released:
+        text = text[:released.start()] + text[released.end():]
     (target_dir / "opn_func.sdc").write_text(text)
 
     # Hold scan enable low in shift, drive it from a library cell and shift
@@ -200,13 +243,15 @@ def break_constraints(source_dir, target_dir):
                         "shift mode")
     text += "set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {scan_en}]\n"
     (target_dir / "opn_shift.sdc").write_text(text)
-    print("broken_views: opn_func.sdc: ring_in_data[7] at 700 ps, res_c1_0_valid without delays, an exception "
-          "on a missing register; "
-          "opn_shift.sdc: scan_en held at 0, a driving cell, clk at 100 ps")
+    print(f"broken_views: opn_func.sdc: ring_in_data[7] at {ring_budget} ps, res_c1_0_valid without delays, an "
+          "exception on a missing register"
+          + (f", {released.group(1)} without its case analysis; " if released else "; ")
+          + "opn_shift.sdc: scan_en held at 0, a driving cell, clk at 100 ps")
+    return ring_budget, released.group(1) if released else None
 
 
 def break_parasitics(source, target, count=20):
-    """Leave out the first nets that connect more than one pin"""
+    """Leave out the first nets that a cell drives and that connect more than one pin"""
     dropped = 0
     with open(source) as reader, open(target, "w") as writer:
         block = None
@@ -218,7 +263,8 @@ def break_parasitics(source, target, count=20):
                 block.append(line)
                 if line.startswith("*END"):
                     connections = sum(1 for text in block if text.startswith(("*I ", "*P ")))
-                    if connections > 1:
+                    driven = any(text.startswith("*I ") and text.split()[2] == "O" for text in block)
+                    if connections > 1 and driven:
                         dropped += 1
                     else:
                         writer.writelines(block)
@@ -229,6 +275,19 @@ def break_parasitics(source, target, count=20):
         # Add parasitics for a net that the netlist lacks
         writer.write("\n*D_NET u_missing_net 0.001\n*CONN\n*I u_missing/A I\n*CAP\n1 u_missing/A 0.001\n*END\n")
     print(f"broken_views: {target.name}: {dropped} loaded nets left out, one net added")
+
+
+def move_pin(source, target, name, distance):
+    """Move one pin's shapes along the x axis"""
+    text = source.read_text()
+    pin = re.search(rf"\n  PIN {re.escape(name)}\n.*?\n  END {re.escape(name)}", text, re.DOTALL)
+    if not pin:
+        raise SystemExit(f"broken_views: pin {name} not found")
+    moved = re.sub(r"RECT\s+(\S+) (\S+) (\S+) (\S+) ;",
+                   lambda match: f"RECT  {float(match.group(1)) + distance:.3f} {match.group(2)} "
+                                 f"{float(match.group(3)) + distance:.3f} {match.group(4)} ;", pin.group(0))
+    target.write_text(text.replace(pin.group(0), moved))
+    print(f"broken_views: {target.parent.name}/{target.name}: {name} moved by {distance} um along its edge")
 
 
 def break_netlist(source, target):
@@ -245,28 +304,56 @@ def main():
     views = args.out / "views"
     netlist = args.out / "netlist"
     for folder in (views, netlist):
+        make_folder(folder)
+    for folder in (args.out / "abstract", args.out / "budgets"):
         if folder.exists():
             shutil.rmtree(folder)
-        folder.mkdir(parents=True)
 
     # Break every view but the netlist, which must link for the rest to run
     break_gds(args.views / "opn.gds", views / "opn.gds")
     break_lef(args.views / "opn.lef", views / "opn.lef")
     break_slow_model(args.views / "opn_ss.lib", views / "opn_ss.lib")
     break_typical_model(args.views / "opn_tt.lib", views / "opn_tt.lib")
-    break_constraints(args.views, views)
+    ring_budget, released = break_constraints(args.views, views)
     break_parasitics(args.views / "opn.spef", views / "opn.spef")
     link_good(args.views, views, ["opn_ff.lib", "opn.v"])
 
     # Break the netlist alone
     break_netlist(args.views / "opn.v", netlist / "opn.v")
     link_good(args.views, netlist, [name for name in VIEWS if name != "opn.v"])
+    expected = {folder: list(lines) for folder, lines in EXPECTED.items()}
+    if released:
+        expected["views"].append(("check_views: FAIL opn_func.sdc holds the unscanned registers constant",
+                                  f"1 without case analysis ({released})"))
+
+    # Move one pin of the abstract alone
+    if args.moved_pin:
+        abstract = args.out / "abstract"
+        make_folder(abstract)
+        move_pin(args.views / "opn.lef", abstract / "opn.lef", MOVED_PIN, MOVED_UM)
+        link_good(args.views, abstract, [name for name in VIEWS if name != "opn.lef"])
+        write_variables(abstract, VIEW_REFERENCE=args.views / "opn.lef")
+        expected.update(EXPECTED_REFERENCE)
+
+    # Keep another grade's views as they are, for release 1.0's settings
+    if args.grade != "1000":
+        budgets = args.out / "budgets"
+        make_folder(budgets)
+        link_good(args.views, budgets, VIEWS)
+        write_variables(budgets, VIEW_GRADE=1000)
+        expected.update(EXPECTED_OTHER_GRADE)
+
+    # Fill in the figures that the expected lines take from the views
+    constraints = (args.views / "opn_func.sdc").read_text()
+    clock = re.search(r"^create_clock -name clk -period (\S+) ", constraints, re.MULTILINE)
+    values = {"ring_budget": ring_budget, "clock_period": clock.group(1) if clock else "?"}
 
     with open(args.out / "expected.txt", "w") as stream:
-        for folder, lines in EXPECTED.items():
+        for folder, lines in expected.items():
             for start, detail in lines:
-                stream.write(f"{folder}|{start}|{detail}\n")
-    print(f"broken_views: wrote {args.out}/views, {args.out}/netlist and {args.out}/expected.txt")
+                stream.write(f"{folder}|{start}|{detail.format(**values)}\n")
+    print(f"broken_views: wrote {', '.join(str(args.out / folder) for folder in expected)} "
+          f"and {args.out}/expected.txt")
     return 0
 
 
