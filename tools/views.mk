@@ -6,7 +6,7 @@
 
 views: $(VIEWS)
 	@echo "views: $(VIEW_DIR) holds $(notdir $(VIEWS))"
-	@$(MAKE) --no-print-directory eco-views-built
+	@$(MAKE) --no-print-directory release-views-built
 
 # Run one view script, $(1) the log's name, $(2) the script, $(3) its settings
 define run_view
@@ -28,14 +28,15 @@ $(VIEW_COPIES): $(VIEW_DIR)/opn.%: $(VIEW_DIR)/opn.%.sum
 
 # Constraints of each mode for integration, without driving cells
 $(VIEW_SDCS:=.sum): $(VIEW_DIR)/opn_%.sdc.sum: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef flow/view_sdc.tcl \
-		flow/opn.sdc $(SIGNOFF_SDC) $(PLATFORM_FILES) FORCE
+		flow/common.tcl flow/opn.sdc $(GRADE_FILES) $(SIGNOFF_SDC) $(PLATFORM_FILES) FORCE
 	$(call record_inputs,$(LAYOUT_VERSION))
 
 $(VIEW_SDCS): $(VIEW_DIR)/opn_%.sdc: $(VIEW_DIR)/opn_%.sdc.sum
 	$(call run_view,view_sdc_$*,flow/view_sdc.tcl,VIEW_MODE=$*)
 
 # LEF abstract
-$(VIEW_DIR)/opn.lef.sum: $(FLOW_DIR)/final.odb flow/view_abstract.tcl $(PLATFORM_FILES) FORCE
+$(VIEW_DIR)/opn.lef.sum: $(FLOW_DIR)/final.odb flow/view_abstract.tcl flow/common.tcl $(GRADE_FILES) \
+		$(PLATFORM_FILES) FORCE
 	$(call record_inputs,$(LAYOUT_VERSION))
 
 $(VIEW_DIR)/opn.lef: $(VIEW_DIR)/opn.lef.sum
@@ -43,7 +44,7 @@ $(VIEW_DIR)/opn.lef: $(VIEW_DIR)/opn.lef.sum
 
 # Timing model of each corner in the functional mode, one session each
 $(VIEW_LIBS:=.sum): $(VIEW_DIR)/opn_%.lib.sum: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef \
-		$(VIEW_DIR)/opn_func.sdc flow/view_timing.tcl $(PLATFORM_FILES) FORCE
+		$(VIEW_DIR)/opn_func.sdc flow/view_timing.tcl flow/common.tcl $(GRADE_FILES) $(PLATFORM_FILES) FORCE
 	$(call record_inputs,$(LAYOUT_VERSION))
 
 $(VIEW_LIBS): $(VIEW_DIR)/opn_%.lib: $(VIEW_DIR)/opn_%.lib.sum
