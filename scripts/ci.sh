@@ -59,6 +59,20 @@ step held-proof make check-held-proof
 step held-proof-bad make check-held-proof-bad
 step model-bad-1.1 make eco-model-bad ECO=scan_exit
 
+# The 1.2 GHz grade (release 2.0): the flow through placement with its
+# checks, equivalence and early sign-off, its floorplan, scan and Vt checks,
+# and its bench at the grade's clock
+step place-2.0 make place GRADE=1200
+step flow-2.0 make ci-flow GRADE=1200
+step equivalence-2.0 make ci-equiv GRADE=1200
+step early-2.0 signoff run -j "${CI_CORES:-8}" signoff/opn_1200.toml --early build/grade_1200/flow/3_place.def \
+    --out build/signoff/ci_early_1200
+step floorplan-2.0 make check-floorplan GRADE=1200
+step unscanned-bad-2.0 make check-unscanned-bad GRADE=1200
+step vt-2.0 make check-vt GRADE=1200
+step function-2.0 signoff run -j "${CI_CORES:-8}" signoff/opn_1200.toml --only lock,design,bench \
+    --out build/signoff/ci_function_1200
+
 echo "ci: failed:${failures:- none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

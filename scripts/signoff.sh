@@ -54,15 +54,19 @@ step_wait() {
     fi
 }
 
-# Build the routed layout, its GDS and the hand-off views
+# Build the routed layout of release 1.0 and of the 1.2 GHz grade (release
+# 2.0), their GDS and the hand-off views
 step layout make final gds
+step layout-2.0 make final gds GRADE=1200
 step views make views
 
-# Run the sign-off command on the whole design, with the release bars when
-# asked. It runs beside the ECOs' builds and sign-offs, each with half the
-# cores; each whole sign-off took under 8 GB.
-half=$(( (cores + 1) / 2 ))
+# Run the sign-off command on both layouts, with the release bars when
+# asked. They run beside the ECOs' builds and sign-offs, each with a third
+# of the cores; each whole sign-off took under 8 GB.
+half=$(( (cores + 2) / 3 ))
 step_start signoff signoff run -j "$half" signoff/opn.toml ${SIGNOFF_RELEASE:+--release} --out build/signoff/opn
+step_start signoff-2.0 signoff run -j "$half" signoff/opn_1200.toml ${SIGNOFF_RELEASE:+--release} \
+    --out build/signoff/opn_1200
 
 # ECOs on the frozen layout, each signed off by its own configuration with
 # the release bars when asked
@@ -74,11 +78,13 @@ for eco_dir in eco/*/; do
         --out "build/eco/$name/signoff"
 done
 step_wait signoff
+step_wait signoff-2.0
 
 # Own checks of the targets that the sign-off command does not measure
 step floorplan make check-floorplan CHECK_DEF=build/flow/final.def
 step floorplan-bad make check-floorplan-bad CHECK_DEF=build/flow/final.def
 step spares-bad make check-spares-bad CHECK_DEF=build/flow/final.def
+step unscanned-bad make check-unscanned-bad CHECK_DEF=build/flow/final.def
 step vt make check-vt VT_NETLIST=build/flow/final.v
 step vt-bad make check-vt-bad VT_NETLIST=build/flow/final.v
 step gds-layers make check-gds
@@ -122,6 +128,34 @@ if [ -f eco/scan_exit/rtl.patch ]; then
     step held-proof-bad make check-held-proof-bad
     step eco-scan_exit-report make eco-report ECO=scan_exit
 fi
+
+# Release 2.0: the own checks on the grade's layout, its netlist through
+# scan shift, the one-step scan exit, the four-state reset and the
+# equivalence with the RTL of release 1.1, its held test mode registers timed
+# as data, and the flow's timing by path class and corner
+grade="GRADE=1200"
+grade_netlist=build/grade_1200/flow/final.v
+grade_def=build/grade_1200/flow/final.def
+step floorplan-2.0 make check-floorplan $grade CHECK_DEF=$grade_def
+step floorplan-bad-2.0 make check-floorplan-bad $grade CHECK_DEF=$grade_def
+step spares-bad-2.0 make check-spares-bad $grade CHECK_DEF=$grade_def
+step unscanned-bad-2.0 make check-unscanned-bad $grade CHECK_DEF=$grade_def
+step vt-2.0 make check-vt $grade VT_NETLIST=$grade_netlist
+step vt-bad-2.0 make check-vt-bad $grade VT_NETLIST=$grade_netlist
+step gds-layers-2.0 make check-gds $grade
+step gds-layers-bad-2.0 make check-gds-bad $grade
+step clocks-2.0 make clock-report $grade
+step clock-rule-2.0 make check-clock-rule $grade
+step clock-rule-bad-2.0 make check-clock-rule-bad $grade
+step grid-2.0 make grid-report $grade
+step scan-shift-2.0 make scan-sim $grade SCAN_NETLIST=$grade_netlist
+step scan-exit-2.0 make scan-exit-sweep $grade SCAN_NETLIST=$grade_netlist
+step four-state-2.0 make xprop-sim $grade XPROP_NETLIST=$grade_netlist
+step four-state-bad-2.0 make xprop-sim-bad $grade XPROP_NETLIST=$grade_netlist
+step equiv-2.0 make ci-equiv $grade EQ_NETLIST=$grade_netlist EQ_NAME=eqcheck_final
+step held-report-2.0 make held-report $grade
+step class-report-2.0 make class-report $grade
+step timing-2.0 make timing-report $grade
 
 # The ECO flow on its trial change, and on the inputs it must refuse
 step eco-trial make eco-trial
