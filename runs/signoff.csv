@@ -33,3 +33,20 @@ opn-eco-scan_exit,synth_cells,29596
 opn-eco-scan_exit,throughput_gbps,832
 opn-eco-scan_exit,timed_endpoints,33174
 opn-eco-scan_exit,wire_length_um,419971
+opn_1200,bench_moves_per_cycle,26
+opn_1200,bench_window_end_ns,277335
+opn_1200,bench_window_start_ns,276908
+opn_1200,cell_area_um2,6233.43
+opn_1200,core_area_um2,24456.7
+opn_1200,die_area_um2,25142.8
+opn_1200,excepted_endpoints,548
+opn_1200,exceptions,15
+opn_1200,hold_slack_ns,0.007755
+opn_1200,max_delays_ns,0.833
+opn_1200,period_ns,0.833
+opn_1200,power_mw,110.916
+opn_1200,setup_slack_ns,0.019088
+opn_1200,synth_cells,29886
+opn_1200,throughput_gbps,998.8
+opn_1200,timed_endpoints,33175
+opn_1200,wire_length_um,416883
