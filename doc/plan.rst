@@ -1286,8 +1286,8 @@ analysis, as those of release 1.1 do (``flow/opn_1200.sdc`` reads
 ``flow/opn.sdc`` and ``eco/scan_exit/opn_eco.sdc``). ``make
 check-held-proof`` proves that they are 0 from the fifth edge after test
 mode. Because the case analysis takes their paths out of sign-off's timing,
-they are also timed as data on the grade, as ``make eco-report`` times them
-for release 1.1.
+they are also timed as data on the grade, by ``make held-report GRADE=1200``,
+as ``make eco-report`` times them for release 1.1.
 
 Design description and power workload
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -175,3 +175,50 @@ something has its own record beside this table.
      - 0
      - 37 of 37 steps, both layouts byte for byte
      - ``release_1_1.rst``
+   * - 1.2 GHz grade, first synthesis at 833 ps
+     - netlist
+     - +7 (estimated wires)
+     - 0
+     -
+     -
+     -
+     - 4,750.9 um2 cells, 29,904 cells, 47.0%
+     - ``closure_grade.rst``
+   * - 1.2 GHz grade, first layout (its own pin places)
+     - routed, extracted (flow)
+     - +22.6
+     - 0
+     - +7.8 (flow), +9.1 after the correlation fix
+     - 0 (157 edges over adjusted capacity, all with free tracks)
+     - 0 router markers
+     - 53.8% utilization
+     - ``closure_grade.rst``
+   * - 1.2 GHz grade, first layout, full sign-off
+     - sign-off
+     - +22.6
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 6,206.0 um2 cells, 53.8%
+     - ``closure_grade.rst`` (failed: the locked bench's ``test_mode``
+       run, and ``record`` before the grade had its row); 1,389 pins
+       elsewhere than in 1.0
+   * - 1.2 GHz grade, released layout (the pins of 1.0)
+     - routed, extracted (flow, as sign-off times)
+     - +19.1
+     - 0
+     - +7.8
+     - 0 (271 edges over adjusted capacity, all with free tracks)
+     - 0 router markers
+     - 53.9% utilization
+     - ``closure_grade.rst``
+   * - 1.2 GHz grade, released layout, full sign-off with ``--record``
+     - sign-off
+     - +19.1
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 6,233.4 um2 cells, 53.9%
+     - ``closure_grade.rst`` (open: the locked bench's ``test_mode`` run)

@@ -20,3 +20,13 @@ that the first full sign-off judged (``signoff_first.rst``).
        ``ring_in_data[11]`` to ``u_ring.g_extract[0].data[11]``
    * - ``worst_hold_func_fast.png``
      - The worst hold path in func mode at the fast corner
+   * - ``grade_layout.png``
+     - The routed layout of the 1.2 GHz grade (release 2.0), drawn by
+       ``make pictures GRADE=1200`` from ``build/grade_1200/flow/final.def``
+   * - ``grade_worst_setup_func_slow.png``
+     - The grade's worst setup path in func mode at the slow corner, from
+       ``ring_in_tag[3]`` through the tag compare to ``u_ring.ext_valid_q``
+   * - ``grade_worst_hold_func_fast.png``
+     - The grade's worst hold path in func mode at the fast corner, from
+       ``scan_in[15]`` to the scan input of ``u_ctl.request_wdata[4]``
+
