@@ -431,7 +431,7 @@ already scales with the clock, so the IR drop figure errs on the safe side.
 Findings of the grade's closure
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The closure of the grade showed three more faults. Each is entered here with
+The closure of the grade showed four more faults. Each is entered here with
 its failing case, and ``runs/closure_grade.rst`` and ``runs/release_2_0.rst``
 give the runs.
 
@@ -486,3 +486,15 @@ give the runs.
        the case analysis of ``eco/scan_exit/opn_eco.sdc``.
      - The grade's synthesis log; sign-off ``slack`` and ``exceptions`` on
        the grade
+   * - 37
+     - The pin placer gave the grade's netlist its own pin places. On the
+       first grade layout 1,389 of the 1,586 pins stood elsewhere than in
+       release 1.0, by up to 25 um, so the grade's abstract could not take
+       the place of 1.0's in the chip.
+     - serious
+     - The grade's floorplan copies every signal pin of release 1.0, with
+       its layer, shape and place, from the 1.0 floorplan and fixes it
+       (``flow/pins.tcl``). The relaid grade still meets timing, with 3.5 ps
+       less on the ring.
+     - ``make check-views``, which compares the grade's LEF abstract with
+       1.0's pin by pin: 0 moved
