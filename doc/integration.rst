@@ -659,8 +659,9 @@ release 1.1 hold in release 2.0: the order under both resets, and the exit in
 one step with the resets held for at least four ``ctl_clk`` cycles.
 
 The grade holds the 48 groups of spare cells of release 1.0 on the same grid
-and with the same names. None of them is used, because its scan exit logic
-is synthesized with the rest of the RTL.
+and with the same names and cells, each cell within 1.9 um of its place in
+1.0. None of them is used, because its scan exit logic is synthesized with
+the rest of the RTL.
 
 Views of release 2.0
 ~~~~~~~~~~~~~~~~~~~~
