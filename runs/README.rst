@@ -222,3 +222,14 @@ something has its own record beside this table.
      - 0
      - 6,233.4 um2 cells, 53.9%
      - ``closure_grade.rst`` (open: the locked bench's ``test_mode`` run)
+   * - Release 2.0, ``make release`` from a clean checkout (three releases)
+     - sign-off, release bars, of 1.0, 1.1 and the grade
+     - +97.4 (1.0, 1.1), +19.1 (2.0)
+     - 0
+     - +0.9 (1.0), +0.7 (1.1), +7.8 (2.0)
+     - 0
+     - 0
+     - three layouts byte for byte; 1.0 and 1.1 PASS, 2.0 FAIL on the
+       locked bench's ``test_mode`` run
+     - ``release_2_0.rst``
+

@@ -15,7 +15,8 @@ ring-tag errors. The design follows the statically routed network of
 
 The block is implemented flat in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) on a
 stack cut to M7, with 18 `fakeram7_256x34` macros and about 38,000 placed
-cells.
+cells. Release 2.0 is a second layout of the same block for a 1.2 GHz part,
+in the same outline and with the same pins.
 
 ![Routed layout](runs/layout.png)
 
@@ -53,29 +54,80 @@ tables) is an estimate, and the SRAM is a black box in the GDS.
 
 ## Releases
 
-Two releases of the block exist. Release 1.1 is release 1.0's base layers
+Three releases of the block exist. Release 1.1 is release 1.0's base layers
 with the metal-only change `eco/scan_exit`: the same cells in the same
 places, the same clock tree and pins, with 41 spare cells rewired and 65
 nets routed again. It lets test mode end in the same step as both resets
 are asserted, which release 1.0 forbids (*Operand network interface*, Test
-mode, gives the rules of each release). `make release` rebuilds release 1.0
-byte for byte, then the change, and signs off both.
+mode, gives the rules of each release). Release 2.0 is the 1.2 GHz grade:
+the RTL of release 1.1 synthesized afresh at 833 ps and laid out anew in the
+1.0 outline, with the 1.0 pin places, grid, clock trunk rule and spare-cell
+groups, built by `make final gds GRADE=1200` into `build/grade_1200`
+(*Operand network plan*, The 1.2 GHz grade). `make release` rebuilds
+release 1.0 byte for byte, then the change, then the grade, and signs off
+all three.
 
-| Figure | Release 1.0 | Release 1.1 | Run |
-|---|---|---|---|
-| Setup, functional mode, SS | +97.4 ps | +97.4 ps | sign-off `slack` |
-| Hold, functional mode, FF | +0.9 ps | +0.7 ps (same input port path) | sign-off `slack` |
-| Scan shift, setup SS and hold FF | +744.7 ps, +0.9 ps | +744.7 ps, +0.7 ps | sign-off `slack` |
-| Clock slew (TT), port skew (SS) | 27.7 ps, 15.3 ps | 27.7 ps, 15.3 ps | sign-off `clocks` |
-| Static IR drop | 1.01% VDD, 0.98% VSS | 1.01% VDD, 0.98% VSS | sign-off `ir` |
-| Power on the workload | 92.5 mW | 92.5 mW | sign-off `power` |
-| DRC, LVS | clean | clean | sign-off `drc`, `lvs` |
-| Timing exceptions | 14 over 538 endpoints | 15 over 546 (case analysis on the six new registers) | sign-off `exceptions` |
-| Coverage, mutants | 100% lines and branches; 30 of 30 and 20 of 20 | 100%; 29 of 30 and 20 of 20, the survivor killed by `make check-held-proof-bad` | sign-off `coverage`, `mutants` |
-| Frozen against 1.0 | | placement, base layers, clock tree, pins, outline, ports unchanged; no cell added or moved; 65 nets routed again | sign-off `frozen`, `goals` |
-| Spare cells used | 0 of 624 | 41 of 624 (6 flops, 35 gates); no `ctl_clk` flop left | `runs/eco_scan_exit.rst` |
-| Scan exit in one step, 20 seeds x 36 phases | fails every seed | passes every seed: 0 SRAM enables, 0 words changed, 0 false acknowledges | `make scan-exit-sweep(-bad)` |
-| Equivalence | netlist = RTL | ECO netlist = patched RTL, test_mode free | `make eco ECO=scan_exit` |
+| Figure | Release 1.0 | Release 1.1 | Release 2.0 | Run |
+|---|---|---|---|---|
+| Clock `clk` | 1.0 GHz | 1.0 GHz | 1.2 GHz (833 ps) | limits |
+| Setup, functional mode, SS | +97.4 ps | +97.4 ps | +19.1 ps | sign-off `slack` |
+| Hold, functional mode, FF | +0.9 ps | +0.7 ps (same input port path) | +7.8 ps | sign-off `slack` |
+| Scan shift, setup SS and hold FF | +744.7 ps, +0.9 ps | +744.7 ps, +0.7 ps | +529.4 ps, +7.8 ps | sign-off `slack` |
+| Clock slew (TT), port skew (SS) | 27.7 ps, 15.3 ps | 27.7 ps, 15.3 ps | 24.8 ps, 16.2 ps (bar 41.7 ps) | sign-off `clocks` |
+| Clock skew, mean latency (SS) | 32.1 ps, 225 ps (flow) | as 1.0 | 34.2 ps, 206.2 ps | sign-off `clocks`, `make clock-report` |
+| Static IR drop | 1.01% VDD, 0.98% VSS | 1.01% VDD, 0.98% VSS | 1.30% VDD, 1.32% VSS (SRAMs at 2.4 mW) | sign-off `ir` |
+| Power on the workload | 92.5 mW | 92.5 mW | 110.9 mW | sign-off `power` |
+| SLVT share | 0.17% | 0.17% | 0.89% (348 cells) | `make check-vt` |
+| Cells, synthesized and placed | 29,771, 38,571 | 29,596, 38,571 | 29,869, 38,898 | sign-off `size`, `placement` |
+| Die, utilization at start and final | 25,142.8 um2, 47.0%, 53.7% | as 1.0 | 25,142.8 um2, 47.0%, 53.9% | sign-off `goals`, `make check-floorplan` |
+| Throughput | 832 Gb/s | 832 Gb/s | 998.8 Gb/s | sign-off `goals` |
+| DRC, LVS | clean | clean | clean | sign-off `drc`, `lvs` |
+| Timing exceptions | 14 over 538 endpoints | 15 over 546 (case analysis on the six new registers) | 15 over 548 | sign-off `exceptions` |
+| Coverage, mutants | 100% lines and branches; 30 of 30 and 20 of 20 | 100%; 29 of 30 and 20 of 20, the survivor killed by `make check-held-proof-bad` | not run: the locked bench stops in `test_mode` at 833 ps (pending) | sign-off `coverage`, `mutants` |
+| Frozen against 1.0 | | placement, base layers, clock tree, pins, outline, ports unchanged; no cell added or moved; 65 nets routed again | a new layout; outline, pin places, grid and spare groups of 1.0 | sign-off `frozen`, `goals`, `make check-views` |
+| Spare cells used | 0 of 624 | 41 of 624 (6 flops, 35 gates); no `ctl_clk` flop left | 0 of 624 | `runs/eco_scan_exit.rst` |
+| Scan exit in one step, 20 seeds x 36 phases | fails every seed | passes every seed: 0 SRAM enables, 0 words changed, 0 false acknowledges | passes every seed, the same counts | `make scan-exit-sweep(-bad)` |
+| Equivalence | netlist = RTL | ECO netlist = patched RTL, test_mode free | routed netlist = RTL of 1.1 | `make eco ECO=scan_exit`, `make ci-equiv GRADE=1200`, sign-off `rtl` |
+
+The 2.0 figures come from the sign-off of the grade's layout that wrote its
+row of `runs/signoff.csv` (commit fa9f969, `runs/closure_grade.rst`), on the
+layout that the release run below rebuilt byte for byte.
+`make release` from a clean checkout of commit fa9f969 rebuilt release 1.0,
+the grade and release 1.1 each byte for byte, and gave **SIGNOFF PASS opn:
+29 passed**, **SIGNOFF PASS opn-eco-scan_exit: 30 passed** and **SIGNOFF
+FAIL opn_1200**, 25 passed and failed only on the bench run `test_mode` and
+the coverage, mutant and gate-level items that rest on it
+(`runs/release_2_0.rst`). 59 of its 60 steps passed, every own check of
+the three releases among them; the one failure is the grade's sign-off.
+A CI run in a clean clone of commit 5f72919, the last commit that changed
+code, passed 25 of 25 steps.
+
+**Release 2.0, not signed off.** The grade meets every timing, layout,
+power, IR, DRC and LVS check of its locked limits at 833 ps, with no RTL
+change and no fix of a path, in a layout whose 1,586 pins, size and grid
+equal those of release 1.0. Sign-off gives SIGNOFF OPEN, not PASS: the
+locked bench stops in its `test_mode` run at the grade's clock, on a wait
+that comes out at -0.061 ns (`doc/design_review.rst` finding 34), so the
+bench, coverage, mutant and two gate-level items of that run stand in
+`signoff/pending`, and the release bars, under which nothing may be open,
+fail. The same RTL and bench pass every run, coverage and mutant item at
+1.0 ns in the sign-off of release 1.1. What else stays open or weak in 2.0:
+
+- The six registers that hold test mode after its end are in no scan chain
+  (`flow/unscanned.txt`), so scan capture tests neither them nor the gates
+  that they drive; the scan exit sweep, the four-state simulation, the
+  proofs and equivalence cover their function. Timed as data they keep
+  +208.6 ps of setup and +27.4 ps of hold (`make held-report GRADE=1200`).
+- The ring ports take the margin: the worst setup path is `ring_in_tag[3]`
+  through the tag compare into `u_ring.ext_valid_q` at +19.1 ps, behind four
+  to seven hold buffers on each ring input. The worst hold, +7.8 ps, is on
+  `scan_in[15]` into a control port register.
+- The bench applies the grade's clock at 0.834 ns, since its half period of
+  416.5 ps falls between the steps of its 1 ps time precision; sign-off
+  takes that within its 1% for power.
+- The flow's own extraction and timing of the grade run in OpenROAD, as
+  sign-off's do, because the router's extraction and its timer differed
+  from sign-off's (`tools/README.rst`); release 1.0 keeps its flow.
 
 **Release 1.1, signed off.** `make release` from a clean checkout of commit
 3cc558b rebuilt release 1.0 with a netlist and DEF byte for byte those of the
@@ -184,37 +236,46 @@ steps they run are described in `tools/README.rst`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: function sign-off (bench, coverage, mutants), flow through placement with its checks, equivalence, early sign-off, the floorplan, spare-cell, scan and Vt checks, and release 1.1 at the source level (its bench, its proof and the 1.0 model failing its bench) |
+| `make ci` | The test command: function sign-off (bench, coverage, mutants), flow through placement with its checks, equivalence, early sign-off, the floorplan, spare-cell, scan and Vt checks, release 1.1 at the source level (its bench, its proof and the 1.0 model failing its bench), and the 1.2 GHz grade through placement with the same checks and its bench at 833 ps |
 | `make bench` | The self-checking testbench, every run |
 | `make check-hazards` | RTL copies with the reviewed control hazards and the two formerly surviving mutants, each of which its bench run must fail |
 | `make place` | Synthesis, floorplan, scan insertion, spare cells and placement |
 | `make final gds` | Clock trees, routing, the timing ECO stage, fill, extraction and the GDS |
+| `make TARGET GRADE=1200` | Any flow, check or report target on the 1.2 GHz grade (release 2.0), in `build/grade_1200` |
+| `make class-report`, `make timing-report`, `make held-report` | The worst setup slack by path class at each stage; the routed block's timing by mode and corner; the held test mode registers timed as data (with `GRADE=1200`) |
 | `make eco ECO=NAME` | A metal-only ECO from the patches in `eco/NAME` onto the spare cells, with its equivalence check (`eco/README.rst`); `make eco ECO=scan_exit` builds release 1.1 |
 | `make eco-views ECO=NAME`, `make eco-check-views ECO=NAME` | The hand-off views of an ECO's layout, and their read-back |
 | `make eco-report ECO=NAME` | The worst path through each net that an ECO created, its rerouted nets and the spares left |
 | `make scan-exit-sweep SCAN_NETLIST=...` | Shift, then leave test mode in one step at 36 phase pairs, seeds 1 to 20; `scan-exit-sweep-bad` requires every seed to fail |
 | `make check-held-proof`, `make check-held-proof-bad` | Proof that release 1.1's held test mode is 0 in operation and its resets act without a gap, and its failure on two bad copies |
-| `make views` | Hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, of release 1.0 and of release 1.1 once its ECO is built |
-| `make signoff` | Rebuilds every result from a clean checkout, release 1.0 and then release 1.1, runs the whole sign-off of both and the project's own checks |
+| `make views` | Hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, of release 1.0, of release 1.1 once its ECO is built, and of release 2.0 once its layout is built (`make grade-views` writes those alone) |
+| `make signoff` | Rebuilds every result from a clean checkout, release 1.0, release 1.1 and release 2.0, runs the whole sign-off of all three and the project's own checks |
 | `make release` | The same, with the sign-off's release bars, under which nothing may be pending |
-| `make check-floorplan`, `make check-clock-rule` | Floorplan, scan chains and spare cells; spacing of the clock trunks |
+| `make check-floorplan`, `make check-clock-rule` | Floorplan, scan chains, the registers listed as unscanned and spare cells; spacing of the clock trunks |
+| `make check-unscanned-bad` | A chain flop made plain, a list that names a chained register and, on the grade, a list that misses one of the six, each of which the floorplan check must fail |
 | `make exception-report` | Endpoints under each timing exception, by mode |
-| `make check-views` | Reads every hand-off view of both releases back with the tool that a chip team would use for it |
+| `make check-views` | Reads every hand-off view of the three releases back with the tool that a chip team would use for it, each against its own budgets, and compares the grade's abstract with 1.0's |
 
 `make views` writes the hand-off views of release 1.0 into `build/views` from
-the signed-off database, and those of release 1.1 into
+the signed-off database, those of release 1.1 into
 `build/eco/scan_exit/views` from the ECO database once `make eco
 ECO=scan_exit` has built it (`make eco-views ECO=scan_exit` writes them
-alone), with the same scripts; the 1.1 constraints also hold the six new
-registers at 0 in functional mode. `make check-views` reads both sets back,
-building the ECO database first where it is missing: the netlist and SPEF in
+alone), and those of release 2.0 into `build/grade_1200/views` once `make
+final gds GRADE=1200` has built it, with the same scripts; the 1.1 and 2.0
+constraints also hold the six registers that hold test mode at 0 in
+functional mode. `make check-views` reads the three sets back, building the
+ECO database first where it is missing and failing where the grade's layout
+is missing, each against the period, port budgets and bounds that
+`flow/opn.sdc` gives its release: the netlist and SPEF in
 OpenSTA (linked, every loaded net annotated, timed in both modes), the SDC of
 each mode on that netlist (no unmatched object, every port budget as the
 limits state), the Liberty models at SS, TT and FF (pins and arcs against the
 netlist, and at SS the budgets met and each port within 20 ps of the
 netlist's timing), the LEF abstract in OpenROAD (size, pins on their edges
 and layers, obstructions through M7, supply pins on M7) and the GDS in
-KLayout (top cell, outline, nothing above M7, the SRAM an empty cell). TT and
+KLayout (top cell, outline, nothing above M7, the SRAM an empty cell). For
+the grade it also compares the LEF abstract with release 1.0's, pin by pin
+(size, names, layers and shapes). TT and
 FF timing of the models against the netlist, and the LEF pins against the GDS
 pin shapes, are not checked (`doc/integration.rst`, section Views).
 
