@@ -152,7 +152,7 @@ step scan-shift-2.0 make scan-sim $grade SCAN_NETLIST=$grade_netlist
 step scan-exit-2.0 make scan-exit-sweep $grade SCAN_NETLIST=$grade_netlist
 step four-state-2.0 make xprop-sim $grade XPROP_NETLIST=$grade_netlist
 step four-state-bad-2.0 make xprop-sim-bad $grade XPROP_NETLIST=$grade_netlist
-step equiv-2.0 make ci-equiv $grade EQ_NETLIST=$grade_netlist EQ_NAME=eqcheck_final
+step equiv-2.0 make ci-equiv $grade EQ_NETLIST=$grade_netlist EQ_NAME=equiv_final
 step held-report-2.0 make held-report $grade
 step class-report-2.0 make class-report $grade
 step timing-2.0 make timing-report $grade
