@@ -207,7 +207,7 @@ showed both causes again, on the result ports into their R1 registers:
 
 The router's own extraction gave the small nets about 6% more capacitance
 than the OpenROAD extraction that sign-off runs from the DEF, and the flow
-read its constraints before the extracted wires, so the helper that sets
+read its constraints before the extracted wires, so the procedure that sets
 the port budgets chose its reference register from clock arrivals without
 them. The grade now extracts each routed stage apart from its DEF, with the
 cuts' resistance that sign-off gives them (``flow/extract.tcl``, whose SPEF

@@ -5,8 +5,9 @@ Release 2.0
 ``HOME``) ran from a clean clone of commit fa9f969 into an empty build
 folder, from 21:10 to 23:39 on 2026-12-20. It rebuilt release 1.0, the 1.2 GHz grade
 and release 1.1, signed off the three with the release bars (side by side,
-five cores each) and ran every own check. Later commits change documents
-only.
+five cores each) and ran every own check. Later commits change documents,
+and rename the folder of the grade's equivalence step in
+``scripts/signoff.sh``.
 
 All three layouts rebuilt byte for byte:
 
