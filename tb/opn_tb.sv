@@ -3,7 +3,9 @@
 module opn_tb;
 
   timeunit 1ns;
-  timeprecision 1ps;
+  // A step of 1 fs keeps every clock edge where the period puts it: at 1 ps, a half period of 416.5 ps moved
+  timeprecision 1fs;
+  localparam realtime TIME_STEP_NS = 1.0e-6;
 
   localparam logic [11:0] LOAD_LO = 12'h000;
   localparam logic [11:0] LOAD_HI = 12'h001;
@@ -25,6 +27,11 @@ module opn_tb;
   real         ctl_stretch_ns;
   realtime     ctl_origin;
   bit          core_clock_hold;
+  realtime     clk_tick_ns;
+  event        clk_tick;
+  realtime     quiet_from_ns;
+  realtime     quiet_to_ns;
+  int          quiet_breaks;
   logic        clk;
   logic        ctl_clk;
   logic        rst_n;
@@ -401,14 +408,32 @@ module opn_tb;
   endfunction
 
   // Clocks, started once the period is known
+  // clk_tick_ns is the last half-period step of the core clock, where clk changes unless it is held
   task automatic run_core_clock();
     clk = 1'b0;
+    clk_tick_ns = $realtime;
     forever begin
       #(period_ns / 2.0);
+      clk_tick_ns = $realtime;
       if (clk || !core_clock_hold)
         clk = ~clk;
+      -> clk_tick;
     end
   endtask
+
+  // The first step of the core clock after the given time
+  function automatic realtime clk_tick_after(input realtime t);
+    realtime tick;
+    tick = clk_tick_ns;
+    while (tick < t + 0.5 * TIME_STEP_NS)
+      tick += period_ns / 2.0;
+    return tick;
+  endfunction
+
+  // Count clk edges from the time step of quiet_from_ns up to, not including, that of quiet_to_ns
+  always @(clk)
+    if ($realtime > quiet_from_ns - 0.5 * TIME_STEP_NS && $realtime < quiet_to_ns - 0.5 * TIME_STEP_NS)
+      quiet_breaks++;
 
   task automatic run_control_clock(input real phase_ns);
     ctl_clk = 1'b0;
@@ -1260,11 +1285,33 @@ module opn_tb;
 
   // Assert ctl_rst_n the given number of clk edges after the ctl_clk edge that takes a request, and hold it for
   // four ctl_clk cycles
+  // With no clk edge, the reset comes a tenth of a core period after the take, or half way to the next step of the
+  // core clock where that is nearer, so that no clk edge lies between at any core period.
   task automatic assert_control_reset_after_take(input int core_edges);
+    realtime take_time;
+    realtime next_tick;
+    realtime delay;
     @(posedge ctl_clk);
+    take_time = $realtime;
     repeat (core_edges) @(posedge clk);
-    #((core_edges == 0 ? 0.1 : 0.25) * period_ns);
+    if (core_edges == 0) begin
+      next_tick = clk_tick_after(take_time);
+      delay = (take_time + 0.1 * period_ns < next_tick - TIME_STEP_NS) ? 0.1 * period_ns
+                                                                        : 0.5 * (next_tick - take_time);
+      quiet_breaks = 0;
+      quiet_from_ns = take_time + TIME_STEP_NS;
+      quiet_to_ns = take_time + delay + TIME_STEP_NS;
+    end
+    else
+      delay = 0.25 * period_ns;
+    #(delay);
     ctl_rst_n = 1'b0;
+    if (core_edges == 0) begin
+      if (quiet_breaks != 0)
+        fail($sformatf("assert_control_reset_after_take: %0d clk edges between the take and the reset",
+                       quiet_breaks));
+      quiet_to_ns = 0.0;
+    end
     repeat (4) @(negedge ctl_clk);
     wait_clear(2.0);
     ctl_rst_n = 1'b1;
@@ -2080,17 +2127,46 @@ module opn_tb;
 
   // Release ctl_rst_n shortly before a ctl_clk edge, with no clk edge between, and rst_n after the given number of
   // clk edges past that ctl_clk edge. A request held on the port is taken at that edge.
+  // The release comes a tenth of a core period before the take, or half way from the last step of the core clock
+  // before the take where that step is nearer, so that it lies strictly between that step and the take at any core
+  // period. Where the two are less than three time steps apart, the next ctl_clk edge is taken instead.
   task automatic release_resets_around_take(input int core_edges);
     realtime take_time;
-    @(negedge ctl_clk);
-    take_time = ctl_origin + 2.0 * ctl_half_ns + ctl_stretch_ns;
-    while (take_time - $realtime > period_ns)
-      @(posedge clk);
-    #(take_time - 0.1 * period_ns - $realtime);
+    realtime last_tick;
+    realtime release_time;
+    do begin
+      @(negedge ctl_clk);
+      take_time = ctl_origin + 2.0 * ctl_half_ns + ctl_stretch_ns;
+      while (clk_tick_ns + period_ns / 2.0 < take_time - 0.5 * TIME_STEP_NS)
+        @(clk_tick);
+      last_tick = clk_tick_ns;
+      if (take_time - last_tick < 3.0 * TIME_STEP_NS)
+        $display("  ctl_clk edge at %t is within three time steps of the core clock, waiting for the next one",
+                 take_time);
+    end while (take_time - last_tick < 3.0 * TIME_STEP_NS);
+    if (take_time - 0.1 * period_ns > last_tick + TIME_STEP_NS)
+      release_time = take_time - 0.1 * period_ns;
+    else
+      release_time = last_tick + 0.5 * (take_time - last_tick);
+    if (release_time < $realtime) begin
+      fail($sformatf("release_resets_around_take: the release at %.6f ns lies in the past", release_time));
+      release_time = $realtime;
+    end
+    quiet_breaks = 0;
+    quiet_from_ns = release_time;
+    quiet_to_ns = take_time;
+    #(release_time - $realtime);
     ctl_rst_n = 1'b1;
     if (core_edges == 0)
       rst_n = 1'b1;
     @(posedge ctl_clk);
+    if ($realtime < take_time - 0.5 * TIME_STEP_NS || $realtime > take_time + 0.5 * TIME_STEP_NS)
+      fail($sformatf("release_resets_around_take: the ctl_clk edge came at %.6f ns, not at %.6f ns", $realtime,
+                     take_time));
+    if (quiet_breaks != 0)
+      fail($sformatf("release_resets_around_take: %0d clk edges between the release at %.6f ns and the take",
+                     quiet_breaks, release_time));
+    quiet_to_ns = 0.0;
     if (core_edges > 0) begin
       repeat (core_edges) @(posedge clk);
       #(0.25 * period_ns);
@@ -2288,6 +2364,11 @@ module opn_tb;
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.0;
+    // Every edge on time: half a period is a whole number of time steps
+    if (period_ns / (2.0 * TIME_STEP_NS) - $floor(period_ns / (2.0 * TIME_STEP_NS) + 0.5) > 1.0e-3
+        || $floor(period_ns / (2.0 * TIME_STEP_NS) + 0.5) - period_ns / (2.0 * TIME_STEP_NS) > 1.0e-3)
+      fail($sformatf("a core period of %.9f ns is not a whole number of %.0e ns steps twice over", period_ns,
+                     TIME_STEP_NS));
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
@@ -2298,6 +2379,9 @@ module opn_tb;
     // Set every variable, because netlist runs start them at random
     ctl_half_ns = 5.0;
     ctl_stretch_ns = 0.0;
+    quiet_from_ns = 0.0;
+    quiet_to_ns = 0.0;
+    quiet_breaks = 0;
     ctl_origin = 0.0;
     errors = 0;
     cycle = 0;
