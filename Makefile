@@ -86,3 +86,4 @@ include scripts/views.mk
 include tools/views.mk
 include tools/eco.mk
 include scripts/formal.mk
+include scripts/bench_periods.mk

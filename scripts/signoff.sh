@@ -157,6 +157,18 @@ step held-report-2.0 make held-report $grade
 step class-report-2.0 make class-report $grade
 step timing-2.0 make timing-report $grade
 
+# The bench across core periods: the test_mode run of release 1.1 at every
+# period from 0.70 to 1.10 ns and at 0.833 ns (failing with the released
+# bench), every run of both releases in three seeds at those periods, the same
+# verdicts and FIGURE lines as the released bench at 1.0 ns, and the bench's
+# own checks on its reset timing failing on a bench that breaks them
+step bench-periods make check-bench-periods BP_JOBS="$cores"
+step bench-periods-bad make check-bench-periods-bad BP_JOBS="$cores"
+step bench-periods-all make check-bench-periods-all BP_JOBS="$cores"
+step bench-same make check-bench-same BP_JOBS="$cores"
+step bench-same-bad make check-bench-same-bad BP_JOBS="$cores"
+step bench-checks-bad make check-bench-checks-bad BP_JOBS="$cores"
+
 # The ECO flow on its trial change, and on the inputs it must refuse
 step eco-trial make eco-trial
 step eco-trial-bad make eco-trial-bad
