@@ -45,6 +45,11 @@ step bench-periods-bad make check-bench-periods-bad BP_JOBS="${CI_CORES:-8}"
 step bench-same-bad make check-bench-same-bad BP_JOBS="${CI_CORES:-8}"
 step bench-checks-bad make check-bench-checks-bad BP_JOBS="${CI_CORES:-8}"
 
+# The proof of the crossbar's decode, and its failure on the mutant that
+# survived the grade's bench runs
+step xbar-proof make check-xbar-proof
+step xbar-proof-bad make check-xbar-proof-bad
+
 # Flow through placement, failing on unconstrained endpoints, names that match nothing,
 # illegal macros and unconnected supplies
 step platform make check-platform

@@ -54,3 +54,42 @@ check-held-proof-bad:
 	@grep -q "DONE (FAIL" $(FORMAL_DIR)/held_mutant/sby.log \
 		|| { echo "check-held-proof-bad: FAIL, the proof did not fail on the hold that ends at the first edge"; exit 1; }
 	@echo "check-held-proof-bad: the proof fails on a hold that ends only on a reset and on one that ends at the first edge, as it must"
+
+# Proof of the crossbar's source decode: every lane's valid bit follows the
+# source that its code names, and no source for a reserved code. The bad run
+# proves the same of a copy with the mutant that survived the bench runs of
+# the grade's sign-off at 0.833 ns: bit 2 of lane 13's code stuck at 0 at
+# its compare with source 16, so that the reserved code 20 selects source 16.
+# The proof passes the clock through the clock gate and covers valid bits,
+# not data.
+XBAR_FILES := rtl/opn_pkg.sv rtl/opn_clock_gate.sv rtl/opn_xbar.sv
+XBAR_MUTANT := s/select\[source\] = lane_src\[lane\] == 5'(source);/select[source] = ((lane == 13 \&\& source == 16) ? (lane_src[lane] \& 5'b11011) : lane_src[lane]) == 5'(source);/
+
+.PHONY: check-xbar-proof check-xbar-proof-bad
+
+define xbar_prepare
+	@rm -rf $(FORMAL_DIR)/$(1) && mkdir -p $(FORMAL_DIR)/$(1)
+	@cp tests/formal/xbar_props.sv tests/formal/xbar_props.sby $(XBAR_FILES) $(FORMAL_DIR)/$(1)/
+endef
+
+define xbar_run
+	@cd $(FORMAL_DIR)/$(1) && timeout 900 sby -f xbar_props.sby > sby.log 2>&1; echo $$? > sby.status
+	@grep -h "Assert failed\|DONE" $(FORMAL_DIR)/$(1)/sby.log | head -3
+endef
+
+check-xbar-proof:
+	$(call xbar_prepare,xbar)
+	$(call xbar_run,xbar)
+	@grep -q "DONE (PASS" $(FORMAL_DIR)/xbar/sby.log && test "$$(cat $(FORMAL_DIR)/xbar/sby.status)" = 0 \
+		|| { echo "check-xbar-proof: FAIL"; exit 1; }
+	@echo "check-xbar-proof: PASS, every code on every lane selects its source, and a reserved code none"
+
+check-xbar-proof-bad:
+	$(call xbar_prepare,xbar_mutant)
+	@sed -i "$(XBAR_MUTANT)" $(FORMAL_DIR)/xbar_mutant/opn_xbar.sv
+	@grep -q "lane == 13 && source == 16" $(FORMAL_DIR)/xbar_mutant/opn_xbar.sv \
+		|| { echo "check-xbar-proof-bad: FAIL, the mutant copy was not changed"; exit 1; }
+	$(call xbar_run,xbar_mutant)
+	@grep -q "DONE (FAIL" $(FORMAL_DIR)/xbar_mutant/sby.log \
+		|| { echo "check-xbar-proof-bad: FAIL, the proof did not fail on the reserved code 20 selecting source 16"; exit 1; }
+	@echo "check-xbar-proof-bad: the proof fails on the reserved code 20 selecting source 16 on lane 13, as it must"

@@ -169,6 +169,11 @@ step bench-same make check-bench-same BP_JOBS="$cores"
 step bench-same-bad make check-bench-same-bad BP_JOBS="$cores"
 step bench-checks-bad make check-bench-checks-bad BP_JOBS="$cores"
 
+# The proof of the crossbar's decode, which answers the mutant that survived
+# the grade's bench runs at 0.833 ns, and its failure on that mutant
+step xbar-proof make check-xbar-proof
+step xbar-proof-bad make check-xbar-proof-bad
+
 # The ECO flow on its trial change, and on the inputs it must refuse
 step eco-trial make eco-trial
 step eco-trial-bad make eco-trial-bad
