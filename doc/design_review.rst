@@ -449,16 +449,33 @@ give the runs.
        In the part that releases both resets around a request's take, the
        bench waits ``take_time - 0.1 period - now``, which comes out at
        -0.061 ns in round 3, and the simulator stops on a delay into the
-       past. The same run passes at 0.8, 0.9 and 1.0 ns.
+       past. The same run passes at 0.8, 0.9 and 1.0 ns. Its cause is the
+       phase: wherever 10 ns is not a whole number of half core periods, the
+       ``ctl_clk`` edges drift against ``clk`` (4 ps a control cycle at
+       833 ps), and a take that falls within a tenth of a period of the last
+       ``clk`` edge puts the release in the past. With the released bench,
+       ``test_mode`` seed 11 stops at 17 of the 22 periods from 0.70 to
+       1.10 ns.
      - serious
-     - None in the project: the bench is locked while the grade closes. The
-       run, and the coverage, mutant and gate-level items that rest on it,
-       stand open in ``signoff/pending`` for the grade. The wait needs a
-       bound at zero, or a take time taken from the next clock edge, in the
-       bench. The same RTL and bench pass every run, coverage and mutants
-       at 1.0 ns in the sign-off of release 1.1.
-     - Sign-off ``bench``, ``coverage``, ``mutants`` and ``gatesim`` on the
-       grade (open); the sign-off of release 1.1
+     - Fixed in the bench (commit e32dc13). ``release_resets_around_take``
+       steps to the last half-period step of the core clock before the take
+       and releases a tenth of a period before the take, or half way from
+       that step where it is nearer, so the release lies strictly between
+       that step and the take at any period, never in the time step of a
+       ``clk`` edge, and no wait is negative; where the two are under three
+       time steps apart it takes the next ``ctl_clk`` edge. The task checks
+       that no ``clk`` edge lies between the release and the take, and that
+       the take comes when it expects, and fails the run otherwise. At
+       1.0 ns it releases where it did, and every run's log is unchanged.
+     - ``make check-bench-periods`` (``test_mode``, seeds 11, 31 and 51, at
+       0.70 to 1.10 ns in 20 ps steps and at 0.833 ns: 66 of 66 pass), its
+       bad input ``make check-bench-periods-bad`` (the released bench stops
+       at 0.833 ns in all three seeds), ``make check-bench-checks-bad`` (the
+       task's own check fails on a release with a ``clk`` edge before the
+       take), ``make check-bench-same`` (1.0 ns), and the grade's sign-off
+       ``bench``, ``coverage``, ``mutants`` and ``gatesim`` at 0.833 ns,
+       which pass (12 of 12 runs, 100% of lines and branches, 28 of 30 and
+       20 of 20 mutants, 24 of 24 gate-level runs; ``runs/bench_periods.rst``)
    * - 35
      - The flow's hold at the fast corner did not match sign-off's. The
        router's extraction gave small nets about 6% more capacitance, and the
@@ -498,3 +515,108 @@ give the runs.
        less on the ring.
      - ``make check-views``, which compares the grade's LEF abstract with
        1.0's pin by pin: 0 moved
+
+Findings of the bench's period audit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After finding 34, every wait and phase of the bench, the model and the
+release 1.1 bench patch that is computed from the core period or from the
+phase between ``clk`` and ``ctl_clk`` was listed and judged at every period
+from 0.70 to 1.10 ns. ``runs/bench_periods.rst`` has the whole list, with
+those that hold as they are; findings 38 to 43 did not hold, or hold only
+because of the fix of finding 38, and each is entered with its failing case.
+Finding 44 came from the grade's mutants at 833 ps with the fixed bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 38
+     - The bench keeps time in 1 ps steps. At 0.833 ns each half period of
+       416.5 ps is rounded to 417 ps, so the grade's bench, gate-level runs
+       and power workload ran at 834 ps, and the clock edges slid 0.5 ps a
+       half period away from the times that the bench computes from the
+       period.
+     - medium
+     - The bench keeps time in 1 fs steps (commit e32dc13), so every period
+       with a whole number of femtoseconds in its half runs exactly, and the
+       bench fails at the start on a period whose half is not a whole
+       number of steps. Sign-off builds the RTL with its 1 ns/1 ps default,
+       as before.
+     - ``make check-bench-checks-bad`` (0.8333333 ns refused); the grade's
+       sign-off at 0.833 ns
+   * - 39
+     - ``assert_control_reset_after_take`` places the case "no ``clk`` edge
+       after the take" a tenth of a period after the ``ctl_clk`` edge. Where
+       the clocks drift, a ``clk`` edge can come first: with the released
+       bench, run ``control_reset`` seed 7 fails at 0.98 ns ("a write with
+       the control reset 0 clk edges after its take took effect").
+     - serious
+     - Fixed in the bench (commit e32dc13) as finding 34: a tenth of a
+       period after the take, or half way to the next step of the core clock
+       where that is nearer, with a check that no ``clk`` edge lies between.
+       At 1.0 ns it asserts where it did.
+     - ``make check-bench-periods-all`` (``control_reset`` in seeds 7, 27
+       and 47 at every period), ``make check-bench-checks-bad``
+   * - 40
+     - ``wait_clear`` keeps a pin change 5% of a period clear of ``clk``
+       edges that it takes at whole multiples of half a period from time 0.
+       At 1 ps steps and 0.833 ns the real edges slid from those times by
+       0.5 ps a half period, so after about 35 ns (83 half periods) the
+       41.7 ps clearance no longer held.
+     - medium
+     - Holds with the fix of finding 38, which puts every edge at its
+       multiple; no change of its own.
+     - ``make check-bench-periods-all``
+   * - 41
+     - ``shift_control_phase`` moves ``ctl_clk`` to 30% to 70% of a half
+       period from the ``clk`` edges, which it takes at the same multiples.
+       At 1 ps steps and 0.833 ns it placed the control clock against edges
+       that were no longer there.
+     - minor
+     - Holds with the fix of finding 38; no change of its own.
+     - ``make check-bench-periods-all`` (``latency``, ``races``)
+   * - 42
+     - The release 1.1 bench patch lowers ``test_mode`` and both resets at
+       six offsets after a ``ctl_clk`` edge, moved by 10 ps where they fall
+       within 5 ps of a ``clk`` edge, which it takes at the same multiples.
+       At 1 ps steps and 0.833 ns that guard looked at the wrong times.
+     - minor
+     - Holds with the fix of finding 38; ``eco/scan_exit/tb.patch``
+       applies to the fixed bench unchanged.
+     - ``make check-bench-periods`` (``test_mode`` with the patch)
+   * - 43
+     - The control clock's period is 10 ns at every core period, so wherever
+       10 ns is not a whole number of half core periods its edges drift
+       against ``clk`` and pass within any distance of a ``clk`` edge, the
+       same time step included. At 1.0 ns the phase stays where the bench
+       set it, 15% to 35% of a period from the edges, which is why the
+       failures of findings 34 and 39 showed only at other periods.
+     - minor
+     - None needed in the design, whose crossings take any phase. The bench
+       now places every reset change that it times from the phase by the
+       core clock's own steps, and ``wait_clear`` keeps its changes 50 ps
+       clear of the control edges from the last one. Exact coincidences of
+       the two clocks' edges are rare and not forced by any run.
+     - ``make check-bench-periods-all``: every run of both releases in three
+       seeds at 22 periods
+   * - 44
+     - With the fixed bench at 833 ps, the sign-off's mutant 27 survives
+       every run: bit 2 of lane 13's source code stuck at 0 at its compare
+       with source 16, so that the reserved code 20 selects source 16. The
+       bench reaches a reserved code on a given lane only through random
+       schedule words, and which words it draws follows the waits that the
+       period shapes; at 1.0 ns ``control_reset`` caught the same mutant.
+     - minor
+     - No design change. ``make check-xbar-proof`` proves that on every
+       lane each code selects its own source's valid bit and a reserved
+       code none, from any start state; the proof does not cover the data
+       bits, which the bench's stamped ``latency`` run checks for every
+       real code. The bench still reaches reserved codes at random only.
+     - ``make check-xbar-proof``, and ``make check-xbar-proof-bad``, which
+       fails on mutant 27

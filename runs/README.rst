@@ -232,4 +232,23 @@ something has its own record beside this table.
      - three layouts byte for byte; 1.0 and 1.1 PASS, 2.0 FAIL on the
        locked bench's ``test_mode`` run
      - ``release_2_0.rst``
-
+   * - 1.2 GHz grade, released layout, full sign-off with the fixed bench
+       and ``--record``
+     - sign-off
+     - +19.1
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 6,233.4 um2 cells, 53.9%; bench, gate-level, coverage and mutants
+       pass at 833 ps; FAIL on ``lock`` alone (the fixed bench, to be locked)
+     - ``bench_periods.rst``
+   * - Releases 1.0 and 1.1, function sign-off with the fixed bench
+     - bench, coverage, mutants, gate-level
+     -
+     -
+     -
+     -
+     -
+     - the figures of ``signoff.csv``; 30 of 30 and 29 of 30 mutants
+     - ``bench_periods.rst``

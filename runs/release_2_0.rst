@@ -129,3 +129,6 @@ release 1.1, and its views read back against its own budgets with its
 abstract equal to 1.0's. The flow's timing report of the rebuilt grade
 reads +19.09 ps of setup at SS and +7.75 ps of hold at FF, as its sign-off
 does.
+
+This run used the released bench. The bench fix that lets the grade's bench
+run at 833 ps, and the grade's sign-off with it, are in ``bench_periods.rst``.

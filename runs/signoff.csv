@@ -44,7 +44,7 @@ opn_1200,exceptions,15
 opn_1200,hold_slack_ns,0.007755
 opn_1200,max_delays_ns,0.833
 opn_1200,period_ns,0.833
-opn_1200,power_mw,110.916
+opn_1200,power_mw,110.947
 opn_1200,setup_slack_ns,0.019088
 opn_1200,synth_cells,29886
 opn_1200,throughput_gbps,998.8

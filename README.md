@@ -83,7 +83,8 @@ all three.
 | Throughput | 832 Gb/s | 832 Gb/s | 998.8 Gb/s | sign-off `goals` |
 | DRC, LVS | clean | clean | clean | sign-off `drc`, `lvs` |
 | Timing exceptions | 14 over 538 endpoints | 15 over 546 (case analysis on the six new registers) | 15 over 548 | sign-off `exceptions` |
-| Coverage, mutants | 100% lines and branches; 30 of 30 and 20 of 20 | 100%; 29 of 30 and 20 of 20, the survivor killed by `make check-held-proof-bad` | not run: the locked bench stops in `test_mode` at 833 ps (pending) | sign-off `coverage`, `mutants` |
+| Bench and gate-level runs | 12 of 12; 24 of 24 | 12 of 12; 24 of 24 | 12 of 12; 24 of 24, at 833 ps with the fixed bench | sign-off `bench`, `gatesim` |
+| Coverage, mutants | 100% lines and branches; 30 of 30 and 20 of 20 | 100%; 29 of 30 and 20 of 20, the survivor killed by `make check-held-proof-bad` | 100%; 28 of 30 and 20 of 20 at 833 ps, the survivors killed by `make check-held-proof-bad` and `make check-xbar-proof-bad` | sign-off `coverage`, `mutants`; `runs/bench_periods.rst` |
 | Frozen against 1.0 | | placement, base layers, clock tree, pins, outline, ports unchanged; no cell added or moved; 65 nets routed again | a new layout; outline, pin places, grid and spare groups of 1.0 | sign-off `frozen`, `goals`, `make check-views` |
 | Spare cells used | 0 of 624 | 41 of 624 (6 flops, 35 gates); no `ctl_clk` flop left | 0 of 624 | `runs/eco_scan_exit.rst` |
 | Scan exit in one step, 20 seeds x 36 phases | fails every seed | passes every seed: 0 SRAM enables, 0 words changed, 0 false acknowledges | passes every seed, the same counts | `make scan-exit-sweep(-bad)` |
@@ -91,7 +92,10 @@ all three.
 
 The 2.0 figures come from the sign-off of the grade's layout that wrote its
 row of `runs/signoff.csv` (commit fa9f969, `runs/closure_grade.rst`), on the
-layout that the release run below rebuilt byte for byte.
+layout that the release run below rebuilt byte for byte; the row was written
+again with the fixed bench (commit 1609579, `runs/bench_periods.rst`), which
+changed only its power, and the bench, gate-level, coverage and mutant
+figures of 2.0 come from that run.
 `make release` from a clean checkout of commit fa9f969 rebuilt release 1.0,
 the grade and release 1.1 each byte for byte, and gave **SIGNOFF PASS opn:
 29 passed**, **SIGNOFF PASS opn-eco-scan_exit: 30 passed** and **SIGNOFF
@@ -99,19 +103,42 @@ FAIL opn_1200**, 25 passed and failed only on the bench run `test_mode` and
 the coverage, mutant and gate-level items that rest on it
 (`runs/release_2_0.rst`). 59 of its 60 steps passed, every own check of
 the three releases among them; the one failure is the grade's sign-off.
-A CI run in a clean clone of commit 5f72919, the last commit that changed
-code, passed 25 of 25 steps.
+That release run used the released bench; no `make release` has run since
+the bench fix. CI_PLACEHOLDER
 
 **Release 2.0, not signed off.** The grade meets every timing, layout,
 power, IR, DRC and LVS check of its locked limits at 833 ps, with no RTL
 change and no fix of a path, in a layout whose 1,586 pins, size and grid
-equal those of release 1.0. Sign-off gives SIGNOFF OPEN, not PASS: the
-locked bench stops in its `test_mode` run at the grade's clock, on a wait
-that comes out at -0.061 ns (`doc/design_review.rst` finding 34), so the
-bench, coverage, mutant and two gate-level items of that run stand in
-`signoff/pending`, and the release bars, under which nothing may be open,
-fail. The same RTL and bench pass every run, coverage and mutant item at
-1.0 ns in the sign-off of release 1.1. What else stays open or weak in 2.0:
+equal those of release 1.0. The released bench stopped in its `test_mode`
+run at the grade's clock, on a wait that came out at -0.061 ns
+(`doc/design_review.rst` finding 34). The bench fix of commit e32dc13
+places the release of the control reset between the last `clk` edge and
+the take at any core period, checks that no `clk` edge lies between, and
+keeps time in 1 fs steps, so the bench, the gate-level runs and the power
+workload now run at exactly 833 ps (they ran at 834 ps); findings 38 to 43
+enter the other period and phase dependences that the search found
+(`runs/bench_periods.rst`). `make check-bench-periods` passes the `test_mode`
+run in three seeds at every period from 0.70 to 1.10 ns and at 0.833 ns,
+where the released bench fails; every run of both releases passes in three
+seeds at those 22 periods; and at 1.0 ns every run gives the same log with
+the fixed bench as with the released one, on the RTL of 1.0 and of 1.1.
+
+The grade's full sign-off with the fixed bench (`--record`, on commit
+1609579; its row of `runs/signoff.csv` changed only in power, 110.916 to
+110.947 mW, since the workload now runs at 833 ps) gives **SIGNOFF FAIL
+opn_1200: 27 passed; failed: lock**. Bench 12 of 12, gate-level 24 of 24,
+100% of lines and branches, mutants 28 of 30 and 20 of 20 at 833 ps, and
+every other check passes. The one failure is the `lock` check: the
+project's `tb/opn_tb.sv` is the fixed bench and differs from the locked
+copy, which it is to replace. Sign-off refuses a pending row on the lock
+("the lock can't be left open"), so that failure cannot stand in
+`signoff/pending` and the verdict is FAIL, not OPEN; the same holds for
+releases 1.0 and 1.1 until the lock is renewed, whose bench, coverage,
+mutant and gate-level items with the fixed bench give the figures that
+`runs/signoff.csv` holds for them. CI leaves `lock` out of its function
+steps until then. Release 2.0 stays not signed off until the lock holds the
+fixed bench and the sign-off passes with `--release`. What else stays open
+or weak in 2.0:
 
 - The six registers that hold test mode after its end are in no scan chain
   (`flow/unscanned.txt`), so scan capture tests neither them nor the gates
@@ -122,9 +149,17 @@ fail. The same RTL and bench pass every run, coverage and mutant item at
   through the tag compare into `u_ring.ext_valid_q` at +19.1 ps, behind four
   to seven hold buffers on each ring input. The worst hold, +7.8 ps, is on
   `scan_in[15]` into a control port register.
-- The bench applies the grade's clock at 0.834 ns, since its half period of
-  416.5 ps falls between the steps of its 1 ps time precision; sign-off
-  takes that within its 1% for power.
+- At 833 ps the bench runs leave mutant 27 alive: bit 2 of lane 13's code
+  stuck at 0 at its compare with source 16, so that the reserved code 20
+  selects source 16. At 1.0 ns a random schedule word of `control_reset`
+  caught it. The bench reaches reserved codes on a lane only at random;
+  `make check-xbar-proof` proves the decode of every code on every lane
+  (valid bits, not data) and fails on that mutant.
+- At the grade's clock the control clock drifts against `clk` (4 ps a
+  control cycle), so its edges pass within any distance of `clk` edges. The
+  bench places every reset change that it times from the phase by the core
+  clock's own steps; an exact coincidence of the two clocks' edges is
+  possible but no run forces one.
 - The flow's own extraction and timing of the grade run in OpenROAD, as
   sign-off's do, because the router's extraction and its timer differed
   from sign-off's (`tools/README.rst`); release 1.0 keeps its flow.
@@ -236,8 +271,11 @@ steps they run are described in `tools/README.rst`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: function sign-off (bench, coverage, mutants), flow through placement with its checks, equivalence, early sign-off, the floorplan, spare-cell, scan and Vt checks, release 1.1 at the source level (its bench, its proof and the 1.0 model failing its bench), and the 1.2 GHz grade through placement with the same checks and its bench at 833 ps |
+| `make ci` | The test command: function sign-off (bench, coverage, mutants; the lock check is left out until the fixed bench is locked), the bench period checks and the crossbar proof, flow through placement with its checks, equivalence, early sign-off, the floorplan, spare-cell, scan and Vt checks, release 1.1 at the source level (its bench, its proof and the 1.0 model failing its bench), and the 1.2 GHz grade through placement with the same checks and its bench at 833 ps |
 | `make bench` | The self-checking testbench, every run |
+| `make check-bench-periods` | The `test_mode` run of release 1.1 in three seeds at every core period from 0.70 to 1.10 ns (20 ps steps) and at 0.833 ns; `check-bench-periods-bad` requires the released bench to fail at 0.833 ns; `check-bench-periods-all` runs every run of both releases in three seeds at those periods |
+| `make check-bench-same`, `make check-bench-checks-bad` | The fixed and the released bench at 1.0 ns, run by run (verdicts, FIGURE lines and every other line), with its bad input `check-bench-same-bad`; the bench's own reset timing checks and period guard failing on a bench that breaks them |
+| `make check-xbar-proof`, `make check-xbar-proof-bad` | Proof that every source code on every crossbar lane selects its source's valid bit, and a reserved code none, and its failure on the mutant that survived the grade's bench |
 | `make check-hazards` | RTL copies with the reviewed control hazards and the two formerly surviving mutants, each of which its bench run must fail |
 | `make place` | Synthesis, floorplan, scan insertion, spare cells and placement |
 | `make final gds` | Clock trees, routing, the timing ECO stage, fill, extraction and the GDS |
@@ -295,4 +333,6 @@ calls `make ci`.
 - `runs/`: the table of runs and a record of each run that decided something,
   among them `runs/closure_outline.rst`, `runs/eco_trial.rst`,
   `runs/track_share.rst`, `runs/release.rst` (release 1.0),
-  `runs/eco_scan_exit.rst` and `runs/release_1_1.rst` (release 1.1)
+  `runs/eco_scan_exit.rst` and `runs/release_1_1.rst` (release 1.1),
+  `runs/closure_grade.rst`, `runs/release_2_0.rst` and
+  `runs/bench_periods.rst` (release 2.0, and the bench at every core period)
