@@ -620,3 +620,29 @@ Finding 44 came from the grade's mutants at 833 ps with the fixed bench.
        real code. The bench still reaches reserved codes at random only.
      - ``make check-xbar-proof``, and ``make check-xbar-proof-bad``, which
        fails on mutant 27
+   * - 45
+     - A probe in the four-state simulator (``make bench-poppy
+       BENCH_PERIOD_NS=0.833``, on the RTL of release 1.0): eleven runs pass
+       and ``races`` fails, with 8 errors at 0.833 ns, 14 at 0.80, 12 at
+       0.86 and 10 at 0.90 ns, and none at 1.0 ns; the released bench fails
+       the same way at 0.833 ns (9 errors). In the ``reset_race`` part a
+       load is refused by a racing core reset (``ctl_err``, in both
+       simulators alike), and the slot is then read back. No load had
+       written that word since power-up, so the SRAM model returns X there
+       in four states and 0 in two. The bench fails on X in ``ctl_rdata``,
+       also on don't-care bits, and ``READ_HI`` then returns bit 0 as X
+       where the model expected 0x2. At 1.0 ns the run passes in four
+       states.
+     - minor
+     - Not a fault of the design: it refuses the load as the interface
+       allows and returns the SRAM's own content. The bench reads back
+       words that no load wrote, which only a two-state start defines. A
+       fix would load every slot that ``reset_race`` may draw before the
+       races, which changes what the bench does at 1.0 ns; it is left to the
+       bench's next change. The sign-off's two-state runs pass at 0.833 ns,
+       on the RTL and on both netlists from three random starts and all
+       ones.
+     - Listed miss: ``make bench-poppy BENCH_PERIOD_NS=0.833`` fails
+       ``races``; ``make bench-poppy`` at 1.0 ns passes. Found with SRAM
+       probes in a scratch copy of the bench, in both simulators (not
+       committed)

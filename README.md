@@ -128,7 +128,7 @@ The grade's full sign-off with the fixed bench (`--record`, on commit
 110.947 mW, since the workload now runs at 833 ps) gives **SIGNOFF FAIL
 opn_1200: 27 passed; failed: lock**. Bench 12 of 12, gate-level 24 of 24,
 100% of lines and branches, mutants 28 of 30 and 20 of 20 at 833 ps, and
-every other check passes. The one failure is the `lock` check: the
+every other check that applies passes. The one failure is the `lock` check: the
 project's `tb/opn_tb.sv` is the fixed bench and differs from the locked
 copy, which it is to replace. Sign-off refuses a pending row on the lock
 ("the lock can't be left open"), so that failure cannot stand in
@@ -155,6 +155,14 @@ or weak in 2.0:
   caught it. The bench reaches reserved codes on a lane only at random;
   `make check-xbar-proof` proves the decode of every code on every lane
   (valid bits, not data) and fails on that mutant.
+- In the four-state simulator the `races` run fails at 0.833 ns (and at
+  0.80, 0.86 and 0.90 ns, not at 1.0 ns), with the released bench as with
+  the fixed one: after a load that a racing core reset refused, it reads
+  back a table word that no load ever wrote, which is X in four states, and
+  fails on X in `ctl_rdata` (`doc/design_review.rst` finding 45; `make
+  bench-poppy BENCH_PERIOD_NS=0.833` is the listed miss). The design
+  refuses the load as allowed; the bench relies on unwritten SRAM words
+  reading 0, as they do in the two-state runs of the sign-off, which pass.
 - At the grade's clock the control clock drifts against `clk` (4 ps a
   control cycle), so its edges pass within any distance of `clk` edges. The
   bench places every reset change that it times from the phase by the core
