@@ -242,3 +242,13 @@ the sign-off with the released bench:
   ``signoff/pending`` ("the lock can't be left open"), so the verdict is
   FAIL rather than OPEN. ``signoff/pending`` lists nothing.
 - ``record`` wrote the grade's row again: only ``power_mw`` changed.
+
+In the four-state simulator
+---------------------------
+
+``make bench-poppy`` (the RTL of release 1.0 with the fixed bench) passes 12
+of 12 runs at 1.0 ns. With ``BENCH_PERIOD_NS=0.833`` it passes 11 of 12:
+``races`` fails with 8 errors, as it does with the released bench (9
+errors), and at 0.80, 0.86 and 0.90 ns. The run reads back table words that
+no load wrote after a load that a racing core reset refused; they are X in
+four states (``doc/design_review.rst`` finding 45). This is a listed miss.
