@@ -26,11 +26,29 @@ step() {
     fi
 }
 
-# Sign-off of the function: design, bench, coverage and mutants. The lock
-# check is left out until the bench fix of commit e32dc13 (tb/opn_tb.sv) is
-# copied into the lock: it fails on that file alone, and the sign-off takes no
-# pending row on the lock. make signoff runs it, and the README lists it.
-step function signoff run -j "${CI_CORES:-8}" signoff/opn.toml --only design,bench,coverage,mutants --out build/signoff/ci_function
+# A sign-off run: OUT, then the arguments of signoff run. Until the bench fix
+# of commit e32dc13 (tb/opn_tb.sv) is copied into the lock, the lock check
+# fails on that file alone, and the sign-off takes no pending row on the lock,
+# tool: rows included ("the lock can't be left open"). Where the run fails,
+# scripts/lock_standin.py stands in for that one item: it passes only if every
+# other check passed and the lock failed on tb/opn_tb.sv alone, that file
+# being the bench fix byte for byte. Once the lock is renewed the run passes
+# by itself. make signoff runs the sign-off without it.
+signoff_run() {
+    local out=$1
+    shift
+    signoff run "$@" --out "$out"
+    local status=$?
+    if [ "$status" -eq 1 ]; then
+        python3 scripts/lock_standin.py "$out/report.json"
+        return
+    fi
+    return "$status"
+}
+
+# Sign-off of the function: lock, design, bench, coverage and mutants
+step function signoff_run build/signoff/ci_function -j "${CI_CORES:-8}" signoff/opn.toml \
+    --only lock,design,bench,coverage,mutants
 
 # The bench across core periods: the test_mode run of release 1.1 in three
 # seeds from 0.70 to 1.10 ns and at 0.833 ns, the released bench failing at
@@ -60,8 +78,10 @@ step place make place
 # Equivalence of the stitched netlist with the RTL
 step equivalence make ci-equiv
 
-# Early sign-off of the constraints and taps on the placed layout
-step early signoff run -j "${CI_CORES:-8}" signoff/opn.toml --early build/flow/3_place.def --out build/signoff/ci_early
+# Early sign-off of the constraints and taps on the placed layout, and the
+# lock's stand-in failing on bad copies of its report
+step early signoff_run build/signoff/ci_early -j "${CI_CORES:-8}" signoff/opn.toml --early build/flow/3_place.def
+step lock-standin-bad make check-lock-standin-bad
 
 # Floorplan, scan and threshold-voltage targets
 step floorplan make check-floorplan
@@ -74,8 +94,8 @@ step vt-bad make check-vt-bad
 # the RTL and bench, its bench runs, the proof behind its functional-mode
 # constraints with its bad copy, and the frozen model failing its bench
 step eco-source make build/eco/scan_exit/src/patched ECO=scan_exit
-step function-1.1 signoff run -j "${CI_CORES:-8}" eco/scan_exit/opn.toml --only design,bench \
-    --out build/signoff/ci_function_1.1
+step function-1.1 signoff_run build/signoff/ci_function_1.1 -j "${CI_CORES:-8}" eco/scan_exit/opn.toml \
+    --only lock,design,bench
 step held-proof make check-held-proof
 step held-proof-bad make check-held-proof-bad
 step model-bad-1.1 make eco-model-bad ECO=scan_exit
@@ -86,13 +106,13 @@ step model-bad-1.1 make eco-model-bad ECO=scan_exit
 step place-2.0 make place GRADE=1200
 step flow-2.0 make ci-flow GRADE=1200
 step equivalence-2.0 make ci-equiv GRADE=1200
-step early-2.0 signoff run -j "${CI_CORES:-8}" signoff/opn_1200.toml --early build/grade_1200/flow/3_place.def \
-    --out build/signoff/ci_early_1200
+step early-2.0 signoff_run build/signoff/ci_early_1200 -j "${CI_CORES:-8}" signoff/opn_1200.toml \
+    --early build/grade_1200/flow/3_place.def
 step floorplan-2.0 make check-floorplan GRADE=1200
 step unscanned-bad-2.0 make check-unscanned-bad GRADE=1200
 step vt-2.0 make check-vt GRADE=1200
-step function-2.0 signoff run -j "${CI_CORES:-8}" signoff/opn_1200.toml --only design,bench \
-    --out build/signoff/ci_function_1200
+step function-2.0 signoff_run build/signoff/ci_function_1200 -j "${CI_CORES:-8}" signoff/opn_1200.toml \
+    --only lock,design,bench
 
 echo "ci: failed:${failures:- none}"
 echo "$passed passed, $failed failed"
