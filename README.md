@@ -138,8 +138,21 @@ copy, which it is to replace. Sign-off refuses a pending row on the lock
 `signoff/pending` and the verdict is FAIL, not OPEN; the same holds for
 releases 1.0 and 1.1 until the lock is renewed, whose bench, coverage,
 mutant and gate-level items with the fixed bench give the figures that
-`runs/signoff.csv` holds for them. CI leaves `lock` out of its function
-steps until then. Release 2.0 stays not signed off until the lock holds the
+`runs/signoff.csv` holds for them. Every sign-off run in CI holds the lock
+check (the early runs always do), and until then each fails on that file
+alone. That failure is open for a cause in the command (`tool:`): the
+locked list of open items allows any item while the grade closes, but the
+sign-off refuses every row on the lock, `tool:` rows included, so it cannot
+be listed. The smallest own check stands in for that one item in CI:
+`scripts/lock_standin.py` reads the run's `report.json` and passes only if
+every other check passed, the lock failed on its `files` item alone, that
+item names `tb/opn_tb.sv` and no other file, and that file is the bench of
+commit e32dc13 byte for byte (SHA-256); `make check-lock-standin-bad` shows
+it failing on ten bad inputs (another check failed or in another state,
+another verdict, another locked file, the pending item failed, no items,
+no checks, a cut or missing report, a changed bench). Once the lock is
+renewed the runs pass by themselves and the stand-in is no longer called;
+`make signoff` and `make release` never use it. Release 2.0 stays not signed off until the lock holds the
 fixed bench and the sign-off passes with `--release`. What else stays open
 or weak in 2.0:
 
