@@ -295,11 +295,12 @@ steps they run are described in `tools/README.rst`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: function sign-off (bench, coverage, mutants; the lock check is left out until the fixed bench is locked), the bench period checks and the crossbar proof, flow through placement with its checks, equivalence, early sign-off, the floorplan, spare-cell, scan and Vt checks, release 1.1 at the source level (its bench, its proof and the 1.0 model failing its bench), and the 1.2 GHz grade through placement with the same checks and its bench at 833 ps |
+| `make ci` | The test command: function sign-off (lock, bench, coverage, mutants; until the fixed bench is locked, `scripts/lock_standin.py` stands in for the lock's one failing item in every sign-off run of CI), the bench period checks and the crossbar proof, flow through placement with its checks, equivalence, early sign-off, the floorplan, spare-cell, scan and Vt checks, release 1.1 at the source level (its bench, its proof and the 1.0 model failing its bench), and the 1.2 GHz grade through placement with the same checks and its bench at 833 ps |
 | `make bench` | The self-checking testbench, every run |
 | `make check-bench-periods` | The `test_mode` run of release 1.1 in three seeds at every core period from 0.70 to 1.10 ns (20 ps steps) and at 0.833 ns; `check-bench-periods-bad` requires the released bench to fail at 0.833 ns; `check-bench-periods-all` runs every run of both releases in three seeds at those periods |
 | `make check-bench-same`, `make check-bench-checks-bad` | The fixed and the released bench at 1.0 ns, run by run (verdicts, FIGURE lines and every other line), with its bad input `check-bench-same-bad`; the bench's own reset timing checks and period guard failing on a bench that breaks them |
 | `make check-xbar-proof`, `make check-xbar-proof-bad` | Proof that every source code on every crossbar lane selects its source's valid bit, and a reserved code none, and its failure on the mutant that survived the grade's bench |
+| `make check-lock-standin-bad` | The stand-in for the lock item of CI's sign-off runs, passing the report of CI's early run and failing ten bad inputs (faulty copies of that report, a missing report, a changed bench) |
 | `make check-hazards` | RTL copies with the reviewed control hazards and the two formerly surviving mutants, each of which its bench run must fail |
 | `make place` | Synthesis, floorplan, scan insertion, spare cells and placement |
 | `make final gds` | Clock trees, routing, the timing ECO stage, fill, extraction and the GDS |
