@@ -26,6 +26,26 @@ step() {
     fi
 }
 
+# Run one named step in the background, beside the steps that follow; its
+# lines are printed and its result counted when it is collected
+declare -A background
+step_background() {
+    local name=$1
+    ( failed=0; step "$@"; [ "$failed" -eq 0 ] ) > "$log_dir/$name.step" 2>&1 &
+    background[$name]=$!
+    echo "ci: $name: started beside the next steps"
+}
+collect() {
+    local name=$1
+    if wait "${background[$name]}"; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+    fi
+    cat "$log_dir/$name.step"
+}
+
 # A sign-off run: OUT, then the arguments of signoff run. Until the bench fix
 # of commit e32dc13 (tb/opn_tb.sv) is copied into the lock, the lock check
 # fails on that file alone, and the sign-off takes no pending row on the lock,
@@ -78,10 +98,19 @@ step place make place
 # Equivalence of the stitched netlist with the RTL
 step equivalence make ci-equiv
 
-# Early sign-off of the constraints and taps on the placed layout, and the
-# lock's stand-in failing on bad copies of its report
-step early signoff_run build/signoff/ci_early -j "${CI_CORES:-8}" signoff/opn.toml --early build/flow/3_place.def
-step lock-standin-bad make check-lock-standin-bad
+# Early sign-off of the constraints and taps on the placed layout, beside
+# the steps that follow (its report is judged by the lock's stand-in, whose
+# bad inputs are checked once it has ended)
+step_background early signoff_run build/signoff/ci_early -j "${CI_EARLY_CORES:-4}" signoff/opn.toml \
+    --early build/flow/3_place.def
+
+# The 1.2 GHz grade (release 2.0): the flow through placement with its
+# checks and equivalence, and its early sign-off beside the next steps
+step place-2.0 make place GRADE=1200
+step flow-2.0 make ci-flow GRADE=1200
+step equivalence-2.0 make ci-equiv GRADE=1200
+step_background early-2.0 signoff_run build/signoff/ci_early_1200 -j "${CI_EARLY_CORES:-4}" signoff/opn_1200.toml \
+    --early build/grade_1200/flow/3_place.def
 
 # Floorplan, scan and threshold-voltage targets
 step floorplan make check-floorplan
@@ -100,19 +129,19 @@ step held-proof make check-held-proof
 step held-proof-bad make check-held-proof-bad
 step model-bad-1.1 make eco-model-bad ECO=scan_exit
 
-# The 1.2 GHz grade (release 2.0): the flow through placement with its
-# checks, equivalence and early sign-off, its floorplan, scan and Vt checks,
-# and its bench at the grade's clock
-step place-2.0 make place GRADE=1200
-step flow-2.0 make ci-flow GRADE=1200
-step equivalence-2.0 make ci-equiv GRADE=1200
-step early-2.0 signoff_run build/signoff/ci_early_1200 -j "${CI_CORES:-8}" signoff/opn_1200.toml \
-    --early build/grade_1200/flow/3_place.def
+# The grade's floorplan, scan and Vt checks, and its bench at the grade's
+# clock
 step floorplan-2.0 make check-floorplan GRADE=1200
 step unscanned-bad-2.0 make check-unscanned-bad GRADE=1200
 step vt-2.0 make check-vt GRADE=1200
 step function-2.0 signoff_run build/signoff/ci_function_1200 -j "${CI_CORES:-8}" signoff/opn_1200.toml \
     --only lock,design,bench
+
+# The early sign-offs, and the lock's stand-in failing on bad copies of the
+# first one's report
+collect early
+collect early-2.0
+step lock-standin-bad make check-lock-standin-bad
 
 echo "ci: failed:${failures:- none}"
 echo "$passed passed, $failed failed"
