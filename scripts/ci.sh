@@ -88,6 +88,12 @@ step bench-checks-bad make check-bench-checks-bad BP_JOBS="${CI_CORES:-8}"
 step xbar-proof make check-xbar-proof
 step xbar-proof-bad make check-xbar-proof-bad
 
+# The proof of the command tables' access check, which answers the mutant
+# that survived a review draw of the sign-off's mutants, and its failure on
+# that mutant and two other faults
+step table-proof make check-table-proof
+step table-proof-bad make check-table-proof-bad
+
 # Flow through placement, failing on unconstrained endpoints, names that match nothing,
 # illegal macros and unconnected supplies
 step platform make check-platform

@@ -93,3 +93,56 @@ check-xbar-proof-bad:
 	@grep -q "DONE (FAIL" $(FORMAL_DIR)/xbar_mutant/sby.log \
 		|| { echo "check-xbar-proof-bad: FAIL, the proof did not fail on the reserved code 20 selecting source 16"; exit 1; }
 	@echo "check-xbar-proof-bad: the proof fails on the reserved code 20 selecting source 16 on lane 13, as it must"
+
+# Proof of the command tables' access check: on each of the nine tables, an
+# access to the running bank or a load into the armed bank is refused
+# (rsp_err) and neither writes a word nor returns one, and an accepted
+# access writes, or returns the last accepted load of its bank and slot,
+# against a reference of the bank state (tests/formal/table_props.sv). The
+# bad runs prove the same of copies with one fault each, on table 2: the
+# mutant that survived a review draw of the sign-off's mutants (seed 2),
+# '!refused' stuck at 1 in table 2's access; refused loads still writing on
+# every table; and the armed-bank refusal dropped on table 2.
+TABLE_FILES := rtl/opn_pkg.sv rtl/opn_clock_gate.sv rtl/opn_sram.sv rtl/opn_cmd_table.sv
+TABLE_IDS := 0 1 2 3 4 5 6 7 8
+TABLE_MUTANTS := survivor refused_load_writes armed_refusal
+TABLE_MUTANT_survivor := s/assign access\[bank\] = selected \&\& !refused \&\& acc_bank == 1'(bank);/assign access[bank] = selected \&\& (TABLE_ID == 2 || !refused) \&\& acc_bank == 1'(bank);/
+TABLE_MUTANT_refused_load_writes := s/assign bank_we\[bank\] = access\[bank\] \& acc_write;/assign bank_we[bank] = (selected \&\& acc_bank == 1'(bank)) \& acc_write;/
+TABLE_MUTANT_armed_refusal := s/|| (acc_write \&\& armed \&\& acc_bank == armed_bank);/|| (acc_write \&\& armed \&\& acc_bank == armed_bank \&\& TABLE_ID != 2);/
+
+.PHONY: check-table-proof check-table-proof-bad
+
+# Shell: run task tID in folder DIR, print and keep its verdict (PASS, FAIL,
+# or NONE where the run gave none)
+TABLE_RUN = table_run() { ( cd $$1 && timeout 600 sby -f table_props.sby t$$2 > sby_t$$2.log 2>&1; \
+	status=$$(sed -n 's/.*DONE (\([A-Z]*\), rc=.*/\1/p' sby_t$$2.log | tail -1); \
+	echo "$${status:-NONE}" > t$$2.status; echo "$$1 table $$2: $${status:-no verdict}" ); }
+
+check-table-proof:
+	@rm -rf $(FORMAL_DIR)/table && mkdir -p $(FORMAL_DIR)/table
+	@cp tests/formal/table_props.sv tests/formal/table_props.sby $(TABLE_FILES) $(FORMAL_DIR)/table/
+	@$(TABLE_RUN); failed=0; for id in $(TABLE_IDS); do table_run $(FORMAL_DIR)/table $$id; \
+		[ "$$(cat $(FORMAL_DIR)/table/t$$id.status)" = PASS ] || failed=1; done; \
+		[ $$failed -eq 0 ] || { echo "check-table-proof: FAIL"; exit 1; }
+	@echo "check-table-proof: PASS, every table refuses the running bank and loads into the armed bank, and keeps its words"
+
+check-table-proof-bad:
+	@for mutant in $(TABLE_MUTANTS); do \
+		rm -rf $(FORMAL_DIR)/table_$$mutant && mkdir -p $(FORMAL_DIR)/table_$$mutant && \
+		cp tests/formal/table_props.sv tests/formal/table_props.sby $(TABLE_FILES) $(FORMAL_DIR)/table_$$mutant/ \
+		|| exit 1; done
+	@sed -i "$(TABLE_MUTANT_survivor)" $(FORMAL_DIR)/table_survivor/opn_cmd_table.sv
+	@sed -i "$(TABLE_MUTANT_refused_load_writes)" $(FORMAL_DIR)/table_refused_load_writes/opn_cmd_table.sv
+	@sed -i "$(TABLE_MUTANT_armed_refusal)" $(FORMAL_DIR)/table_armed_refusal/opn_cmd_table.sv
+	@for mutant in $(TABLE_MUTANTS); do \
+		if cmp -s rtl/opn_cmd_table.sv $(FORMAL_DIR)/table_$$mutant/opn_cmd_table.sv; then \
+			echo "check-table-proof-bad: FAIL, the copy $$mutant was not changed"; exit 1; fi; done
+	@$(TABLE_RUN); failed=0; \
+		for mutant in $(TABLE_MUTANTS); do table_run $(FORMAL_DIR)/table_$$mutant 2; \
+			[ "$$(cat $(FORMAL_DIR)/table_$$mutant/t2.status)" = FAIL ] \
+			|| { echo "check-table-proof-bad: the proof did not fail on $$mutant"; failed=1; }; done; \
+		table_run $(FORMAL_DIR)/table_survivor 3; \
+		[ "$$(cat $(FORMAL_DIR)/table_survivor/t3.status)" = PASS ] \
+			|| { echo "check-table-proof-bad: the survivor's copy did not pass on table 3, where it changes nothing"; failed=1; }; \
+		[ $$failed -eq 0 ] || { echo "check-table-proof-bad: FAIL"; exit 1; }
+	@echo "check-table-proof-bad: the proof fails on table 2 with each of the three faults, as it must, and the survivor's copy passes on table 3"

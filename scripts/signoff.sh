@@ -174,6 +174,12 @@ step bench-checks-bad make check-bench-checks-bad BP_JOBS="$cores"
 step xbar-proof make check-xbar-proof
 step xbar-proof-bad make check-xbar-proof-bad
 
+# The proof of the command tables' access check, which answers the mutant
+# that survived a review draw of the sign-off's mutants, and its failure on
+# that mutant and two other faults
+step table-proof make check-table-proof
+step table-proof-bad make check-table-proof-bad
+
 # The ECO flow on its trial change, and on the inputs it must refuse
 step eco-trial make eco-trial
 step eco-trial-bad make eco-trial-bad
