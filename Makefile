@@ -87,3 +87,4 @@ include tools/views.mk
 include tools/eco.mk
 include scripts/formal.mk
 include scripts/bench_periods.mk
+include scripts/unit.mk

@@ -180,6 +180,12 @@ step xbar-proof-bad make check-xbar-proof-bad
 step table-proof make check-table-proof
 step table-proof-bad make check-table-proof-bad
 
+# The unit bench of the control port's flags and ctl_irq, which answers the
+# mutant that cut one flag from its synchronizer in a review draw, and its
+# failure on that mutant
+step ctl-flags make check-ctl-flags
+step ctl-flags-bad make check-ctl-flags-bad
+
 # The ECO flow on its trial change, and on the inputs it must refuse
 step eco-trial make eco-trial
 step eco-trial-bad make eco-trial-bad
