@@ -37,6 +37,10 @@ check-held-proof:
 # ends at the first edge after test mode whatever the synchronizer holds
 HELD_MUTANT := s/~(after & stage2_n & rst_n_in)/~(1'b1)/
 
+# The third is the mutant that survived a review draw of the grade's
+# mutants (seed 4): stage2_n inverted in the clearing term
+HELD_REVIEW_MUTANT := s/~(after \& stage2_n \& rst_n_in)/~(after \& ~stage2_n \& rst_n_in)/
+
 check-held-proof-bad:
 	@$(MAKE) --no-print-directory build/eco/$(HELD_ECO)/src/patched ECO=$(HELD_ECO) > /dev/null
 	$(call held_prepare,held_bad)
@@ -53,7 +57,14 @@ check-held-proof-bad:
 	$(call held_run,held_mutant)
 	@grep -q "DONE (FAIL" $(FORMAL_DIR)/held_mutant/sby.log \
 		|| { echo "check-held-proof-bad: FAIL, the proof did not fail on the hold that ends at the first edge"; exit 1; }
-	@echo "check-held-proof-bad: the proof fails on a hold that ends only on a reset and on one that ends at the first edge, as it must"
+	$(call held_prepare,held_review)
+	@sed -i "$(HELD_REVIEW_MUTANT)" $(FORMAL_DIR)/held_review/opn_reset_sync.sv
+	@grep -q "~(after & ~stage2_n & rst_n_in)" $(FORMAL_DIR)/held_review/opn_reset_sync.sv \
+		|| { echo "check-held-proof-bad: FAIL, the review draw's mutant copy was not changed"; exit 1; }
+	$(call held_run,held_review)
+	@grep -q "DONE (FAIL" $(FORMAL_DIR)/held_review/sby.log \
+		|| { echo "check-held-proof-bad: FAIL, the proof did not fail on stage2_n inverted in the clearing term"; exit 1; }
+	@echo "check-held-proof-bad: the proof fails on a hold that ends only on a reset, on one that ends at the first edge and on stage2_n inverted in the clearing term, as it must"
 
 # Proof of the crossbar's source decode: every lane's valid bit follows the
 # source that its code names, and no source for a reserved code. The bad run
@@ -99,14 +110,22 @@ check-xbar-proof-bad:
 # (rsp_err) and neither writes a word nor returns one, and an accepted
 # access writes, or returns the last accepted load of its bank and slot,
 # against a reference of the bank state (tests/formal/table_props.sv). The
-# bad runs prove the same of copies with one fault each, on table 2: the
-# mutant that survived a review draw of the sign-off's mutants (seed 2),
-# '!refused' stuck at 1 in table 2's access; refused loads still writing on
-# every table; and the armed-bank refusal dropped on table 2.
+# bad runs prove the same of copies with one fault each, on the table named
+# after the colon, and must fail there: the mutants that survived review
+# draws of the sign-off's mutants (seed 2: '!refused' stuck at 1 in table
+# 2's access; seed 3: acc_bank inverted in table 3's armed-bank compare;
+# seed 4: table 7 selected with bit 3 of acc_table stuck at 0, and table 4's
+# armed-bank compare inverted), and two more faults (refused loads writing
+# on every table; the armed-bank refusal dropped on table 2). The seed-2
+# copy must still pass on table 3, which it leaves unchanged.
 TABLE_FILES := rtl/opn_pkg.sv rtl/opn_clock_gate.sv rtl/opn_sram.sv rtl/opn_cmd_table.sv
 TABLE_IDS := 0 1 2 3 4 5 6 7 8
-TABLE_MUTANTS := survivor refused_load_writes armed_refusal
-TABLE_MUTANT_survivor := s/assign access\[bank\] = selected \&\& !refused \&\& acc_bank == 1'(bank);/assign access[bank] = selected \&\& (TABLE_ID == 2 || !refused) \&\& acc_bank == 1'(bank);/
+TABLE_MUTANTS := survivor_s2:2 bank_inverted_s3:3 table_bit3_s4:7 compare_inverted_s4:4 \
+	refused_load_writes:2 armed_refusal:2
+TABLE_MUTANT_survivor_s2 := s/assign access\[bank\] = selected \&\& !refused \&\& acc_bank == 1'(bank);/assign access[bank] = selected \&\& (TABLE_ID == 2 || !refused) \&\& acc_bank == 1'(bank);/
+TABLE_MUTANT_bank_inverted_s3 := s/|| (acc_write \&\& armed \&\& acc_bank == armed_bank);/|| (acc_write \&\& armed \&\& ((TABLE_ID == 3 ? ~acc_bank : acc_bank) == armed_bank));/
+TABLE_MUTANT_table_bit3_s4 := s/assign selected = acc_valid \&\& acc_table == 4'(TABLE_ID);/assign selected = acc_valid \&\& (TABLE_ID == 7 ? (acc_table \& 4'b0111) : acc_table) == 4'(TABLE_ID);/
+TABLE_MUTANT_compare_inverted_s4 := s/|| (acc_write \&\& armed \&\& acc_bank == armed_bank);/|| (acc_write \&\& armed \&\& (TABLE_ID == 4 ? acc_bank != armed_bank : acc_bank == armed_bank));/
 TABLE_MUTANT_refused_load_writes := s/assign bank_we\[bank\] = access\[bank\] \& acc_write;/assign bank_we[bank] = (selected \&\& acc_bank == 1'(bank)) \& acc_write;/
 TABLE_MUTANT_armed_refusal := s/|| (acc_write \&\& armed \&\& acc_bank == armed_bank);/|| (acc_write \&\& armed \&\& acc_bank == armed_bank \&\& TABLE_ID != 2);/
 
@@ -127,22 +146,26 @@ check-table-proof:
 	@echo "check-table-proof: PASS, every table refuses the running bank and loads into the armed bank, and keeps its words"
 
 check-table-proof-bad:
-	@for mutant in $(TABLE_MUTANTS); do \
+	@for pair in $(TABLE_MUTANTS); do mutant=$${pair%%:*}; \
 		rm -rf $(FORMAL_DIR)/table_$$mutant && mkdir -p $(FORMAL_DIR)/table_$$mutant && \
 		cp tests/formal/table_props.sv tests/formal/table_props.sby $(TABLE_FILES) $(FORMAL_DIR)/table_$$mutant/ \
 		|| exit 1; done
-	@sed -i "$(TABLE_MUTANT_survivor)" $(FORMAL_DIR)/table_survivor/opn_cmd_table.sv
+	@sed -i "$(TABLE_MUTANT_survivor_s2)" $(FORMAL_DIR)/table_survivor_s2/opn_cmd_table.sv
+	@sed -i "$(TABLE_MUTANT_bank_inverted_s3)" $(FORMAL_DIR)/table_bank_inverted_s3/opn_cmd_table.sv
+	@sed -i "$(TABLE_MUTANT_table_bit3_s4)" $(FORMAL_DIR)/table_table_bit3_s4/opn_cmd_table.sv
+	@sed -i "$(TABLE_MUTANT_compare_inverted_s4)" $(FORMAL_DIR)/table_compare_inverted_s4/opn_cmd_table.sv
 	@sed -i "$(TABLE_MUTANT_refused_load_writes)" $(FORMAL_DIR)/table_refused_load_writes/opn_cmd_table.sv
 	@sed -i "$(TABLE_MUTANT_armed_refusal)" $(FORMAL_DIR)/table_armed_refusal/opn_cmd_table.sv
-	@for mutant in $(TABLE_MUTANTS); do \
+	@for pair in $(TABLE_MUTANTS); do mutant=$${pair%%:*}; \
 		if cmp -s rtl/opn_cmd_table.sv $(FORMAL_DIR)/table_$$mutant/opn_cmd_table.sv; then \
 			echo "check-table-proof-bad: FAIL, the copy $$mutant was not changed"; exit 1; fi; done
 	@$(TABLE_RUN); failed=0; \
-		for mutant in $(TABLE_MUTANTS); do table_run $(FORMAL_DIR)/table_$$mutant 2; \
-			[ "$$(cat $(FORMAL_DIR)/table_$$mutant/t2.status)" = FAIL ] \
+		for pair in $(TABLE_MUTANTS); do mutant=$${pair%%:*}; id=$${pair##*:}; \
+			table_run $(FORMAL_DIR)/table_$$mutant $$id; \
+			[ "$$(cat $(FORMAL_DIR)/table_$$mutant/t$$id.status)" = FAIL ] \
 			|| { echo "check-table-proof-bad: the proof did not fail on $$mutant"; failed=1; }; done; \
-		table_run $(FORMAL_DIR)/table_survivor 3; \
-		[ "$$(cat $(FORMAL_DIR)/table_survivor/t3.status)" = PASS ] \
-			|| { echo "check-table-proof-bad: the survivor's copy did not pass on table 3, where it changes nothing"; failed=1; }; \
+		table_run $(FORMAL_DIR)/table_survivor_s2 3; \
+		[ "$$(cat $(FORMAL_DIR)/table_survivor_s2/t3.status)" = PASS ] \
+			|| { echo "check-table-proof-bad: the seed-2 copy did not pass on table 3, where it changes nothing"; failed=1; }; \
 		[ $$failed -eq 0 ] || { echo "check-table-proof-bad: FAIL"; exit 1; }
-	@echo "check-table-proof-bad: the proof fails on table 2 with each of the three faults, as it must, and the survivor's copy passes on table 3"
+	@echo "check-table-proof-bad: the proof fails on each of the six faults, as it must, and the seed-2 copy passes on table 3"
