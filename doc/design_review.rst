@@ -665,3 +665,40 @@ Finding 44 came from the grade's mutants at 833 ps with the fixed bench.
        the lock until it is renewed.
      - ``make check-lock-standin-bad``: the stand-in passes the real early
        report and fails ten bad inputs
+   * - 47
+     - Review draws of the sign-off's mutants (seeds 2, 3 and 4, on
+       releases 1.0 and 2.0) left four survivors in the command tables'
+       access check: ``!refused`` stuck at 1 in table 2's access, so that a
+       refused access still reaches the SRAM; ``acc_bank`` inverted in table
+       3's armed-bank compare; the same compare inverted in table 4; and bit
+       3 of ``acc_table`` stuck at 0 in table 7's select. The bench checks
+       refusals only on the tables and banks that its random runs draw. The
+       last needs a table number above 8 on the access bus, which the
+       control port's decode is meant never to issue (not proven).
+     - minor
+     - No design or bench change. ``make check-table-proof`` proves, on
+       each of the nine tables and against a reference of the bank state,
+       that an access to the running bank or a load into the armed bank is
+       refused and neither writes nor returns a word, and that an accepted
+       access writes, or returns the last accepted load of its bank and
+       slot (slots 0 to 3, from any start state after the first core reset,
+       in functional mode). The schedule's reads are not covered there. The
+       grade's survivor of seed 4 in the port's ``held`` (``stage2_n``
+       inverted in its clearing term) fails the reset-continuity proof.
+     - ``make check-table-proof``; ``make check-table-proof-bad`` fails on
+       the four survivors and two more faults; ``make
+       check-held-proof-bad`` on the ``held`` survivor
+       (``runs/mutant_review.rst``)
+   * - 48
+     - A review draw (seed 3, releases 1.0 and 2.0) left flag 5's
+       synchronizer cut (its first stage stuck at 0 in the second stage's
+       logic) surviving: the bench never sets the parity flag of one table
+       alone and waits for ``ctl_irq``.
+     - minor
+     - No design or bench change. The unit bench
+       ``tests/unit/ctl_flags_tb.sv`` drives the control port alone and,
+       for each of the eleven flags on its own, checks that ``ctl_irq``
+       rises within four ``ctl_clk`` cycles, that ``FLAGS`` reads that flag
+       alone, and that ``ctl_irq`` falls after a write of 1 clears it.
+     - ``make check-ctl-flags`` (11 of 11 on releases 1.0 and 1.1); ``make
+       check-ctl-flags-bad`` fails on the mutant copy

@@ -1,0 +1,84 @@
+Mutant review draws
+===================
+
+The sign-off's ``mutants`` check draws 30 mutants (and 20 of the control
+logic) from a fixed seed. Three more draws were run for a review, on
+release 1.0 (``signoff/opn.toml``) and on the grade (``signoff/opn_1200.toml``,
+release 1.1's RTL and bench at 833 ps), each with its own folder::
+
+   signoff run -j 6 signoff/opn.toml --only mutants --seed 2 --out build/signoff/r_mut_s2
+   signoff run -j 6 signoff/opn_1200.toml --only mutants --seed 2 --out build/signoff/r_mut_1200_s2
+   signoff run -j 3 signoff/CONFIG.toml --only mutants --seed 3 --out build/signoff/r_mut_CONFIG_s3
+   signoff run -j 3 signoff/CONFIG.toml --only mutants --seed 4 --out build/signoff/r_mut_CONFIG_s4
+
+They ran on the sources of commits 422d943 (seed 2) and 031799f (seeds 3
+and 4), whose RTL and bench are those of commit e32dc13. Every draw passed
+the bars (85% and 70%); the survivors are what they found.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All
+     - Control
+     - Survivors
+   * - 1.0, seed 2
+     - 29 of 30
+     - 20 of 20
+     - 24: ``opn_cmd_table.sv:112`` ``!refused`` stuck at 1 in table 2's
+       ``access``
+   * - 2.0, seed 2
+     - 29 of 30
+     - 20 of 20
+     - 25: the same
+   * - 1.0, seed 3
+     - 28 of 30
+     - 20 of 20
+     - 2: ``opn_cmd_table.sv:107`` ``acc_bank`` inverted in ``acc_bank ==
+       armed_bank`` of table 3's ``refused``; 5: ``opn_sync.sv:14``
+       ``stage1`` stuck at 0 in the logic of ``stage2`` of flag 5's
+       synchronizer in ``u_ctl``
+   * - 2.0, seed 3
+     - 28 of 30
+     - 20 of 20
+     - 2 and 5: the same
+   * - 1.0, seed 4
+     - 29 of 30
+     - 19 of 20
+     - 27: ``opn_cmd_table.sv:102`` bit 3 of ``acc_table`` stuck at 0 in
+       table 7's ``selected``; 96 (control): ``acc_bank == armed_bank``
+       inverted in table 4's ``refused``
+   * - 2.0, seed 4
+     - 28 of 30
+     - 19 of 20
+     - 29 and 96: the same; 0: ``opn_reset_sync.sv:31`` ``stage2_n``
+       inverted in ``after & stage2_n`` of the port's ``held``
+
+Diagnosis: the bench checks the command tables' refusals only for the
+tables and banks that its random runs draw, and never raises one parity
+flag alone while it waits for ``ctl_irq``. The survivor of table 7's select
+needs a table number above 8 on the access bus, which the control port's
+decode is meant never to issue (not proven here); the mutant is then
+equivalent at the top level, but not in the table.
+
+What answers them (no change to the design or the bench):
+
+- ``make check-table-proof`` (``tests/formal/table_props.sv``): on each of
+  the nine tables, against a reference of the bank state, an access to the
+  running bank or a load into the armed bank is refused and neither writes
+  nor returns a word, and an accepted access writes, or returns the last
+  accepted load of its bank and slot; nine proofs, 31 s.
+  ``make check-table-proof-bad`` fails on the four table survivors above,
+  each on its own table, and on two more faults (finding 47).
+- ``make check-ctl-flags`` (``tests/unit/ctl_flags_tb.sv``): the control
+  port alone, each of the eleven flags set on its own must raise
+  ``ctl_irq`` within four ``ctl_clk`` cycles, read back alone and let
+  ``ctl_irq`` fall once cleared; 11 of 11 on releases 1.0 and 1.1.
+  ``make check-ctl-flags-bad`` fails on flag 5 cut from its synchronizer
+  (finding 48).
+- The grade's ``held`` survivor fails the existing reset-continuity proof;
+  ``make check-held-proof-bad`` now runs it as its third bad copy.
+
+The sign-off's own draw (without ``--seed``) is unchanged by this: its figures stay
+those of ``runs/signoff.csv``. Other draws may find more survivors; three
+were run.
