@@ -41,6 +41,10 @@ HELD_MUTANT := s/~(after & stage2_n & rst_n_in)/~(1'b1)/
 # mutants (seed 4): stage2_n inverted in the clearing term
 HELD_REVIEW_MUTANT := s/~(after \& stage2_n \& rst_n_in)/~(after \& ~stage2_n \& rst_n_in)/
 
+# The fourth is the grade's survivor of the review draw of seed 5:
+# test_mode stuck at 1 in after's '~test_mode', so that after stays 0
+HELD_REVIEW_MUTANT_AFTER := s/after <= held \& ~test_mode;/after <= held \& ~1'b1;/
+
 check-held-proof-bad:
 	@$(MAKE) --no-print-directory build/eco/$(HELD_ECO)/src/patched ECO=$(HELD_ECO) > /dev/null
 	$(call held_prepare,held_bad)
@@ -64,7 +68,14 @@ check-held-proof-bad:
 	$(call held_run,held_review)
 	@grep -q "DONE (FAIL" $(FORMAL_DIR)/held_review/sby.log \
 		|| { echo "check-held-proof-bad: FAIL, the proof did not fail on stage2_n inverted in the clearing term"; exit 1; }
-	@echo "check-held-proof-bad: the proof fails on a hold that ends only on a reset, on one that ends at the first edge and on stage2_n inverted in the clearing term, as it must"
+	$(call held_prepare,held_review_after)
+	@sed -i "$(HELD_REVIEW_MUTANT_AFTER)" $(FORMAL_DIR)/held_review_after/opn_reset_sync.sv
+	@grep -q "after <= held & ~1'b1;" $(FORMAL_DIR)/held_review_after/opn_reset_sync.sv \
+		|| { echo "check-held-proof-bad: FAIL, the seed-5 mutant copy was not changed"; exit 1; }
+	$(call held_run,held_review_after)
+	@grep -q "DONE (FAIL" $(FORMAL_DIR)/held_review_after/sby.log \
+		|| { echo "check-held-proof-bad: FAIL, the proof did not fail on test_mode stuck at 1 in after"; exit 1; }
+	@echo "check-held-proof-bad: the proof fails on a hold that ends only on a reset, on one that ends at the first edge, on stage2_n inverted in the clearing term and on test_mode stuck at 1 in after, as it must"
 
 # Proof of the crossbar's source decode: every lane's valid bit follows the
 # source that its code names, and no source for a reserved code. The bad run
