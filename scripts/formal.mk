@@ -45,6 +45,10 @@ HELD_REVIEW_MUTANT := s/~(after \& stage2_n \& rst_n_in)/~(after \& ~stage2_n \&
 # test_mode stuck at 1 in after's '~test_mode', so that after stays 0
 HELD_REVIEW_MUTANT_AFTER := s/after <= held \& ~test_mode;/after <= held \& ~1'b1;/
 
+# The fifth is the grade's survivor of seed 6: 'after & stage2_n' inverted
+# in the clearing term
+HELD_REVIEW_MUTANT_TERM := s/~(after \& stage2_n \& rst_n_in)/~(~(after \& stage2_n) \& rst_n_in)/
+
 check-held-proof-bad:
 	@$(MAKE) --no-print-directory build/eco/$(HELD_ECO)/src/patched ECO=$(HELD_ECO) > /dev/null
 	$(call held_prepare,held_bad)
@@ -75,7 +79,14 @@ check-held-proof-bad:
 	$(call held_run,held_review_after)
 	@grep -q "DONE (FAIL" $(FORMAL_DIR)/held_review_after/sby.log \
 		|| { echo "check-held-proof-bad: FAIL, the proof did not fail on test_mode stuck at 1 in after"; exit 1; }
-	@echo "check-held-proof-bad: the proof fails on a hold that ends only on a reset, on one that ends at the first edge, on stage2_n inverted in the clearing term and on test_mode stuck at 1 in after, as it must"
+	$(call held_prepare,held_review_term)
+	@sed -i "$(HELD_REVIEW_MUTANT_TERM)" $(FORMAL_DIR)/held_review_term/opn_reset_sync.sv
+	@grep -q "~(~(after & stage2_n) & rst_n_in)" $(FORMAL_DIR)/held_review_term/opn_reset_sync.sv \
+		|| { echo "check-held-proof-bad: FAIL, the seed-6 mutant copy was not changed"; exit 1; }
+	$(call held_run,held_review_term)
+	@grep -q "DONE (FAIL" $(FORMAL_DIR)/held_review_term/sby.log \
+		|| { echo "check-held-proof-bad: FAIL, the proof did not fail on 'after & stage2_n' inverted"; exit 1; }
+	@echo "check-held-proof-bad: the proof fails on a hold that ends only on a reset, on one that ends at the first edge, and on the three review-draw mutants (stage2_n inverted, test_mode stuck at 1 in after, 'after & stage2_n' inverted), as it must"
 
 # Proof of the crossbar's source decode: every lane's valid bit follows the
 # source that its code names, and no source for a reserved code. The bad run
@@ -126,17 +137,22 @@ check-xbar-proof-bad:
 # draws of the sign-off's mutants (seed 2: '!refused' stuck at 1 in table
 # 2's access; seed 3: acc_bank inverted in table 3's armed-bank compare;
 # seed 4: table 7 selected with bit 3 of acc_table stuck at 0, and table 4's
-# armed-bank compare inverted), and two more faults (refused loads writing
+# armed-bank compare inverted; seed 6: acc_bank stuck at 1 in table 1's
+# armed-bank compare, '!refused' stuck at 1 in table 7's access; seed 7:
+# table 8's armed-bank compare stuck at 1), and two more faults (refused loads writing
 # on every table; the armed-bank refusal dropped on table 2). The seed-2
 # copy must still pass on table 3, which it leaves unchanged.
 TABLE_FILES := rtl/opn_pkg.sv rtl/opn_clock_gate.sv rtl/opn_sram.sv rtl/opn_cmd_table.sv
 TABLE_IDS := 0 1 2 3 4 5 6 7 8
 TABLE_MUTANTS := survivor_s2:2 bank_inverted_s3:3 table_bit3_s4:7 compare_inverted_s4:4 \
-	refused_load_writes:2 armed_refusal:2
+	bank_stuck_s6:1 refused_stuck_s6:7 compare_stuck_s7:8 refused_load_writes:2 armed_refusal:2
 TABLE_MUTANT_survivor_s2 := s/assign access\[bank\] = selected \&\& !refused \&\& acc_bank == 1'(bank);/assign access[bank] = selected \&\& (TABLE_ID == 2 || !refused) \&\& acc_bank == 1'(bank);/
 TABLE_MUTANT_bank_inverted_s3 := s/|| (acc_write \&\& armed \&\& acc_bank == armed_bank);/|| (acc_write \&\& armed \&\& ((TABLE_ID == 3 ? ~acc_bank : acc_bank) == armed_bank));/
 TABLE_MUTANT_table_bit3_s4 := s/assign selected = acc_valid \&\& acc_table == 4'(TABLE_ID);/assign selected = acc_valid \&\& (TABLE_ID == 7 ? (acc_table \& 4'b0111) : acc_table) == 4'(TABLE_ID);/
 TABLE_MUTANT_compare_inverted_s4 := s/|| (acc_write \&\& armed \&\& acc_bank == armed_bank);/|| (acc_write \&\& armed \&\& (TABLE_ID == 4 ? acc_bank != armed_bank : acc_bank == armed_bank));/
+TABLE_MUTANT_bank_stuck_s6 := s/|| (acc_write \&\& armed \&\& acc_bank == armed_bank);/|| (acc_write \&\& armed \&\& ((TABLE_ID == 1 ? 1'b1 : acc_bank) == armed_bank));/
+TABLE_MUTANT_refused_stuck_s6 := s/assign access\[bank\] = selected \&\& !refused \&\& acc_bank == 1'(bank);/assign access[bank] = selected \&\& (TABLE_ID == 7 || !refused) \&\& acc_bank == 1'(bank);/
+TABLE_MUTANT_compare_stuck_s7 := s/|| (acc_write \&\& armed \&\& acc_bank == armed_bank);/|| (acc_write \&\& armed \&\& (TABLE_ID == 8 || acc_bank == armed_bank));/
 TABLE_MUTANT_refused_load_writes := s/assign bank_we\[bank\] = access\[bank\] \& acc_write;/assign bank_we[bank] = (selected \&\& acc_bank == 1'(bank)) \& acc_write;/
 TABLE_MUTANT_armed_refusal := s/|| (acc_write \&\& armed \&\& acc_bank == armed_bank);/|| (acc_write \&\& armed \&\& acc_bank == armed_bank \&\& TABLE_ID != 2);/
 
@@ -165,6 +181,9 @@ check-table-proof-bad:
 	@sed -i "$(TABLE_MUTANT_bank_inverted_s3)" $(FORMAL_DIR)/table_bank_inverted_s3/opn_cmd_table.sv
 	@sed -i "$(TABLE_MUTANT_table_bit3_s4)" $(FORMAL_DIR)/table_table_bit3_s4/opn_cmd_table.sv
 	@sed -i "$(TABLE_MUTANT_compare_inverted_s4)" $(FORMAL_DIR)/table_compare_inverted_s4/opn_cmd_table.sv
+	@sed -i "$(TABLE_MUTANT_bank_stuck_s6)" $(FORMAL_DIR)/table_bank_stuck_s6/opn_cmd_table.sv
+	@sed -i "$(TABLE_MUTANT_refused_stuck_s6)" $(FORMAL_DIR)/table_refused_stuck_s6/opn_cmd_table.sv
+	@sed -i "$(TABLE_MUTANT_compare_stuck_s7)" $(FORMAL_DIR)/table_compare_stuck_s7/opn_cmd_table.sv
 	@sed -i "$(TABLE_MUTANT_refused_load_writes)" $(FORMAL_DIR)/table_refused_load_writes/opn_cmd_table.sv
 	@sed -i "$(TABLE_MUTANT_armed_refusal)" $(FORMAL_DIR)/table_armed_refusal/opn_cmd_table.sv
 	@for pair in $(TABLE_MUTANTS); do mutant=$${pair%%:*}; \
@@ -179,4 +198,4 @@ check-table-proof-bad:
 		[ "$$(cat $(FORMAL_DIR)/table_survivor_s2/t3.status)" = PASS ] \
 			|| { echo "check-table-proof-bad: the seed-2 copy did not pass on table 3, where it changes nothing"; failed=1; }; \
 		[ $$failed -eq 0 ] || { echo "check-table-proof-bad: FAIL"; exit 1; }
-	@echo "check-table-proof-bad: the proof fails on each of the six faults, as it must, and the seed-2 copy passes on table 3"
+	@echo "check-table-proof-bad: the proof fails on each of the nine faults, as it must, and the seed-2 copy passes on table 3"

@@ -4,17 +4,35 @@
 # set on its own must raise ctl_irq within four ctl_clk cycles, read back
 # alone in FLAGS, and let ctl_irq fall once a write of 1 clears it. It runs
 # on the control port of release 1.0 and on that of release 1.1 (the grade's
-# too). The bad run builds a copy of release 1.0's port whose flag 5 never
-# reaches its synchronizer, as the mutant that survived a review draw of the
-# sign-off's mutants (seed 3: flag 5's first stage stuck at 0 in its second
-# stage's logic), and must fail.
+# too). The bad runs build copies of release 1.0's port with one flag cut
+# from its synchronizer, as the mutants that survived review draws of the
+# sign-off's mutants, and must fail on that flag.
 UNIT_DIR ?= build/unit
 UNIT_ECO_RTL := build/eco/scan_exit/src/rtl
 UNIT_CTL_FILES = $(1)/opn_pkg.sv $(1)/opn_sync.sv $(1)/opn_reset_sync.sv $(1)/opn_clock_gate.sv $(1)/opn_ctl.sv
 UNIT_VERILATOR := verilator --binary --timing --top-module ctl_flags_tb -Wno-fatal -Wno-lint -Wno-style -j 4
-UNIT_FLAG_MUTANT := s/      .d   (flags\[flag\]),/      .d   (flag == 5 ? 1'b0 : flags[flag]),/
+# The bad copies cut one flag from its synchronizer's output, as the review
+# draws' survivors do: flag 5 (seed 3: its first stage stuck at 0 in the
+# second stage's logic) and flag 7 (seed 6: the reset condition inverted in
+# its second stage, which then holds 0 outside the reset)
+UNIT_FLAG_MUTANT = s/      .d   (flags\[flag\]),/      .d   (flag == $(1) ? 1'b0 : flags[flag]),/
 
 .PHONY: check-ctl-flags check-ctl-flags-bad
+
+# A copy of release 1.0's port with flag $(1) cut from its synchronizer,
+# whose bench run must fail on that flag
+define unit_bad
+	@rm -rf $(UNIT_DIR)/ctl_flags_cut$(1)_src && mkdir -p $(UNIT_DIR)/ctl_flags_cut$(1)_src
+	@cp $(call UNIT_CTL_FILES,rtl) $(UNIT_DIR)/ctl_flags_cut$(1)_src/
+	@sed -i "$(call UNIT_FLAG_MUTANT,$(1))" $(UNIT_DIR)/ctl_flags_cut$(1)_src/opn_ctl.sv
+	@grep -q "flag == $(1) ? 1'b0" $(UNIT_DIR)/ctl_flags_cut$(1)_src/opn_ctl.sv \
+		|| { echo "check-ctl-flags-bad: FAIL, the copy for flag $(1) was not changed"; exit 1; }
+	$(call unit_run,$(UNIT_DIR)/ctl_flags_cut$(1),$(call UNIT_CTL_FILES,$(UNIT_DIR)/ctl_flags_cut$(1)_src))
+	@if [ "$$(cat $(UNIT_DIR)/ctl_flags_cut$(1)/status)" = 0 ] \
+		|| ! grep -q "^CTL FLAGS FAIL" $(UNIT_DIR)/ctl_flags_cut$(1)/run.log \
+		|| ! grep -q "after setting flag $(1)$$" $(UNIT_DIR)/ctl_flags_cut$(1)/run.log; then \
+		echo "check-ctl-flags-bad: FAIL, the bench did not fail on flag $(1) cut from its synchronizer"; exit 1; fi
+endef
 
 # Build and run the bench in folder $(1) on the port sources $(2), with the
 # options $(3)
@@ -37,14 +55,6 @@ check-ctl-flags:
 	@echo "check-ctl-flags: PASS, each flag alone raises and drops ctl_irq, releases 1.0 and 1.1"
 
 check-ctl-flags-bad:
-	@rm -rf $(UNIT_DIR)/ctl_flags_mutant_src && mkdir -p $(UNIT_DIR)/ctl_flags_mutant_src
-	@cp $(call UNIT_CTL_FILES,rtl) $(UNIT_DIR)/ctl_flags_mutant_src/
-	@sed -i "$(UNIT_FLAG_MUTANT)" $(UNIT_DIR)/ctl_flags_mutant_src/opn_ctl.sv
-	@if cmp -s rtl/opn_ctl.sv $(UNIT_DIR)/ctl_flags_mutant_src/opn_ctl.sv; then \
-		echo "check-ctl-flags-bad: FAIL, the copy was not changed"; exit 1; fi
-	$(call unit_run,$(UNIT_DIR)/ctl_flags_mutant,$(call UNIT_CTL_FILES,$(UNIT_DIR)/ctl_flags_mutant_src))
-	@if [ "$$(cat $(UNIT_DIR)/ctl_flags_mutant/status)" = 0 ] \
-		|| ! grep -q "^CTL FLAGS FAIL" $(UNIT_DIR)/ctl_flags_mutant/run.log \
-		|| ! grep -q "after setting flag 5" $(UNIT_DIR)/ctl_flags_mutant/run.log; then \
-		echo "check-ctl-flags-bad: FAIL, the bench did not fail on flag 5 cut from its synchronizer"; exit 1; fi
-	@echo "check-ctl-flags-bad: the bench fails on flag 5 cut from its synchronizer, as it must"
+	$(call unit_bad,5)
+	$(call unit_bad,7)
+	@echo "check-ctl-flags-bad: the bench fails on flags 5 and 7 each cut from its synchronizer, as it must"
