@@ -180,11 +180,13 @@ step xbar-proof-bad make check-xbar-proof-bad
 step table-proof make check-table-proof
 step table-proof-bad make check-table-proof-bad
 
-# The unit bench of the control port's flags and ctl_irq, which answers the
-# mutant that cut one flag from its synchronizer in a review draw, and its
-# failure on that mutant
+# The unit benches of the control port: its flags and ctl_irq, and release
+# 1.1's one-step exit from test mode, which answer mutants that survived
+# review draws, and their failures on those mutants
 step ctl-flags make check-ctl-flags
 step ctl-flags-bad make check-ctl-flags-bad
+step ctl-exit make check-ctl-exit
+step ctl-exit-bad make check-ctl-exit-bad
 
 # The ECO flow on its trial change, and on the inputs it must refuse
 step eco-trial make eco-trial

@@ -58,3 +58,45 @@ check-ctl-flags-bad:
 	$(call unit_bad,5)
 	$(call unit_bad,7)
 	@echo "check-ctl-flags-bad: the bench fails on flags 5 and 7 each cut from its synchronizer, as it must"
+
+# Unit bench of release 1.1's control port in the one-step exit from test
+# mode (tests/unit/ctl_exit_tb.sv): test_mode falls with both reset pins
+# low at 40 phases, after the bench wrote shifted values into the port's
+# registers, and ctl_ack, ctl_err and ctl_irq must stay 0 until the control
+# reset pin rises. The bad run uses a copy with the survivor of the grade's
+# review draw of seed 6 ('~test_mode' inverted in quiet) and must fail.
+UNIT_QUIET_MUTANT := s/assign quiet = ((ctl_test_hold \& ~test_mode) | ctl_test_after) \& ctl_rst;/assign quiet = ((ctl_test_hold \& test_mode) | ctl_test_after) \& ctl_rst;/
+UNIT_EXIT_VERILATOR := verilator --binary --timing --top-module ctl_exit_tb -Wno-fatal -Wno-lint -Wno-style -j 4
+
+.PHONY: check-ctl-exit check-ctl-exit-bad
+
+# Build and run the exit bench in folder $(1) on the port sources $(2)
+define unit_exit_run
+	@rm -rf $(1) && mkdir -p $(1)
+	@$(UNIT_EXIT_VERILATOR) --Mdir $(1)/obj $(2) tb/kit_cells.sv tests/unit/ctl_exit_tb.sv > $(1)/build.log 2>&1 \
+		|| { tail -20 $(1)/build.log; echo "unit bench: the build in $(1) failed"; exit 1; }
+	@$(1)/obj/Vctl_exit_tb > $(1)/run.log 2>&1; echo $$? > $(1)/status
+	@grep -h "ERROR\|CTL EXIT" $(1)/run.log | head -3
+endef
+
+check-ctl-exit:
+	@$(MAKE) --no-print-directory build/eco/scan_exit/src/patched ECO=scan_exit > /dev/null
+	$(call unit_exit_run,$(UNIT_DIR)/ctl_exit_1.1,$(call UNIT_CTL_FILES,$(UNIT_ECO_RTL)))
+	@if [ "$$(cat $(UNIT_DIR)/ctl_exit_1.1/status)" != 0 ] \
+		|| ! grep -q "^CTL EXIT PASS" $(UNIT_DIR)/ctl_exit_1.1/run.log; then \
+		echo "check-ctl-exit: FAIL"; exit 1; fi
+	@echo "check-ctl-exit: PASS, ctl_ack, ctl_err and ctl_irq stay 0 through 40 one-step exits"
+
+check-ctl-exit-bad:
+	@$(MAKE) --no-print-directory build/eco/scan_exit/src/patched ECO=scan_exit > /dev/null
+	@rm -rf $(UNIT_DIR)/ctl_exit_quiet_src && mkdir -p $(UNIT_DIR)/ctl_exit_quiet_src
+	@cp $(call UNIT_CTL_FILES,$(UNIT_ECO_RTL)) $(UNIT_DIR)/ctl_exit_quiet_src/
+	@sed -i "$(UNIT_QUIET_MUTANT)" $(UNIT_DIR)/ctl_exit_quiet_src/opn_ctl.sv
+	@grep -q "ctl_test_hold & test_mode)" $(UNIT_DIR)/ctl_exit_quiet_src/opn_ctl.sv \
+		|| { echo "check-ctl-exit-bad: FAIL, the copy was not changed"; exit 1; }
+	$(call unit_exit_run,$(UNIT_DIR)/ctl_exit_quiet,$(call UNIT_CTL_FILES,$(UNIT_DIR)/ctl_exit_quiet_src))
+	@if [ "$$(cat $(UNIT_DIR)/ctl_exit_quiet/status)" = 0 ] \
+		|| ! grep -q "^CTL EXIT FAIL" $(UNIT_DIR)/ctl_exit_quiet/run.log \
+		|| ! grep -q "without a request" $(UNIT_DIR)/ctl_exit_quiet/run.log; then \
+		echo "check-ctl-exit-bad: FAIL, the bench did not fail on the inverted quiet term"; exit 1; fi
+	@echo "check-ctl-exit-bad: the bench fails on '~test_mode' inverted in quiet, as it must"
