@@ -666,15 +666,18 @@ Finding 44 came from the grade's mutants at 833 ps with the fixed bench.
      - ``make check-lock-standin-bad``: the stand-in passes the real early
        report and fails ten bad inputs
    * - 47
-     - Review draws of the sign-off's mutants (seeds 2, 3 and 4, on
-       releases 1.0 and 2.0) left four survivors in the command tables'
-       access check: ``!refused`` stuck at 1 in table 2's access, so that a
-       refused access still reaches the SRAM; ``acc_bank`` inverted in table
-       3's armed-bank compare; the same compare inverted in table 4; and bit
-       3 of ``acc_table`` stuck at 0 in table 7's select. The bench checks
+     - Review draws of the sign-off's mutants (seeds 2 to 7, on releases 1.0
+       and 2.0) left seven survivors in the command tables' access check:
+       ``!refused`` stuck at 1 in the access of table 2 and of table 7, so
+       that a refused access still reaches the SRAM; ``acc_bank`` inverted
+       (table 3) or stuck at 1 (table 1) in the armed-bank compare; that
+       compare inverted (table 4) or stuck at 1 (table 8); and bit 3 of
+       ``acc_table`` stuck at 0 in table 7's select. The bench checks
        refusals only on the tables and banks that its random runs draw. The
        last needs a table number above 8 on the access bus, which the
-       control port's decode is meant never to issue (not proven).
+       control port's decode is meant never to issue (not proven). The
+       grade's draws also left three survivors in the reset synchronizers'
+       hold logic (seeds 4, 5 and 6).
      - minor
      - No design or bench change. ``make check-table-proof`` proves, on
        each of the nine tables and against a reference of the bank state,
@@ -683,17 +686,17 @@ Finding 44 came from the grade's mutants at 833 ps with the fixed bench.
        access writes, or returns the last accepted load of its bank and
        slot (slots 0 to 3, from any start state after the first core reset,
        in functional mode). The schedule's reads are not covered there. The
-       grade's survivor of seed 4 in the port's ``held`` (``stage2_n``
-       inverted in its clearing term) fails the reset-continuity proof.
+       three hold-logic survivors fail the reset-continuity proof.
      - ``make check-table-proof``; ``make check-table-proof-bad`` fails on
-       the four survivors and two more faults; ``make
-       check-held-proof-bad`` on the ``held`` survivor
+       the seven survivors and two more faults; ``make
+       check-held-proof-bad`` on the three hold-logic survivors
        (``runs/mutant_review.rst``)
    * - 48
-     - A review draw (seed 3, releases 1.0 and 2.0) left flag 5's
-       synchronizer cut (its first stage stuck at 0 in the second stage's
-       logic) surviving: the bench never sets the parity flag of one table
-       alone and waits for ``ctl_irq``.
+     - Review draws (seeds 3 and 6, releases 1.0 and 2.0) left flags 5 and
+       7 cut from their synchronizers surviving (a first stage stuck at 0,
+       or the reset condition inverted, in the second stage's logic): the
+       bench never sets the parity flag of one table alone and waits for
+       ``ctl_irq``.
      - minor
      - No design or bench change. The unit bench
        ``tests/unit/ctl_flags_tb.sv`` drives the control port alone and,
@@ -701,4 +704,33 @@ Finding 44 came from the grade's mutants at 833 ps with the fixed bench.
        rises within four ``ctl_clk`` cycles, that ``FLAGS`` reads that flag
        alone, and that ``ctl_irq`` falls after a write of 1 clears it.
      - ``make check-ctl-flags`` (11 of 11 on releases 1.0 and 1.1); ``make
-       check-ctl-flags-bad`` fails on the mutant copy
+       check-ctl-flags-bad`` fails on copies with flag 5 or flag 7 cut
+   * - 49
+     - The grade's review draw of seed 6 left ``~test_mode`` inverted in
+       the port's ``quiet`` term surviving: it unmasks ``ctl_ack``,
+       ``ctl_err`` and ``ctl_irq`` from the fall of ``test_mode`` to the
+       next ``ctl_clk`` edge in the one-step exit, where a shift may have
+       left a 1 in those registers. The bench's exits at 833 ps did not
+       meet that case.
+     - minor
+     - No design or bench change. The unit bench
+       ``tests/unit/ctl_exit_tb.sv`` drives release 1.1's port alone,
+       writes values that a shift could leave into its registers (the RTL
+       has no scan chains), and lowers ``test_mode`` with both reset pins
+       low at 40 phases against ``ctl_clk``; the three outputs must stay 0
+       until the control reset pin rises. It runs on the RTL, not on the
+       scanned netlist.
+     - ``make check-ctl-exit`` (40 of 40); ``make check-ctl-exit-bad``
+       fails on the mutant copy
+   * - 50
+     - The review draw of seed 7 (releases 1.0 and 2.0) left ``issue``
+       inverted as the condition of ``acc_upper``'s update surviving.
+     - minor
+     - Judged equivalent by reasoning, not proven and not tested:
+       ``request_wdata`` holds the request in flight from its capture, at
+       least three ``clk`` edges before its issue, to its acknowledge, so
+       the mutant's ``acc_upper`` holds the same bits at the one edge at
+       which a table reads them; only a control reset that drops the
+       request can differ, and the interface leaves that load's effect
+       open (``runs/mutant_review.rst``).
+     - Listed survivor; no own check

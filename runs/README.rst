@@ -252,13 +252,14 @@ something has its own record beside this table.
      -
      - the figures of ``signoff.csv``; 30 of 30 and 29 of 30 mutants
      - ``bench_periods.rst``
-   * - Releases 1.0 and 2.0, mutant review draws (seeds 2, 3 and 4)
+   * - Releases 1.0 and 2.0, mutant review draws (seeds 2 to 7)
      - mutants
      -
      -
      -
      -
      -
-     - 28 or 29 of 30 and 19 or 20 of 20 in each draw; six survivors, each
-       now failing an own proof or unit bench
+     - 27 to 30 of 30 and 18 to 20 of 20 in each draw; fourteen distinct
+       survivors, thirteen now failing an own proof or unit bench, one
+       judged equivalent
      - ``mutant_review.rst``
