@@ -70,37 +70,10 @@ signoff_run() {
 step function signoff_run build/signoff/ci_function -j "${CI_CORES:-8}" signoff/opn.toml \
     --only lock,design,bench,coverage,mutants
 
-# The bench across core periods: the test_mode run of release 1.1 in three
-# seeds from 0.70 to 1.10 ns and at 0.833 ns, the released bench failing at
-# 0.833 ns, the same verdicts and FIGURE lines as the released bench at 1.0 ns
-# with its bad input, and the bench's own reset timing checks failing on a
-# bench that breaks them
+# The bench builds for the period checks below, while all cores are free
 step bench-builds make -j 5 BP_BUILD_THREADS=3 build/bench_periods/r11/obj/Vopn_tb \
     build/bench_periods/r11_released/obj/Vopn_tb build/bench_periods/r10/obj/Vopn_tb \
     build/bench_periods/r10_released/obj/Vopn_tb build/bench_periods/r10_edge/obj/Vopn_tb
-step bench-periods make check-bench-periods BP_JOBS="${CI_CORES:-8}"
-step bench-periods-bad make check-bench-periods-bad BP_JOBS="${CI_CORES:-8}"
-step bench-same-bad make check-bench-same-bad BP_JOBS="${CI_CORES:-8}"
-step bench-checks-bad make check-bench-checks-bad BP_JOBS="${CI_CORES:-8}"
-
-# The proof of the crossbar's decode, and its failure on the mutant that
-# survived the grade's bench runs
-step xbar-proof make check-xbar-proof
-step xbar-proof-bad make check-xbar-proof-bad
-
-# The proof of the command tables' access check, which answers the mutant
-# that survived a review draw of the sign-off's mutants, and its failure on
-# that mutant and two other faults
-step table-proof make check-table-proof
-step table-proof-bad make check-table-proof-bad
-
-# The unit benches of the control port: its flags and ctl_irq, and release
-# 1.1's one-step exit from test mode, which answer mutants that survived
-# review draws, and their failures on those mutants
-step ctl-flags make check-ctl-flags
-step ctl-flags-bad make check-ctl-flags-bad
-step ctl-exit make check-ctl-exit
-step ctl-exit-bad make check-ctl-exit-bad
 
 # Flow through placement, failing on unconstrained endpoints, names that match nothing,
 # illegal macros and unconnected supplies
@@ -125,6 +98,36 @@ step flow-2.0 make ci-flow GRADE=1200
 step equivalence-2.0 make ci-equiv GRADE=1200
 step_background early-2.0 signoff_run build/signoff/ci_early_1200 -j "${CI_EARLY_CORES:-4}" signoff/opn_1200.toml \
     --early build/grade_1200/flow/3_place.def
+
+# The bench across core periods: the test_mode run of release 1.1 in three
+# seeds from 0.70 to 1.10 ns and at 0.833 ns, the released bench failing at
+# 0.833 ns, the same verdicts and FIGURE lines as the released bench at 1.0 ns
+# with its bad input, and the bench's own reset timing checks failing on a
+# bench that breaks them; these and the proofs and unit benches below run
+# beside the early sign-offs
+step bench-periods make check-bench-periods BP_JOBS="${CI_CORES:-8}"
+step bench-periods-bad make check-bench-periods-bad BP_JOBS="${CI_CORES:-8}"
+step bench-same-bad make check-bench-same-bad BP_JOBS="${CI_CORES:-8}"
+step bench-checks-bad make check-bench-checks-bad BP_JOBS="${CI_CORES:-8}"
+
+# The proof of the crossbar's decode, and its failure on the mutant that
+# survived the grade's bench runs
+step xbar-proof make check-xbar-proof
+step xbar-proof-bad make check-xbar-proof-bad
+
+# The proof of the command tables' access check, which answers the mutants
+# that survived review draws of the sign-off's mutants there, and its
+# failure on those mutants and two other faults
+step table-proof make check-table-proof
+step table-proof-bad make check-table-proof-bad
+
+# The unit benches of the control port: its flags and ctl_irq, and release
+# 1.1's one-step exit from test mode, which answer mutants that survived
+# review draws, and their failures on those mutants
+step ctl-flags make check-ctl-flags
+step ctl-flags-bad make check-ctl-flags-bad
+step ctl-exit make check-ctl-exit
+step ctl-exit-bad make check-ctl-exit-bad
 
 # Floorplan, scan and threshold-voltage targets
 step floorplan make check-floorplan

@@ -174,9 +174,9 @@ step bench-checks-bad make check-bench-checks-bad BP_JOBS="$cores"
 step xbar-proof make check-xbar-proof
 step xbar-proof-bad make check-xbar-proof-bad
 
-# The proof of the command tables' access check, which answers the mutant
-# that survived a review draw of the sign-off's mutants, and its failure on
-# that mutant and two other faults
+# The proof of the command tables' access check, which answers the mutants
+# that survived review draws of the sign-off's mutants there, and its
+# failure on those mutants and two other faults
 step table-proof make check-table-proof
 step table-proof-bad make check-table-proof-bad
 
