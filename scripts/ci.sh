@@ -121,6 +121,12 @@ step xbar-proof-bad make check-xbar-proof-bad
 step table-proof make check-table-proof
 step table-proof-bad make check-table-proof-bad
 
+# The proof that the control port's survivor of a review draw (acc_upper
+# loading without an issue) is equivalent where the tables read acc_upper,
+# and its failures on a changed copy and with the control reset left free
+step access-proof make check-access-proof
+step access-proof-bad make check-access-proof-bad
+
 # The unit benches of the control port: its flags and ctl_irq, and release
 # 1.1's one-step exit from test mode, which answer mutants that survived
 # review draws, and their failures on those mutants

@@ -199,3 +199,86 @@ check-table-proof-bad:
 			|| { echo "check-table-proof-bad: the seed-2 copy did not pass on table 3, where it changes nothing"; failed=1; }; \
 		[ $$failed -eq 0 ] || { echo "check-table-proof-bad: FAIL"; exit 1; }
 	@echo "check-table-proof-bad: the proof fails on each of the nine faults, as it must, and the seed-2 copy passes on table 3"
+
+# Proofs on the control port's table access bus (tests/formal/access_props.sv),
+# with both clocks and every other input free, in functional mode, from any
+# start state after one control reset, on the port of releases 1.0 and 1.1:
+# - upper_equal: the survivor of the review draw of seed 7 ('issue'
+#   inverted as the condition of acc_upper's update) is equivalent where the
+#   tables read acc_upper, since the port's acc_upper equals the mutant's
+#   register, modelled beside it, in every cycle with acc_valid;
+# - table_number: in such a cycle acc_table never names a table above the
+#   last, so the survivor of seed 4 in table 7's select (bit 3 of acc_table
+#   stuck at 0) never meets the number that it mistakes for 7.
+# The control reset pin stays high after the first reset, since the
+# interface leaves open what a control reset does to a request in flight.
+# The bad runs must fail on the property named: a copy of each release whose
+# acc_upper takes request_wdata[2:1] (upper_equal), a copy whose decode lets
+# table number 9 through (table_number), and the proof with the control
+# reset pin free after the first reset (either), which shows where the
+# seed-7 mutant differs.
+ACCESS_FILES := opn_pkg.sv opn_sync.sv opn_reset_sync.sv opn_clock_gate.sv opn_ctl.sv
+ACCESS_ECO_RTL := build/eco/scan_exit/src/rtl
+ACCESS_UPPER_BREAK := s/acc_upper <= request_wdata\[1:0\];/acc_upper <= request_wdata[2:1];/
+ACCESS_DECODE_BREAK := s/(ctl_wdata\[27:24\] < 4'(TABLES))/(ctl_wdata[27:24] <= 4'(TABLES))/
+
+.PHONY: check-access-proof check-access-proof-bad
+
+# $(1) folder, $(2) RTL folder
+define access_prepare
+	@rm -rf $(FORMAL_DIR)/$(1) && mkdir -p $(FORMAL_DIR)/$(1)
+	@cp tests/formal/access_props.sv tests/formal/access_props.sby $(addprefix $(2)/,$(ACCESS_FILES)) $(FORMAL_DIR)/$(1)/
+endef
+
+# $(1) folder, $(2) task; keeps PASS, FAIL or NONE in $(1)/$(2).status and
+# the names of the failed properties in $(1)/$(2).failed
+define access_run
+	@cd $(FORMAL_DIR)/$(1) && timeout 600 sby -f access_props.sby $(2) > sby_$(2).log 2>&1; \
+		status=$$(sed -n 's/.*DONE (\([A-Z]*\), rc=.*/\1/p' sby_$(2).log | tail -1); \
+		echo "$${status:-NONE}" > $(2).status; \
+		sed -n 's/.*Assert failed in access_props: \([a-z_]*\).*/\1/p' sby_$(2).log | sort -u > $(2).failed; \
+		echo "$(FORMAL_DIR)/$(1) $(2): $${status:-no verdict} $$(cat $(2).failed | tr '\n' ' ')"
+endef
+
+# $(1) folder, $(2) RTL folder, $(3) sed expression, $(4) text that the
+# changed copy must hold
+define access_break
+	$(call access_prepare,$(1),$(2))
+	@sed -i "$(3)" $(FORMAL_DIR)/$(1)/opn_ctl.sv
+	@grep -qF "$(4)" $(FORMAL_DIR)/$(1)/opn_ctl.sv \
+		|| { echo "check-access-proof-bad: FAIL, the copy in $(1) was not changed"; exit 1; }
+endef
+
+check-access-proof:
+	@$(MAKE) --no-print-directory build/eco/scan_exit/src/patched ECO=scan_exit > /dev/null
+	$(call access_prepare,access_1_0,rtl)
+	$(call access_prepare,access_1_1,$(ACCESS_ECO_RTL))
+	$(call access_run,access_1_0,prove)
+	$(call access_run,access_1_1,prove_eco)
+	@test "$$(cat $(FORMAL_DIR)/access_1_0/prove.status)" = PASS \
+		&& test "$$(cat $(FORMAL_DIR)/access_1_1/prove_eco.status)" = PASS \
+		|| { echo "check-access-proof: FAIL"; exit 1; }
+	@echo "check-access-proof: PASS, on releases 1.0 and 1.1, in every cycle with acc_valid, acc_upper equals the seed-7 mutant's register and acc_table names a table"
+
+check-access-proof-bad:
+	@$(MAKE) --no-print-directory build/eco/scan_exit/src/patched ECO=scan_exit > /dev/null
+	$(call access_break,access_upper_1_0,rtl,$(ACCESS_UPPER_BREAK),acc_upper <= request_wdata[2:1];)
+	$(call access_break,access_upper_1_1,$(ACCESS_ECO_RTL),$(ACCESS_UPPER_BREAK),acc_upper <= request_wdata[2:1];)
+	$(call access_break,access_decode,rtl,$(ACCESS_DECODE_BREAK),(ctl_wdata[27:24] <= 4'(TABLES)))
+	$(call access_prepare,access_reset,rtl)
+	$(call access_run,access_upper_1_0,prove)
+	$(call access_run,access_upper_1_1,prove_eco)
+	$(call access_run,access_decode,prove)
+	$(call access_run,access_reset,reset_again)
+	@failed=0; \
+		for run in access_upper_1_0/prove access_upper_1_1/prove_eco; do \
+			{ test "$$(cat $(FORMAL_DIR)/$$run.status)" = FAIL && grep -qx upper_equal $(FORMAL_DIR)/$$run.failed; } \
+			|| { echo "check-access-proof-bad: $$run did not fail on upper_equal"; failed=1; }; done; \
+		{ test "$$(cat $(FORMAL_DIR)/access_decode/prove.status)" = FAIL \
+			&& grep -qx table_number $(FORMAL_DIR)/access_decode/prove.failed; } \
+			|| { echo "check-access-proof-bad: access_decode/prove did not fail on table_number"; failed=1; }; \
+		{ test "$$(cat $(FORMAL_DIR)/access_reset/reset_again.status)" = FAIL \
+			&& test -s $(FORMAL_DIR)/access_reset/reset_again.failed; } \
+			|| { echo "check-access-proof-bad: the proof did not fail with the control reset pin free"; failed=1; }; \
+		[ $$failed -eq 0 ] || { echo "check-access-proof-bad: FAIL"; exit 1; }
+	@echo "check-access-proof-bad: the proof fails on acc_upper taking request_wdata[2:1] in releases 1.0 and 1.1 (upper_equal), on a decode that lets table 9 through (table_number), and with the control reset pin free, as it must"
