@@ -675,7 +675,8 @@ Finding 44 came from the grade's mutants at 833 ps with the fixed bench.
        ``acc_table`` stuck at 0 in table 7's select. The bench checks
        refusals only on the tables and banks that its random runs draw. The
        last needs a table number above 8 on the access bus, which the
-       control port's decode is meant never to issue (not proven). The
+       control port's decode is meant never to issue (proven since, with
+       the control reset held after its first reset, finding 50). The
        grade's draws also left three survivors in the reset synchronizers'
        hold logic (seeds 4, 5 and 6).
      - minor
@@ -726,11 +727,26 @@ Finding 44 came from the grade's mutants at 833 ps with the fixed bench.
      - The review draw of seed 7 (releases 1.0 and 2.0) left ``issue``
        inverted as the condition of ``acc_upper``'s update surviving.
      - minor
-     - Judged equivalent by reasoning, not proven and not tested:
-       ``request_wdata`` holds the request in flight from its capture, at
-       least three ``clk`` edges before its issue, to its acknowledge, so
-       the mutant's ``acc_upper`` holds the same bits at the one edge at
-       which a table reads them; only a control reset that drops the
-       request can differ, and the interface leaves that load's effect
-       open (``runs/mutant_review.rst``).
-     - Listed survivor; no own check
+     - No design or bench change. ``make check-access-proof`` proves it
+       equivalent where it can be seen: with both clocks and every other
+       input free, from any start state after one control reset, in
+       functional mode, the port's ``acc_upper`` equals the mutant's
+       register (modelled beside it from ``issue`` and ``request_wdata``)
+       in every cycle with ``acc_valid``, the only cycles in which a table
+       takes ``acc_wdata``; on releases 1.0 and 1.1. The proof holds the
+       control reset pin high after that first reset. With the pin free it
+       fails: a control reset drops the request in flight on the
+       ``ctl_clk`` side, a new request is captured, and the ``clk`` side,
+       whose reset lags, issues the old operation with the new word. There
+       the mutant differs, and the interface leaves that load's effect
+       open, so the survivor stays equivalent only under that assumption
+       (``runs/mutant_review.rst``).
+     - ``make check-access-proof`` (releases 1.0 and 1.1, about 3 s each);
+       ``make check-access-proof-bad`` fails on a copy of each release whose
+       ``acc_upper`` takes ``request_wdata[2:1]``, and with the control
+       reset pin free. The same proof shows that ``acc_table`` never names
+       a table above 8 in a cycle with ``acc_valid`` (property
+       ``table_number``), so the seed-4 survivor in table 7's select
+       (finding 47) is equivalent at the top level under the same
+       assumption; the bad run of a decode that lets table 9 through fails
+       there

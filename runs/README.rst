@@ -261,5 +261,6 @@ something has its own record beside this table.
      -
      - 27 to 30 of 30 and 18 to 20 of 20 in each draw; fourteen distinct
        survivors, thirteen now failing an own proof or unit bench, one
-       judged equivalent
+       proven equivalent where the tables read it, with the control reset
+       held after its first reset
      - ``mutant_review.rst``

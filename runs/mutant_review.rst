@@ -93,7 +93,8 @@ did not meet a shifted 1 in ``ctl_ack`` in the sub-cycle window that the
 port's ``quiet`` term masks; and the synchronizers' hold logic is reached
 only at the phases its runs draw. The survivor of table 7's select needs a
 table number above 8 on the access bus, which the control port's decode is
-meant never to issue (not proven here); the mutant is then equivalent at
+meant never to issue (proven by ``make check-access-proof`` below, with
+the control reset held after its first reset); the mutant is then equivalent at
 the top level, but not in the table.
 
 What answers them (no change to the design or the bench):
@@ -120,16 +121,22 @@ What answers them (no change to the design or the bench):
 - The grade's three survivors in the reset synchronizers' hold logic (seeds
   4, 5 and 6) fail the existing reset-continuity proof; ``make
   check-held-proof-bad`` now runs each as a bad copy.
-- Not answered: ``issue`` inverted as the condition of ``acc_upper``'s
-  update (seed 7, both releases). By reasoning it is equivalent: the
-  register then loads ``request_wdata[1:0]`` at every edge without an
-  issue, and ``request_wdata`` stays that of the request in flight from
-  its capture, at least three ``clk`` edges before the issue, until its
-  acknowledge, so ``acc_upper`` holds the same bits at the edge after the
-  issue, the only one at which a table reads them. Only a control reset
-  that drops the request in flight can change ``request_wdata`` before the
-  issue, and the interface leaves such a load's effect open. This is not
-  proven (finding 50).
+- ``make check-access-proof`` (``tests/formal/access_props.sv``): the
+  survivor of seed 7, ``issue`` inverted as the condition of
+  ``acc_upper``'s update (both releases), is proven equivalent where the
+  tables can see it: the port's ``acc_upper`` equals the mutant's register
+  in every cycle with ``acc_valid``, with both clocks free, on the port of
+  releases 1.0 and 1.1, under one assumption: the control reset pin stays
+  high after the first reset. With the pin free the proof fails on a
+  control reset that drops a request in flight (the ``clk`` side issues
+  the old operation with the next request's word), the case whose load
+  the interface leaves open. ``make check-access-proof-bad`` fails on a
+  copy of each release whose ``acc_upper`` takes ``request_wdata[2:1]``,
+  and with the pin free (finding 50). The same proof shows that
+  ``acc_table`` names no table above 8 in a cycle with ``acc_valid``
+  (property ``table_number``), which makes the seed-4 survivor in table
+  7's select equivalent at the top level under the same assumption; a
+  copy whose decode lets table 9 through fails it.
 
 The sign-off's own draw (without ``--seed``) is unchanged by this: its
 figures stay those of ``runs/signoff.csv``. Other draws may find more
