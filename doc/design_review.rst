@@ -662,7 +662,9 @@ Finding 44 came from the grade's mutants at 833 ps with the fixed bench.
        file is the bench of commit e32dc13 byte for byte. Every sign-off
        run in CI holds the lock again. ``make signoff`` and ``make
        release`` do not use the stand-in, and their verdicts stay FAIL on
-       the lock until it is renewed.
+       the lock until it is renewed. Tried again on 2026-12-21 with the
+       command's version 1.6d, a plain and a ``tool:`` row of ``opn``:
+       both refused.
      - ``make check-lock-standin-bad``: the stand-in passes the real early
        report and fails ten bad inputs
    * - 47

@@ -144,7 +144,8 @@ check (the early runs always do), and until then each fails on that file
 alone. That failure is open for a cause in the command (`tool:`): the
 locked list of open items allows any item while the grade closes, but the
 sign-off refuses every row on the lock, `tool:` rows included, so it cannot
-be listed. The smallest own check stands in for that one item in CI:
+be listed (tried again with the command's version 1.6d on 2026-12-21, as a
+plain and as a `tool:` row of `opn`: both refused). The smallest own check stands in for that one item in CI:
 `scripts/lock_standin.py` reads the run's `report.json` and passes only if
 every other check passed, the lock failed on its `files` item alone, that
 item names `tb/opn_tb.sv` and no other file, and that file is the bench of
