@@ -49,6 +49,12 @@ HELD_REVIEW_MUTANT_AFTER := s/after <= held \& ~test_mode;/after <= held \& ~1'b
 # in the clearing term
 HELD_REVIEW_MUTANT_TERM := s/~(after \& stage2_n \& rst_n_in)/~(~(after \& stage2_n) \& rst_n_in)/
 
+# The sixth and seventh are the grade's survivors of the review draws of
+# seeds 8 and 9: the clearing term 'after & stage2_n & rst_n_in' stuck at 0,
+# and stage2_n stuck at 0 in it, so that the hold ends only on a reset
+HELD_REVIEW_MUTANT_CLEAR := s/~(after \& stage2_n \& rst_n_in)/~(1'b0)/
+HELD_REVIEW_MUTANT_STAGE := s/~(after \& stage2_n \& rst_n_in)/~(after \& 1'b0 \& rst_n_in)/
+
 check-held-proof-bad:
 	@$(MAKE) --no-print-directory build/eco/$(HELD_ECO)/src/patched ECO=$(HELD_ECO) > /dev/null
 	$(call held_prepare,held_bad)
@@ -86,7 +92,21 @@ check-held-proof-bad:
 	$(call held_run,held_review_term)
 	@grep -q "DONE (FAIL" $(FORMAL_DIR)/held_review_term/sby.log \
 		|| { echo "check-held-proof-bad: FAIL, the proof did not fail on 'after & stage2_n' inverted"; exit 1; }
-	@echo "check-held-proof-bad: the proof fails on a hold that ends only on a reset, on one that ends at the first edge, and on the three review-draw mutants (stage2_n inverted, test_mode stuck at 1 in after, 'after & stage2_n' inverted), as it must"
+	$(call held_prepare,held_review_clear)
+	@sed -i "$(HELD_REVIEW_MUTANT_CLEAR)" $(FORMAL_DIR)/held_review_clear/opn_reset_sync.sv
+	@grep -q "held <= test_mode | (held & stage1_n & ~(1'b0));" $(FORMAL_DIR)/held_review_clear/opn_reset_sync.sv \
+		|| { echo "check-held-proof-bad: FAIL, the seed-8 mutant copy was not changed"; exit 1; }
+	$(call held_run,held_review_clear)
+	@grep -q "DONE (FAIL" $(FORMAL_DIR)/held_review_clear/sby.log \
+		|| { echo "check-held-proof-bad: FAIL, the proof did not fail on the clearing term stuck at 0"; exit 1; }
+	$(call held_prepare,held_review_stage)
+	@sed -i "$(HELD_REVIEW_MUTANT_STAGE)" $(FORMAL_DIR)/held_review_stage/opn_reset_sync.sv
+	@grep -q "~(after & 1'b0 & rst_n_in)" $(FORMAL_DIR)/held_review_stage/opn_reset_sync.sv \
+		|| { echo "check-held-proof-bad: FAIL, the seed-9 mutant copy was not changed"; exit 1; }
+	$(call held_run,held_review_stage)
+	@grep -q "DONE (FAIL" $(FORMAL_DIR)/held_review_stage/sby.log \
+		|| { echo "check-held-proof-bad: FAIL, the proof did not fail on stage2_n stuck at 0 in the clearing term"; exit 1; }
+	@echo "check-held-proof-bad: the proof fails on a hold that ends only on a reset, on one that ends at the first edge, and on the five review-draw mutants (stage2_n inverted, test_mode stuck at 1 in after, 'after & stage2_n' inverted, the clearing term stuck at 0, stage2_n stuck at 0 in it), as it must"
 
 # Proof of the crossbar's source decode: every lane's valid bit follows the
 # source that its code names, and no source for a reserved code. The bad run
@@ -139,13 +159,16 @@ check-xbar-proof-bad:
 # seed 4: table 7 selected with bit 3 of acc_table stuck at 0, and table 4's
 # armed-bank compare inverted; seed 6: acc_bank stuck at 1 in table 1's
 # armed-bank compare, '!refused' stuck at 1 in table 7's access; seed 7:
-# table 8's armed-bank compare stuck at 1), and two more faults (refused loads writing
+# table 8's armed-bank compare stuck at 1; seed 8: '!refused' stuck at 1 in
+# table 6's access, armed_bank stuck at 0 in table 1's armed-bank compare;
+# seed 9: that compare stuck at 0 on table 1), and two more faults (refused loads writing
 # on every table; the armed-bank refusal dropped on table 2). The seed-2
 # copy must still pass on table 3, which it leaves unchanged.
 TABLE_FILES := rtl/opn_pkg.sv rtl/opn_clock_gate.sv rtl/opn_sram.sv rtl/opn_cmd_table.sv
 TABLE_IDS := 0 1 2 3 4 5 6 7 8
 TABLE_MUTANTS := survivor_s2:2 bank_inverted_s3:3 table_bit3_s4:7 compare_inverted_s4:4 \
-	bank_stuck_s6:1 refused_stuck_s6:7 compare_stuck_s7:8 refused_load_writes:2 armed_refusal:2
+	bank_stuck_s6:1 refused_stuck_s6:7 compare_stuck_s7:8 refused_stuck_s8:6 armed_bank_stuck_s8:1 \
+	compare_stuck0_s9:1 refused_load_writes:2 armed_refusal:2
 TABLE_MUTANT_survivor_s2 := s/assign access\[bank\] = selected \&\& !refused \&\& acc_bank == 1'(bank);/assign access[bank] = selected \&\& (TABLE_ID == 2 || !refused) \&\& acc_bank == 1'(bank);/
 TABLE_MUTANT_bank_inverted_s3 := s/|| (acc_write \&\& armed \&\& acc_bank == armed_bank);/|| (acc_write \&\& armed \&\& ((TABLE_ID == 3 ? ~acc_bank : acc_bank) == armed_bank));/
 TABLE_MUTANT_table_bit3_s4 := s/assign selected = acc_valid \&\& acc_table == 4'(TABLE_ID);/assign selected = acc_valid \&\& (TABLE_ID == 7 ? (acc_table \& 4'b0111) : acc_table) == 4'(TABLE_ID);/
@@ -153,6 +176,9 @@ TABLE_MUTANT_compare_inverted_s4 := s/|| (acc_write \&\& armed \&\& acc_bank == 
 TABLE_MUTANT_bank_stuck_s6 := s/|| (acc_write \&\& armed \&\& acc_bank == armed_bank);/|| (acc_write \&\& armed \&\& ((TABLE_ID == 1 ? 1'b1 : acc_bank) == armed_bank));/
 TABLE_MUTANT_refused_stuck_s6 := s/assign access\[bank\] = selected \&\& !refused \&\& acc_bank == 1'(bank);/assign access[bank] = selected \&\& (TABLE_ID == 7 || !refused) \&\& acc_bank == 1'(bank);/
 TABLE_MUTANT_compare_stuck_s7 := s/|| (acc_write \&\& armed \&\& acc_bank == armed_bank);/|| (acc_write \&\& armed \&\& (TABLE_ID == 8 || acc_bank == armed_bank));/
+TABLE_MUTANT_refused_stuck_s8 := s/assign access\[bank\] = selected \&\& !refused \&\& acc_bank == 1'(bank);/assign access[bank] = selected \&\& (TABLE_ID == 6 || !refused) \&\& acc_bank == 1'(bank);/
+TABLE_MUTANT_armed_bank_stuck_s8 := s/|| (acc_write \&\& armed \&\& acc_bank == armed_bank);/|| (acc_write \&\& armed \&\& acc_bank == (TABLE_ID == 1 ? 1'b0 : armed_bank));/
+TABLE_MUTANT_compare_stuck0_s9 := s/|| (acc_write \&\& armed \&\& acc_bank == armed_bank);/|| (acc_write \&\& armed \&\& TABLE_ID != 1 \&\& acc_bank == armed_bank);/
 TABLE_MUTANT_refused_load_writes := s/assign bank_we\[bank\] = access\[bank\] \& acc_write;/assign bank_we[bank] = (selected \&\& acc_bank == 1'(bank)) \& acc_write;/
 TABLE_MUTANT_armed_refusal := s/|| (acc_write \&\& armed \&\& acc_bank == armed_bank);/|| (acc_write \&\& armed \&\& acc_bank == armed_bank \&\& TABLE_ID != 2);/
 
@@ -184,6 +210,9 @@ check-table-proof-bad:
 	@sed -i "$(TABLE_MUTANT_bank_stuck_s6)" $(FORMAL_DIR)/table_bank_stuck_s6/opn_cmd_table.sv
 	@sed -i "$(TABLE_MUTANT_refused_stuck_s6)" $(FORMAL_DIR)/table_refused_stuck_s6/opn_cmd_table.sv
 	@sed -i "$(TABLE_MUTANT_compare_stuck_s7)" $(FORMAL_DIR)/table_compare_stuck_s7/opn_cmd_table.sv
+	@sed -i "$(TABLE_MUTANT_refused_stuck_s8)" $(FORMAL_DIR)/table_refused_stuck_s8/opn_cmd_table.sv
+	@sed -i "$(TABLE_MUTANT_armed_bank_stuck_s8)" $(FORMAL_DIR)/table_armed_bank_stuck_s8/opn_cmd_table.sv
+	@sed -i "$(TABLE_MUTANT_compare_stuck0_s9)" $(FORMAL_DIR)/table_compare_stuck0_s9/opn_cmd_table.sv
 	@sed -i "$(TABLE_MUTANT_refused_load_writes)" $(FORMAL_DIR)/table_refused_load_writes/opn_cmd_table.sv
 	@sed -i "$(TABLE_MUTANT_armed_refusal)" $(FORMAL_DIR)/table_armed_refusal/opn_cmd_table.sv
 	@for pair in $(TABLE_MUTANTS); do mutant=$${pair%%:*}; \
@@ -198,7 +227,7 @@ check-table-proof-bad:
 		[ "$$(cat $(FORMAL_DIR)/table_survivor_s2/t3.status)" = PASS ] \
 			|| { echo "check-table-proof-bad: the seed-2 copy did not pass on table 3, where it changes nothing"; failed=1; }; \
 		[ $$failed -eq 0 ] || { echo "check-table-proof-bad: FAIL"; exit 1; }
-	@echo "check-table-proof-bad: the proof fails on each of the nine faults, as it must, and the seed-2 copy passes on table 3"
+	@echo "check-table-proof-bad: the proof fails on each of the twelve faults, as it must, and the seed-2 copy passes on table 3"
 
 # Proofs on the control port's table access bus (tests/formal/access_props.sv),
 # with both clocks and every other input free, in functional mode, from any
@@ -282,3 +311,92 @@ check-access-proof-bad:
 			|| { echo "check-access-proof-bad: the proof did not fail with the control reset pin free"; failed=1; }; \
 		[ $$failed -eq 0 ] || { echo "check-access-proof-bad: FAIL"; exit 1; }
 	@echo "check-access-proof-bad: the proof fails on acc_upper taking request_wdata[2:1] in releases 1.0 and 1.1 (upper_equal), on a decode that lets table 9 through (table_number), and with the control reset pin free, as it must"
+
+# Proof of the operand register files' write ports
+# (tests/formal/regfile_props.sv): a write port whose lane code is reserved
+# or "none" writes no entry, and one whose code names a source writes the
+# entry of its address unless an operand takes that lane directly; from any
+# start state after the first core reset, every input free. The bad runs:
+# the survivor of the review draw of seed 8 (bit 0 of the constant 18
+# inverted in lane 0's compare, so that code 18 writes) must fail
+# reserved_writes_nothing, and a copy that writes the neighbouring entry
+# must fail named_writes_its_entry.
+REGFILE_FILES := rtl/opn_pkg.sv rtl/opn_clock_gate.sv rtl/opn_regfile.sv
+REGFILE_MUTANT := s/assign lane_named\[0\] = cmd\[4:0\] < 5'(SOURCES);/assign lane_named[0] = cmd[4:0] < 5'(SOURCES ^ 1);/
+REGFILE_BREAK := s/(wr_addr_q\[port\] == 3'(entry))/(wr_addr_q[port] == 3'(entry ^ 1))/
+
+.PHONY: check-regfile-proof check-regfile-proof-bad
+
+# $(1) folder, $(2) name of the bench's top-level module, $(3) files; then
+# run $(1) with the proof file $(2).sby, keeping the verdict in
+# $(1)/status and the names of the failed properties in $(1)/failed
+define proof_prepare
+	@rm -rf $(FORMAL_DIR)/$(1) && mkdir -p $(FORMAL_DIR)/$(1)
+	@cp tests/formal/$(2).sv tests/formal/$(2).sby $(3) $(FORMAL_DIR)/$(1)/
+endef
+
+define proof_run
+	@cd $(FORMAL_DIR)/$(1) && timeout 600 sby -f $(2).sby > sby.log 2>&1; \
+		status=$$(sed -n 's/.*DONE (\([A-Z]*\), rc=.*/\1/p' sby.log | tail -1); \
+		echo "$${status:-NONE}" > status; \
+		sed -n 's/.*Assert failed in [a-z_]*: \([][a-z_0-9.]*\).*/\1/p' sby.log | sort -u > failed; \
+		echo "$(FORMAL_DIR)/$(1): $${status:-no verdict} $$(cat failed | tr '\n' ' ')"
+endef
+
+check-regfile-proof:
+	$(call proof_prepare,regfile,regfile_props,$(REGFILE_FILES))
+	$(call proof_run,regfile,regfile_props)
+	@test "$$(cat $(FORMAL_DIR)/regfile/status)" = PASS || { echo "check-regfile-proof: FAIL"; exit 1; }
+	@echo "check-regfile-proof: PASS, a reserved lane code writes no entry and a named one writes its entry"
+
+check-regfile-proof-bad:
+	$(call proof_prepare,regfile_mutant,regfile_props,$(REGFILE_FILES))
+	@sed -i "$(REGFILE_MUTANT)" $(FORMAL_DIR)/regfile_mutant/opn_regfile.sv
+	@grep -qF "5'(SOURCES ^ 1)" $(FORMAL_DIR)/regfile_mutant/opn_regfile.sv \
+		|| { echo "check-regfile-proof-bad: FAIL, the mutant copy was not changed"; exit 1; }
+	$(call proof_prepare,regfile_address,regfile_props,$(REGFILE_FILES))
+	@sed -i "$(REGFILE_BREAK)" $(FORMAL_DIR)/regfile_address/opn_regfile.sv
+	@grep -qF "3'(entry ^ 1)" $(FORMAL_DIR)/regfile_address/opn_regfile.sv \
+		|| { echo "check-regfile-proof-bad: FAIL, the address copy was not changed"; exit 1; }
+	$(call proof_run,regfile_mutant,regfile_props)
+	$(call proof_run,regfile_address,regfile_props)
+	@{ test "$$(cat $(FORMAL_DIR)/regfile_mutant/status)" = FAIL \
+		&& grep -q "reserved_writes_nothing" $(FORMAL_DIR)/regfile_mutant/failed; } \
+		|| { echo "check-regfile-proof-bad: FAIL, the proof did not fail on code 18 writing"; exit 1; }
+	@{ test "$$(cat $(FORMAL_DIR)/regfile_address/status)" = FAIL \
+		&& grep -q "named_writes_its_entry" $(FORMAL_DIR)/regfile_address/failed; } \
+		|| { echo "check-regfile-proof-bad: FAIL, the proof did not fail on the neighbouring entry written"; exit 1; }
+	@echo "check-regfile-proof-bad: the proof fails on the seed-8 survivor (code 18 writes) and on a write to the neighbouring entry, as it must"
+
+# Proof, on the whole block of release 1.0 and of release 1.1, that
+# test_mode = 1 holds the chip enable of each of the eighteen SRAMs low,
+# whatever every other input and register holds
+# (tests/formal/sram_hold_props.sv, bound into the top). The bad run is the
+# survivor of the review draws of seed 9: table 7's bank 0 held by the core
+# reset alone, test_mode stuck at 0 in its hold term; it must fail.
+SRAM_HOLD_FILES = $(addprefix $(1)/,opn_pkg.sv opn_sync.sv opn_reset_sync.sv opn_clock_gate.sv opn_sram.sv \
+	opn_cmd_table.sv opn_ctl.sv opn_regfile.sv opn_result_in.sv opn_ring_station.sv opn_xbar.sv opn.sv)
+SRAM_HOLD_MUTANT := s/      .hold    (hold),/      .hold    (TABLE_ID == 7 \&\& bank == 0 ? core_rst : hold),/
+
+.PHONY: check-sram-hold-proof check-sram-hold-proof-bad
+
+check-sram-hold-proof:
+	@$(MAKE) --no-print-directory build/eco/scan_exit/src/patched ECO=scan_exit > /dev/null
+	$(call proof_prepare,sram_hold_1_0,sram_hold_props,$(call SRAM_HOLD_FILES,rtl))
+	$(call proof_prepare,sram_hold_1_1,sram_hold_props,$(call SRAM_HOLD_FILES,build/eco/scan_exit/src/rtl))
+	$(call proof_run,sram_hold_1_0,sram_hold_props)
+	$(call proof_run,sram_hold_1_1,sram_hold_props)
+	@test "$$(cat $(FORMAL_DIR)/sram_hold_1_0/status)" = PASS && test "$$(cat $(FORMAL_DIR)/sram_hold_1_1/status)" = PASS \
+		|| { echo "check-sram-hold-proof: FAIL"; exit 1; }
+	@echo "check-sram-hold-proof: PASS, test_mode holds all eighteen SRAMs on releases 1.0 and 1.1"
+
+check-sram-hold-proof-bad:
+	$(call proof_prepare,sram_hold_mutant,sram_hold_props,$(call SRAM_HOLD_FILES,rtl))
+	@sed -i "$(SRAM_HOLD_MUTANT)" $(FORMAL_DIR)/sram_hold_mutant/opn_cmd_table.sv
+	@grep -qF "TABLE_ID == 7 && bank == 0 ? core_rst : hold" $(FORMAL_DIR)/sram_hold_mutant/opn_cmd_table.sv \
+		|| { echo "check-sram-hold-proof-bad: FAIL, the mutant copy was not changed"; exit 1; }
+	$(call proof_run,sram_hold_mutant,sram_hold_props)
+	@{ test "$$(cat $(FORMAL_DIR)/sram_hold_mutant/status)" = FAIL \
+		&& grep -q "sram_held" $(FORMAL_DIR)/sram_hold_mutant/failed; } \
+		|| { echo "check-sram-hold-proof-bad: FAIL, the proof did not fail on table 7's bank 0 held by the core reset alone"; exit 1; }
+	@echo "check-sram-hold-proof-bad: the proof fails on the seed-9 survivor, table 7's bank 0 held by the core reset alone, as it must"

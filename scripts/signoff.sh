@@ -186,6 +186,14 @@ step table-proof-bad make check-table-proof-bad
 step access-proof make check-access-proof
 step access-proof-bad make check-access-proof-bad
 
+# The proofs of the register files' write ports and of the SRAM hold in
+# test mode, which answer survivors of review draws, and their failures on
+# those survivors
+step regfile-proof make check-regfile-proof
+step regfile-proof-bad make check-regfile-proof-bad
+step sram-hold-proof make check-sram-hold-proof
+step sram-hold-proof-bad make check-sram-hold-proof-bad
+
 # The unit benches of the control port: its flags and ctl_irq, and release
 # 1.1's one-step exit from test mode, which answer mutants that survived
 # review draws, and their failures on those mutants

@@ -13,8 +13,9 @@ UNIT_CTL_FILES = $(1)/opn_pkg.sv $(1)/opn_sync.sv $(1)/opn_reset_sync.sv $(1)/op
 UNIT_VERILATOR := verilator --binary --timing --top-module ctl_flags_tb -Wno-fatal -Wno-lint -Wno-style -j 4
 # The bad copies cut one flag from its synchronizer's output, as the review
 # draws' survivors do: flag 5 (seed 3: its first stage stuck at 0 in the
-# second stage's logic) and flag 7 (seed 6: the reset condition inverted in
-# its second stage, which then holds 0 outside the reset)
+# second stage's logic), flag 7 (seed 6: the reset condition inverted in
+# its second stage, which then holds 0 outside the reset) and flag 8 (seed
+# 9: its second stage stuck at 0)
 UNIT_FLAG_MUTANT = s/      .d   (flags\[flag\]),/      .d   (flag == $(1) ? 1'b0 : flags[flag]),/
 
 .PHONY: check-ctl-flags check-ctl-flags-bad
@@ -57,7 +58,8 @@ check-ctl-flags:
 check-ctl-flags-bad:
 	$(call unit_bad,5)
 	$(call unit_bad,7)
-	@echo "check-ctl-flags-bad: the bench fails on flags 5 and 7 each cut from its synchronizer, as it must"
+	$(call unit_bad,8)
+	@echo "check-ctl-flags-bad: the bench fails on flags 5, 7 and 8 each cut from its synchronizer, as it must"
 
 # Unit bench of release 1.1's control port in the one-step exit from test
 # mode (tests/unit/ctl_exit_tb.sv): test_mode falls with both reset pins
