@@ -669,7 +669,10 @@ Finding 44 came from the grade's mutants at 833 ps with the fixed bench.
        report and fails ten bad inputs
    * - 47
      - Review draws of the sign-off's mutants (seeds 2 to 7, on releases 1.0
-       and 2.0) left seven survivors in the command tables' access check:
+       and 2.0) left seven survivors in the command tables' access check
+       (seeds 8 and 9 three more: ``!refused`` stuck at 1 in table 6's
+       access, ``armed_bank`` stuck at 0 in table 1's armed-bank compare,
+       and that compare stuck at 0):
        ``!refused`` stuck at 1 in the access of table 2 and of table 7, so
        that a refused access still reaches the SRAM; ``acc_bank`` inverted
        (table 3) or stuck at 1 (table 1) in the armed-bank compare; that
@@ -679,8 +682,8 @@ Finding 44 came from the grade's mutants at 833 ps with the fixed bench.
        last needs a table number above 8 on the access bus, which the
        control port's decode is meant never to issue (proven since, with
        the control reset held after its first reset, finding 50). The
-       grade's draws also left three survivors in the reset synchronizers'
-       hold logic (seeds 4, 5 and 6).
+       grade's draws also left five survivors in the reset synchronizers'
+       hold logic (seeds 4, 5, 6, 8 and 9).
      - minor
      - No design or bench change. ``make check-table-proof`` proves, on
        each of the nine tables and against a reference of the bank state,
@@ -689,10 +692,10 @@ Finding 44 came from the grade's mutants at 833 ps with the fixed bench.
        access writes, or returns the last accepted load of its bank and
        slot (slots 0 to 3, from any start state after the first core reset,
        in functional mode). The schedule's reads are not covered there. The
-       three hold-logic survivors fail the reset-continuity proof.
+       five hold-logic survivors fail the reset-continuity proof.
      - ``make check-table-proof``; ``make check-table-proof-bad`` fails on
-       the seven survivors and two more faults; ``make
-       check-held-proof-bad`` on the three hold-logic survivors
+       the ten survivors and two more faults; ``make
+       check-held-proof-bad`` on the five hold-logic survivors
        (``runs/mutant_review.rst``)
    * - 48
      - Review draws (seeds 3 and 6, releases 1.0 and 2.0) left flags 5 and
@@ -707,7 +710,8 @@ Finding 44 came from the grade's mutants at 833 ps with the fixed bench.
        rises within four ``ctl_clk`` cycles, that ``FLAGS`` reads that flag
        alone, and that ``ctl_irq`` falls after a write of 1 clears it.
      - ``make check-ctl-flags`` (11 of 11 on releases 1.0 and 1.1); ``make
-       check-ctl-flags-bad`` fails on copies with flag 5 or flag 7 cut
+       check-ctl-flags-bad`` fails on copies with flag 5, flag 7 or flag 8
+       cut (flag 8: the survivor of seed 9, its second stage stuck at 0)
    * - 49
      - The grade's review draw of seed 6 left ``~test_mode`` inverted in
        the port's ``quiet`` term surviving: it unmasks ``ctl_ack``,
@@ -752,3 +756,35 @@ Finding 44 came from the grade's mutants at 833 ps with the fixed bench.
        (finding 47) is equivalent at the top level under the same
        assumption; the bad run of a decode that lets table 9 through fails
        there
+   * - 51
+     - The review draw of seed 8 (releases 1.0 and 2.0) left bit 0 of the
+       constant 18 inverted in lane 0's compare of register file 5
+       surviving: the reserved lane code 18 then writes an entry (invalid,
+       from the lane that names no source). The bench draws a reserved code
+       in 12% of its random source codes, code 18 itself in about 1%, and
+       the runs of that draw did not read such an entry back before it was
+       written again on register file 5 (what the survivor shows; not
+       measured further).
+     - minor
+     - No design or bench change. ``make check-regfile-proof`` proves, on
+       the register file alone with every input free, from any state after
+       the first core reset, that a write port whose lane code is reserved
+       or "none" writes no entry and that one whose code names a source
+       writes the entry of its address unless an operand takes that lane
+       directly.
+     - ``make check-regfile-proof``; ``make check-regfile-proof-bad`` fails
+       on the survivor and on a write to the neighbouring entry
+   * - 52
+     - The review draw of seed 9 (releases 1.0 and 2.0) left ``test_mode``
+       stuck at 0 in the hold term of table 7's bank 0 surviving, so that
+       only the core reset holds that SRAM: in test mode with the core
+       reset released at the pin, scan shift could write it. The bench's
+       ``test_mode`` run names no access to that bank in that window.
+     - minor
+     - No design or bench change. ``make check-sram-hold-proof`` proves, on
+       the whole block of release 1.0 and of release 1.1, with a check
+       bound into the top, that ``test_mode`` = 1 holds the chip enable of
+       each of the eighteen SRAMs low whatever every other input and
+       register holds.
+     - ``make check-sram-hold-proof`` (about 11 s a release); ``make
+       check-sram-hold-proof-bad`` fails on the survivor
