@@ -104,10 +104,9 @@ the coverage, mutant and gate-level items that rest on it
 (`runs/release_2_0.rst`). 59 of its 60 steps passed, every own check of
 the three releases among them; the one failure is the grade's sign-off.
 That release run used the released bench; no `make release` has run since
-the bench fix. A CI run (`.ci/run`) in a clean clone of commit 2f7024a,
-the last commit that changed code, with an empty HOME and no other run on
-the machine, passed 41 of 41 steps in 21 minutes 38 seconds, above the
-20-minute aim; every sign-off run in it failed on the lock alone, for which
+the bench fix. A CI run (`.ci/run`) in a clean clone of commit 76d00ed,
+with an empty HOME and no other run on the machine, passed 45 of 45 steps
+in 20 minutes 48 seconds, just above the 20-minute aim; every sign-off run in it failed on the lock alone, for which
 `scripts/lock_standin.py` stood in (below).
 
 **Release 2.0, not signed off.** The grade meets every timing, layout,
