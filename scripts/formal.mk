@@ -55,6 +55,9 @@ HELD_REVIEW_MUTANT_TERM := s/~(after \& stage2_n \& rst_n_in)/~(~(after \& stage
 HELD_REVIEW_MUTANT_CLEAR := s/~(after \& stage2_n \& rst_n_in)/~(1'b0)/
 HELD_REVIEW_MUTANT_STAGE := s/~(after \& stage2_n \& rst_n_in)/~(after \& 1'b0 \& rst_n_in)/
 
+# The eighth is the grade's survivor of seed 10: the clearing term inverted
+HELD_REVIEW_MUTANT_INVERTED := s/~(after \& stage2_n \& rst_n_in)/~(~(after \& stage2_n \& rst_n_in))/
+
 check-held-proof-bad:
 	@$(MAKE) --no-print-directory build/eco/$(HELD_ECO)/src/patched ECO=$(HELD_ECO) > /dev/null
 	$(call held_prepare,held_bad)
@@ -106,7 +109,14 @@ check-held-proof-bad:
 	$(call held_run,held_review_stage)
 	@grep -q "DONE (FAIL" $(FORMAL_DIR)/held_review_stage/sby.log \
 		|| { echo "check-held-proof-bad: FAIL, the proof did not fail on stage2_n stuck at 0 in the clearing term"; exit 1; }
-	@echo "check-held-proof-bad: the proof fails on a hold that ends only on a reset, on one that ends at the first edge, and on the five review-draw mutants (stage2_n inverted, test_mode stuck at 1 in after, 'after & stage2_n' inverted, the clearing term stuck at 0, stage2_n stuck at 0 in it), as it must"
+	$(call held_prepare,held_review_inverted)
+	@sed -i "$(HELD_REVIEW_MUTANT_INVERTED)" $(FORMAL_DIR)/held_review_inverted/opn_reset_sync.sv
+	@grep -q "~(~(after & stage2_n & rst_n_in))" $(FORMAL_DIR)/held_review_inverted/opn_reset_sync.sv \
+		|| { echo "check-held-proof-bad: FAIL, the seed-10 mutant copy was not changed"; exit 1; }
+	$(call held_run,held_review_inverted)
+	@grep -q "DONE (FAIL" $(FORMAL_DIR)/held_review_inverted/sby.log \
+		|| { echo "check-held-proof-bad: FAIL, the proof did not fail on the clearing term inverted"; exit 1; }
+	@echo "check-held-proof-bad: the proof fails on a hold that ends only on a reset, on one that ends at the first edge, and on the six review-draw mutants (stage2_n inverted, test_mode stuck at 1 in after, 'after & stage2_n' inverted, the clearing term stuck at 0, stage2_n stuck at 0 in it, the clearing term inverted), as it must"
 
 # Proof of the crossbar's source decode: every lane's valid bit follows the
 # source that its code names, and no source for a reserved code. The bad run
@@ -161,14 +171,15 @@ check-xbar-proof-bad:
 # armed-bank compare, '!refused' stuck at 1 in table 7's access; seed 7:
 # table 8's armed-bank compare stuck at 1; seed 8: '!refused' stuck at 1 in
 # table 6's access, armed_bank stuck at 0 in table 1's armed-bank compare;
-# seed 9: that compare stuck at 0 on table 1), and two more faults (refused loads writing
+# seed 9: that compare stuck at 0 on table 1; seed 10: the same on table
+# 4), and two more faults (refused loads writing
 # on every table; the armed-bank refusal dropped on table 2). The seed-2
 # copy must still pass on table 3, which it leaves unchanged.
 TABLE_FILES := rtl/opn_pkg.sv rtl/opn_clock_gate.sv rtl/opn_sram.sv rtl/opn_cmd_table.sv
 TABLE_IDS := 0 1 2 3 4 5 6 7 8
 TABLE_MUTANTS := survivor_s2:2 bank_inverted_s3:3 table_bit3_s4:7 compare_inverted_s4:4 \
 	bank_stuck_s6:1 refused_stuck_s6:7 compare_stuck_s7:8 refused_stuck_s8:6 armed_bank_stuck_s8:1 \
-	compare_stuck0_s9:1 refused_load_writes:2 armed_refusal:2
+	compare_stuck0_s9:1 compare_stuck0_s10:4 refused_load_writes:2 armed_refusal:2
 TABLE_MUTANT_survivor_s2 := s/assign access\[bank\] = selected \&\& !refused \&\& acc_bank == 1'(bank);/assign access[bank] = selected \&\& (TABLE_ID == 2 || !refused) \&\& acc_bank == 1'(bank);/
 TABLE_MUTANT_bank_inverted_s3 := s/|| (acc_write \&\& armed \&\& acc_bank == armed_bank);/|| (acc_write \&\& armed \&\& ((TABLE_ID == 3 ? ~acc_bank : acc_bank) == armed_bank));/
 TABLE_MUTANT_table_bit3_s4 := s/assign selected = acc_valid \&\& acc_table == 4'(TABLE_ID);/assign selected = acc_valid \&\& (TABLE_ID == 7 ? (acc_table \& 4'b0111) : acc_table) == 4'(TABLE_ID);/
@@ -179,6 +190,7 @@ TABLE_MUTANT_compare_stuck_s7 := s/|| (acc_write \&\& armed \&\& acc_bank == arm
 TABLE_MUTANT_refused_stuck_s8 := s/assign access\[bank\] = selected \&\& !refused \&\& acc_bank == 1'(bank);/assign access[bank] = selected \&\& (TABLE_ID == 6 || !refused) \&\& acc_bank == 1'(bank);/
 TABLE_MUTANT_armed_bank_stuck_s8 := s/|| (acc_write \&\& armed \&\& acc_bank == armed_bank);/|| (acc_write \&\& armed \&\& acc_bank == (TABLE_ID == 1 ? 1'b0 : armed_bank));/
 TABLE_MUTANT_compare_stuck0_s9 := s/|| (acc_write \&\& armed \&\& acc_bank == armed_bank);/|| (acc_write \&\& armed \&\& TABLE_ID != 1 \&\& acc_bank == armed_bank);/
+TABLE_MUTANT_compare_stuck0_s10 := s/|| (acc_write \&\& armed \&\& acc_bank == armed_bank);/|| (acc_write \&\& armed \&\& TABLE_ID != 4 \&\& acc_bank == armed_bank);/
 TABLE_MUTANT_refused_load_writes := s/assign bank_we\[bank\] = access\[bank\] \& acc_write;/assign bank_we[bank] = (selected \&\& acc_bank == 1'(bank)) \& acc_write;/
 TABLE_MUTANT_armed_refusal := s/|| (acc_write \&\& armed \&\& acc_bank == armed_bank);/|| (acc_write \&\& armed \&\& acc_bank == armed_bank \&\& TABLE_ID != 2);/
 
@@ -213,6 +225,7 @@ check-table-proof-bad:
 	@sed -i "$(TABLE_MUTANT_refused_stuck_s8)" $(FORMAL_DIR)/table_refused_stuck_s8/opn_cmd_table.sv
 	@sed -i "$(TABLE_MUTANT_armed_bank_stuck_s8)" $(FORMAL_DIR)/table_armed_bank_stuck_s8/opn_cmd_table.sv
 	@sed -i "$(TABLE_MUTANT_compare_stuck0_s9)" $(FORMAL_DIR)/table_compare_stuck0_s9/opn_cmd_table.sv
+	@sed -i "$(TABLE_MUTANT_compare_stuck0_s10)" $(FORMAL_DIR)/table_compare_stuck0_s10/opn_cmd_table.sv
 	@sed -i "$(TABLE_MUTANT_refused_load_writes)" $(FORMAL_DIR)/table_refused_load_writes/opn_cmd_table.sv
 	@sed -i "$(TABLE_MUTANT_armed_refusal)" $(FORMAL_DIR)/table_armed_refusal/opn_cmd_table.sv
 	@for pair in $(TABLE_MUTANTS); do mutant=$${pair%%:*}; \
@@ -227,7 +240,7 @@ check-table-proof-bad:
 		[ "$$(cat $(FORMAL_DIR)/table_survivor_s2/t3.status)" = PASS ] \
 			|| { echo "check-table-proof-bad: the seed-2 copy did not pass on table 3, where it changes nothing"; failed=1; }; \
 		[ $$failed -eq 0 ] || { echo "check-table-proof-bad: FAIL"; exit 1; }
-	@echo "check-table-proof-bad: the proof fails on each of the twelve faults, as it must, and the seed-2 copy passes on table 3"
+	@echo "check-table-proof-bad: the proof fails on each of the thirteen faults, as it must, and the seed-2 copy passes on table 3"
 
 # Proofs on the control port's table access bus (tests/formal/access_props.sv),
 # with both clocks and every other input free, in functional mode, from any
