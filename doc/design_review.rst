@@ -668,11 +668,11 @@ Finding 44 came from the grade's mutants at 833 ps with the fixed bench.
      - ``make check-lock-standin-bad``: the stand-in passes the real early
        report and fails ten bad inputs
    * - 47
-     - Review draws of the sign-off's mutants (seeds 2 to 7, on releases 1.0
+     - Review draws of the sign-off's mutants (seeds 2 to 11, on releases 1.0
        and 2.0) left seven survivors in the command tables' access check
-       (seeds 8 and 9 three more: ``!refused`` stuck at 1 in table 6's
+       (seeds 8 to 10 four more: ``!refused`` stuck at 1 in table 6's
        access, ``armed_bank`` stuck at 0 in table 1's armed-bank compare,
-       and that compare stuck at 0):
+       and that compare stuck at 0 on tables 1 and 4):
        ``!refused`` stuck at 1 in the access of table 2 and of table 7, so
        that a refused access still reaches the SRAM; ``acc_bank`` inverted
        (table 3) or stuck at 1 (table 1) in the armed-bank compare; that
@@ -682,8 +682,8 @@ Finding 44 came from the grade's mutants at 833 ps with the fixed bench.
        last needs a table number above 8 on the access bus, which the
        control port's decode is meant never to issue (proven since, with
        the control reset held after its first reset, finding 50). The
-       grade's draws also left five survivors in the reset synchronizers'
-       hold logic (seeds 4, 5, 6, 8 and 9).
+       grade's draws also left six survivors in the reset synchronizers'
+       hold logic (seeds 4, 5, 6, 8, 9 and 10).
      - minor
      - No design or bench change. ``make check-table-proof`` proves, on
        each of the nine tables and against a reference of the bank state,
@@ -692,10 +692,10 @@ Finding 44 came from the grade's mutants at 833 ps with the fixed bench.
        access writes, or returns the last accepted load of its bank and
        slot (slots 0 to 3, from any start state after the first core reset,
        in functional mode). The schedule's reads are not covered there. The
-       five hold-logic survivors fail the reset-continuity proof.
+       six hold-logic survivors fail the reset-continuity proof.
      - ``make check-table-proof``; ``make check-table-proof-bad`` fails on
-       the ten survivors and two more faults; ``make
-       check-held-proof-bad`` on the five hold-logic survivors
+       the eleven survivors and two more faults; ``make
+       check-held-proof-bad`` on the six hold-logic survivors
        (``runs/mutant_review.rst``)
    * - 48
      - Review draws (seeds 3 and 6, releases 1.0 and 2.0) left flags 5 and

@@ -252,15 +252,15 @@ something has its own record beside this table.
      -
      - the figures of ``signoff.csv``; 30 of 30 and 29 of 30 mutants
      - ``bench_periods.rst``
-   * - Releases 1.0 and 2.0, mutant review draws (seeds 2 to 9)
+   * - Releases 1.0 and 2.0, mutant review draws (seeds 2 to 11)
      - mutants
      -
      -
      -
      -
      -
-     - 27 to 30 of 30 and 16 to 20 of 20 in each draw; 22 distinct
-       survivors, 21 now failing an own proof or unit bench, one proven
+     - 27 to 30 of 30 and 16 to 20 of 20 in each draw; 24 distinct
+       survivors, 23 now failing an own proof or unit bench, one proven
        equivalent where the tables read it, with the control reset held
        after its first reset
      - ``mutant_review.rst``

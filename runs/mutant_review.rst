@@ -2,19 +2,20 @@ Mutant review draws
 ===================
 
 The sign-off's ``mutants`` check draws 30 mutants (and 20 of the control
-logic) from a fixed seed. Eight more draws were run for a review, on
+logic) from a fixed seed. Ten more draws were run for a review, on
 release 1.0 (``signoff/opn.toml``) and on the grade (``signoff/opn_1200.toml``,
 release 1.1's RTL and bench at 833 ps), each with its own folder::
 
    signoff run -j 6 signoff/opn.toml --only mutants --seed 2 --out build/signoff/r_mut_s2
    signoff run -j 6 signoff/opn_1200.toml --only mutants --seed 2 --out build/signoff/r_mut_1200_s2
-   signoff run -j 3 signoff/CONFIG.toml --only mutants --seed N --out build/signoff/r_mut_CONFIG_sN   # N = 3 to 9
+   signoff run -j 3 signoff/CONFIG.toml --only mutants --seed N --out build/signoff/r_mut_CONFIG_sN   # N = 3 to 11
 
 (for release 1.0 the folders are ``r_mut_sN``, for the grade
 ``r_mut_1200_sN``). They ran on the sources of commits 422d943 (seed 2),
-031799f (seeds 3 and 4), 13fda41 (seeds 5 to 7) and a1cc1a7 (seeds 8 and
-9, the four draws side by side, 8 to 12 minutes each), whose RTL and bench
-are those of commit e32dc13. Every draw passed the bars (85% and 70%); the survivors are what
+031799f (seeds 3 and 4), 13fda41 (seeds 5 to 7), a1cc1a7 (seeds 8 and
+9) and 4d3f9e3 (seeds 10 and 11), four draws side by side in each of the
+last two rounds, 7 to 12 minutes each, whose RTL and bench are those of
+commit e32dc13. Every draw passed the bars (85% and 70%); the survivors are what
 they found.
 
 .. list-table::
@@ -116,6 +117,24 @@ they found.
      - 9, 98 and 109 (control): the same; 102 (control): the clearing term
        stuck at 0 in the core reset's ``held``, as seed 8; 105 (control):
        ``stage2_n`` stuck at 0 in that term of the port reset's ``held``
+   * - 1.0, seed 10
+     - 30 of 30
+     - 19 of 20
+     - 103 (control): table 4's ``acc_bank == armed_bank`` stuck at 0
+   * - 2.0, seed 10
+     - 29 of 30
+     - 19 of 20
+     - 103 (control): the same; 5: the clearing term
+       ``after & stage2_n & rst_n_in`` inverted in the port reset's ``held``
+   * - 1.0, seed 11
+     - 30 of 30
+     - 20 of 20
+     - none
+   * - 2.0, seed 11
+     - 28 of 30
+     - 20 of 20
+     - 7: ``~test_mode`` inverted in the port's ``quiet`` (as seed 6); 9:
+       the clearing term stuck at 0 in the core reset's ``held`` (as seed 8)
 
 Diagnosis: the bench checks the command tables' refusals only for the
 tables and banks that its random runs draw; it never raises one parity flag
@@ -143,8 +162,9 @@ What answers them (no change to the design or the bench):
   running bank or a load into the armed bank is refused and neither writes
   nor returns a word, and an accepted access writes, or returns the last
   accepted load of its bank and slot; nine proofs, 31 s.
-  ``make check-table-proof-bad`` fails on the ten distinct table survivors
-  above, each on its own table, and on two more faults (finding 47).
+  ``make check-table-proof-bad`` fails on the eleven distinct table
+  survivors above, each on its own table, and on two more faults (finding
+  47).
 - ``make check-ctl-flags`` (``tests/unit/ctl_flags_tb.sv``): the control
   port alone, each of the eleven flags set on its own must raise
   ``ctl_irq`` within four ``ctl_clk`` cycles, read back alone and let
@@ -157,8 +177,8 @@ What answers them (no change to the design or the bench):
   ``ctl_err`` and ``ctl_irq`` stay 0 until the control reset pin rises.
   ``make check-ctl-exit-bad`` fails on the survivor of seed 6 in ``quiet``
   (finding 49).
-- The grade's five distinct survivors in the reset synchronizers' hold
-  logic (seeds 4, 5, 6, 8 and 9) fail the existing reset-continuity proof;
+- The grade's six distinct survivors in the reset synchronizers' hold
+  logic (seeds 4, 5, 6, 8, 9 and 10) fail the existing reset-continuity proof;
   ``make check-held-proof-bad`` now runs each as a bad copy.
 - ``make check-regfile-proof`` (``tests/formal/regfile_props.sv``): a
   register file's write port whose lane code is reserved or "none" writes
@@ -191,5 +211,6 @@ What answers them (no change to the design or the bench):
 
 The sign-off's own draw (without ``--seed``) is unchanged by this: its
 figures stay those of ``runs/signoff.csv``. Other draws may find more
-survivors; eight were run, and seeds 8 and 9 still found four kinds of
-survivor that the first six had not.
+survivors; ten were run. Seeds 8 and 9 still found four kinds of survivor
+that the first six had not; seeds 10 and 11 found two new survivors, both
+of kinds already answered, and four repeats.

@@ -301,7 +301,7 @@ steps they run are described in `tools/README.rst`.
 | `make check-bench-periods` | The `test_mode` run of release 1.1 in three seeds at every core period from 0.70 to 1.10 ns (20 ps steps) and at 0.833 ns; `check-bench-periods-bad` requires the released bench to fail at 0.833 ns; `check-bench-periods-all` runs every run of both releases in three seeds at those periods |
 | `make check-bench-same`, `make check-bench-checks-bad` | The fixed and the released bench at 1.0 ns, run by run (verdicts, FIGURE lines and every other line), with its bad input `check-bench-same-bad`; the bench's own reset timing checks and period guard failing on a bench that breaks them |
 | `make check-xbar-proof`, `make check-xbar-proof-bad` | Proof that every source code on every crossbar lane selects its source's valid bit, and a reserved code none, and its failure on the mutant that survived the grade's bench |
-| `make check-table-proof`, `make check-table-proof-bad` | Proof, on each of the nine command tables, that an access to the running bank or a load into the armed bank is refused and neither writes nor returns a word, and that an accepted one writes or returns the last accepted load; its failure on the ten table survivors of the mutant review draws and two more faults (`runs/mutant_review.rst`) |
+| `make check-table-proof`, `make check-table-proof-bad` | Proof, on each of the nine command tables, that an access to the running bank or a load into the armed bank is refused and neither writes nor returns a word, and that an accepted one writes or returns the last accepted load; its failure on the eleven table survivors of the mutant review draws and two more faults (`runs/mutant_review.rst`) |
 | `make check-ctl-flags`, `make check-ctl-flags-bad` | Unit bench of the control port (releases 1.0 and 1.1): each of the eleven flags alone raises `ctl_irq` within four `ctl_clk` cycles, reads back alone and lets it fall once cleared; its failure on the review draws' mutants that cut flag 5, 7 or 8 from its synchronizer |
 | `make check-ctl-exit`, `make check-ctl-exit-bad` | Unit bench of release 1.1's control port in the one-step exit from test mode: with values that a shift could leave written into its registers, `ctl_ack`, `ctl_err` and `ctl_irq` stay 0 from the fall of `test_mode` until the control reset pin rises, at 40 phases; its failure on the review draw's survivor in the `quiet` term |
 | `make check-lock-standin-bad` | The stand-in for the lock item of CI's sign-off runs, passing the report of CI's early run and failing ten bad inputs (faulty copies of that report, a missing report, a changed bench) |
@@ -368,5 +368,5 @@ calls `make ci`.
   `runs/eco_scan_exit.rst` and `runs/release_1_1.rst` (release 1.1),
   `runs/closure_grade.rst`, `runs/release_2_0.rst` and
   `runs/bench_periods.rst` (release 2.0, and the bench at every core period),
-  `runs/mutant_review.rst` (eight further draws of the mutants, and what
+  `runs/mutant_review.rst` (ten further draws of the mutants, and what
   answers their survivors)
