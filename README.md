@@ -104,9 +104,9 @@ the coverage, mutant and gate-level items that rest on it
 (`runs/release_2_0.rst`). 59 of its 60 steps passed, every own check of
 the three releases among them; the one failure is the grade's sign-off.
 That release run used the released bench; no `make release` has run since
-the bench fix. A CI run (`.ci/run`) in a clean clone of commit 76d00ed,
+the bench fix. A CI run (`.ci/run`) in a clean clone of commit 5b15c7b,
 with an empty HOME and no other run on the machine, passed 45 of 45 steps
-in 20 minutes 48 seconds, just above the 20-minute aim; every sign-off run in it failed on the lock alone, for which
+in 19 minutes 22 seconds (20 minutes 48 seconds on commit 76d00ed); every sign-off run in it failed on the lock alone, for which
 `scripts/lock_standin.py` stood in (below).
 
 **Release 2.0, not signed off.** The grade meets every timing, layout,
