@@ -33,11 +33,3 @@ release:
 .PHONY: check-hazards
 check-hazards:
 	python3 tests/cases/hazard_copies.py --out build/hazards --threads 4
-
-# The stand-in for the lock item of CI's sign-off runs (scripts/ci.sh) must
-# pass the report of CI's early run and fail each bad copy of it
-LOCK_STANDIN_REPORT ?= build/signoff/ci_early/report.json
-
-.PHONY: check-lock-standin-bad
-check-lock-standin-bad:
-	python3 tests/cases/lock_standin_bad.py $(LOCK_STANDIN_REPORT) --out build/checks/lock_standin_bad

@@ -46,24 +46,12 @@ collect() {
     cat "$log_dir/$name.step"
 }
 
-# A sign-off run: OUT, then the arguments of signoff run. Until the bench fix
-# of commit e32dc13 (tb/opn_tb.sv) is copied into the lock, the lock check
-# fails on that file alone, and the sign-off takes no pending row on the lock,
-# tool: rows included ("the lock can't be left open"). Where the run fails,
-# scripts/lock_standin.py stands in for that one item: it passes only if every
-# other check passed and the lock failed on tb/opn_tb.sv alone, that file
-# being the bench fix byte for byte. Once the lock is renewed the run passes
-# by itself. make signoff runs the sign-off without it.
+# A sign-off run: OUT, then the arguments of signoff run; the command's own
+# verdict decides the step
 signoff_run() {
     local out=$1
     shift
     signoff run "$@" --out "$out"
-    local status=$?
-    if [ "$status" -eq 1 ]; then
-        python3 scripts/lock_standin.py "$out/report.json"
-        return
-    fi
-    return "$status"
 }
 
 # Sign-off of the function: lock, design, bench, coverage and mutants
@@ -86,8 +74,7 @@ step place make place
 step equivalence make ci-equiv
 
 # Early sign-off of the constraints and taps on the placed layout, beside
-# the steps that follow (its report is judged by the lock's stand-in, whose
-# bad inputs are checked once it has ended)
+# the steps that follow
 step_background early signoff_run build/signoff/ci_early -j "${CI_EARLY_CORES:-4}" signoff/opn.toml \
     --early build/flow/3_place.def
 
@@ -168,11 +155,9 @@ step vt-2.0 make check-vt GRADE=1200
 step function-2.0 signoff_run build/signoff/ci_function_1200 -j "${CI_CORES:-8}" signoff/opn_1200.toml \
     --only lock,design,bench
 
-# The early sign-offs, and the lock's stand-in failing on bad copies of the
-# first one's report
+# The early sign-offs
 collect early
 collect early-2.0
-step lock-standin-bad make check-lock-standin-bad
 
 echo "ci: failed:${failures:- none}"
 echo "$passed passed, $failed failed"
