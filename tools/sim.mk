@@ -24,7 +24,7 @@ BENCH_RTL := rtl/opn_pkg.sv $(filter-out rtl/opn_pkg.sv,$(sort $(wildcard rtl/*.
 BENCH_SOURCES := $(BENCH_RTL) tb/fakeram7_256x34.sv tb/kit_cells.sv tb/opn_model.sv tb/opn_tb.sv
 BENCH_BIN := $(BENCH_DIR)/obj/V$(BENCH_TOP)
 
-.PHONY: bench bench-poppy bench-build FORCE
+.PHONY: bench bench-four-state bench-build FORCE
 
 # Rewrite the file list only when it changes
 $(BENCH_DIR)/files.f: FORCE
@@ -60,7 +60,7 @@ bench: $(BENCH_BIN)
 	exit $$status
 
 # The same runs in four states
-bench-poppy: $(BENCH_DIR)/files.f
+bench-four-state: $(BENCH_DIR)/files.f
 	@status=0; \
 	for run in $(BENCH_RUNS); do \
 		name=$${run%/*}; seed=$${run#*/}; log=$(BENCH_DIR)/poppy-$$name.log; \
@@ -73,9 +73,9 @@ bench-poppy: $(BENCH_DIR)/files.f
 		seconds=$$(awk "BEGIN { printf \"%.2f\", $$end - $$start }"); \
 		if [ $$code -eq 0 ] && grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then result=pass; \
 		else result=FAIL; status=1; fi; \
-		printf 'bench-poppy: %-14s seed %-3s %7s s  %s\n' $$name $$seed $$seconds $$result; \
+		printf 'bench-four-state: %-14s seed %-3s %7s s  %s\n' $$name $$seed $$seconds $$result; \
 	done; \
-	if [ $$status -eq 0 ]; then echo "bench-poppy: PASS"; else echo "bench-poppy: FAIL, logs in $(BENCH_DIR)"; fi; \
+	if [ $$status -eq 0 ]; then echo "bench-four-state: PASS"; else echo "bench-four-state: FAIL, logs in $(BENCH_DIR)"; fi; \
 	exit $$status
 
 FORCE:
