@@ -231,7 +231,8 @@ something has its own record beside this table.
      - 0
      - three layouts byte for byte; 1.0 and 1.1 PASS, 2.0 FAIL on the
        locked bench's ``test_mode`` run
-     - ``release_2_0.rst``
+     - ``release_2_0.rst`` up to commit caa4650 (replaced by the run of
+       346cdae below)
    * - 1.2 GHz grade, released layout, full sign-off with the fixed bench
        and ``--record``
      - sign-off
@@ -264,3 +265,24 @@ something has its own record beside this table.
        equivalent where the tables read it, with the control reset held
        after its first reset
      - ``mutant_review.rst``
+   * - Release 2.0, ``make release`` of 346cdae from a clean clone, with
+       the renewed lock (three releases)
+     - sign-off, release bars, of 1.0, 1.1 and the grade
+     - +97.4 (1.0, 1.1), +19.1 (2.0)
+     - 0
+     - +0.9 (1.0), +0.7 (1.1), +7.8 (2.0)
+     - 0
+     - 0
+     - three layouts byte for byte; SIGNOFF PASS for all three; 80 of 80
+       steps passed
+     - ``release_2_0.rst``
+   * - 1.2 GHz grade, sign-off with ``--record`` on 346cdae
+     - sign-off
+     - +19.1
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - SIGNOFF PASS, 28 passed; the grade's row of ``signoff.csv`` written
+       unchanged
+     - ``release_2_0.rst``

@@ -243,11 +243,15 @@ the sign-off with the released bench:
   FAIL rather than OPEN. ``signoff/pending`` lists nothing.
 - ``record`` wrote the grade's row again: only ``power_mw`` changed.
 
+The lock has since been renewed with this bench. With it, the release run of
+commit 346cdae signed off all three releases with the release bars, the
+grade with the same figures as this row (``release_2_0.rst``).
+
 In the four-state simulator
 ---------------------------
 
-``make bench-poppy`` (the RTL of release 1.0 with the fixed bench) passes 12
-of 12 runs at 1.0 ns. With ``BENCH_PERIOD_NS=0.833`` it passes 11 of 12:
+``make bench-four-state`` (its name since commit 5d2045d; the RTL of
+release 1.0 with the fixed bench) passes 12 of 12 runs at 1.0 ns. With ``BENCH_PERIOD_NS=0.833`` it passes 11 of 12:
 ``races`` fails with 8 errors, as it does with the released bench (9
 errors), and at 0.80, 0.86 and 0.90 ns. The run reads back table words that
 no load wrote after a load that a racing core reset refused; they are X in

@@ -236,7 +236,7 @@ Vt, cells and power
      - Grade, released layout
    * - Synthesized cells (sign-off ``size``)
      - 29,771
-     - 29,869
+     - 29,886
    * - Placed cells, spare cells and buffers included
      - 38,571
      - 38,898
