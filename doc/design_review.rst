@@ -621,7 +621,7 @@ Finding 44 came from the grade's mutants at 833 ps with the fixed bench.
      - ``make check-xbar-proof``, and ``make check-xbar-proof-bad``, which
        fails on mutant 27
    * - 45
-     - A probe in the four-state simulator (``make bench-poppy
+     - A probe in the four-state simulator (``make bench-four-state
        BENCH_PERIOD_NS=0.833``, on the RTL of release 1.0): eleven runs pass
        and ``races`` fails, with 8 errors at 0.833 ns, 14 at 0.80, 12 at
        0.86 and 10 at 0.90 ns, and none at 1.0 ns; the released bench fails
@@ -642,8 +642,8 @@ Finding 44 came from the grade's mutants at 833 ps with the fixed bench.
        bench's next change. The sign-off's two-state runs pass at 0.833 ns,
        on the RTL and on both netlists from three random starts and all
        ones.
-     - Listed miss: ``make bench-poppy BENCH_PERIOD_NS=0.833`` fails
-       ``races``; ``make bench-poppy`` at 1.0 ns passes. Found with SRAM
+     - Listed miss: ``make bench-four-state BENCH_PERIOD_NS=0.833`` fails
+       ``races``; ``make bench-four-state`` at 1.0 ns passes. Found with SRAM
        probes in a scratch copy of the bench, in both simulators (not
        committed)
    * - 46
@@ -655,18 +655,19 @@ Finding 44 came from the grade's mutants at 833 ps with the fixed bench.
        of open items allows any item while the grade closes. A CI run of
        commit f3fa877 failed its two early steps on that item alone.
      - major (process)
-     - The item stays open for a cause in the command and is listed in the
-       README. In CI, ``scripts/lock_standin.py`` stands in for it: it
-       passes a failed run only if every other check passed, the lock
-       failed on its ``files`` item naming ``tb/opn_tb.sv`` alone, and that
-       file is the bench of commit e32dc13 byte for byte. Every sign-off
-       run in CI holds the lock again. ``make signoff`` and ``make
-       release`` do not use the stand-in, and their verdicts stay FAIL on
-       the lock until it is renewed. Tried again on 2026-12-21 with the
-       command's version 1.6d, a plain and a ``tool:`` row of ``opn``:
-       both refused.
-     - ``make check-lock-standin-bad``: the stand-in passes the real early
-       report and fails ten bad inputs
+     - Closed. The lock was renewed with the bench of commit e32dc13
+       (``tb/opn_tb.sv``, SHA-256 7dde6666...), and ``signoff lock``
+       passes. Until then the item stood open for a cause in the command:
+       in CI a stand-in passed a failed run only if every other check had
+       passed and the lock had failed on that bench alone (tried again on
+       2026-12-21 with the command's version 1.6d, a plain and a
+       ``tool:`` row of ``opn`` were both refused). Commit 346cdae took the
+       stand-in out with its call in CI and its bad cases, so every sign-off
+       run in CI is judged by the command's own verdict again;
+       ``signoff/pending`` holds no row.
+     - ``signoff lock``: LOCK PASS, 0 of 8 locked files missing or
+       changed; every CI sign-off run passes by its own verdict
+       (README, CI line); the release run of ``runs/release_2_0.rst``
    * - 47
      - Review draws of the sign-off's mutants (seeds 2 to 11, on releases 1.0
        and 2.0) left seven survivors in the command tables' access check

@@ -552,7 +552,17 @@ network interface* say about cycles holds unchanged. It keeps the outline of
 release 1.0: the die of 180.468 um x 139.32 um, every signal pin on the same
 edge, layer and place, the M7 supply straps and the obstruction through M7.
 Its abstract can therefore take the place of the 1.0 abstract in the chip
-without a change to the chip's floorplan or wiring.
+without a change to the chip's floorplan or wiring: ``make check-views``
+compares the grade's ``opn.lef`` with that of release 1.0 and finds the same
+size and the same 1,586 pins, each on the same layer with the same shape and
+place.
+
+Release 2.0 is signed off: ``make release`` from a clean clone of commit
+346cdae rebuilt its layout byte for byte and gave **SIGNOFF PASS opn_1200:
+29 passed** with the release bars and nothing pending, and every own check
+of the three releases passed (80 of 80 steps, ``runs/release_2_0.rst``).
+The views below come from that layout. Its open and weak items are listed
+at the end of this section.
 
 Port budgets by release
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -614,9 +624,79 @@ and loads are the same in every release.
 ``ctl_clk`` and scan shift stay at 10 ns, and the uncertainty at 30 ps for
 setup and 8 ps for hold. The wire from each reset pin to its synchronizers is
 bounded at 833 ps inside the block in release 2.0, and ``rst_n`` must be held
-low for two ``clk`` cycles (1.67 ns). The clock arrivals given in section
-"Clocks" are those of release 1.0. The grade's own arrivals come from its
-sign-off and are contained in its timing models.
+low for two ``clk`` cycles (1.67 ns).
+
+At sign-off the grade's ports keep these budgets with the setup margins
+below (slow corner, functional mode). The ring inputs take the least:
+their path through the tag compare into the station's valid register is the
+grade's worst setup path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Ports (release 2.0)
+     - Budget outside
+     - Worst setup slack at SS inside
+   * - ``ring_in_*``, through the tag compare
+     - 566.5 ps
+     - +19.1 ps (``ring_in_tag[3]`` into ``u_ring.ext_valid_q``)
+   * - ``ring_out_*``
+     - 566.5 ps
+     - +123.0 ps
+   * - ``opd_*``
+     - 374.9 ps
+     - +223.5 ps
+   * - ``res_*``, ``seq_start``
+     - 333.2 ps
+     - +240.4 ps
+   * - Reset pins to their synchronizers
+     - bound 833 ps
+     - +518.1 ps
+
+The slacks are those of ``make class-report GRADE=1200`` on the final
+layout, which times it as sign-off does (its worst path, +19.1 ps, is
+sign-off's worst setup slack); both come from the release run of commit
+346cdae (``runs/release_2_0.rst``). The worst hold at FF, +7.8 ps, is on
+``scan_in[15]`` into a control port register. The class report does not
+list the ``ctl_*`` and scan ports; their paths have at least sign-off's worst
+setup slack of +19.1 ps and worst hold of +7.8 ps, which cover every
+path.
+
+Clocks by release
+~~~~~~~~~~~~~~~~~
+
+The grade has a clock tree of its own, built with the settings of release
+1.0. Its arrivals differ from those of section "Clocks", which are release
+1.0's (and release 1.1's, whose tree is 1.0's); the port budgets of each
+release count from its own mean arrival, and its timing models contain its
+own tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, release 2.0
+     - Mean arrival at SS
+     - At TT
+     - At FF
+     - Spread at SS
+   * - ``clk`` (7,530 registers)
+     - 206 ps
+     - 155 ps
+     - 127 ps
+     - 34 ps
+   * - ``ctl_clk`` (101 registers)
+     - 112 ps
+     - 84 ps
+     - 68 ps
+     - 5 ps
+
+The SRAMs' clocks arrive from 214 ps to 223 ps at SS. The mean arrivals are
+those of the grade's sign-off in the release run of commit 346cdae, and the
+spread is that of ``make clock-report GRADE=1200`` in the same run, both on
+the extracted wires of the final layout. The clock arrivals of the port
+registers spread by 16.2 ps at SS (sign-off ``clocks``, port skew; bar
+41.65 ps).
 
 Ring link
 ~~~~~~~~~
@@ -640,9 +720,10 @@ that the SRAM's view gives, which already rises with the clock, so the
 grade's drop errs on the safe side. The grid, its straps and the supply pins
 are those of release 1.0, so the chip's feed lands on the same M7 straps. The
 drops and track shares of section "Power" are those of release 1.0. For
-release 2.0 the block's share of the 3% is the drop that its own grid report
-and sign-off give, and the chip keeps the rest. Those figures are estimates,
-as in release 1.0.
+release 2.0 the block's share of the 3% is the drop that its own sign-off
+gives, 1.30% on ``VDD`` and 1.32% on ``VSS`` with 110.9 mW on the workload at
+833 ps, and the chip keeps the rest. Those figures are estimates, as in
+release 1.0.
 
 Test mode and spare cells
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -650,13 +731,39 @@ Test mode and spare cells
 Release 2.0 has the 16 chains, clocks and shift rules of release 1.0. The six
 registers that hold test mode after its end (``held`` and ``after`` in each
 reset synchronizer) are ordinary registers in the grade, and they stay out
-of the chains, as the spare flops that hold them in release 1.1 do. The
-grade was stitched afresh, so take the chain order, lengths and inversions
-from its own ``opn.v`` and from ``build/grade_1200/flow/scan_chains.txt``.
+of the chains, as the spare flops that hold them in release 1.1 do
+(``flow/unscanned.txt`` names them). The grade was stitched afresh, so take
+the chain order, lengths and inversions from its own ``opn.v`` and from
+``build/grade_1200/flow/scan_chains.txt``.
+
+Your test program must know the following of these six registers:
+
+- Your patterns can neither load nor observe them. Model them in your test
+  generation as registers outside the chains, clocked by ``clk``
+  (``u_core_reset`` and ``u_ctl.u_port_reset``) or by ``ctl_clk``
+  (``u_ctl.u_ctl_reset``), with no reset.
+- Their state in test mode is known: at every edge of its clock with
+  ``test_mode`` at 1, ``held`` takes 1 and ``after`` takes 0. Apply at least
+  one edge of each clock with ``test_mode`` at 1 before the first capture,
+  which any shift does.
+- Scan capture cannot test them: their values are constant in test mode
+  (``held`` 1, ``after`` 0), and ``held`` reaches the resets and the SRAM
+  hold only through an OR with ``test_mode``. So scan tests neither the six
+  registers nor the faults that only other values of them would show; count
+  those as untestable by scan. Their function is covered by the
+  one-step scan exit on the routed netlist (``make scan-exit-sweep
+  GRADE=1200``, 20 seeds of 36 phase pairs), the four-state reset, the
+  proofs of ``make check-held-proof`` and the equivalence with the RTL, not
+  by scan test.
+- Timed as data they keep at least +208.6 ps of setup and +27.4 ps of hold
+  at 833 ps (``make held-report GRADE=1200``); the functional-mode
+  constraints hold their inverted outputs at 0, as in release 1.1.
 
 Both ways of leaving test mode that section "Test mode and scan" gives for
 release 1.1 hold in release 2.0: the order under both resets, and the exit in
-one step with the resets held for at least four ``ctl_clk`` cycles.
+one step with the resets held for at least four ``ctl_clk`` cycles. The
+test-mode rules of release 1.1 in *Operand network interface* (Test mode)
+hold for release 2.0 unchanged.
 
 The grade holds the 48 groups of spare cells of release 1.0 on the same grid
 and with the same names and cells, each cell within 1.9 um of its place in
@@ -676,6 +783,51 @@ registers that hold test mode, as that of release 1.1 does, and its models
 are timed at 833 ps. ``make check-views`` reads all three sets back with the
 same checks, each against the port budgets of its own release, and compares
 the grade's ``opn.lef`` with that of release 1.0 in size and pins.
+
+Open and weak items of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 is signed off with these items open or weak; the README lists
+them with the same runs.
+
+- The four-state ``races`` run at 833 ps (listed miss, *Design review*
+  finding 45). In the four-state simulator the bench's
+  ``races`` run fails at 0.833 ns (and at 0.80, 0.86 and 0.90 ns, not at
+  1.0 ns): after a load that a racing core reset refused, it reads back a
+  table word that no load wrote, which is X in four states. The block
+  refuses the load as the interface allows; the bench relies on unwritten
+  SRAM words reading 0. Run: ``make bench-four-state
+  BENCH_PERIOD_NS=0.833``. The two-state runs of the sign-off pass. Do not
+  rely on the content of a table word that no load has written since power-up.
+- Edge coincidences of ``clk`` and ``ctl_clk``. At 833 ps the control clock
+  drifts against ``clk`` by 4 ps a control cycle, so their edges pass within
+  any distance of each other. The crossings are built for that (synchronizers
+  and held data, sign-off ``crossings``), and ``make check-bench-periods-all``
+  runs every bench run at 22 core periods, but no run forces an exact
+  coincidence of the two clocks' edges.
+- The access-bus proof assumes the control reset stays high after its first
+  reset. ``make check-access-proof`` proves the control port's access bus
+  under that assumption, and ``make check-access-proof-bad`` shows the
+  proof failing with the reset pin free: a control reset drops a request in
+  flight on the ``ctl_clk`` side, and if a new request follows at once, the
+  ``clk`` side, whose reset lags, can issue the old operation with the new
+  word (*Design review* finding 50). *Operand network
+  interface* leaves the effect of a control reset during a request open; do
+  not assert ``ctl_rst_n`` while a request is pending if you rely on that
+  request or the next.
+- The one-step exit of the control port from test mode is checked by a unit
+  bench on the RTL only (``make check-ctl-exit``); on the routed netlist the
+  scan exit sweep covers it (``make scan-exit-sweep GRADE=1200``, 0 false
+  acknowledges in 20 seeds).
+- The six registers that hold test mode after its end are in no scan chain
+  (section "Test mode and spare cells"; ``make check-unscanned-bad
+  GRADE=1200``, ``make held-report GRADE=1200``).
+- The ring ports carry the grade's setup margin, +19.1 ps at SS, on
+  ``ring_in_tag[3]`` through the tag compare into the station's valid
+  register (sign-off ``slack``, ``make class-report GRADE=1200``). Keep the
+  ring link within its 300 ps.
+- The SRAM's view is typical and abstract only, so the SRAM timing, the SRAM
+  power and the IR drop are estimates (section "Caveats").
 
 Caveats
 -------

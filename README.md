@@ -54,6 +54,12 @@ tables) is an estimate, and the SRAM is a black box in the GDS.
 
 ## Releases
 
+| Release | Clock `clk` | Status | Release commit | Run that signed it off |
+|---|---|---|---|---|
+| 1.0 | 1.0 GHz | signed off | b5406bb | `make release` of b5406bb (`runs/release.rst`); rebuilt byte for byte and signed off again by the release run of 346cdae |
+| 1.1 | 1.0 GHz | signed off | 3cc558b | `make release` of 3cc558b (`runs/release_1_1.rst`); rebuilt byte for byte and signed off again by the release run of 346cdae |
+| 2.0 | 1.2 GHz (833 ps) | signed off | 346cdae | `make release` of 346cdae (`runs/release_2_0.rst`); its row of `runs/signoff.csv` written by `signoff run signoff/opn_1200.toml --record` on the same commit |
+
 Three releases of the block exist. Release 1.1 is release 1.0's base layers
 with the metal-only change `eco/scan_exit`: the same cells in the same
 places, the same clock tree and pins, with 41 spare cells rewired and 65
@@ -64,8 +70,33 @@ the RTL of release 1.1 synthesized afresh at 833 ps and laid out anew in the
 1.0 outline, with the 1.0 pin places, grid, clock trunk rule and spare-cell
 groups, built by `make final gds GRADE=1200` into `build/grade_1200`
 (*Operand network plan*, The 1.2 GHz grade). `make release` rebuilds
-release 1.0 byte for byte, then the change, then the grade, and signs off
-all three.
+release 1.0 byte for byte, then the grade, then the change, and signs off
+all three with the release bars.
+
+The sign-off's lock holds the project's bench since commit e32dc13, the
+bench fix that lets the bench run at any core period (`runs/bench_periods.rst`);
+`signoff lock` passes, and `signoff/pending` holds no row.
+
+`make release` from a clean clone of commit 346cdae, with an empty build
+folder and an empty HOME, ran on 2026-12-21 from 15:32 to 18:43 and rebuilt
+release 1.0, the grade and release 1.1, each layout byte for byte that of
+its recorded sign-off (1.0 also that of the 1.0 release), and gave with the
+release bars **SIGNOFF PASS opn: 29 passed**, **SIGNOFF PASS opn_1200: 29
+passed** and **SIGNOFF PASS opn-eco-scan_exit: 30 passed**. All 80 of its
+steps passed, every own check of the three releases among them: the bench
+period checks, the proofs and their bad inputs, the unit benches, and the
+grade's hand-off views read back against its own budgets with its abstract
+equal to 1.0's (`runs/release_2_0.rst`). `signoff run
+signoff/opn_1200.toml --record` on the same commit gave **SIGNOFF PASS
+opn_1200: 28 passed** and wrote the grade's row of `runs/signoff.csv`
+unchanged. Later commits change documents, and rename the four-state bench
+target (commit 5d2045d), which the run does not call.
+
+A CI run (`.ci/run`) in a clean clone of commit 5d2045d, the last commit
+that changes code, with an empty HOME and no other run on the machine,
+passed 44 of 44 steps in 17 minutes 47 seconds, against the aim of 20
+minutes; each of its five sign-off runs gave SIGNOFF PARTIAL by the
+command's own verdict, the lock passing in each.
 
 | Figure | Release 1.0 | Release 1.1 | Release 2.0 | Run |
 |---|---|---|---|---|
@@ -78,7 +109,7 @@ all three.
 | Static IR drop | 1.01% VDD, 0.98% VSS | 1.01% VDD, 0.98% VSS | 1.30% VDD, 1.32% VSS (SRAMs at 2.4 mW) | sign-off `ir` |
 | Power on the workload | 92.5 mW | 92.5 mW | 110.9 mW | sign-off `power` |
 | SLVT share | 0.17% | 0.17% | 0.89% (348 cells) | `make check-vt` |
-| Cells, synthesized and placed | 29,771, 38,571 | 29,596, 38,571 | 29,869, 38,898 | sign-off `size`, `placement` |
+| Cells, synthesized and placed | 29,771, 38,571 | 29,596, 38,571 | 29,886, 38,898 | sign-off `size`, `placement` |
 | Die, utilization at start and final | 25,142.8 um2, 47.0%, 53.7% | as 1.0 | 25,142.8 um2, 47.0%, 53.9% | sign-off `goals`, `make check-floorplan` |
 | Throughput | 832 Gb/s | 832 Gb/s | 998.8 Gb/s | sign-off `goals` |
 | DRC, LVS | clean | clean | clean | sign-off `drc`, `lvs` |
@@ -90,101 +121,78 @@ all three.
 | Scan exit in one step, 20 seeds x 36 phases | fails every seed | passes every seed: 0 SRAM enables, 0 words changed, 0 false acknowledges | passes every seed, the same counts | `make scan-exit-sweep(-bad)` |
 | Equivalence | netlist = RTL | ECO netlist = patched RTL, test_mode free | routed netlist = RTL of 1.1 | `make eco ECO=scan_exit`, `make ci-equiv GRADE=1200`, sign-off `rtl` |
 
-The 2.0 figures come from the sign-off of the grade's layout that wrote its
-row of `runs/signoff.csv` (commit fa9f969, `runs/closure_grade.rst`), on the
-layout that the release run below rebuilt byte for byte; the row was written
-again with the fixed bench (commit 1609579, `runs/bench_periods.rst`), which
-changed only its power, and the bench, gate-level, coverage and mutant
-figures of 2.0 come from that run.
-`make release` from a clean checkout of commit fa9f969 rebuilt release 1.0,
-the grade and release 1.1 each byte for byte, and gave **SIGNOFF PASS opn:
-29 passed**, **SIGNOFF PASS opn-eco-scan_exit: 30 passed** and **SIGNOFF
-FAIL opn_1200**, 25 passed and failed only on the bench run `test_mode` and
-the coverage, mutant and gate-level items that rest on it
-(`runs/release_2_0.rst`). 59 of its 60 steps passed, every own check of
-the three releases among them; the one failure is the grade's sign-off.
-That release run used the released bench; no `make release` has run since
-the bench fix. A CI run (`.ci/run`) in a clean clone of commit 5b15c7b,
-with an empty HOME and no other run on the machine, passed 45 of 45 steps
-in 19 minutes 22 seconds (20 minutes 48 seconds on commit 76d00ed); every sign-off run in it failed on the lock alone, for which
-`scripts/lock_standin.py` stood in (below).
+The 2.0 figures are those of the grade's sign-off in the release run of
+commit 346cdae, whose 17 recorded figures equal the grade's row of
+`runs/signoff.csv` (its `record` check passed); the run with `--record` on
+the same commit wrote that row again unchanged. The 1.0 and 1.1 figures
+come from their recorded sign-offs (`runs/signoff_record.rst`,
+`runs/eco_scan_exit.rst`), against whose rows the same release run's
+`record` checks passed.
 
-**Release 2.0, not signed off.** The grade meets every timing, layout,
-power, IR, DRC and LVS check of its locked limits at 833 ps, with no RTL
-change and no fix of a path, in a layout whose 1,586 pins, size and grid
-equal those of release 1.0. The released bench stopped in its `test_mode`
-run at the grade's clock, on a wait that came out at -0.061 ns
-(`doc/design_review.rst` finding 34). The bench fix of commit e32dc13
-places the release of the control reset between the last `clk` edge and
-the take at any core period, checks that no `clk` edge lies between, and
-keeps time in 1 fs steps, so the bench, the gate-level runs and the power
-workload now run at exactly 833 ps (they ran at 834 ps); findings 38 to 43
-enter the other period and phase dependences that the search found
-(`runs/bench_periods.rst`). `make check-bench-periods` passes the `test_mode`
-run in three seeds at every period from 0.70 to 1.10 ns and at 0.833 ns,
-where the released bench fails; every run of both releases passes in three
-seeds at those 22 periods; and at 1.0 ns every run gives the same log with
-the fixed bench as with the released one, on the RTL of 1.0 and of 1.1.
+**Release 2.0, signed off.** What 2.0 closes: the block at 1.2 GHz. It
+meets every check of its locked limits at 833 ps with no RTL change and no
+fix of a path, in a layout whose 1,586 pins, size and grid equal those of
+release 1.0 (`runs/closure_grade.rst`). The released bench had stopped in
+its `test_mode` run at the grade's clock (`doc/design_review.rst` finding
+34); the bench fix of commit e32dc13 places the release of the control
+reset between the last `clk` edge and the take at any core period, checks
+that no `clk` edge lies between, and keeps time in 1 fs steps, so the
+bench, the gate-level runs and the power workload run at exactly 833 ps.
+`make check-bench-periods` passes the `test_mode` run in three seeds at
+every period from 0.70 to 1.10 ns and at 0.833 ns, where the released
+bench fails; every run of both releases passes in three seeds at those 22
+periods; and at 1.0 ns every run gives the same log with the fixed bench as
+with the released one (`runs/bench_periods.rst`). The release run above
+ran all of these.
 
-The grade's full sign-off with the fixed bench (`--record`, on commit
-1609579; its row of `runs/signoff.csv` changed only in power, 110.916 to
-110.947 mW, since the workload now runs at 833 ps) gives **SIGNOFF FAIL
-opn_1200: 27 passed; failed: lock**. Bench 12 of 12, gate-level 24 of 24,
-100% of lines and branches, mutants 28 of 30 and 20 of 20 at 833 ps, and
-every other check that applies passes. The one failure is the `lock` check: the
-project's `tb/opn_tb.sv` is the fixed bench and differs from the locked
-copy, which it is to replace. Sign-off refuses a pending row on the lock
-("the lock can't be left open"), so that failure cannot stand in
-`signoff/pending` and the verdict is FAIL, not OPEN; the same holds for
-releases 1.0 and 1.1 until the lock is renewed, whose bench, coverage,
-mutant and gate-level items with the fixed bench give the figures that
-`runs/signoff.csv` holds for them. Every sign-off run in CI holds the lock
-check (the early runs always do), and until then each fails on that file
-alone. That failure is open for a cause in the command (`tool:`): the
-locked list of open items allows any item while the grade closes, but the
-sign-off refuses every row on the lock, `tool:` rows included, so it cannot
-be listed (tried again with the command's version 1.6d on 2026-12-21, as a
-plain and as a `tool:` row of `opn`: both refused). The smallest own check stands in for that one item in CI:
-`scripts/lock_standin.py` reads the run's `report.json` and passes only if
-every other check passed, the lock failed on its `files` item alone, that
-item names `tb/opn_tb.sv` and no other file, and that file is the bench of
-commit e32dc13 byte for byte (SHA-256); `make check-lock-standin-bad` shows
-it failing on ten bad inputs (another check failed or in another state,
-another verdict, another locked file, the pending item failed, no items,
-no checks, a cut or missing report, a changed bench). Once the lock is
-renewed the runs pass by themselves and the stand-in is no longer called;
-`make signoff` and `make release` never use it. Release 2.0 stays not signed off until the lock holds the
-fixed bench and the sign-off passes with `--release`. What else stays open
-or weak in 2.0:
+What stays open or weak in 2.0, each with its reason and the run that
+shows it:
 
+- Listed miss, finding 45: in the four-state simulator the `races` run
+  fails at 0.833 ns (and at 0.80, 0.86 and 0.90 ns, not at 1.0 ns), with
+  the released bench as with the fixed one: after a load that a racing core
+  reset refused, it reads back a table word that no load ever wrote, which
+  is X in four states, and fails on X in `ctl_rdata`. The design refuses
+  the load as allowed; the bench relies on unwritten SRAM words reading 0,
+  as they do in the two-state runs of the sign-off, which pass. A fix
+  belongs to the bench's next change. Run: `make bench-four-state
+  BENCH_PERIOD_NS=0.833` (`runs/bench_periods.rst`).
+- Clock edge coincidences: at the grade's clock the control clock drifts
+  against `clk` (4 ps a control cycle), so its edges pass within any
+  distance of `clk` edges. The bench places every reset change that it
+  times from the phase by the core clock's own steps, and `make
+  check-bench-periods-all` runs every run at 22 periods, but no run forces
+  an exact coincidence of the two clocks' edges (`runs/bench_periods.rst`).
+- The access-bus proof's assumption: `make check-access-proof` holds the
+  control reset pin high after its first reset, and `make
+  check-access-proof-bad` shows it failing with the pin free, where a
+  control reset drops a request in flight and the `clk` side can issue the
+  old operation with the next word. The interface leaves that case open
+  (finding 50, `runs/mutant_review.rst`).
+- The control port's exit bench runs on the RTL only: `make
+  check-ctl-exit` forces shifted values into the port's RTL registers; on
+  the routed grade netlist only the scan exit sweep (`make scan-exit-sweep
+  GRADE=1200`, 20 seeds, 0 false acknowledges) covers the one-step exit.
 - The six registers that hold test mode after its end are in no scan chain
-  (`flow/unscanned.txt`), so scan capture tests neither them nor the gates
-  that they drive; the scan exit sweep, the four-state simulation, the
-  proofs and equivalence cover their function. Timed as data they keep
-  +208.6 ps of setup and +27.4 ps of hold (`make held-report GRADE=1200`).
+  (`flow/unscanned.txt`), so scan capture tests neither them nor the faults
+  that only other values of them would show; the scan exit sweep, the
+  four-state simulation, the proofs and equivalence cover their function.
+  Timed as data they keep +208.6 ps of setup and +27.4 ps of hold (`make
+  held-report GRADE=1200`); *Operand network integration notes* (The 1.2
+  GHz grade) says what a test program must know of them.
 - The ring ports take the margin: the worst setup path is `ring_in_tag[3]`
   through the tag compare into `u_ring.ext_valid_q` at +19.1 ps, behind four
-  to seven hold buffers on each ring input. The worst hold, +7.8 ps, is on
-  `scan_in[15]` into a control port register.
-- At 833 ps the bench runs leave mutant 27 alive: bit 2 of lane 13's code
-  stuck at 0 at its compare with source 16, so that the reserved code 20
-  selects source 16. At 1.0 ns a random schedule word of `control_reset`
-  caught it. The bench reaches reserved codes on a lane only at random;
-  `make check-xbar-proof` proves the decode of every code on every lane
-  (valid bits, not data) and fails on that mutant.
-- In the four-state simulator the `races` run fails at 0.833 ns (and at
-  0.80, 0.86 and 0.90 ns, not at 1.0 ns), with the released bench as with
-  the fixed one: after a load that a racing core reset refused, it reads
-  back a table word that no load ever wrote, which is X in four states, and
-  fails on X in `ctl_rdata` (`doc/design_review.rst` finding 45; `make
-  bench-poppy BENCH_PERIOD_NS=0.833` is the listed miss). The design
-  refuses the load as allowed; the bench relies on unwritten SRAM words
-  reading 0, as they do in the two-state runs of the sign-off, which pass.
-- At the grade's clock the control clock drifts against `clk` (4 ps a
-  control cycle), so its edges pass within any distance of `clk` edges. The
-  bench places every reset change that it times from the phase by the core
-  clock's own steps; an exact coincidence of the two clocks' edges is
-  possible but no run forces one.
+  to seven hold buffers on each ring input, with the ring link fixed at
+  300 ps (sign-off `slack`, `make class-report GRADE=1200`). The worst hold,
+  +7.8 ps, is on `scan_in[15]` into a control port register.
+- The SRAM view is typical only and abstract, so the SRAM paths, the SRAM
+  power (2.4 mW a macro added by the limits) and the IR drop of 1.30% and
+  1.32% are estimates (sign-off `power`, `ir`).
+- At 833 ps the sign-off's mutant draw leaves mutant 27 alive: bit 2 of lane
+  13's code stuck at 0 at its compare with source 16, so that the reserved
+  code 20 selects source 16 (at 1.0 ns a random schedule word of
+  `control_reset` caught it), and mutant 20 in the held test mode logic.
+  `make check-xbar-proof-bad` and `make check-held-proof-bad` fail on them.
 - The flow's own extraction and timing of the grade run in OpenROAD, as
   sign-off's do, because the router's extraction and its timer differed
   from sign-off's (`tools/README.rst`); release 1.0 keeps its flow.
@@ -296,7 +304,7 @@ steps they run are described in `tools/README.rst`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: function sign-off (lock, bench, coverage, mutants; until the fixed bench is locked, `scripts/lock_standin.py` stands in for the lock's one failing item in every sign-off run of CI), the bench period checks, the crossbar, command-table, access-bus, register-file and SRAM-hold proofs and the control port's unit benches, flow through placement with its checks, equivalence, early sign-off, the floorplan, spare-cell, scan and Vt checks, release 1.1 at the source level (its bench, its proof and the 1.0 model failing its bench), and the 1.2 GHz grade through placement with the same checks and its bench at 833 ps |
+| `make ci` | The test command: function sign-off (lock, bench, coverage, mutants; every sign-off run judged by the command's own verdict), the bench period checks, the crossbar, command-table, access-bus, register-file and SRAM-hold proofs and the control port's unit benches, flow through placement with its checks, equivalence, early sign-off, the floorplan, spare-cell, scan and Vt checks, release 1.1 at the source level (its bench, its proof and the 1.0 model failing its bench), and the 1.2 GHz grade through placement with the same checks and its bench at 833 ps |
 | `make bench` | The self-checking testbench, every run |
 | `make check-bench-periods` | The `test_mode` run of release 1.1 in three seeds at every core period from 0.70 to 1.10 ns (20 ps steps) and at 0.833 ns; `check-bench-periods-bad` requires the released bench to fail at 0.833 ns; `check-bench-periods-all` runs every run of both releases in three seeds at those periods |
 | `make check-bench-same`, `make check-bench-checks-bad` | The fixed and the released bench at 1.0 ns, run by run (verdicts, FIGURE lines and every other line), with its bad input `check-bench-same-bad`; the bench's own reset timing checks and period guard failing on a bench that breaks them |
@@ -304,7 +312,6 @@ steps they run are described in `tools/README.rst`.
 | `make check-table-proof`, `make check-table-proof-bad` | Proof, on each of the nine command tables, that an access to the running bank or a load into the armed bank is refused and neither writes nor returns a word, and that an accepted one writes or returns the last accepted load; its failure on the eleven table survivors of the mutant review draws and two more faults (`runs/mutant_review.rst`) |
 | `make check-ctl-flags`, `make check-ctl-flags-bad` | Unit bench of the control port (releases 1.0 and 1.1): each of the eleven flags alone raises `ctl_irq` within four `ctl_clk` cycles, reads back alone and lets it fall once cleared; its failure on the review draws' mutants that cut flag 5, 7 or 8 from its synchronizer |
 | `make check-ctl-exit`, `make check-ctl-exit-bad` | Unit bench of release 1.1's control port in the one-step exit from test mode: with values that a shift could leave written into its registers, `ctl_ack`, `ctl_err` and `ctl_irq` stay 0 from the fall of `test_mode` until the control reset pin rises, at 40 phases; its failure on the review draw's survivor in the `quiet` term |
-| `make check-lock-standin-bad` | The stand-in for the lock item of CI's sign-off runs, passing the report of CI's early run and failing ten bad inputs (faulty copies of that report, a missing report, a changed bench) |
 | `make check-access-proof`, `make check-access-proof-bad` | Proof, on the control port of releases 1.0 and 1.1 with both clocks free, that the review draw's survivor in `acc_upper`'s update (loading without an issue) gives the tables the same word in every cycle with `acc_valid`, and that the access bus then names no table above 8, while the control reset pin stays high after its first reset; its failure on a copy of each release whose `acc_upper` takes other bits, on a decode that lets table 9 through, and with that reset pin free (`runs/mutant_review.rst`) |
 | `make check-regfile-proof`, `make check-regfile-proof-bad` | Proof that a register file's write port with a reserved or "none" lane code writes no entry and one with a named source writes its entry; its failure on the review draw's survivor that lets code 18 write, and on a write to the neighbouring entry |
 | `make check-sram-hold-proof`, `make check-sram-hold-proof-bad` | Proof, on the whole block of releases 1.0 and 1.1, that `test_mode` = 1 holds the chip enable of all eighteen SRAMs low from any state; its failure on the review draw's survivor in table 7's bank 0 |
