@@ -178,5 +178,14 @@ hold at FF in functional mode, as its sign-off does. The bench checks: the
 releases at those periods (792 of 792 on each), the fixed and the released
 bench alike at 1.0 ns (24 of 24 pairs), and the bad inputs of each failing.
 
+The grade's abstract against release 1.0's, from ``views-read``
+(``make check-views``):
+
+.. code-block:: text
+
+   check_abstract: PASS opn.lef size 180.468 by 139.32 um equals that of build/views/opn.lef (180.468 by 139.32 um)
+   check_abstract: PASS opn.lef pins match those of build/views/opn.lef: 1586 pins for 1586, missing 0, extra 0, with other layers or shapes 0, moved 0; largest difference 0.000 um (none)
+   check-views: build/grade_1200/views PASS
+
 Later commits change documents, and one renames the four-state bench target
 in ``tools/`` (commit 5d2045d), which no step of this run calls.
