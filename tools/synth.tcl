@@ -6,10 +6,13 @@ set rtl_files [lrange $argv 1 end]
 source flow/platform.tcl
 set_thread_count 8
 
-# Take the speed grade's settings, where make names a grade
+# Take the speed grade's or the outline's settings, where make names one
 set synthesis_sdc_files {}
 if {[info exists ::env(OPN_GRADE)] && $::env(OPN_GRADE) ni {"" 1000}} {
     source flow/grade_$::env(OPN_GRADE).tcl
+}
+if {[info exists ::env(OPN_OUTLINE)] && $::env(OPN_OUTLINE) ne ""} {
+    source flow/outline_$::env(OPN_OUTLINE).tcl
 }
 
 # Read the slow corner, LVT first, and the layout views
