@@ -12,21 +12,40 @@ RTL_SOURCES := rtl/opn_pkg.sv $(filter-out rtl/opn_pkg.sv,$(sort $(wildcard rtl/
 # Speed grade: release 1.0 by default, or GRADE=1200 for the 1.2 GHz grade of
 # release 2.0, which lays out the RTL of release 1.1 in a build folder of its
 # own. Scripts and constraints take the grade from OPN_GRADE.
+# Outline: OUTLINE=compact for release 3.0, the RTL of release 1.1 at 1.0 GHz
+# in the compact outline, in build/compact. Scripts take it from OPN_OUTLINE.
+# ARRANGEMENT names a floorplan trial of that outline, built into a folder of
+# its own; the kept arrangement is the part's, in build/compact/flow.
 GRADE ?=
-ifeq ($(GRADE),)
+OUTLINE ?=
+ARRANGEMENT ?=
+COMPACT_ARRANGEMENT := stacks
+ifeq ($(GRADE)$(OUTLINE),)
 FLOW_DIR := build/flow
 RTL_FILES := $(RTL_SOURCES)
 GRADE_FILES :=
-else ifeq ($(GRADE),1200)
+else ifeq ($(GRADE)-$(OUTLINE),1200-)
 GRADE_DIR := build/grade_1200
 FLOW_DIR := $(GRADE_DIR)/flow
 RTL_FILES := $(addprefix $(GRADE_DIR)/src/,$(RTL_SOURCES))
 GRADE_FILES := flow/grade_1200.tcl flow/opn_1200.sdc flow/held_rtl.sdc eco/scan_exit/opn_eco.sdc flow/extract.tcl
+GRADE_PERIOD_NS := 0.833
 EXTRACT_APART := 1
 PIN_SOURCE := build/flow/2_1_floorplan.def
 export OPN_GRADE := 1200
+else ifeq ($(GRADE)-$(OUTLINE),-compact)
+GRADE_DIR := build/compact
+FLOW_DIR := $(GRADE_DIR)/$(if $(filter-out $(COMPACT_ARRANGEMENT),$(ARRANGEMENT)),trial_$(ARRANGEMENT),flow)
+RTL_FILES := $(addprefix $(GRADE_DIR)/src/,$(RTL_SOURCES))
+GRADE_FILES := flow/outline_compact.tcl flow/macros_compact.tcl flow/place_compact.tcl flow/opn_compact.sdc flow/held_rtl.sdc \
+	eco/scan_exit/opn_eco.sdc flow/extract.tcl
+GRADE_PERIOD_NS := 1.0
+EXTRACT_APART := 1
+PIN_SOURCE := build/flow/2_1_floorplan.def
+export OPN_OUTLINE := compact
+export OPN_ARRANGEMENT := $(or $(ARRANGEMENT),$(COMPACT_ARRANGEMENT))
 else
-$(error GRADE must be empty, for release 1.0, or 1200)
+$(error GRADE must be empty, for release 1.0, or 1200; OUTLINE empty or compact, and not both)
 endif
 export FLOW_DIR
 

@@ -16,6 +16,15 @@ if {$grade != 1000} {
     source flow/grade_$grade.tcl
 }
 
+# Density of global placement, and options that another outline may add
+set place_density 0.70
+set place_options {}
+
+# Take the outline of another part, which sets its own core and files
+if {[info exists ::env(OPN_OUTLINE)] && $::env(OPN_OUTLINE) ne ""} {
+    source flow/outline_$::env(OPN_OUTLINE).tcl
+}
+
 proc read_views {} {
     read_lef $::tech_lef
     foreach lef $::cell_lefs { read_lef $lef }

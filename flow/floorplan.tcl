@@ -29,7 +29,8 @@ set core_height [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_he
 set core_width [expr {round($aspect * $core_height / $site_width) * $site_width}]
 
 # A speed grade keeps the outline of release 1.0, so that it takes the same
-# place in the chip, and its netlist sets the starting utilization
+# place in the chip, and the compact part has an outline of its own; their
+# netlists set the starting utilization
 if {[info exists fixed_core]} {
     lassign $fixed_core core_width core_height
 }
@@ -40,7 +41,7 @@ puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, u
 # Stop on a netlist that no longer fits the outline frozen with the RTL. A
 # change after the freeze goes in as an ECO on the frozen layout.
 set frozen_core {178.308 137.160}
-if {$grade == 1000 && (abs($core_width - [lindex $frozen_core 0]) > 0.001 || abs($core_height - [lindex $frozen_core 1]) > 0.001)} {
+if {$grade == 1000 && ![info exists fixed_core] && (abs($core_width - [lindex $frozen_core 0]) > 0.001 || abs($core_height - [lindex $frozen_core 1]) > 0.001)} {
     error [format "floorplan: core %.3f x %.3f um differs from the frozen %s um" \
         $core_width $core_height [join $frozen_core " x "]]
 }
@@ -56,8 +57,13 @@ initialize_floorplan -site $site \
 source flow/tracks.tcl
 source flow/routing.tcl
 
-# Macros, pins, taps and power grid
-source flow/macros.tcl
+# Macros, pins, taps and power grid. Another outline may place its macros
+# by a script of its own.
+if {[info exists macro_script]} {
+    source $macro_script
+} else {
+    source flow/macros.tcl
+}
 source flow/pins.tcl
 source flow/taps.tcl
 source flow/pdn.tcl

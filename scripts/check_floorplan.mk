@@ -20,9 +20,15 @@ CHECK_FLOORPLAN_ARGS = \
 	$(if $(CHECK_HALO),--halo $(CHECK_HALO)) \
 	--chains $(CHECK_CHAINS) \
 	--unscanned $(CHECK_UNSCANNED) \
-	--grade $(or $(OPN_GRADE),1000)
+	--grade $(or $(OPN_GRADE),1000) \
+	$(if $(filter compact,$(OPN_OUTLINE)),$(CHECK_COMPACT_ARGS))
 
-.PHONY: check-floorplan check-floorplan-bad check-spares-bad check-unscanned-bad
+# The compact outline: its fixed rows and sites, its starting utilization of
+# 60% held within one point (59% to 61%), and the pins of release 1.0 in
+# their order along each edge
+CHECK_COMPACT_ARGS = --utilization 60.0 --core-sites 2919 --core-rows 449 --pin-order build/flow/2_1_floorplan.def
+
+.PHONY: check-floorplan check-floorplan-bad check-spares-bad check-unscanned-bad check-pin-order-bad
 
 check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py $(CHECK_FLOORPLAN_ARGS) --def $(CHECK_DEF)
@@ -37,6 +43,18 @@ check-floorplan-bad:
 	if [ $$status -eq 0 ]; then echo "check-floorplan-bad: the check passed a turned SRAM"; exit 1; fi
 	grep -q "FAIL macro orientation" $(CHECK_DIR)/macro_r90.log
 	@echo "check-floorplan-bad: the check failed on the turned SRAM, as it must"
+
+# Swap two pins of the north edge, and pass only if the pin order check then
+# fails on them (the compact outline, whose pins follow release 1.0's order)
+check-pin-order-bad:
+	mkdir -p $(CHECK_DIR)
+	$(PYTHON) tests/cases/pin_swap.py $(CHECK_DEF) $(CHECK_DIR)/pin_swap.def 'res_c0_0_data[5]' 'res_c0_0_data[6]'
+	$(PYTHON) scripts/check_floorplan.py $(CHECK_FLOORPLAN_ARGS) \
+		--def $(CHECK_DIR)/pin_swap.def > $(CHECK_DIR)/pin_swap.log; \
+	status=$$?; grep "pin order\|check_floorplan: FAIL" $(CHECK_DIR)/pin_swap.log; \
+	if [ $$status -eq 0 ]; then echo "check-pin-order-bad: the check passed two swapped pins"; exit 1; fi
+	grep -q "FAIL pin order: north" $(CHECK_DIR)/pin_swap.log
+	@echo "check-pin-order-bad: the check failed on the swapped pins, as it must"
 
 # Take one spare group's tie away, and pass only if the check then fails on it
 check-spares-bad:
@@ -71,3 +89,11 @@ check-unscanned-bad:
 		fi; \
 	done < $(CHECK_DIR)/unscanned_cases.txt; \
 	exit $$failed
+
+# Congestion picture of the trial global route at placement: the SRAMs and
+# every gcell edge over capacity
+.PHONY: congestion-picture
+congestion-picture: $(FLOW_DIR)/3_place.congestion.png
+$(FLOW_DIR)/3_place.congestion.png: $(FLOW_DIR)/3_place.congestion.txt scripts/congestion_picture.py
+	$(PYTHON) scripts/congestion_picture.py --def $(FLOW_DIR)/3_place.def \
+		--congestion $(FLOW_DIR)/3_place.congestion.rpt --lef $(KIT_LEF_DIR)/fakeram7_256x34.lef --out $@

@@ -435,7 +435,7 @@ def trace_chain(design, macros, chain):
 
 # Checks
 
-def check_size(report, design, macros, netlist):
+def check_size(report, design, macros, netlist, target=UTILIZATION, sites=None, rows=None):
     die = design.die
     width = (die[2] - die[0]) / design.dbu
     height = (die[3] - die[1]) / design.dbu
@@ -452,11 +452,22 @@ def check_size(report, design, macros, netlist):
     macro_area = sum(count * macros[name].width * macros[name].height
                      for name, count in counts.items() if macros[name].kind == "BLOCK")
     utilization = 100.0 * (cell_area + macro_area) / core_area
-    report.check(bool(counts) and abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+    report.check(bool(counts) and abs(utilization - target) <= UTILIZATION_TOLERANCE,
                  "starting utilization",
                  f"{utilization:.2f}% = ({cell_area:.0f} um2 cells + {macro_area:.0f} um2 macros) "
                  f"/ {core_area:.0f} um2 core, {sum(counts.values())} instances "
-                 f"(target {UTILIZATION}% +-{UTILIZATION_TOLERANCE})")
+                 f"(target {target}% +-{UTILIZATION_TOLERANCE})")
+
+    # An outline fixed in rows and sites: every row that many sites long
+    if sites is not None or rows is not None:
+        lengths = sorted({count for _, _, _, count, _ in design.rows})
+        row_count = len({y for _, _, y, _, _ in design.rows})
+        core_sites = round((core[2] - core[0]) / design.rows[0][4])
+        core_rows = round((core[3] - core[1]) / row_pitch(design))
+        report.check(core_sites == sites and core_rows == rows, "outline in rows and sites",
+                     f"core {core_sites} sites x {core_rows} rows, {row_count} row places, "
+                     f"{(core[2] - core[0]) / design.dbu:.3f} x {(core[3] - core[1]) / design.dbu:.3f} um "
+                     f"(wanted {sites} x {rows}); row lengths {lengths[0]} to {lengths[-1]} sites")
 
     spares = {name: component for name, component in design.components.items()
               if name.startswith(SPARE_PREFIX)}
@@ -575,6 +586,41 @@ def check_pins(report, design):
                  else f"{len(unplaced)} unplaced, first {unplaced[0]}")
     report.check(not wrong, "pin sides", summary if not wrong
                  else f"{len(wrong)} wrong: " + "; ".join(wrong[:10]))
+
+
+def pin_edges(design):
+    """Signal pins by edge, in order along it (west to east, south to north)."""
+    die = design.die
+    edges = defaultdict(list)
+    for name, pin in design.pins.items():
+        if pin["use"] in ("POWER", "GROUND") or not pin["places"]:
+            continue
+        x, y, _ = pin["places"][0]
+        distances = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
+        side = min(distances, key=distances.get)
+        edges[side].append((x if side in ("north", "south") else y, name))
+    return {side: [name for _, name in sorted(places)] for side, places in edges.items()}
+
+
+def check_pin_order(report, design, reference_path):
+    """Each edge holds the same pins in the same order as the reference layout."""
+    reference = read_def(reference_path)
+    wanted = pin_edges(reference)
+    found = pin_edges(design)
+    differences = []
+    for side in ("north", "south", "east", "west"):
+        mine = found.get(side, [])
+        theirs = wanted.get(side, [])
+        if mine != theirs:
+            first = next((index for index, (a, b) in enumerate(zip(mine, theirs)) if a != b),
+                         min(len(mine), len(theirs)))
+            differences.append(f"{side}: {len(mine)} pins against {len(theirs)}, first difference at "
+                               f"place {first} ({mine[first] if first < len(mine) else '-'} against "
+                               f"{theirs[first] if first < len(theirs) else '-'})")
+    counts = ", ".join(f"{len(found.get(side, []))} {side}" for side in ("north", "south", "east", "west"))
+    report.check(bool(found) and not differences, "pin order",
+                 f"{counts}, each edge in the order of {reference_path}" if not differences
+                 else "; ".join(differences))
 
 
 def check_layers(report, design, layers, minimum, maximum):
@@ -753,6 +799,11 @@ def main():
     parser.add_argument("--chains", help="chain list written by the stitching step")
     parser.add_argument("--unscanned", help="name patterns of the registers kept out of the chains")
     parser.add_argument("--grade", default="1000", help="speed grade of the layout in MHz")
+    parser.add_argument("--utilization", type=float, default=UTILIZATION,
+                        help="starting utilization in percent, held within one point")
+    parser.add_argument("--core-sites", type=int, help="sites in each row of a fixed outline")
+    parser.add_argument("--core-rows", type=int, help="rows of a fixed outline")
+    parser.add_argument("--pin-order", help="layout whose pins each edge must hold in the same order")
     args = parser.parse_args()
 
     report = Report()
@@ -771,7 +822,7 @@ def main():
                         f"{len(design.rows)} rows"):
         return 1
 
-    check_size(report, design, macros, args.netlist)
+    check_size(report, design, macros, args.netlist, args.utilization, args.core_sites, args.core_rows)
     settings = flow_settings(args.settings)
     halo = args.halo or [float(settings.get("halo_x", 0.0)), float(settings.get("halo_y", 0.0))]
     halos = [component["halo"] for component in design.components.values() if component["halo"]]
@@ -779,6 +830,8 @@ def main():
         report.check(False, "macro keep-out", "no halo in the DEF, the settings or the options")
     check_macros(report, design, macros, halo[0], halo[-1])
     check_pins(report, design)
+    if args.pin_order:
+        check_pin_order(report, design, args.pin_order)
     check_layers(report, design, layers, settings.get("min_layer"), settings.get("max_layer"))
     check_spares(report, design, macros)
     check_chains(report, design, macros, args.chains, args.unscanned)

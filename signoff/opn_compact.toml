@@ -1,0 +1,75 @@
+# Operand network sign-off configuration, compact outline (release 3.0): the
+# RTL of release 1.1 laid out anew at 1.0 GHz in a smaller outline
+
+include = "signoff/opn_compact.limits.toml"
+name = "opn_compact"
+design = "build/compact/design.json"
+patience = 3
+
+[files]
+synth = "build/compact/flow/1_synth.v"
+def = "build/compact/flow/final.def"
+gds = "build/compact/flow/final.gds"
+
+# The block's constraints at 1.0 GHz, with the case analysis that the scan
+# exit change adds for its held test mode registers
+[[mode]]
+name = "func"
+sdc = ["flow/opn.sdc", "eco/scan_exit/opn_eco.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/opn.sdc", "eco/scan_exit/opn_eco.sdc"]
+
+# Read the layout with the technology it was built on, cut to M7
+[platform]
+lef = ["build/platform/asap7_tech_m7.lef", "build/platform/asap7sc7p5t_28_L_1x_220121a.lef",
+    "build/platform/asap7sc7p5t_28_SL_1x_220121a.lef", "build/platform/fakeram7_256x34.lef"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["tb/fakeram7_256x34.sv"]
+
+# Scan is stitched in the layout, after synthesis
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after the floorplan and stitched after the first global placement"
+
+# Resets enter through two-flop synchronizers in every clock they reach
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ctl_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, synchronized by opn_reset_sync in each domain"
+
+# Request and acknowledge levels of the control port
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctl.request_level", "u_ctl.ack_level"]
+reason = "four-phase handshake levels, each through opn_sync"
+
+# Status flags into the control clock
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctl.flags"]
+reason = "sticky flag levels, one opn_sync a bit, for ctl_irq"
+
+# Request held in ctl_clk registers until the acknowledge returns
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctl.request_op", "u_ctl.request_wdata"]
+reason = "held stable from the request level until the synchronized acknowledge; the core samples them behind the synchronized request"
+
+# Response held in clk registers until the request level falls
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctl.response_err", "u_ctl.response_rdata"]
+reason = "held stable from the acknowledge level until the request falls; the port samples them behind the synchronized acknowledge"
+
+# Power from the workload's measured window, run at 1.0 GHz
+[power]
+workload = "test=workload,seed=1"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
