@@ -37,3 +37,9 @@ set place_setup flow/place_compact.tcl
 # the placer swells cells where routes would fill more than 90% of a window.
 set place_density 0.55
 lappend place_options -routability_target_rc_metric 0.9
+
+# Spare cells at the density of release 1.0: its 8 x 6 groups stand about
+# 22 um apart on its core. On this core 8 x 5 groups stand 19.7 um x 24.2 um
+# apart, so that no logic lies more than 22 um (Manhattan) from a group, with
+# 2.09 groups per 1,000 um2 of core against 1.0's 1.96.
+set spare_grid {8 5}

@@ -20,6 +20,11 @@ set spare_group {
 set spare_columns 8
 set spare_rows 6
 
+# Another outline sets its own grid, to keep this spacing on its core
+if {[info exists spare_grid]} {
+    lassign $spare_grid spare_columns spare_rows
+}
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]

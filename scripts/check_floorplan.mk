@@ -25,8 +25,9 @@ CHECK_FLOORPLAN_ARGS = \
 
 # The compact outline: its fixed rows and sites, its starting utilization of
 # 60% held within one point (59% to 61%), and the pins of release 1.0 in
-# their order along each edge
-CHECK_COMPACT_ARGS = --utilization 60.0 --core-sites 2919 --core-rows 449 --pin-order build/flow/2_1_floorplan.def
+# their order along each edge, and its 8 x 5 spare-cell groups
+CHECK_COMPACT_ARGS = --utilization 60.0 --core-sites 2919 --core-rows 449 --pin-order build/flow/2_1_floorplan.def \
+	--spare-groups 40
 
 .PHONY: check-floorplan check-floorplan-bad check-spares-bad check-unscanned-bad check-pin-order-bad
 
@@ -97,3 +98,35 @@ congestion-picture: $(FLOW_DIR)/3_place.congestion.png
 $(FLOW_DIR)/3_place.congestion.png: $(FLOW_DIR)/3_place.congestion.txt scripts/congestion_picture.py
 	$(PYTHON) scripts/congestion_picture.py --def $(FLOW_DIR)/3_place.def \
 		--congestion $(FLOW_DIR)/3_place.congestion.rpt --lef $(KIT_LEF_DIR)/fakeram7_256x34.lef --out $@
+
+# Small placement picture of a floorplan trial, for its record
+.PHONY: trial-pictures
+trial-pictures: $(FLOW_DIR)/3_place.trial.png $(FLOW_DIR)/3_place.congestion.png
+$(FLOW_DIR)/3_place.trial.png: $(FLOW_DIR)/3_place.def flow/pictures.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PREFIX=$(FLOW_DIR)/3_place.trial PICTURE_WIDTH=640 \
+		openroad -threads $(THREADS) -no_splash -exit flow/pictures.tcl > $(FLOW_DIR)/3_place_trial_picture.log 2>&1 \
+		|| { tail -20 $(FLOW_DIR)/3_place_trial_picture.log; exit 1; }
+
+# Cell area by region of the compact part's stacks at placement, each region
+# held to 70% of its free area
+.PHONY: region-table
+region-table: $(FLOW_DIR)/3_place.def scripts/region_table.py
+	$(PYTHON) scripts/region_table.py --def $(FLOW_DIR)/3_place.def \
+		--lef $(KIT_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef --lef $(KIT_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef \
+		--lef $(KIT_LEF_DIR)/fakeram7_256x34.lef --core 1.08 1.08 158.706 122.31 --limit 70 \
+		| tee $(FLOW_DIR)/3_place.regions.txt
+	@grep -q "region_table: PASS" $(FLOW_DIR)/3_place.regions.txt
+
+# Move one ring station register to the west of the core, and pass only if
+# the region table then fails on the ring station
+.PHONY: region-table-bad
+region-table-bad: $(FLOW_DIR)/3_place.def scripts/region_table.py tests/cases/ring_register_moved.py
+	mkdir -p $(CHECK_DIR)
+	$(PYTHON) tests/cases/ring_register_moved.py $(FLOW_DIR)/3_place.def $(CHECK_DIR)/ring_moved.def
+	$(PYTHON) scripts/region_table.py --def $(CHECK_DIR)/ring_moved.def \
+		--lef $(KIT_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef --lef $(KIT_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef \
+		--lef $(KIT_LEF_DIR)/fakeram7_256x34.lef --core 1.08 1.08 158.706 122.31 --limit 70 \
+		> $(CHECK_DIR)/ring_moved.log; status=$$?; tail -3 $(CHECK_DIR)/ring_moved.log; \
+	if [ $$status -eq 0 ]; then echo "region-table-bad: the check passed a ring register far from its pins"; exit 1; fi
+	grep -q "ring station: .*FAIL" $(CHECK_DIR)/ring_moved.log
+	@echo "region-table-bad: the check failed on the moved ring register, as it must"

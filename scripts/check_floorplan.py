@@ -651,7 +651,7 @@ def check_layers(report, design, layers, minimum, maximum):
                  else "below " + BOTTOM_LAYER + ": " + ", ".join(low_pins))
 
 
-def check_spares(report, design, macros):
+def check_spares(report, design, macros, spare_groups=SPARE_GROUPS):
     """Spare groups: each with its tie, inputs tied low, outputs open."""
     groups = defaultdict(list)
     for name in design.components:
@@ -676,10 +676,10 @@ def check_spares(report, design, macros):
                 if direction == "OUTPUT" and net is not None:
                     faults.append(f"{name}/{pin} drives {net}")
     count = sum(len(names) for names in groups.values())
-    report.check(len(groups) == SPARE_GROUPS and not faults, "spare cells",
+    report.check(len(groups) == spare_groups and not faults, "spare cells",
                  f"{len(groups)} groups, {count} cells, inputs tied low, outputs open"
-                 if len(groups) == SPARE_GROUPS and not faults
-                 else f"{len(groups)} groups of {SPARE_GROUPS}; " + "; ".join(faults[:5]))
+                 if len(groups) == spare_groups and not faults
+                 else f"{len(groups)} groups of {spare_groups}; " + "; ".join(faults[:5]))
 
 
 def check_chains(report, design, macros, chain_file, unscanned_file):
@@ -804,6 +804,7 @@ def main():
     parser.add_argument("--core-sites", type=int, help="sites in each row of a fixed outline")
     parser.add_argument("--core-rows", type=int, help="rows of a fixed outline")
     parser.add_argument("--pin-order", help="layout whose pins each edge must hold in the same order")
+    parser.add_argument("--spare-groups", type=int, default=SPARE_GROUPS, help="spare-cell groups expected")
     args = parser.parse_args()
 
     report = Report()
@@ -833,7 +834,7 @@ def main():
     if args.pin_order:
         check_pin_order(report, design, args.pin_order)
     check_layers(report, design, layers, settings.get("min_layer"), settings.get("max_layer"))
-    check_spares(report, design, macros)
+    check_spares(report, design, macros, args.spare_groups)
     check_chains(report, design, macros, args.chains, args.unscanned)
 
     if report.failures:

@@ -7,7 +7,9 @@ east stacks, the middle gaps between the north and south pairs of each side,
 and the stacks' own channels and gaps. Each region gets its free area (the
 region less its SRAMs), the standard-cell area placed in it (by cell centre)
 and that as a share, with the units that fill it most. A region above the
-limit fails the check."""
+limit fails the check. The ring station's S and E registers must stand at
+the middle of the east edge beside the ring pins: within the reach of the
+east core edge and of the ring pins' span."""
 
 import argparse
 import re
@@ -61,9 +63,11 @@ def read_def(path, sizes):
             macros.append((name, box))
         else:
             cells.append((name, box))
-    rows = [tuple(int(value) / units for value in row)
-            for row in re.findall(r"\nROW \S+ \S+ (-?\d+) (-?\d+)", text)]
-    return cells, macros, rows
+    pins = {}
+    pin_section = text[text.index("\nPINS"):text.index("\nEND PINS")]
+    for match in re.finditer(r"\n\s*- (\S+) \+ NET [^;]*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", pin_section):
+        pins[match.group(1)] = (int(match.group(2)) / units, int(match.group(3)) / units)
+    return cells, macros, pins
 
 
 def unit_of(name):
@@ -85,10 +89,12 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--core", type=float, nargs=4, required=True, help="core x0 y0 x1 y1 in um")
     parser.add_argument("--limit", type=float, default=70.0, help="highest share of a region's free area")
+    parser.add_argument("--ring-reach", type=float, default=10.0,
+                        help="farthest S or E register from the east core edge and the ring pins' span, um")
     args = parser.parse_args()
 
     sizes = read_lef(args.lef)
-    cells, macros, _ = read_def(args.def_file, sizes)
+    cells, macros, pins = read_def(args.def_file, sizes)
     x0, y0, x1, y1 = args.core
     middle_x = (x0 + x1) / 2
     middle_y = (y0 + y1) / 2
@@ -143,14 +149,31 @@ def main():
         mark = "" if share <= args.limit else "  over"
         failed += share > args.limit
         print(f"{name:40s} {area:8.0f} {sram:8.0f} {free:8.0f} {cell_area:8.0f} {share:5.1f}%  {top_units}{mark}")
+    # The ring station beside the ring pins
+    ring_pins = [place[1] for name, place in pins.items() if name.startswith("ring_")]
+    station = [cell for name, cell in cells
+               if re.match(r"^u_ring\.(ring_out_(data|tag)|g_extract\[\d\]\.data)\[", name)]
+    if len(ring_pins) != 144 or len(station) != 136:
+        print(f"region_table: FAIL, found {len(ring_pins)} ring pins and {len(station)} S and E registers "
+              f"(want 144 and 136)")
+        return 1
+    low, high = min(ring_pins), max(ring_pins)
+    far_x = max(x1 - cell[0] for cell in station)
+    far_y = max(max(low - cell[1], cell[3] - high, 0.0) for cell in station)
+    near = far_x <= args.ring_reach and far_y <= args.ring_reach
+    print(f"region_table: ring station: {len(station)} S and E registers at most {far_x:.1f} um from the east "
+          f"core edge and {far_y:.1f} um beyond the ring pins ({low:.1f} to {high:.1f} um); reach "
+          f"{args.ring_reach:.0f} um: {'PASS' if near else 'FAIL'}")
+    failed += not near
+
     total = sum((cell[2] - cell[0]) * (cell[3] - cell[1]) for _, cell in cells)
     if abs(placed - total) > 1.0:
         print(f"region_table: FAIL, the regions hold {placed:.0f} of {total:.0f} um2 of cells")
         return 1
     if failed:
-        print(f"region_table: FAIL, {failed} regions above {args.limit:.0f}%")
+        print(f"region_table: FAIL, {failed} regions above {args.limit:.0f}% or the ring station away from its pins")
         return 1
-    print(f"region_table: PASS, every region at or under {args.limit:.0f}%")
+    print(f"region_table: PASS, every region at or under {args.limit:.0f}%, the ring station beside its pins")
     return 0
 
 
