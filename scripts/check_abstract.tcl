@@ -262,4 +262,71 @@ if {$reference ne ""} {
         [examples $reshaped] [llength $moved] [examples $moved] {*}$largest]
 }
 
+# Another outline: the pins of the abstract that it derives from, each on the
+# same edge and in the same order along it, though at other places
+set order_reference ""
+if {[info exists ::env(VIEW_ORDER_REFERENCE)]} {
+    set order_reference $::env(VIEW_ORDER_REFERENCE)
+}
+
+# Signal pins of a master by edge, each edge in order (west to east, south
+# to north)
+proc edge_order {master} {
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set places [dict create north {} south {} east {} west {}]
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+        if {$box eq ""} continue
+        if {[$box yMax] == $height} {
+            dict lappend places north [list [expr {[$box xMin] + [$box xMax]}] [$mterm getName]]
+        } elseif {[$box yMin] == 0} {
+            dict lappend places south [list [expr {[$box xMin] + [$box xMax]}] [$mterm getName]]
+        } elseif {[$box xMax] == $width} {
+            dict lappend places east [list [expr {[$box yMin] + [$box yMax]}] [$mterm getName]]
+        } elseif {[$box xMin] == 0} {
+            dict lappend places west [list [expr {[$box yMin] + [$box yMax]}] [$mterm getName]]
+        }
+    }
+    set order [dict create]
+    dict for {edge list} $places {
+        dict set order $edge [lmap entry [lsort -integer -index 0 $list] { lindex $entry 1 }]
+    }
+    return $order
+}
+
+if {$order_reference ne ""} {
+    set order_db [odb::dbDatabase_create]
+    set order_master ""
+    if {[file exists $order_reference]
+            && ![catch {odb::read_lef $order_db $kit_dir/lef/asap7_tech_1x_201209.lef
+                odb::read_lef $order_db $order_reference}]} {
+        set order_master [$order_db findMaster opn]
+    }
+    if {$order_master eq "" || $order_master eq "NULL"} {
+        result 0 "opn.lef pin order equals that of $order_reference: it has no macro opn or cannot be read"
+        finish
+    }
+    set own_order [edge_order $master]
+    set their_order [edge_order $order_master]
+    set differences {}
+    set counts {}
+    foreach edge {north south east west} {
+        set mine [dict get $own_order $edge]
+        set theirs [dict get $their_order $edge]
+        lappend counts "[llength $mine] $edge"
+        if {$mine ne $theirs} {
+            set first 0
+            while {$first < [llength $mine] && [lindex $mine $first] eq [lindex $theirs $first]} {
+                incr first
+            }
+            lappend differences "$edge: [llength $mine] pins for [llength $theirs], first difference at place\
+                $first ([lindex $mine $first] for [lindex $theirs $first])"
+        }
+    }
+    result [expr {![llength $differences]}] "opn.lef pin order equals that of $order_reference: [join $counts {, }]\
+        [expr {[llength $differences] ? "; [join $differences {; }]" : "in the same order on every edge"}]"
+}
+
 finish

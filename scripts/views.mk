@@ -57,8 +57,11 @@ pictures: $(PICTURES)
 # Hand-off views, written by the rules in tools/views.mk. The 1.2 GHz grade
 # writes its own beside its layout, and its abstract must match release
 # 1.0's, since it takes the same place in the chip.
+# The compact outline writes its own too; its abstract has its own size and
+# must hold 1.0's pins in their order along each edge.
 VIEW_DIR := $(if $(GRADE_DIR),$(GRADE_DIR)/views,build/views)
-VIEW_REFERENCE := $(if $(GRADE_DIR),build/views/opn.lef)
+VIEW_REFERENCE := $(if $(filter compact,$(OPN_OUTLINE)),,$(if $(GRADE_DIR),build/views/opn.lef))
+VIEW_ORDER_REFERENCE := $(if $(filter compact,$(OPN_OUTLINE)),build/views/opn.lef)
 VIEW_CORNERS := ss tt ff
 VIEW_MODES := func shift
 VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/opn_$(corner).lib)
@@ -86,7 +89,8 @@ define check_views
 	grep "^check_views:" $(1)/check_views.log; \
 	VIEW_DIR=$(1) sta -no_splash -exit scripts/check_models.tcl > $(1)/check_models.log 2>&1 || status=1; \
 	grep "^check_models:" $(1)/check_models.log; \
-	VIEW_DIR=$(1) VIEW_DEF=$(FLOW_DIR)/final.def VIEW_REFERENCE=$(VIEW_REFERENCE) openroad -no_splash -exit -threads 1 \
+	VIEW_DIR=$(1) VIEW_DEF=$(FLOW_DIR)/final.def VIEW_REFERENCE=$(VIEW_REFERENCE) \
+		VIEW_ORDER_REFERENCE=$(VIEW_ORDER_REFERENCE) openroad -no_splash -exit -threads 1 \
 		scripts/check_abstract.tcl > $(1)/check_abstract.log 2>&1 || status=1; \
 	grep "^check_abstract:" $(1)/check_abstract.log; \
 	$(GDS_PYTHON) scripts/check_layout_view.py $(1) --layer-map $(LAYER_MAP) > $(1)/check_layout.log 2>&1 || status=1; \
@@ -100,7 +104,7 @@ endef
 check-views: $(VIEWS) $(VIEW_CHECKS)
 	$(call check_views,$(VIEW_DIR))
 	@echo "check-views: $(VIEW_DIR) PASS"
-ifeq ($(ECO_VIEWS_NESTED)$(GRADE),)
+ifeq ($(ECO_VIEWS_NESTED)$(GRADE)$(OUTLINE),)
 	@for name in $(ECO_NAMES); do \
 		if [ ! -f build/eco/$$name/final.odb ]; then \
 			echo "check-views: building release $$name first"; \
@@ -109,6 +113,7 @@ ifeq ($(ECO_VIEWS_NESTED)$(GRADE),)
 		$(MAKE) --no-print-directory eco-check-views ECO=$$name || { echo "check-views: FAIL in $$name"; exit 1; }; \
 		echo "check-views: build/eco/$$name/views PASS"; done
 	@$(MAKE) --no-print-directory grade-check-views || { echo "check-views: FAIL in the 1.2 GHz grade"; exit 1; }
+	@$(MAKE) --no-print-directory compact-check-views || { echo "check-views: FAIL in the compact outline"; exit 1; }
 endif
 	@echo "check-views: PASS"
 
@@ -123,7 +128,7 @@ BAD_VIEW_DIR := $(VIEW_DIR)/bad
 
 check-views-bad: $(VIEWS) $(VIEW_CHECKS) tests/cases/broken_views.py
 	$(GDS_PYTHON) tests/cases/broken_views.py $(VIEW_DIR) $(BAD_VIEW_DIR) --grade $(VIEW_GRADE) \
-		$(if $(VIEW_REFERENCE),--moved-pin)
+		$(if $(VIEW_REFERENCE),--moved-pin) $(if $(VIEW_ORDER_REFERENCE),--swapped-pins)
 	@for folder in $$(cut -d'|' -f1 $(BAD_VIEW_DIR)/expected.txt | uniq); do \
 		if $(MAKE) --no-print-directory check-views-in VIEW_CHECK_DIR=$(BAD_VIEW_DIR)/$$folder \
 			$$(cat $(BAD_VIEW_DIR)/$$folder/variables.txt 2>/dev/null); then \
@@ -139,8 +144,9 @@ check-views-bad: $(VIEWS) $(VIEW_CHECKS) tests/cases/broken_views.py
 	done < $(BAD_VIEW_DIR)/expected.txt; \
 	exit $$missing
 	@echo "check-views-bad: every check failed on its broken view in $(BAD_VIEW_DIR), as it must"
-ifeq ($(ECO_VIEWS_NESTED)$(GRADE),)
+ifeq ($(ECO_VIEWS_NESTED)$(GRADE)$(OUTLINE),)
 	@$(MAKE) --no-print-directory grade-check-views-bad || { echo "check-views-bad: FAIL in the 1.2 GHz grade"; exit 1; }
+	@$(MAKE) --no-print-directory compact-check-views-bad || { echo "check-views-bad: FAIL in the compact outline"; exit 1; }
 endif
 
 # Check the views in any folder
@@ -189,7 +195,7 @@ eco-check-views: eco-views
 # layout is built.
 .PHONY: release-views-built
 release-views-built:
-ifeq ($(ECO_VIEWS_NESTED)$(GRADE),)
+ifeq ($(ECO_VIEWS_NESTED)$(GRADE)$(OUTLINE),)
 	@for name in $(ECO_NAMES); do \
 		if [ -f build/eco/$$name/final.odb ]; then \
 			$(MAKE) --no-print-directory eco-views ECO=$$name || exit 1; \
@@ -198,6 +204,10 @@ ifeq ($(ECO_VIEWS_NESTED)$(GRADE),)
 	@if [ -f $(GRADE_VIEW_FLOW)/final.odb ]; then \
 		$(MAKE) --no-print-directory grade-views || exit 1; \
 	else echo "views: the 1.2 GHz grade has no layout yet (make final gds GRADE=1200)," \
+		"so its views are not written now"; fi
+	@if [ -f $(COMPACT_VIEW_FLOW)/final.odb ]; then \
+		$(MAKE) --no-print-directory compact-views || exit 1; \
+	else echo "views: the compact outline has no layout yet (make final gds OUTLINE=compact)," \
 		"so its views are not written now"; fi
 else
 	@true
@@ -224,3 +234,24 @@ grade-check-views: grade-layout
 
 grade-check-views-bad: grade-layout
 	@$(GRADE_VIEW_MAKE) check-views-bad
+
+# Hand-off views of the compact outline (release 3.0), and their read-back,
+# from its routed database in a make of its own, as for the grade
+COMPACT_VIEW_FLOW := build/compact/flow
+COMPACT_VIEW_MAKE = $(MAKE) --no-print-directory OUTLINE=compact $(addprefix -o $(COMPACT_VIEW_FLOW)/final.,odb def v spef gds)
+
+.PHONY: compact-layout compact-views compact-check-views compact-check-views-bad
+
+compact-layout:
+	@for file in final.odb final.def final.v final.spef final.gds; do \
+		test -f $(COMPACT_VIEW_FLOW)/$$file || { echo "compact-views: FAIL, no $(COMPACT_VIEW_FLOW)/$$file" \
+			"(make final gds OUTLINE=compact), so the compact part's views cannot be written or read"; exit 1; }; done
+
+compact-views: compact-layout
+	@$(COMPACT_VIEW_MAKE) views
+
+compact-check-views: compact-layout
+	@$(COMPACT_VIEW_MAKE) check-views
+
+compact-check-views-bad: compact-layout
+	@$(COMPACT_VIEW_MAKE) check-views-bad

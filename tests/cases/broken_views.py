@@ -17,16 +17,16 @@ VIEWS = ["opn.gds", "opn.lef", "opn_ss.lib", "opn_tt.lib", "opn_ff.lib", "opn.v"
 EXPECTED = {
     "views": [
         ("check_layout: FAIL opn.gds top cell is opn", "top cells opn_top"),
-        ("check_layout: FAIL opn.gds bounding box", "(0,0;185.468,139.32)"),
+        ("check_layout: FAIL opn.gds bounding box", "{gds_box}"),
         ("check_layout: FAIL opn.gds has no shape above M7", "M8 (80/0) 1 shapes"),
         ("check_layout: FAIL opn.gds SRAM cell fakeram7_256x34 present and empty", "1 shapes"),
         ("check_abstract: FAIL opn.lef macro opn is a BLOCK", "class CORE"),
-        ("check_abstract: FAIL opn.lef size", "180.468 by 139.0 um"),
+        ("check_abstract: FAIL opn.lef size", "{lower_size} um"),
         ("check_abstract: FAIL opn.lef pins match the netlist", "missing 1 (scan_out[15])"),
         ("check_abstract: FAIL opn.lef pin edges", "off every edge (ctl_ack"),
         ("check_abstract: FAIL opn.lef pin edges", "1 on another edge (ring_in_tag[0] on west)"),
         ("check_abstract: FAIL opn.lef pin layers", "1 elsewhere (res_c0_0_valid on M5)"),
-        ("check_abstract: FAIL opn.lef supply pin VDD on M7", "17 shapes on M6"),
+        ("check_abstract: FAIL opn.lef supply pin VDD on M7", "{vdd_shapes} shapes on M6"),
         ("check_abstract: FAIL opn.lef blocks every routing layer up to M7", "1 open (M5)"),
         ("check_abstract: FAIL opn.lef has no shape above M7", "1 shapes above (M8)"),
         ("check_models: FAIL opn_ss.lib arcs", "1 missing (ctl_req hold)"),
@@ -60,6 +60,16 @@ EXPECTED_REFERENCE = {
     ],
 }
 
+# Where the abstract keeps another's pin order, two pins of the north edge
+# swapped must fail the comparison of orders
+SWAPPED_PINS = ("res_c0_0_data[5]", "res_c0_0_data[6]")
+EXPECTED_ORDER = {
+    "order": [
+        ("check_abstract: FAIL opn.lef pin order equals that of",
+         f"north: 660 pins for 660, first difference at place"),
+    ],
+}
+
 # The good views of another grade, read against release 1.0's settings,
 # must fail its period, budgets and bounds
 EXPECTED_OTHER_GRADE = {
@@ -77,6 +87,8 @@ def parse_args():
     parser.add_argument("out", type=Path, help="folder for the broken ones")
     parser.add_argument("--grade", default="1000", help="speed grade of the views in MHz")
     parser.add_argument("--moved-pin", action="store_true", help="add a folder with a pin of the abstract moved")
+    parser.add_argument("--swapped-pins", action="store_true",
+                        help="add a folder with two pins of one edge of the abstract swapped")
     return parser.parse_args()
 
 
@@ -122,12 +134,30 @@ def break_gds(source, target):
     print(f"broken_views: {target.name}: top cell renamed, M8 past the east edge, a shape in the SRAM")
 
 
+def lef_size(source):
+    """Width and height of the abstract, as written"""
+    size = re.search(r"\n  SIZE (\S+) BY (\S+) ;", source.read_text())
+    if not size:
+        raise SystemExit(f"broken_views: no SIZE in {source}")
+    return size.group(1), size.group(2)
+
+
+def vdd_shapes(source):
+    """Shapes of the VDD pin of the abstract"""
+    pin = re.search(r"\n  PIN VDD\n.*?\n  END VDD", source.read_text(), re.DOTALL)
+    if not pin:
+        raise SystemExit(f"broken_views: no pin VDD in {source}")
+    return len(re.findall(r"\bRECT\b", pin.group(0)))
+
+
 def break_lef(source, target):
     text = source.read_text()
+    width, height = lef_size(source)
 
     # Make the macro a core cell, shrink its outline, drop a pin, move one off
     # its edge, one to the west edge and one onto M5
-    text = replace_once(text, "SIZE 180.468 BY 139.32 ;", "SIZE 180.468 BY 139.0 ;", "size")
+    lower = round(float(height) - 0.32, 3)
+    text = replace_once(text, f"SIZE {width} BY {height} ;", f"SIZE {width} BY {lower} ;", "size")
     text = replace_once(text, "CLASS BLOCK ;", "CLASS CORE ;", "class")
     text, count = re.subn(r"\n  PIN scan_out\[15\]\n.*?\n  END scan_out\[15\]", "", text, count=1, flags=re.DOTALL)
     if not count:
@@ -138,7 +168,8 @@ def break_lef(source, target):
                    moved, count=1)
     text = text.replace(pin.group(0), moved)
     pin = re.search(r"\n  PIN ring_in_tag\[0\]\n.*?\n  END ring_in_tag\[0\]", text, re.DOTALL)
-    text = text.replace(pin.group(0), re.sub(r"RECT\s+180\.384 (\S+) 180\.468 ", r"RECT  0 \1 0.084 ",
+    east = re.escape(f"{round(float(width) - 0.084, 3)}")
+    text = text.replace(pin.group(0), re.sub(rf"RECT\s+{east} (\S+) {re.escape(width)} ", r"RECT  0 \1 0.084 ",
                                              pin.group(0)))
     pin = re.search(r"\n  PIN res_c0_0_valid\n.*?\n  END res_c0_0_valid", text, re.DOTALL)
     text = text.replace(pin.group(0), pin.group(0).replace("LAYER M3 ;", "LAYER M5 ;"))
@@ -290,6 +321,23 @@ def move_pin(source, target, name, distance):
     print(f"broken_views: {target.parent.name}/{target.name}: {name} moved by {distance} um along its edge")
 
 
+def swap_pins(source, target, first, second):
+    """Give two pins each other's shapes"""
+    text = source.read_text()
+    pins = []
+    for name in (first, second):
+        pin = re.search(rf"\n  PIN {re.escape(name)}\n.*?\n  END {re.escape(name)}", text, re.DOTALL)
+        if not pin:
+            raise SystemExit(f"broken_views: pin {name} not found")
+        pins.append(pin.group(0))
+    shapes = [re.search(r"\n    PORT\n.*?\n    END\n", pin, re.DOTALL).group(0) for pin in pins]
+    swapped = [pins[0].replace(shapes[0], shapes[1]), pins[1].replace(shapes[1], shapes[0])]
+    text = text.replace(pins[0], "@FIRST@").replace(pins[1], "@SECOND@")
+    text = text.replace("@FIRST@", swapped[0]).replace("@SECOND@", swapped[1])
+    target.write_text(text)
+    print(f"broken_views: {target.parent.name}/{target.name}: {first} and {second} swapped")
+
+
 def break_netlist(source, target):
     text = source.read_text()
     text, count = re.subn(r"^(\s*)SDFHx1_ASAP7_75t_L ", r"\1SDFHx9_ASAP7_75t_L ", text, count=1, flags=re.MULTILINE)
@@ -305,7 +353,7 @@ def main():
     netlist = args.out / "netlist"
     for folder in (views, netlist):
         make_folder(folder)
-    for folder in (args.out / "abstract", args.out / "budgets"):
+    for folder in (args.out / "abstract", args.out / "budgets", args.out / "order"):
         if folder.exists():
             shutil.rmtree(folder)
 
@@ -335,6 +383,14 @@ def main():
         write_variables(abstract, VIEW_REFERENCE=args.views / "opn.lef")
         expected.update(EXPECTED_REFERENCE)
 
+    # Swap two pins of the abstract alone
+    if args.swapped_pins:
+        order = args.out / "order"
+        make_folder(order)
+        swap_pins(args.views / "opn.lef", order / "opn.lef", *SWAPPED_PINS)
+        link_good(args.views, order, [name for name in VIEWS if name != "opn.lef"])
+        expected.update(EXPECTED_ORDER)
+
     # Keep another grade's views as they are, for release 1.0's settings
     if args.grade != "1000":
         budgets = args.out / "budgets"
@@ -346,7 +402,11 @@ def main():
     # Fill in the figures that the expected lines take from the views
     constraints = (args.views / "opn_func.sdc").read_text()
     clock = re.search(r"^create_clock -name clk -period (\S+) ", constraints, re.MULTILINE)
-    values = {"ring_budget": ring_budget, "clock_period": clock.group(1) if clock else "?"}
+    width, height = lef_size(args.views / "opn.lef")
+    values = {"ring_budget": ring_budget, "clock_period": clock.group(1) if clock else "?",
+              "gds_box": f"(0,0;{round(float(width) + 5.0, 3)},{height})",
+              "lower_size": f"{width} by {round(float(height) - 0.32, 3)}",
+              "vdd_shapes": vdd_shapes(args.views / "opn.lef")}
 
     with open(args.out / "expected.txt", "w") as stream:
         for folder, lines in expected.items():
