@@ -86,6 +86,20 @@ step equivalence-2.0 make ci-equiv GRADE=1200
 step_background early-2.0 signoff_run build/signoff/ci_early_1200 -j "${CI_EARLY_CORES:-4}" signoff/opn_1200.toml \
     --early build/grade_1200/flow/3_place.def
 
+# The compact outline (release 3.0): the flow through placement with its
+# checks and equivalence, its floorplan check (rows and sites, starting
+# utilization, pin order against release 1.0) with the bad pin order, and the
+# area of its regions at placement
+step place-3.0 make place OUTLINE=compact
+step flow-3.0 make ci-flow OUTLINE=compact
+step equivalence-3.0 make ci-equiv OUTLINE=compact
+step floorplan-3.0 make check-floorplan OUTLINE=compact
+step pin-order-bad-3.0 make check-pin-order-bad OUTLINE=compact
+step regions-3.0 make region-table OUTLINE=compact
+step regions-bad-3.0 make region-table-bad OUTLINE=compact
+step_background early-3.0 signoff_run build/signoff/ci_early_compact -j "${CI_EARLY_CORES:-4}" \
+    signoff/opn_compact.toml --early build/compact/flow/3_place.def
+
 # The bench across core periods: the test_mode run of release 1.1 in three
 # seeds from 0.70 to 1.10 ns and at 0.833 ns, the released bench failing at
 # 0.833 ns, the same verdicts and FIGURE lines as the released bench at 1.0 ns
@@ -158,6 +172,7 @@ step function-2.0 signoff_run build/signoff/ci_function_1200 -j "${CI_CORES:-8}"
 # The early sign-offs
 collect early
 collect early-2.0
+collect early-3.0
 
 echo "ci: failed:${failures:- none}"
 echo "$passed passed, $failed failed"

@@ -54,19 +54,23 @@ step_wait() {
     fi
 }
 
-# Build the routed layout of release 1.0 and of the 1.2 GHz grade (release
-# 2.0), their GDS and the hand-off views
+# Build the routed layout of release 1.0, of the 1.2 GHz grade (release
+# 2.0) and of the compact outline (release 3.0), their GDS and the hand-off
+# views
 step layout make final gds
 step layout-2.0 make final gds GRADE=1200
+step layout-3.0 make final gds OUTLINE=compact
 step views make views
 
-# Run the sign-off command on both layouts, with the release bars when
-# asked. They run beside the ECOs' builds and sign-offs, each with a third
+# Run the sign-off command on the three layouts, with the release bars when
+# asked. They run beside the ECOs' builds and sign-offs, each with a quarter
 # of the cores; each whole sign-off took under 8 GB.
-half=$(( (cores + 2) / 3 ))
+half=$(( (cores + 3) / 4 ))
 step_start signoff signoff run -j "$half" signoff/opn.toml ${SIGNOFF_RELEASE:+--release} --out build/signoff/opn
 step_start signoff-2.0 signoff run -j "$half" signoff/opn_1200.toml ${SIGNOFF_RELEASE:+--release} \
     --out build/signoff/opn_1200
+step_start signoff-3.0 signoff run -j "$half" signoff/opn_compact.toml ${SIGNOFF_RELEASE:+--release} \
+    --out build/signoff/opn_compact
 
 # ECOs on the frozen layout, each signed off by its own configuration with
 # the release bars when asked
@@ -79,6 +83,7 @@ for eco_dir in eco/*/; do
 done
 step_wait signoff
 step_wait signoff-2.0
+step_wait signoff-3.0
 
 # Own checks of the targets that the sign-off command does not measure
 step floorplan make check-floorplan CHECK_DEF=build/flow/final.def
@@ -156,6 +161,36 @@ step equiv-2.0 make ci-equiv $grade EQ_NETLIST=$grade_netlist EQ_NAME=equiv_fina
 step held-report-2.0 make held-report $grade
 step class-report-2.0 make class-report $grade
 step timing-2.0 make timing-report $grade
+
+# Release 3.0: the own checks on the compact part's layout as on the grade's,
+# with its outline in rows and sites, its starting utilization, its pin order
+# against release 1.0 and the area of its floorplan regions at placement
+compact="OUTLINE=compact"
+compact_netlist=build/compact/flow/final.v
+compact_def=build/compact/flow/final.def
+step floorplan-3.0 make check-floorplan $compact CHECK_DEF=$compact_def
+step floorplan-bad-3.0 make check-floorplan-bad $compact CHECK_DEF=$compact_def
+step pin-order-bad-3.0 make check-pin-order-bad $compact CHECK_DEF=$compact_def
+step spares-bad-3.0 make check-spares-bad $compact CHECK_DEF=$compact_def
+step unscanned-bad-3.0 make check-unscanned-bad $compact CHECK_DEF=$compact_def
+step regions-3.0 make region-table $compact
+step regions-bad-3.0 make region-table-bad $compact
+step vt-3.0 make check-vt $compact VT_NETLIST=$compact_netlist
+step vt-bad-3.0 make check-vt-bad $compact VT_NETLIST=$compact_netlist
+step gds-layers-3.0 make check-gds $compact
+step gds-layers-bad-3.0 make check-gds-bad $compact
+step clocks-3.0 make clock-report $compact
+step clock-rule-3.0 make check-clock-rule $compact
+step clock-rule-bad-3.0 make check-clock-rule-bad $compact
+step grid-3.0 make grid-report $compact
+step scan-shift-3.0 make scan-sim $compact SCAN_NETLIST=$compact_netlist
+step scan-exit-3.0 make scan-exit-sweep $compact SCAN_NETLIST=$compact_netlist
+step four-state-3.0 make xprop-sim $compact XPROP_NETLIST=$compact_netlist
+step four-state-bad-3.0 make xprop-sim-bad $compact XPROP_NETLIST=$compact_netlist
+step equiv-3.0 make ci-equiv $compact EQ_NETLIST=$compact_netlist EQ_NAME=equiv_final
+step held-report-3.0 make held-report $compact
+step class-report-3.0 make class-report $compact
+step timing-3.0 make timing-report $compact
 
 # The bench across core periods: the test_mode run of release 1.1 at every
 # period from 0.70 to 1.10 ns and at 0.833 ns (failing with the released
