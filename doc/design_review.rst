@@ -789,3 +789,88 @@ Finding 44 came from the grade's mutants at 833 ps with the fixed bench.
        register holds.
      - ``make check-sram-hold-proof`` (about 11 s a release); ``make
        check-sram-hold-proof-bad`` fails on the survivor
+
+Review of the compact outline (release 3.0)
+-------------------------------------------
+
+Before the compact part's layout began, the requirements, the plan with its
+section on the compact outline and the compact limits were read in two
+passes, one across ordinary operation, limits and budgets and one putting the
+budgets first, each with release 1.0's run records. Both found the first
+fault. The findings changed the plan before the first script, and *Operand
+network plan* (section "Compact outline (release 3.0)") gives the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - C1
+     - 1.0's arrangement cannot shrink to 60%: its SRAM bands stay 42 um
+       high, so the crossbar band falls from 42.2 to about 25 um. The source
+       bus alone (594 wires) needs about 21 um of M4 and M6, 85% of the band
+       against 50% in 1.0; the crossbar's cells fill 54% of it; 1.0's 110%
+       window scales to about 180%.
+     - serious
+     - The SRAM arrangement is designed anew, each unit's area tabulated
+       against its region (at most 70% at placement), and an arrangement
+       kept only with no global-route window above 100% and setup within 5%
+       before detailed routing. Three arrangements were tried
+       (``runs/compact_floorplan.rst``): ``bands`` (1.0's bands, 110%, 1.1%
+       of the die above 100%), ``tall`` (112%, 3.9%) and ``stacks`` (106%,
+       0.4%, 19 tracks over). None met the 100% gate; ``stacks`` was kept as
+       the best, and routed with 0 violations. The gate's miss is recorded,
+       not waived.
+     - Trial global route and placement timing of each arrangement
+       (``make route-trial trial-pictures OUTLINE=compact ARRANGEMENT=...``);
+       ``make region-table OUTLINE=compact``; the final global route and
+       sign-off ``routing``
+   * - C2
+     - The floorplan script rounds a derived core to whole rows: at 60% it
+       gives 157.95 x 121.50 um, 59.90% and a die of 19,799.2 um2, and 1%
+       more cell area adds a row and takes the die to 19,889 um2.
+     - serious
+     - The core is fixed at 2,919 sites x 449 rows (157.626 x 121.230 um,
+       die 19,716 um2, 60.2% with the netlist); starting utilization is
+       recorded and held to 59% to 61%.
+     - ``make check-floorplan OUTLINE=compact`` (rows, sites, 60.21%) and
+       sign-off ``goals`` (die 19,716 um2)
+   * - C3
+     - The columns do not hold their contents: a 32.8 um column leaves
+       290 um2 beside the pair for a register file of 260 to 295 um2; a
+       stacked ring pair covers the middle of the east edge.
+     - serious
+     - Follows from C1's new arrangement: the ring table's banks stand north
+       and south of the ring pins with S and E between them; R1 and O are
+       held in their IO bands by inclusive regions; unit areas against region
+       areas are in the plan.
+     - ``make region-table OUTLINE=compact`` (every region at most 59.2% at
+       placement, S and E within 7.5 um of the east edge and 2.9 um of the
+       ring pins' span; ``make region-table-bad`` fails on a moved ring
+       register); placement picture
+   * - C4
+     - The IR drop was scaled by the 78% area only (to about 1.3%); 1.0's
+       worst drops sit at the crossbar's edge, where density rises by about
+       1.8, so about 1.8% to 1.9% is expected.
+     - medium
+     - The grid is sized at the densest region: with 1.0's pitches the flow
+       reads 1.80% on ``VDD``; the M5 pitch doubled to 10.8 um read 2.41%
+       and freed no congested window, so 1.0's pitches stay.
+     - Sign-off ``ir``, ``make grid-report OUTLINE=compact`` with the track
+       share, ``runs/closure_compact.rst``
+   * - C5
+     - Synthesizing the 1.1 RTL with 1.0's flow repeats the grade's first
+       fault: without the held registers' synthesis constraints the control
+       reset's path to ``ctl_ack``, ``ctl_err`` and ``ctl_irq`` is bounded
+       at 1 ns, not 4 ns; 1.0's extraction read hold 9 ps kinder than
+       sign-off.
+     - medium
+     - The compact part is built with the grade's flow: ``flow/held_rtl.sdc``
+       in synthesis, the unscanned list, the routed stages extracted apart
+       as sign-off extracts them.
+     - Sign-off ``slack`` and ``crossings``; the flow's hold against
+       sign-off's in ``runs/closure_compact.rst``

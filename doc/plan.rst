@@ -1383,3 +1383,159 @@ placement, sizing and Vt inside the fixed outline.
 
 The scan exit of the grade rests on the six registers kept out of the
 chains, which scan test does not cover.
+
+Compact outline (release 3.0)
+-----------------------------
+
+Release 3.0 lays out the block again for an array whose floorplan gives the
+operand network about a fifth less area. Function, clocks, ports, budgets,
+pin edges and test rules are those of release 1.1 at 1.0 GHz; the outline,
+the SRAM arrangement and the abstract are its own. Its configuration is
+``signoff/opn_compact.toml`` with the locked limits
+``signoff/opn_compact.limits.toml`` (those of 1.0, with the die at most
+19,800 um2), and ``make ... OUTLINE=compact`` builds it in
+``build/compact``.
+
+Build
+~~~~~
+
+The RTL of release 1.1 (the frozen sources with ``eco/scan_exit/rtl.patch``
+applied to a copy, ``RF_ENTRIES`` = 8) is synthesized afresh at 1.0 ns with
+the flow of the 1.2 GHz grade and not with that of 1.0: synthesis reads
+``flow/held_rtl.sdc`` for the six registers that hold test mode, so that the
+control reset's path to ``ctl_ack``, ``ctl_err`` and ``ctl_irq`` keeps its
+4 ns bound; the six stay outside the scan chains (``flow/unscanned.txt``);
+and the routed stages are extracted apart by OpenROAD, as sign-off extracts
+them. The layout reads ``flow/opn_compact.sdc``, which is ``flow/opn.sdc`` at
+1.0 GHz with ``eco/scan_exit/opn_eco.sdc``. The design description
+``build/compact/design.json`` is 1.1's with ``clk`` at 1.0 ns, so the bench,
+the gate-level runs and the power workload run at 1.0 ns. The settings of
+the part are in ``flow/outline_compact.tcl``.
+
+Outline
+~~~~~~~
+
+The core is fixed at 2,919 sites x 449 rows, 157.626 um x 121.230 um
+(1.30:1), inside a die of 159.786 um x 123.390 um (19,716 um2) with the
+1.08 um margin of 1.0. It is not derived from the netlist: rounded to whole
+rows at 60%, a derived core gives 157.95 um x 121.50 um, 59.9% and a die of
+19,799 um2, and 1% more cell area adds a row and takes the die to 19,889 um2,
+over the goal. The starting utilization is recorded and held by the
+floorplan check to 59% to 61%: the first synthesis gave 4,754.6 um2 of cells,
+60.2% with the SRAMs' 6,751.1 um2 (``make check-floorplan OUTLINE=compact``
+also checks the rows and sites).
+
+SRAM arrangement
+~~~~~~~~~~~~~~~~
+
+1.0's two bands of tables do not shrink: the bands stay 42 um high, so the
+crossbar band between them falls from 42.2 um to 25 um, while the source bus
+and the lane muxes stay as they are. Three arrangements were placed and
+routed globally; ``runs/compact_floorplan.rst`` records each with its
+pictures and figures. The part uses the first of the plan's two, called
+``stacks``:
+
+::
+
+                      north pins: clusters 0 to 3 (and no pins east of x = 120 um)
+     +-------------------------------------------------------------------------+
+     | IO band: R1 and O of clusters 0 to 3 (region)                           |
+     | T0 pair | T1 pair |                          | T2 pair | T3 pair | T8   |
+     |         |         |     crossbar column      |         |         | bank |
+     |         |         |     39.3 um wide, from   |         |         | 0    |
+     +---------+---------+     IO band to IO band   +---------+---------+------+
+  W  | ctl block, register files, lanes            ring station, E, lanes 24, 25 |  E
+     | (middle gap, 25 um)                          (middle gap, ring pins)     |
+     +---------+---------+                          +---------+---------+------+
+     | T4 pair | T5 pair |                          | T6 pair | T7 pair | T8   |
+     |         |         |                          |         |         | bank |
+     |         |         |                          |         |         | 1    |
+     | IO band: R1 and O of clusters 4 to 7 (region)                           |
+     +-------------------------------------------------------------------------+
+                      south pins: clusters 4 to 7
+
+Each stack is 24.86 um wide: a facing pair of banks (bank 0 mirrored, bank 1
+upright) across a 7 um channel for the bank mux, the command register and the
+hold buffers, one pair north of the middle gap and one south of it. Two
+stacks stand at the west side and two at the east side, 2 um apart. The ring
+table's two banks stand at the east edge, one above and one below the ring
+pins, with their pins facing west across a 4 um channel, and the station,
+the extract registers and lanes 24 and 25 lie between them at the middle of
+the east edge. The crossbar column between the stacks runs the full height
+from one IO band to the other. The tables sit further from their clusters'
+pins than in 1.0; the SRAM-to-command path keeps more than 100 ps at 1.0 ns
+wherever they stand.
+
+The port registers R1 and O stay in their IO bands by inclusive regions
+(``flow/place_compact.tcl``, 660 registers in each band). The channel mouths
+that face the crossbar are kept free in global placement, and the cells are
+placed at a density of 0.55 with the routability target at 0.9, since the
+crossbar's muxes packed at 1.0's 0.70 ran over the M2 and M4 tracks.
+
+Unit areas (the synthesis of ``make synth OUTLINE=compact``) against the
+regions that hold them, and each region's share at placement (``make
+region-table OUTLINE=compact``; a region's free area is its area less its
+SRAMs, and no region may pass 70%):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 14 22
+
+   * - Region (free area)
+     - Units planned there
+     - Cells at placement
+     - Share
+   * - Crossbar column (4,275 um2)
+     - Crossbar (1,915 um2 in all, with SEL and X), part of the register
+       files
+     - 2,532 um2
+     - 59.2%
+   * - West middle gap (1,316 um2)
+     - Control port (142 um2), register files of clusters 0, 1, 4, 5,
+       crossbar lanes of those clusters
+     - 695 um2
+     - 52.8%
+   * - East middle gap (1,639 um2)
+     - Ring station (64 um2), lanes 24 and 25, register files of clusters
+       2, 3, 6, 7
+     - 869 um2
+     - 53.0%
+   * - Stacks' channels, west (1,428 um2) and east with the ring table's
+       (1,765 um2)
+     - Table logic (300 um2 for nine tables), register files (2,111 um2 for
+       eight, about 264 each)
+     - 547 and 666 um2
+     - 38.3% and 37.7%
+   * - North and south IO bands (1,083 and 851 um2)
+     - R1 (166 um2), O registers (about 290 um2), port and hold buffers
+     - 294 and 308 um2
+     - 27.1% and 36.2%
+
+Pins
+~~~~
+
+The part takes every signal pin of release 1.0 with its layer and shape, on
+the same edge and in the same order along it, spread over edges 0.885 times
+as long (``flow/pins.tcl`` with ``pin_scale``): each pin's place scales with
+the die, snaps to its layer's track, and keeps at least the smallest spacing
+that 1.0 has on that edge (0.072 um on the north and south edges, 0.096 um on
+the east and west edges). The 660 pins of each of the north and south edges
+run from 24.0 um to 119.7 um, and the 144 ring pins from 56.9 um to 72.1 um
+up the east edge. The floorplan check compares the order of every edge with
+1.0's floorplan, and fails on two swapped pins (``make check-pin-order-bad
+OUTLINE=compact``).
+
+Grid, clock and spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid keeps 1.0's layers and pattern: M1 and M2 rails, M5 and M6 mesh, M7
+straps as the block's supply pins, M5 straps over the SRAMs. The strap pitch
+is set at the densest region, the crossbar column, from the 3% budget with
+each SRAM at 2.0 mW: the flow's own estimate with 1.0's pitches (M5
+5.4 um, M6 and M7 10.8 um) reads 1.80% on ``VDD`` and 1.70% on ``VSS`` (``make
+grid-report OUTLINE=compact``), against 1.0's 1.38%, and sign-off's figure is
+in ``runs/closure_compact.rst``. The trunks of both clock trees keep the
+``CLOCK_TRUNK`` rule. The spare-cell groups keep 1.0's density: 1.0 has 8 x 6
+groups about 22 um apart, 1.96 groups per 1,000 um2 of core, and the compact
+core takes 8 x 5 groups, 19.7 um x 24.2 um apart (2.09 per 1,000 um2), so
+that no logic lies more than 22 um from a group.
