@@ -49,6 +49,14 @@ $(error GRADE must be empty, for release 1.0, or 1200; OUTLINE empty or compact,
 endif
 export FLOW_DIR
 
+# A part that takes release 1.0's pins builds 1.0's floorplan first, in a make
+# of release 1.0's own, with none of the part's settings in its environment
+ifneq ($(PIN_SOURCE),)
+$(PIN_SOURCE): FORCE
+	@env -u OPN_GRADE -u OPN_OUTLINE -u OPN_ARRANGEMENT -u FLOW_DIR \
+		$(MAKE) --no-print-directory GRADE= OUTLINE= ARRANGEMENT= $@
+endif
+
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
 .PHONY: platform check-platform check-platform-bad synth floorplan global-place place route-trial \
