@@ -50,3 +50,20 @@ opn_1200,synth_cells,29886
 opn_1200,throughput_gbps,998.8
 opn_1200,timed_endpoints,33175
 opn_1200,wire_length_um,416883
+opn_compact,bench_moves_per_cycle,26
+opn_compact,bench_window_end_ns,277465
+opn_compact,bench_window_start_ns,276953
+opn_compact,cell_area_um2,6281.72
+opn_compact,core_area_um2,19109
+opn_compact,die_area_um2,19716
+opn_compact,excepted_endpoints,548
+opn_compact,exceptions,15
+opn_compact,hold_slack_ns,0.007697
+opn_compact,max_delays_ns,1
+opn_compact,period_ns,1
+opn_compact,power_mw,93.0597
+opn_compact,setup_slack_ns,0.03387
+opn_compact,synth_cells,29965
+opn_compact,throughput_gbps,832
+opn_compact,timed_endpoints,33175
+opn_compact,wire_length_um,443988
