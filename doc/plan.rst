@@ -1530,11 +1530,15 @@ Grid, clock and spare cells
 
 The grid keeps 1.0's layers and pattern: M1 and M2 rails, M5 and M6 mesh, M7
 straps as the block's supply pins, M5 straps over the SRAMs. The strap pitch
-is set at the densest region, the crossbar column, from the 3% budget with
-each SRAM at 2.0 mW: the flow's own estimate with 1.0's pitches (M5
-5.4 um, M6 and M7 10.8 um) reads 1.80% on ``VDD`` and 1.70% on ``VSS`` (``make
-grid-report OUTLINE=compact``), against 1.0's 1.38%, and sign-off's figure is
-in ``runs/closure_compact.rst``. The trunks of both clock trees keep the
+is set at the densest region from the 3% budget with each SRAM at 2.0 mW.
+With 1.0's pitches (M5 5.4 um, M6 and M7 10.8 um) the flow's own estimate
+reads 1.86% on ``VDD`` and 1.95% on ``VSS`` at 4.8 mW a bank (``make
+grid-report OUTLINE=compact``, against 1.38% and 1.40% for 1.0) and
+sign-off 1.79% and 1.59%, the worst drop at a clock buffer in the south IO
+band. A trial with the M5 straps at 10.8 um read 2.41% and freed no
+congested window (``runs/compact_floorplan.rst``), so 1.0's pitches stay,
+with the track share that ``make grid-report`` records beside the drop (M1
+14.6%, M2 7.8%, M3 0.5%, M4 1.3%, M5 9.6%, M6 7.1%, M7 12.2%). The trunks of both clock trees keep the
 ``CLOCK_TRUNK`` rule. The spare-cell groups keep 1.0's density: 1.0 has 8 x 6
 groups about 22 um apart, 1.96 groups per 1,000 um2 of core, and the compact
 core takes 8 x 5 groups, 19.7 um x 24.2 um apart (2.09 per 1,000 um2), so

@@ -286,3 +286,25 @@ something has its own record beside this table.
      - SIGNOFF PASS, 28 passed; the grade's row of ``signoff.csv`` written
        unchanged
      - ``release_2_0.rst``
+   * - Compact outline, floorplan trials ``stacks``, ``bands``, ``tall``
+       (placement and trial global route)
+     - placement
+     - +141.6, +141.9, +136.2
+     - 0
+     - +11.2, +11.2, +11.4
+     - 19, 877, 266 tracks over; tightest 106%, 110%, 112%
+     -
+     - 60.2% starting utilization; ``stacks`` kept, none meets the 100%
+       gate
+     - ``compact_floorplan.rst``
+   * - Compact outline (release 3.0), ``make final gds OUTLINE=compact``
+       and its full sign-off with the release bars, before its row existed
+     - sign-off, release bars
+     - +33.9
+     - 0
+     - +7.7
+     - 13 edges (15 tracks) after repair
+     - 0
+     - 6,281.7 um2 cells, 68.9%, die 19,716 um2; 28 passed, FAIL on
+       ``record`` alone (no row yet)
+     - ``closure_compact.rst``

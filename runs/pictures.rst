@@ -29,4 +29,18 @@ that the first full sign-off judged (``signoff_first.rst``).
    * - ``grade_worst_hold_func_fast.png``
      - The grade's worst hold path in func mode at the fast corner, from
        ``scan_in[15]`` to the scan input of ``u_ctl.request_wdata[4]``
-
+   * - ``compact_layout.png``
+     - The routed layout of the compact outline (release 3.0), drawn by
+       ``make pictures OUTLINE=compact`` from ``build/compact/flow/final.def``:
+       the table pairs in two stacks at each side, the ring table's banks at
+       the east edge above and below the ring pins, the crossbar between
+   * - ``compact_worst_setup_func_slow.png``
+     - Its worst setup path in func mode at the slow corner, from
+       ``ring_in_tag[4]`` through the tag compare to ``u_ring.ext_valid_q``;
+       the clock path (green) runs from the west edge to the station
+   * - ``compact_worst_hold_func_fast.png``
+     - Its worst hold path in func mode at the fast corner, a scan input of
+       register file 7 (``g_entry[7].data[23]``)
+   * - ``compact_trial_*_place.png``, ``compact_trial_*_congestion.png``
+     - The placements and congestion of the three floorplan trials
+       (``compact_floorplan.rst``)
