@@ -874,3 +874,28 @@ network plan* (section "Compact outline (release 3.0)") gives the result.
        as sign-off extracts them.
      - Sign-off ``slack`` and ``crossings``; the flow's hold against
        sign-off's in ``runs/closure_compact.rst``
+   * - C6
+     - Found on the way: ``make final gds OUTLINE=compact`` from an empty
+       build folder stopped with "No rule to make target
+       'build/flow/2_1_floorplan.def'": the part copies its pins from
+       release 1.0's floorplan, which only a make of release 1.0 knows how to
+       build. ``make final gds GRADE=1200`` had the same fault, hidden because
+       the release and CI scripts build 1.0 first.
+     - minor
+     - A part that takes 1.0's pins now builds 1.0's floorplan first, in a
+       make of 1.0's own with none of the part's settings in its environment
+       (commit a70340f).
+     - The clean-clone build of the part in ``runs/closure_compact.rst``
+       (section "Sign-off runs"), which built 1.0's floorplan on the way
+   * - C7
+     - Found on the way: ``make check-views-bad`` on the compact part's views
+       looked for release 1.0's die in its expected failures (the broken
+       abstract's size, the broken GDS's bounding box, the count of ``VDD``
+       straps), so a correct failure of another outline would have been
+       reported as missing.
+     - minor
+     - ``tests/cases/broken_views.py`` takes those figures from the good
+       abstract; for release 1.0 and the grade they come out as before.
+     - ``make check-views-bad OUTLINE=compact`` (every broken view failing
+       as listed, and two swapped pins failing the pin order check)
+
