@@ -829,6 +829,123 @@ them with the same runs.
 - The SRAM's view is typical and abstract only, so the SRAM timing, the SRAM
   power and the IR drop are estimates (section "Caveats").
 
+The compact outline (release 3.0)
+---------------------------------
+
+Release 3.0 is the RTL of release 1.1 laid out anew at 1.0 GHz for an array
+that gives the operand network about a fifth less area. Its ports, port
+budgets, clocks, timing in cycles and test rules are those of release 1.1:
+everything that this page and *Operand network interface* say of release 1.1
+holds for it, with the port budgets of the column "Releases 1.0 and 1.1" in
+section "Port budgets by release". Only the outline, the places of the pins
+along their edges and the abstract are its own, so the chip's floorplan and
+wiring must take its abstract, not 1.0's.
+
+Release 3.0 is signed off by its own configuration: ``signoff run
+signoff/opn_compact.toml --release`` on a clean clone of commit 3bfa1ce
+gave **SIGNOFF PASS opn_compact: 29 passed** with nothing pending
+(``runs/closure_compact.rst``). The ``make release`` run of all four
+releases from a clean clone, which its release record needs, has not been
+run yet. The views below come from that layout.
+
+Abstract
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Release 3.0
+   * - Size
+     - 159.786 um x 123.390 um (19,716 um2), core 157.626 um x 121.230 um at
+       a margin of 1.08 um
+   * - North edge, M3
+     - The 660 pins of clusters 0 to 3 (``res_c0_*`` ... ``opd_c3_*``), in
+       1.0's order, centres from x = 23.985 um to 119.673 um, at least
+       0.072 um apart
+   * - South edge, M3
+     - The 660 pins of clusters 4 to 7, in 1.0's order, from x = 23.985 um
+       to 119.313 um
+   * - East edge, M4
+     - The 144 ring pins, in 1.0's order, from y = 56.892 um to 72.108 um, at
+       least 0.096 um apart
+   * - West edge, M4
+     - The 120 control, sequencer, clock, reset and test pins, in 1.0's
+       order, from y = 0.684 um to 122.796 um
+   * - Supplies
+     - ``VDD`` and ``VSS`` as 15 straps each on M7, 0.544 um wide at a pitch
+       of 10.8 um for each net, over the full height of the core
+   * - Obstruction
+     - M1 to M7 over the whole block; nothing above M7
+
+Each pin keeps the layer, shape, edge and order along the edge that it has
+in release 1.0; its place along the edge is 1.0's scaled by the edge's
+length (0.885) and put on its layer's track. ``make check-views`` compares
+the order of every edge of the part's ``opn.lef`` with 1.0's and fails on
+two swapped pins (``make check-views-bad``). The ring pins stay at the middle
+of the east edge, and the station's S and E registers stand within 7.5 um of
+that edge beside them (``make region-table OUTLINE=compact``), as the ring
+link's 300 ps needs.
+
+Clocks, power and test
+~~~~~~~~~~~~~~~~~~~~~~
+
+The mean clock arrival at the registers is 197.0 ps at SS, 146.6 ps at TT
+and 118.7 ps at FF for ``clk`` (skew 30.2 ps at SS), and 108.2 ps, 80.4 ps
+and 64.8 ps for ``ctl_clk`` (``make clock-report OUTLINE=compact``); the port
+budgets count from these means as in section "Port budgets". The setup
+margin at SS is +33.9 ps on the ring inputs, +181.4 ps on ``ring_out_*``,
++288.6 ps on ``opd_*`` and +343.4 ps on ``res_*`` and ``seq_start``
+(``make class-report OUTLINE=compact``); the worst hold at FF is +7.7 ps.
+
+Each SRAM counts 2.0 mW for power and static IR drop, as in release 1.0.
+The block draws 93.1 mW on the workload at TT, of which the SRAMs 62.9 mW,
+and its static drop is 1.79% on ``VDD`` and 1.59% on ``VSS`` (sign-off
+``power`` and ``ir``; estimates, section "Caveats"). The grid has 1.0's
+layers and pitches on the smaller die; leave the chip the rest of the 3%.
+
+Scan and test mode follow release 1.1: 16 chains, chain 15 on ``ctl_clk``,
+the six registers that hold test mode after its end outside the chains
+(``flow/unscanned.txt``), and both ways of leaving test mode. The part was
+stitched afresh, so take the chain order, lengths and inversions from its
+own ``opn.v`` and ``build/compact/flow/scan_chains.txt``. What section "The
+1.2 GHz grade (release 2.0)" says a test program must know of the six
+registers holds for release 3.0; timed as data they keep at least +244.8 ps
+of setup and +24.5 ps of hold at 1.0 GHz (``make held-report
+OUTLINE=compact``). The part holds 40 groups of spare cells on an 8 x 5 grid,
+none used.
+
+Views of release 3.0
+~~~~~~~~~~~~~~~~~~~~
+
+``make final gds OUTLINE=compact`` builds the part in ``build/compact``, and
+``make views`` writes its views into ``build/compact/views`` beside those of
+the other releases, with the same scripts and file names (section "Views");
+its ``opn_func.sdc`` holds the case analysis on the six held registers, and
+its models are timed at 1.0 GHz. ``make check-views`` reads them back against
+the budgets of release 1.1 and compares the pin order of its ``opn.lef``
+with release 1.0's.
+
+Open and weak items of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The floorplan gate: the kept arrangement's trial global route asked for
+  106% at its tightest window, over the 100% that the plan sets before
+  detailed routing, with 0.4% of the die above 100%; none of three
+  arrangements met it (``runs/compact_floorplan.rst``). The layout routed
+  with 0 violations and signs off.
+- The ring inputs carry the margin, +33.9 ps at SS (against +97.4 ps in
+  release 1.0), behind hold buffers on the ring ports and on the tag
+  compare. Keep the ring link within its 300 ps.
+- Carried over from release 1.1 and the grade: the six registers that hold
+  test mode are unscanned; the access-bus proof assumes no control reset
+  during a request; the control port's exit bench runs on the RTL only
+  (on the routed netlist ``make scan-exit-sweep OUTLINE=compact`` covers the
+  one-step exit); DRC runs on the deck's sampled windows.
+- The SRAM's view is typical and abstract only, so the SRAM timing, the
+  SRAM power and the IR drop are estimates.
+
 Caveats
 -------
 

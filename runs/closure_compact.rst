@@ -267,3 +267,59 @@ enables, 0 words changed, 0 false acknowledges), ``xprop-sim`` and
 1.1 (equivalent), ``held-report`` (the six registers timed as data: setup at
 least +244.8 ps at SS, hold at least +24.5 ps at FF), ``class-report``,
 ``timing-report``, ``check-views`` and ``check-views-bad``.
+
+Sign-off runs
+-------------
+
+All on a clean clone in ``/work/rec3`` with an empty build folder (a link to
+``/var/cache``) and an empty HOME, 8 cores:
+
+- ``make final gds OUTLINE=compact THREADS=8`` on commit a70340f, which also
+  built release 1.0's floorplan for the pins (22:29 to 22:33 on
+  2026-12-21): ``final.def`` and ``final.v`` MD5
+  ``3d7611a7ce6bbc30d4f2913d8f46ef1a`` and
+  ``36400e7080e7d301b50ccf205a64cb5f``, the same as the working build whose
+  figures the sections above give.
+- ``signoff run -j 8 signoff/opn_compact.toml --record`` on that build
+  (22:33 to 23:02): **SIGNOFF PASS opn_compact: 28 passed** (record N/A as it
+  wrote the row), committed as 3bfa1ce.
+- ``signoff run -j 8 signoff/opn_compact.toml --release`` on commit
+  3bfa1ce, the same layout (23:03 to 23:39): **SIGNOFF PASS opn_compact: 29
+  passed** with the release bars, nothing pending, its ``record`` check
+  passing on all 19 figures against the committed row. The row was written
+  on a70340f; 3bfa1ce adds that row alone, and no ``--record`` run was made
+  on 3bfa1ce itself.
+
+An earlier run with the release bars on the same layout, before the row
+existed, passed every check but ``record``, which failed with "runs/signoff.csv
+has no row for opn_compact" (``runs/README.rst``).
+
+Excerpt of the record run:
+
+.. code-block:: text
+
+   PASS  slack        33 of 33 items passed, 377 s
+   PASS  clocks       16 of 16 items passed, 1560 s
+   PASS  drc          3 of 3 items passed, 1586 s
+           note: the deck ran on 42 of the die's 208 windows; --seed draws others
+   PASS  power        4 of 4 items passed, 1695 s
+   PASS  gatesim      24 of 24 items passed, 1719 s
+   PASS  mutants      2 of 2 items passed, 1726 s
+           note: survivor 20 (all): .../opn_reset_sync.sv:31: 'after & stage2_n & rst_n_in' stuck at 1, in the logic of u_ctl.u_port_reset.held
+   PASS  ir           2 of 2 items passed, 1785 s
+   PASS  goals        3 of 3 items passed, 0 s
+   figures: ... die_area_um2=19716 ... power_mw=93.06 period_ns=1 setup_slack_ns=0.03387 hold_slack_ns=0.007697 ... throughput_gbps=832
+   SIGNOFF PASS opn_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+What was not done
+-----------------
+
+``make release`` of all four releases from a clean clone, which the part's
+release needs, was not run in this session: it takes about three hours for
+three releases (``release_2_0.rst``) and must start early in a session. The
+shared scripts that the part changed were shown not to change the other
+releases by rebuilding them in the working build: release 1.0's, the
+grade's and release 1.1's ``final.def`` and ``final.v`` came out with the
+MD5 of ``release_2_0.rst`` (2e2bd240/bf0689f1, f04ccad9/1b141d51,
+73154094/dff24542). No path needed a fix, so no timing ECO was made; the
+ring margin was left as routed.
