@@ -793,12 +793,12 @@ Finding 44 came from the grade's mutants at 833 ps with the fixed bench.
 Review of the compact outline (release 3.0)
 -------------------------------------------
 
-Before the compact part's layout began, the requirements, the plan with its
-section on the compact outline and the compact limits were read in two
-passes, one across ordinary operation, limits and budgets and one putting the
-budgets first, each with release 1.0's run records. Both found the first
-fault. The findings changed the plan before the first script, and *Operand
-network plan* (section "Compact outline (release 3.0)") gives the result.
+Findings C1 to C5 are those of *Design review of the operand network plan*,
+section "Review of the compact outline (release 3.0)", which read the
+requirements, the plan's compact outline and the compact limits against
+release 1.0's run records before the layout began. They changed the plan
+before the first script, and *Operand network plan* (section "Compact
+outline (release 3.0)") gives the result. C6 and C7 were found on the way.
 
 .. list-table::
    :header-rows: 1
