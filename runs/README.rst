@@ -308,3 +308,25 @@ something has its own record beside this table.
      - 6,281.7 um2 cells, 68.9%, die 19,716 um2; 28 passed, FAIL on
        ``record`` alone (no row yet)
      - ``closure_compact.rst``
+   * - Compact outline (release 3.0), ``--record`` on a clean clone of
+       a70340f
+     - sign-off
+     - +33.9
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - layout byte for byte the working build's; SIGNOFF PASS, 28 passed;
+       the part's row of ``signoff.csv`` written (commit 3bfa1ce)
+     - ``closure_compact.rst``
+   * - Compact outline (release 3.0), release bars on a clean clone of
+       3bfa1ce
+     - sign-off, release bars
+     - +33.9
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - SIGNOFF PASS opn_compact, 29 passed, ``record`` passing on 19
+       figures
+     - ``closure_compact.rst``
