@@ -159,12 +159,13 @@ register that no reset reaches, so it is defined only in scan shift.
 Port timing by release
 ----------------------
 
-Three releases of the block exist. Release 1.1 is release 1.0 with the scan
-exit change, and release 2.0 is the RTL of release 1.1 laid out anew for a
-core clock of 1.2 GHz. Function, registers and latencies in cycles are the
-same in release 1.1 and release 2.0, so every rule on this page that holds
-for release 1.1 holds for release 2.0 as well. Only the time that a cycle
-takes differs.
+Four releases of the block exist. Release 1.1 is release 1.0 with the scan
+exit change, release 2.0 is the RTL of release 1.1 laid out anew for a core
+clock of 1.2 GHz, and release 3.0 is the RTL of release 1.1 laid out anew at
+1.0 GHz in a smaller outline. Function, registers and latencies in cycles are
+the same in releases 1.1, 2.0 and 3.0, so every rule on this page that holds
+for release 1.1 holds for releases 2.0 and 3.0 as well. Only the time that a
+cycle takes differs in 2.0; the port timing of 3.0 is that of 1.0 and 1.1.
 
 Each delay below is the part of the cycle that lies outside the block,
 counted from the mean clock arrival at the block's registers. The minimum
@@ -175,7 +176,7 @@ delay is 0 for every port.
    :widths: 40 30 30
 
    * - Item
-     - Releases 1.0 and 1.1
+     - Releases 1.0, 1.1 and 3.0
      - Release 2.0
    * - ``clk`` period in func
      - 1,000 ps (1.0 GHz)
@@ -697,8 +698,8 @@ first cycles. Release 1.0 therefore requires the order above.
 Leaving test mode, by release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each rule below names the releases it is for. Release 2.0 has the RTL of
-release 1.1 and follows its rules.
+Each rule below names the releases it is for. Releases 2.0 and 3.0 have
+the RTL of release 1.1 and follow its rules.
 
 .. list-table::
    :header-rows: 1
