@@ -330,3 +330,13 @@ something has its own record beside this table.
      - SIGNOFF PASS opn_compact, 29 passed, ``record`` passing on 19
        figures
      - ``closure_compact.rst``
+   * - Compact outline (release 3.0), ``--record`` again on the clean clone
+       of 3bfa1ce
+     - sign-off
+     - +33.9
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - SIGNOFF PASS, 28 passed; ``signoff.csv`` unchanged
+     - ``closure_compact.rst``

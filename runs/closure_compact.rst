@@ -286,9 +286,12 @@ All on a clean clone in ``/work/rec3`` with an empty build folder (a link to
 - ``signoff run -j 8 signoff/opn_compact.toml --release`` on commit
   3bfa1ce, the same layout (23:03 to 23:39): **SIGNOFF PASS opn_compact: 29
   passed** with the release bars, nothing pending, its ``record`` check
-  passing on all 19 figures against the committed row. The row was written
-  on a70340f; 3bfa1ce adds that row alone, and no ``--record`` run was made
-  on 3bfa1ce itself.
+  passing on all 19 figures against the committed row.
+- ``signoff run -j 8 signoff/opn_compact.toml --record`` again on that clone
+  of 3bfa1ce (00:02 to 00:35 on 2026-12-22): **SIGNOFF PASS opn_compact: 28
+  passed**, and ``runs/signoff.csv`` came out unchanged (``git diff`` empty),
+  so the committed row is that of a passing ``--record`` run on the commit
+  that the release-bar run signed off.
 
 An earlier run with the release bars on the same layout, before the row
 existed, passed every check but ``record``, which failed with "runs/signoff.csv

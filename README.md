@@ -29,7 +29,7 @@ compact outline a fifth smaller.
 | 1.0 | 1.0 GHz, 25,142.8 um2 | signed off | b5406bb | `make release` of b5406bb (`runs/release.rst`); rebuilt byte for byte and signed off again by the release run of 346cdae |
 | 1.1 | 1.0 layout with the metal-only scan exit change | signed off | 3cc558b | `make release` of 3cc558b (`runs/release_1_1.rst`); again by the release run of 346cdae |
 | 2.0 | 1.2 GHz (833 ps), 1.0 outline and pins | signed off | 346cdae | `make release` of 346cdae (`runs/release_2_0.rst`) and the `--record` run on the same commit |
-| 3.0 | 1.0 GHz, compact outline, 19,716 um2 | signed off by its own sign-off; `make release` of all four not yet run | 3bfa1ce | `signoff run signoff/opn_compact.toml --release` on a clean clone of 3bfa1ce, SIGNOFF PASS, 29 passed, its row written by `--record` on a70340f (`runs/closure_compact.rst`) |
+| 3.0 | 1.0 GHz, compact outline, 19,716 um2 | signed off by its own sign-off; `make release` of all four not yet run | 3bfa1ce | `signoff run signoff/opn_compact.toml --release` on a clean clone of 3bfa1ce, SIGNOFF PASS, 29 passed; its row written by `--record` and written again unchanged by `--record` on 3bfa1ce (`runs/closure_compact.rst`) |
 
 `signoff lock` passes and `signoff/pending` holds no row. CI: `.ci/run` in a
 clean clone of commit 3622f4d (the last that changes code is 3bfa1ce), with an
