@@ -841,12 +841,14 @@ section "Port budgets by release". Only the outline, the places of the pins
 along their edges and the abstract are its own, so the chip's floorplan and
 wiring must take its abstract, not 1.0's.
 
-Release 3.0 is signed off by its own configuration: ``signoff run
-signoff/opn_compact.toml --release`` on a clean clone of commit 3bfa1ce
-gave **SIGNOFF PASS opn_compact: 29 passed** with nothing pending
-(``runs/closure_compact.rst``). The ``make release`` run of all four
-releases from a clean clone, which its release record needs, has not been
-run yet. The views below come from that layout.
+Release 3.0 is signed off: ``make release`` from a clean clone of commit
+afbdba3 rebuilt its layout byte for byte with the other three releases and
+gave **SIGNOFF PASS opn_compact: 29 passed** with the release bars and
+nothing pending, every own check of the four releases passing
+(``runs/release_3_0.rst``); its row of ``runs/signoff.csv`` comes from a
+``--record`` run on commit 3bfa1ce, which differs in documents only
+(``runs/closure_compact.rst``). The views below come from that layout, and
+``make check-views`` read them back in the release run.
 
 Abstract
 ~~~~~~~~

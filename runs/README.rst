@@ -340,3 +340,14 @@ something has its own record beside this table.
      - 0
      - SIGNOFF PASS, 28 passed; ``signoff.csv`` unchanged
      - ``closure_compact.rst``
+   * - Release 3.0, ``make release`` of afbdba3 from a clean clone (four
+       releases)
+     - sign-off, release bars, of 1.0, 1.1, 2.0 and 3.0
+     - +33.9 (3.0)
+     - 0
+     - +7.7 (3.0)
+     - 0
+     - 0
+     - four layouts byte for byte; four SIGNOFF PASS; 105 of 105 steps in
+       3 h 0 min
+     - ``release_3_0.rst``

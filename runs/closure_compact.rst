@@ -317,9 +317,10 @@ Excerpt of the record run:
 What was not done
 -----------------
 
-``make release`` of all four releases from a clean clone, which the part's
-release needs, was not run in this session: it takes about three hours for
-three releases (``release_2_0.rst``) and must start early in a session. The
+``make release`` of all four releases from a clean clone was not run
+while the part was closed; it ran afterwards on commit afbdba3
+(``release_3_0.rst``: 105 of 105 steps, four SIGNOFF PASS verdicts with the
+release bars, the four layouts byte for byte, 3 h 0 min). Before that, the
 shared scripts that the part changed were shown not to change the other
 releases by rebuilding them in the working build: release 1.0's, the
 grade's and release 1.1's ``final.def`` and ``final.v`` came out with the

@@ -26,10 +26,10 @@ compact outline a fifth smaller.
 
 | Release | Part | Status | Commit | Run that signed it off |
 |---|---|---|---|---|
-| 1.0 | 1.0 GHz, 25,142.8 um2 | signed off | b5406bb | `make release` of b5406bb (`runs/release.rst`); rebuilt byte for byte and signed off again by the release run of 346cdae |
-| 1.1 | 1.0 layout with the metal-only scan exit change | signed off | 3cc558b | `make release` of 3cc558b (`runs/release_1_1.rst`); again by the release run of 346cdae |
-| 2.0 | 1.2 GHz (833 ps), 1.0 outline and pins | signed off | 346cdae | `make release` of 346cdae (`runs/release_2_0.rst`) and the `--record` run on the same commit |
-| 3.0 | 1.0 GHz, compact outline, 19,716 um2 | signed off by its own sign-off; `make release` of all four not yet run | 3bfa1ce | `signoff run signoff/opn_compact.toml --release` on a clean clone of 3bfa1ce, SIGNOFF PASS, 29 passed; its row written by `--record` and written again unchanged by `--record` on 3bfa1ce (`runs/closure_compact.rst`) |
+| 1.0 | 1.0 GHz, 25,142.8 um2 | signed off | b5406bb | `make release` of b5406bb (`runs/release.rst`); rebuilt byte for byte and signed off again by the release runs of 346cdae and afbdba3 |
+| 1.1 | 1.0 layout with the metal-only scan exit change | signed off | 3cc558b | `make release` of 3cc558b (`runs/release_1_1.rst`); again by the release runs of 346cdae and afbdba3 |
+| 2.0 | 1.2 GHz (833 ps), 1.0 outline and pins | signed off | 346cdae | `make release` of 346cdae (`runs/release_2_0.rst`) and the `--record` run on the same commit; again by the release run of afbdba3 |
+| 3.0 | 1.0 GHz, compact outline, 19,716 um2 | signed off | afbdba3 | `make release` of afbdba3 (`runs/release_3_0.rst`): all four releases rebuilt byte for byte and signed off with the release bars, 105 of 105 steps; the part's row written by `--record` on 3bfa1ce, which differs in documents only (`runs/closure_compact.rst`) |
 
 `signoff lock` passes and `signoff/pending` holds no row. CI: `.ci/run` in a
 clean clone of commit 3622f4d (the last that changes code is 3bfa1ce), with an
@@ -70,7 +70,7 @@ the longer account of releases 1.0 to 2.0 and their figures.
 
 ## Releases
 
-**3.0, signed off by its own sign-off; its release run is open.** The RTL of release 1.1 synthesized afresh at 1.0 GHz
+**3.0, signed off.** The RTL of release 1.1 synthesized afresh at 1.0 GHz
 and laid out in a core fixed at 2,919 sites x 449 rows (157.6 x 121.2 um,
 die 19,716 um2), with the table pairs in stacks at the west and east sides
 and the crossbar at full height between them (*Operand network plan*,
@@ -87,10 +87,10 @@ registers that hold test mode are unscanned (`make held-report
 OUTLINE=compact`), the access-bus proof assumes no control reset during a
 request, and the control port's exit bench runs on the RTL only (on the
 routed netlist `make scan-exit-sweep OUTLINE=compact` passes 20 of 20
-seeds); DRC ran on 42 of the die's 208 windows; and `make release` of all four releases from a clean clone, which
-the release record `runs/release_3_0.rst` needs, is still to be run (about
-three hours; the other releases were rebuilt byte for byte in the working
-build instead).
+seeds); and DRC ran on 42 of the die's 208 windows. `make release` of
+afbdba3 from a clean clone rebuilt all four releases byte for byte and
+signed them off with the release bars, every own check passing, in 3 h 0 min
+(`runs/release_3_0.rst`).
 
 **2.0, signed off.** The block at 1.2 GHz in the 1.0 outline, with the 1.0
 pins, grid and spare cells, and no RTL change (`runs/closure_grade.rst`).
