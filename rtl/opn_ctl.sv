@@ -70,7 +70,10 @@ module opn_ctl
   } op_t;
 
   // Control clock domain
+  logic        pin_rst;
   logic        ctl_rst;
+  logic        port_reset_req;
+  logic        port_reset_seen;
   op_t         decoded_op;
   logic        port_idle;
   logic        capture;
@@ -83,6 +86,7 @@ module opn_ctl
   logic [FLAG_BITS-1:0] flags_seen;
 
   // Core clock domain
+  logic        port_request_rst;
   logic        port_rst;
   logic        request_seen;
   logic        start;
@@ -119,8 +123,31 @@ module opn_ctl
     .clk       (ctl_clk),
     .rst_n_in  (ctl_rst_n),
     .test_mode (test_mode),
-    .rst       (ctl_rst)
+    .rst       (pin_rst)
   );
+
+  // The control reset reaches the core half only through this half, so that
+  // both halves take every pulse that this half takes. This half asks for
+  // the core half's reset from its first reset edge on, and keeps asking
+  // after the pin is released until it has seen the core half in reset. It
+  // stays in reset itself until it has seen the core half leave that reset,
+  // so the port takes no request while the core half is in reset, and the
+  // core half never sees a request or an answer from before the reset. The
+  // pin clears this half's view of the core half's reset, so that only a
+  // view taken after the pin is released ends the request. In test mode the
+  // pin acts on each half directly, and the request follows it.
+  always_ff @(posedge ctl_clk) begin
+    port_reset_req <= pin_rst || (!test_mode && port_reset_req && !port_reset_seen);
+  end
+
+  opn_sync u_port_reset_sync (
+    .clk (ctl_clk),
+    .rst (pin_rst),
+    .d   (port_rst),
+    .q   (port_reset_seen)
+  );
+
+  assign ctl_rst = pin_rst || (!test_mode && (port_reset_req || port_reset_seen));
 
   // Decode address and direction
   always_comb begin
@@ -139,14 +166,19 @@ module opn_ctl
     endcase
   end
 
-  // Four-phase handshake
+  // Four-phase handshake. A request in flight keeps its level until the
+  // core half is in reset, so that the core half carries it out or drops it
+  // by the edge at which its reset begins, and the request data stay as
+  // they are until then.
   assign port_idle = !request_level && !ack_seen;
-  assign capture = port_idle && ctl_req;
+  assign capture = port_idle && ctl_req && !ctl_rst;
   assign deliver = request_level && ack_seen;
 
   always_ff @(posedge ctl_clk) begin
     if (ctl_rst) begin
-      request_level <= 1'b0;
+      if (test_mode || port_reset_seen) begin
+        request_level <= 1'b0;
+      end
     end else if (capture) begin
       request_level <= 1'b1;
     end else if (deliver) begin
@@ -207,13 +239,16 @@ module opn_ctl
   // Core clock side
 
   // Reset the core half with the control reset, not the core reset, so that
-  // a core reset cannot cut a handshake short
+  // a core reset cannot cut a handshake short. It takes the request of the
+  // control clock half, and the pin itself in test mode.
   opn_reset_sync u_port_reset (
     .clk       (clk),
-    .rst_n_in  (ctl_rst_n),
+    .rst_n_in  (!port_reset_req),
     .test_mode (test_mode),
-    .rst       (port_rst)
+    .rst       (port_request_rst)
   );
+
+  assign port_rst = test_mode ? !ctl_rst_n : port_request_rst;
 
   opn_sync u_request_sync (
     .clk (clk),

@@ -49,13 +49,21 @@ reason = "asynchronous reset pins, synchronized by opn_reset_sync in each domain
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ctl.request_level", "u_ctl.ack_level"]
-reason = "four-phase handshake levels, each through opn_sync"
+gated_by = ["u_ctl.port_reset_req", "u_ctl.u_port_reset_sync.stage2", "u_ctl.u_port_reset.stage2_n"]
+reason = "four-phase handshake levels, each through opn_sync, cleared by the control reset of its half"
 
 # Status flags into the control clock
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ctl.flags"]
-reason = "sticky flag levels, one opn_sync a bit, for ctl_irq"
+gated_by = ["u_ctl.port_reset_req", "u_ctl.u_port_reset_sync.stage2"]
+reason = "sticky flag levels, one opn_sync a bit, for ctl_irq, cleared by the control reset of the ctl_clk half"
+
+# Control reset handshake between the two halves of the control port
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctl.port_reset_req", "u_ctl.u_port_reset.stage2_n"]
+reason = "reset request of the ctl_clk half and reset of the clk half, four-phase levels, each through a two-flop synchronizer"
 
 # Request held in ctl_clk registers until the acknowledge returns
 [[crossing]]
