@@ -71,8 +71,8 @@ if {$mode eq "func"} {
     # Functional operation: resets come through their synchronizers
     set_case_analysis 0 [get_ports test_mode]
 } else {
-    # Scan shift: scan muxes pass the chain
-    set_case_analysis 1 [get_ports scan_en]
+    # Scan shift leaves scan_en free, so that its paths to the scan muxes and
+    # clock gates are timed at the shift period against its port budget.
     # Scan shift: reset pins bypass their synchronizers
     set_case_analysis 1 [get_ports test_mode]
     # The test protocol holds both resets inactive through shift, so their
@@ -166,11 +166,12 @@ if {$mode eq "func"} {
 }
 
 # Clock domain crossings
-# Request, acknowledge and held data cross through opn_sync: bound the data at one core period
-set_max_delay $func_period -ignore_clock_latency -from [get_clocks ctl_clk] -to [get_clocks clk]
+# Request, acknowledge and held data cross through opn_sync: bound the data at one core period.
+# In scan shift the bound also takes scan_en, whose budget counts from clk, to the ctl_clk registers.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ctl_clk] -to [get_clocks clk]
 # The clocks are asynchronous, so hold between them has no meaning
 set_false_path -hold -from [get_clocks ctl_clk] -to [get_clocks clk]
 # Responses and status flags cross back through opn_sync: bound them at one core period
-set_max_delay $func_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ctl_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ctl_clk]
 # The clocks are asynchronous, so hold between them has no meaning
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ctl_clk]

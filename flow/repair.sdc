@@ -11,6 +11,7 @@ if {[info exists ::sdc_file]} {
 }
 unset_case_analysis [get_ports {scan_en test_mode}]
 
-# Both pins are static in functional operation and sign-off times their setup
-# at the shift period only, so setup from them is left out here
+# Both pins are static in functional operation. Sign-off times the setup of
+# scan_en in scan shift, and test_mode is held in each mode, so setup from
+# them is left out here
 set_false_path -setup -from [get_ports {scan_en test_mode}]

@@ -4,10 +4,10 @@ source flow/platform.tcl
 set check_name check_views
 source scripts/check_common.tcl
 
-# Check that each mode's constraints stand alone, name no driving cell and
-# set the mode's scan enable
+# Check that each mode's constraints stand alone, name no driving cell, hold
+# scan_en at 0 in func and leave it free in shift, where its setup is timed
 set modes {func shift}
-set scan_enable {func 0 shift 1}
+set scan_enable {func 0 shift free}
 foreach mode $modes {
     set name opn_$mode.sdc
     if {![file exists $view_dir/$name]} {
@@ -19,8 +19,15 @@ foreach mode $modes {
     set sourced [regexp -all -line {^\s*source } $sdc]
     result [expr {!$drivers && !$sourced}] "$name stands alone: $drivers driving cells, $sourced sourced files"
     set value [dict get $scan_enable $mode]
-    set cased [regexp -line "^set_case_analysis $value \\\[get_ports \\{scan_en\\}\\\]" $sdc]
-    result $cased "$name is the $mode mode: scan_en held at $value"
+    if {$value eq "free"} {
+        set free [expr {![regexp -line {^set_case_analysis \S+ \[get_ports \{scan_en\}\]} $sdc]}]
+        result $free "$name is the $mode mode: scan_en left free"
+        set held [regexp -line {^set_case_analysis 1 \[get_ports \{test_mode\}\]} $sdc]
+        result $held "$name is the $mode mode: test_mode held at 1"
+    } else {
+        set cased [regexp -line "^set_case_analysis $value \\\[get_ports \\{scan_en\\}\\\]" $sdc]
+        result $cased "$name is the $mode mode: scan_en held at $value"
+    }
 }
 
 # Take the grade's period, port budgets and bounds from its constraints

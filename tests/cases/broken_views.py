@@ -38,7 +38,7 @@ EXPECTED = {
         ("check_models: FAIL opn_ss.lib arcs", "1 ports without a port delay (res_c1_0_valid)"),
         ("check_views: FAIL func mode: opn_func.sdc reads on opn.v", "u_missing.stage1"),
         ("check_views: FAIL opn_shift.sdc stands alone", "1 driving cells"),
-        ("check_views: FAIL opn_shift.sdc is the shift mode", "scan_en held at 1"),
+        ("check_views: FAIL opn_shift.sdc is the shift mode", "scan_en left free"),
         ("check_views: FAIL opn.spef annotates every loaded net", "20 of them loaded"),
         ("check_views: FAIL func mode: opn.spef reads", "u_missing"),
         ("check_views: FAIL shift mode: report_checks at SS", "worst setup slack -"),
@@ -265,19 +265,18 @@ def break_constraints(source_dir, target_dir):
         text = text[:released.start()] + text[released.end():]
     (target_dir / "opn_func.sdc").write_text(text)
 
-    # Hold scan enable low in shift, drive it from a library cell and shift
-    # at 10 GHz
+    # Hold scan enable in shift, drive it from a library cell and shift at
+    # 10 GHz
     text = (source_dir / "opn_shift.sdc").read_text()
     text = replace_once(text, "create_clock -name clk -period 10000.0000", "create_clock -name clk -period 100.0000",
                         "shift clock")
-    text = replace_once(text, "set_case_analysis 1 [get_ports {scan_en}]", "set_case_analysis 0 [get_ports {scan_en}]",
-                        "shift mode")
+    text += "set_case_analysis 1 [get_ports {scan_en}]\n"
     text += "set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {scan_en}]\n"
     (target_dir / "opn_shift.sdc").write_text(text)
     print(f"broken_views: opn_func.sdc: ring_in_data[7] at {ring_budget} ps, res_c1_0_valid without delays, an "
           "exception on a missing register"
           + (f", {released.group(1)} without its case analysis; " if released else "; ")
-          + "opn_shift.sdc: scan_en held at 0, a driving cell, clk at 100 ps")
+          + "opn_shift.sdc: scan_en held at 1, a driving cell, clk at 100 ps")
     return ring_budget, released.group(1) if released else None
 
 
