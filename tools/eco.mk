@@ -10,6 +10,7 @@ ECO_THREADS ?= 4
 # spare kinds, in eco/NAME/settings.mk
 -include $(ECO_SOURCE)/settings.mk
 ECO_REACH_UM ?= 60
+ECO_SEED ?= 1
 ECO_BASE ?= $(FLOW_DIR)
 ECO_START := $(ECO_BASE)/final.odb
 ECO_RTL := $(addprefix $(ECO_DIR)/src/,$(RTL_FILES))
@@ -49,10 +50,11 @@ $(ECO_DIR)/1_synth.v: $(ECO_DIR)/src/patched tools/synth.tcl tools/eco_synth.tcl
 
 # Difference against the frozen layout's netlist, cut to a patch. ECO_BASE
 # may name an earlier ECO's folder instead, whose layout is then the start.
-$(ECO_DIR)/patch/patch.v: $(ECO_DIR)/1_synth.v $(ECO_BASE)/final.v $(ECO_BASE)/final.def flow/eco_patch.py
+$(ECO_DIR)/patch/patch.v: $(ECO_DIR)/1_synth.v $(ECO_BASE)/final.v $(ECO_BASE)/final.def flow/eco_patch.py \
+		$(wildcard $(ECO_SOURCE)/settings.mk)
 	python3 flow/eco_patch.py diff --frozen $(ECO_BASE)/final.v --frozen-def $(ECO_BASE)/final.def \
 		--new $(ECO_DIR)/1_synth.v $(addprefix --lib ,$(SLOW_LIBS)) --const scan_en=0 --ignore-port 'scan_out*' \
-		--out $(ECO_DIR)/patch
+		--seed $(ECO_SEED) --out $(ECO_DIR)/patch
 
 # The patch mapped onto the spare kinds alone, by synthesis
 $(ECO_DIR)/patch/mapped.v: $(ECO_DIR)/patch/patch.v tools/eco_map.tcl flow/platform.tcl
