@@ -8,7 +8,9 @@
 # from its synchronizer, as the mutants that survived review draws of the
 # sign-off's mutants, and must fail on that flag.
 UNIT_DIR ?= build/unit
-UNIT_ECO_RTL := build/eco/scan_exit/src/rtl
+# Patched copy of release 1.1
+UNIT_ECO_DIR ?= build/eco/scan_exit
+UNIT_ECO_RTL = $(UNIT_ECO_DIR)/src/rtl
 UNIT_CTL_FILES = $(1)/opn_pkg.sv $(1)/opn_sync.sv $(1)/opn_reset_sync.sv $(1)/opn_clock_gate.sv $(1)/opn_ctl.sv
 UNIT_VERILATOR := verilator --binary --timing --top-module ctl_flags_tb -Wno-fatal -Wno-lint -Wno-style -j 4
 # The bad copies cut one flag from its synchronizer's output, as the review
@@ -33,6 +35,8 @@ define unit_bad
 		|| ! grep -q "^CTL FLAGS FAIL" $(UNIT_DIR)/ctl_flags_cut$(1)/run.log \
 		|| ! grep -q "after setting flag $(1)$$" $(UNIT_DIR)/ctl_flags_cut$(1)/run.log; then \
 		echo "check-ctl-flags-bad: FAIL, the bench did not fail on flag $(1) cut from its synchronizer"; exit 1; fi
+	@if grep "^ERROR" $(UNIT_DIR)/ctl_flags_cut$(1)/run.log | grep -qv "after setting flag $(1)$$"; then \
+		echo "check-ctl-flags-bad: FAIL, the copy for flag $(1) also failed on another check"; exit 1; fi
 endef
 
 # Build and run the bench in folder $(1) on the port sources $(2), with the
@@ -46,7 +50,7 @@ define unit_run
 endef
 
 check-ctl-flags:
-	@$(MAKE) --no-print-directory build/eco/scan_exit/src/patched ECO=scan_exit > /dev/null
+	@$(MAKE) --no-print-directory $(UNIT_ECO_DIR)/src/patched ECO=scan_exit ECO_DIR=$(UNIT_ECO_DIR) > /dev/null
 	$(call unit_run,$(UNIT_DIR)/ctl_flags_1.0,$(call UNIT_CTL_FILES,rtl))
 	$(call unit_run,$(UNIT_DIR)/ctl_flags_1.1,$(call UNIT_CTL_FILES,$(UNIT_ECO_RTL)),-DCTL_ACK_OUT)
 	@for release in 1.0 1.1; do \
@@ -82,7 +86,7 @@ define unit_exit_run
 endef
 
 check-ctl-exit:
-	@$(MAKE) --no-print-directory build/eco/scan_exit/src/patched ECO=scan_exit > /dev/null
+	@$(MAKE) --no-print-directory $(UNIT_ECO_DIR)/src/patched ECO=scan_exit ECO_DIR=$(UNIT_ECO_DIR) > /dev/null
 	$(call unit_exit_run,$(UNIT_DIR)/ctl_exit_1.1,$(call UNIT_CTL_FILES,$(UNIT_ECO_RTL)))
 	@if [ "$$(cat $(UNIT_DIR)/ctl_exit_1.1/status)" != 0 ] \
 		|| ! grep -q "^CTL EXIT PASS" $(UNIT_DIR)/ctl_exit_1.1/run.log; then \
@@ -90,7 +94,7 @@ check-ctl-exit:
 	@echo "check-ctl-exit: PASS, ctl_ack, ctl_err and ctl_irq stay 0 through 40 one-step exits"
 
 check-ctl-exit-bad:
-	@$(MAKE) --no-print-directory build/eco/scan_exit/src/patched ECO=scan_exit > /dev/null
+	@$(MAKE) --no-print-directory $(UNIT_ECO_DIR)/src/patched ECO=scan_exit ECO_DIR=$(UNIT_ECO_DIR) > /dev/null
 	@rm -rf $(UNIT_DIR)/ctl_exit_quiet_src && mkdir -p $(UNIT_DIR)/ctl_exit_quiet_src
 	@cp $(call UNIT_CTL_FILES,$(UNIT_ECO_RTL)) $(UNIT_DIR)/ctl_exit_quiet_src/
 	@sed -i "$(UNIT_QUIET_MUTANT)" $(UNIT_DIR)/ctl_exit_quiet_src/opn_ctl.sv

@@ -75,20 +75,26 @@ HAZARDS = [
         "new": "    assign bank_ce[bank] = schedule_read[bank] | access[bank] | (TABLE_ID == 5 && bank == 1);",
     },
     {
+        # Keep the designed reset as well, because the control half waits to
+        # see the core half in reset after the pin rises and would otherwise
+        # never leave its own
         "name": "port_reset_direct",
         "run": ("control_reset", 7),
         "why": "the core half of the control port takes ctl_rst_n without its synchronizer in every mode",
         "file": "opn_ctl.sv",
-        "old": "    .rst_n_in  (ctl_rst_n),\n    .test_mode (test_mode),\n    .rst       (port_rst)",
-        "new": "    .rst_n_in  (ctl_rst_n),\n    .test_mode (1'b1),\n    .rst       (port_rst)",
+        "old": "  assign port_rst = test_mode ? !ctl_rst_n : port_request_rst;",
+        "new": "  assign port_rst = test_mode ? !ctl_rst_n : !ctl_rst_n || port_request_rst;",
     },
     {
         "name": "port_reset_synchronized",
         "run": ("test_mode", 11),
         "why": "the core half of the control port takes ctl_rst_n through its synchronizer in test mode",
         "file": "opn_ctl.sv",
-        "old": "    .rst_n_in  (ctl_rst_n),\n    .test_mode (test_mode),\n    .rst       (port_rst)",
-        "new": "    .rst_n_in  (ctl_rst_n),\n    .test_mode (1'b0),\n    .rst       (port_rst)",
+        "old": "    .rst_n_in  (!port_reset_req),\n    .test_mode (test_mode),\n    .rst       (port_request_rst)",
+        "new": "    .rst_n_in  (test_mode ? ctl_rst_n : !port_reset_req),\n    .test_mode (1'b0),\n"
+               "    .rst       (port_request_rst)",
+        "extra": ("  assign port_rst = test_mode ? !ctl_rst_n : port_request_rst;",
+                  "  assign port_rst = port_request_rst;"),
     },
 ]
 

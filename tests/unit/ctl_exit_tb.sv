@@ -5,10 +5,11 @@
 // in a step in which both reset pins are low, at 40 phases against ctl_clk
 // and clk. Before each exit the bench writes values that a scan shift could
 // have left into the port's registers (ctl_ack, ctl_err and the flag
-// synchronizers at 1, the control reset synchronizer's two stages at
-// random), as the RTL has no scan chains. From the fall of test_mode until
-// the control reset pin rises, ctl_ack, ctl_err and ctl_irq must stay 0,
-// with no request. Prints CTL EXIT PASS or CTL EXIT FAIL with each error.
+// synchronizers at 1, the control reset synchronizer's two stages, the
+// request for the core half's reset and the two stages that see that reset
+// at random), as the RTL has no scan chains. From the fall of test_mode
+// until the control reset pin rises, ctl_ack, ctl_err and ctl_irq must stay
+// 0, with no request. Prints CTL EXIT PASS or CTL EXIT FAIL with each error.
 `timescale 1ns/1ps
 
 module ctl_exit_tb;
@@ -106,6 +107,9 @@ module ctl_exit_tb;
     -> deposit_flags;
     dut.u_ctl_reset.stage1_n = 1'($urandom_range(1));
     dut.u_ctl_reset.stage2_n = 1'($urandom_range(1));
+    dut.port_reset_req = 1'($urandom_range(1));
+    dut.u_port_reset_sync.stage1 = 1'($urandom_range(1));
+    dut.u_port_reset_sync.stage2 = 1'($urandom_range(1));
   endtask
 
   initial begin

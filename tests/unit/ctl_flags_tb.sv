@@ -1,13 +1,14 @@
 // Unit bench of the control port's status flags and ctl_irq
 
 // Drives opn_ctl alone, written from the interface description (Control
-// registers, Status flags): after both resets it clears every flag with a
-// write of FLAGS, then for each flag on its own (parity of tables 0 to 8,
-// ring tag, core reset) sets it from its source, checks that ctl_irq rises
-// within four ctl_clk cycles and not before the flag's source, that FLAGS
-// reads that flag alone, and that ctl_irq falls within four ctl_clk cycles
-// after a write of 1 clears it. Prints CTL FLAGS PASS or CTL FLAGS FAIL with
-// each error, and ends with $fatal on a failure.
+// registers, Status flags, Resets): ctl_irq must stay 0 until the control
+// reset ends. The bench then clears every flag with a write of FLAGS, and
+// for each flag on its own (parity of tables 0 to 8, ring tag, core reset)
+// sets it from its source, checks that ctl_irq rises within four ctl_clk
+// cycles and not before the flag's source, that FLAGS reads that flag
+// alone, and that ctl_irq falls within four ctl_clk cycles after a write of
+// 1 clears it. Prints CTL FLAGS PASS or CTL FLAGS FAIL with each error, and
+// ends with $fatal on a failure.
 `timescale 1ns/1ps
 
 module ctl_flags_tb;
@@ -123,6 +124,27 @@ module ctl_flags_tb;
       error($sformatf("ctl_irq not %0b within four ctl_clk cycles after %s", level, what));
   endtask
 
+  // The control port stays in reset after its pin rises until it has seen
+  // the core half enter and leave the reset. At these clocks that is the
+  // seventh ctl_clk edge after the pin rises: two edges of the pin's
+  // synchronizer, two to see the core half in reset, one to end the request
+  // and two to see the core half out of it.
+  localparam int CTL_RESET_EDGES = 7;
+
+  // Wait for the end of the control reset, with ctl_irq held at 0
+  task automatic wait_control_reset();
+    int edges = 0;
+    do begin
+      @(posedge ctl_clk); #0.1;
+      edges++;
+      if (ctl_irq !== 1'b0)
+        error($sformatf("ctl_irq is %b in the control reset, %0d ctl_clk edges after the pin rose", ctl_irq, edges));
+    end while (dut.ctl_rst !== 1'b0 && edges < CTL_RESET_EDGES);
+    if (dut.ctl_rst !== 1'b0)
+      error($sformatf("the control reset lasts beyond %0d ctl_clk edges after the pin rose", CTL_RESET_EDGES));
+    $display("control reset over %0d ctl_clk edges after the pin rose", edges);
+  endtask
+
   // Set one flag from its source: a one-cycle pulse of the parity or ring
   // tag input, or a core reset of four clk cycles
   task automatic set_flag(input int flag);
@@ -148,8 +170,7 @@ module ctl_flags_tb;
     repeat (4) @(posedge ctl_clk);
     #2.5 core_rst = 1'b0;
     ctl_rst_n = 1'b1;
-    // The control reset ends two ctl_clk edges after the pin rises
-    repeat (2) @(posedge ctl_clk);
+    wait_control_reset();
     expect_irq(1'b1, "the end of the control reset, with the core-reset flag set");
     request(1'b1, ADDR_FLAGS, 32'(1 << FLAG_BITS) - 1, err, rdata);
     if (err)
