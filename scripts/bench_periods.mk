@@ -83,8 +83,15 @@ check-bench-periods-all: $(BP_DIR)/r11/obj/Vopn_tb $(BP_DIR)/r10/obj/Vopn_tb
 	$(call bp_sweep,r10,$(BP_ALL_RUNS),$(BP_PERIODS),all) || status=1; \
 	exit $$status
 
+# The released bench expects a write taken 0 clk edges before the control
+# reset to have no effect. Since the core half takes that reset through the
+# ctl_clk half, such a write is carried out before the reset reaches the core
+# half (Operand network interface, Resets), so the released bench must fail
+# that run with this error alone.
+BP_RELEASED_FAILS := control_reset/7 "a write with the control reset 0 clk edges after its take took effect"
+
 # At 1.0 ns, the fixed and the released bench give the same verdict and FIGURE
-# lines in every run of design.json, on both releases
+# lines in every run of design.json, on both releases, except the run above
 check-bench-same: $(BP_DIR)/r11/obj/Vopn_tb $(BP_DIR)/r11_released/obj/Vopn_tb $(BP_DIR)/r10/obj/Vopn_tb \
 		$(BP_DIR)/r10_released/obj/Vopn_tb
 	@status=0; \
@@ -94,9 +101,9 @@ check-bench-same: $(BP_DIR)/r11/obj/Vopn_tb $(BP_DIR)/r11_released/obj/Vopn_tb $
 			> /dev/null || true; \
 	done; \
 	python3 scripts/bench_same.py --label bench-same-1.0 --runs $(BP_DESIGN_RUNS) --period 1.000 \
-		--a $(BP_DIR)/r10/same --b $(BP_DIR)/r10_released/same || status=1; \
+		--a $(BP_DIR)/r10/same --b $(BP_DIR)/r10_released/same --b-fails-with $(BP_RELEASED_FAILS) || status=1; \
 	python3 scripts/bench_same.py --label bench-same-1.1 --runs $(BP_DESIGN_RUNS) --period 1.000 \
-		--a $(BP_DIR)/r11/same --b $(BP_DIR)/r11_released/same || status=1; \
+		--a $(BP_DIR)/r11/same --b $(BP_DIR)/r11_released/same --b-fails-with $(BP_RELEASED_FAILS) || status=1; \
 	exit $$status
 
 # Generator of tests/cases/released_bench.patch: the diff from tb/opn_tb.sv to
@@ -142,7 +149,9 @@ check-bench-checks-bad: $(BP_DIR)/r10_edge/obj/Vopn_tb $(BP_DIR)/r10/obj/Vopn_tb
 	exit $$status
 
 # The comparison must fail against a bench that changes what two runs do (the
-# bench of check-bench-checks-bad)
+# bench of check-bench-checks-bad). The exception for the released bench must
+# fail that bench too, because its control_reset run fails with other errors,
+# and the fixed bench, which passes the run.
 .PHONY: check-bench-same-bad
 check-bench-same-bad: check-bench-same $(BP_DIR)/r10_edge/obj/Vopn_tb
 	@python3 scripts/bench_periods.py --bin $(BP_DIR)/r10_edge/obj/Vopn_tb --runs $(BP_DESIGN_RUNS) \
@@ -152,3 +161,13 @@ check-bench-same-bad: check-bench-same $(BP_DIR)/r10_edge/obj/Vopn_tb
 		--a $(BP_DIR)/r10/same --b $(BP_DIR)/r10_edge/same; then \
 		echo "check-bench-same-bad: the comparison passed a bench that fails two runs"; exit 1; fi
 	@echo "check-bench-same-bad: the comparison failed on a bench that fails two runs, as it must"
+	@for b in r10_edge r10; do \
+		python3 scripts/bench_same.py --label bench-same-bad --runs control_reset/7 --period 1.000 \
+			--a $(BP_DIR)/r10/same --b $(BP_DIR)/$$b/same --b-fails-with $(BP_RELEASED_FAILS) \
+			> $(BP_DIR)/$$b/same_expected.txt; \
+		if [ $$? -eq 0 ] || ! grep -q "control_reset .* not as expected" $(BP_DIR)/$$b/same_expected.txt; then \
+			cat $(BP_DIR)/$$b/same_expected.txt; \
+			echo "check-bench-same-bad: the exception for control_reset/7 passed the bench of $$b"; exit 1; fi; \
+		grep -o "not as expected.*" $(BP_DIR)/$$b/same_expected.txt | sed "s/^/check-bench-same-bad: $$b: /"; \
+	done
+	@echo "check-bench-same-bad: the exception for control_reset/7 failed on other errors and on none, as it must"

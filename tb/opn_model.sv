@@ -127,9 +127,16 @@ module opn_model (
   bit          irq_hold;
   int          idle_edges;
 
-  // Control reset as the core half of the port sees it
+  // Control reset of the core half, which the control clock half asks for
+  bit          port_request;
+  bit          port_request_before;
+  realtime     ctl_step_time;
+  bit          port_seen1;
+  bit          port_seen2;
   bit          port_sync1;
   bit          port_sync2;
+  bit          port_sync2_before;
+  realtime     core_step_time;
 
   // Core edges since the port took the request, and what the core did with it at the fourth
   bit          take_exact;
@@ -260,8 +267,15 @@ module opn_model (
     activation_busy = 1'b0;
     irq_hold = 1'b0;
     idle_edges = 0;
+    port_request = 1'b0;
+    port_request_before = 1'b0;
+    ctl_step_time = -1.0;
+    port_seen1 = 1'b0;
+    port_seen2 = 1'b0;
     port_sync1 = 1'b1;
     port_sync2 = 1'b1;
+    port_sync2_before = 1'b1;
+    core_step_time = -1.0;
     take_exact = 1'b0;
     take_edges = 0;
     decided = 1'b0;
@@ -332,6 +346,8 @@ module opn_model (
   task automatic core_step();
     bit reset_edge;
     bit port_reset_edge;
+    bit port_input;
+    port_input = !port_request_seen();
     check_mode_change(test_mode, core_test_mode, rst_n, core_sync1, core_sync2, "rst_n");
     check_mode_change(test_mode, core_test_mode, ctl_rst_n, port_sync1, port_sync2, "ctl_rst_n in the core clock");
     core_test_mode = test_mode;
@@ -340,9 +356,13 @@ module opn_model (
     reset_edge = test_mode ? !rst_n : !core_sync2;
     core_sync2 = core_sync1;
     core_sync1 = rst_n;
+
+    // Sample the request of the control clock half in every mode, and take the pin directly in test mode
     port_reset_edge = test_mode ? !ctl_rst_n : !port_sync2;
+    port_sync2_before = port_sync2;
+    core_step_time = $realtime;
     port_sync2 = port_sync1;
-    port_sync1 = ctl_rst_n;
+    port_sync1 = port_input;
     core_cycle++;
     count_take_edge(reset_edge, port_reset_edge);
     if (reset_edge) begin
@@ -580,24 +600,51 @@ module opn_model (
   always @(posedge ctl_clk)
     ctl_step();
 
+  // Sample the other clock's registers as they were before an edge of that clock at the same time
+  function automatic bit port_request_seen();
+    return (ctl_step_time == $realtime) ? port_request_before : port_request;
+  endfunction
+
+  function automatic bit port_reset_now();
+    if (test_mode)
+      return !ctl_rst_n;
+    return (core_step_time == $realtime) ? !port_sync2_before : !port_sync2;
+  endfunction
+
   task automatic ctl_step();
+    bit pin_reset;
     bit reset_edge;
+    bit core_half_seen;
+    bit core_half_reset;
     if (ctl_last_edge > 0)
       ctl_period = $realtime - ctl_last_edge;
     ctl_last_edge = $realtime;
     check_mode_change(test_mode, ctl_test_mode, ctl_rst_n, ctl_sync1, ctl_sync2, "ctl_rst_n");
     ctl_test_mode = test_mode;
-    reset_edge = test_mode ? !ctl_rst_n : !ctl_sync2;
+    pin_reset = test_mode ? !ctl_rst_n : !ctl_sync2;
     ctl_sync2 = ctl_sync1;
     ctl_sync1 = ctl_rst_n;
+
+    // Hold this half in reset until it has seen the core half enter and leave its reset
+    reset_edge = pin_reset || (!test_mode && (port_request || port_seen2));
+    core_half_seen = port_seen2;
+    core_half_reset = port_reset_now();
+    port_request_before = port_request;
+    ctl_step_time = $realtime;
+    port_request = pin_reset || (!test_mode && port_request && !port_seen2);
+    port_seen2 = !pin_reset && port_seen1;
+    port_seen1 = !pin_reset && core_half_reset;
     if (reset_edge) begin
-      if (busy && !ack_seen)
+      // Keep a request in flight until the core half has been seen in reset, since the core may still carry it out
+      if (busy && !ack_seen && (test_mode || core_half_seen))
         drop_request();
-      busy = 1'b0;
-      ack_seen = 1'b0;
-      irq_hold = 1'b0;
-      activation_busy = 1'b0;
-      clear_port();
+      if (!busy || ack_seen || test_mode || core_half_seen) begin
+        busy = 1'b0;
+        ack_seen = 1'b0;
+        irq_hold = 1'b0;
+        activation_busy = 1'b0;
+        clear_port();
+      end
       ctl_in_reset = 1'b1;
       ctl_checking = 1'b1;
       idle_edges = 2;

@@ -245,6 +245,7 @@ module opn_tb;
   bit          change_fields;
   bit          hold_core_on_request;
   bit          drop_in_reset;
+  bit          result_dropped;
   int          idle_cycles;
   int          taken_cycles;
 
@@ -258,6 +259,12 @@ module opn_tb;
   int          race_late;
   int          race_in_flight;
   longint      single_inserts;
+
+  // Control reset timing as the bench predicts it, and every acknowledge seen
+  realtime     request_raised_ns;
+  realtime     carry_at;
+  realtime     core_half_reset_at;
+  longint      ack_pulses;
 
   // SRAM enables, as the SRAM models count them
   int          sram_seen;
@@ -637,6 +644,7 @@ module opn_tb;
             fail($sformatf("request to 0x%03h never acknowledged", request_addr));
           result_err = ctl_err;
           result_rdata = ctl_rdata;
+          result_dropped = 1'b0;
           if (trace)
             $display("  %t: %s 0x%03h data %08h answered err %b rdata %08h", $realtime,
                      request_write ? "write" : "read", request_addr, request_wdata, ctl_err, ctl_rdata);
@@ -655,6 +663,7 @@ module opn_tb;
           ctl_req = 1'b0;
           result_err = 1'b1;
           result_rdata = '0;
+          result_dropped = 1'b1;
           drop_in_reset = 1'b0;
           idle_cycles = 0;
           driver_state = 2;
@@ -680,6 +689,7 @@ module opn_tb;
           ctl_addr = post_addr;
           ctl_wdata = post_wdata;
           ctl_req = 1'b1;
+          request_raised_ns = $realtime;
           post_valid = 1'b0;
           driver_wait = 0;
           taken_cycles = 0;
@@ -693,6 +703,11 @@ module opn_tb;
       end
     endcase
   end
+
+  // Count acknowledges, so that one without a request shows
+  always @(negedge ctl_clk)
+    if (ctl_ack === 1'b1)
+      ack_pulses++;
 
   // Change the fields of a request that the port has taken; it must ignore them until ctl_ack
   function automatic void jumble_fields();
@@ -1317,6 +1332,86 @@ module opn_tb;
     ctl_rst_n = 1'b1;
   endtask
 
+  // Time every control reset in functional operation
+  always @(negedge ctl_rst_n)
+    if (test_mode === 1'b0)
+      fork
+        time_core_half_reset();
+      join_none
+
+  // Note the first clk edge at which a control reset asserted now resets the core half. The pin passes two ctl_clk
+  // flops, the ctl_clk half asks for the core half's reset at the third ctl_clk edge, and the request passes two clk
+  // flops.
+  task automatic time_core_half_reset();
+    repeat (3) @(posedge ctl_clk);
+    repeat (3) @(posedge clk);
+    core_half_reset_at = $realtime;
+  endtask
+
+  // Note the fourth clk edge after the take of the request last raised, which ends the cycle that carries it out
+  task automatic time_carry_out();
+    #(request_raised_ns + ctl_half_ns + ctl_stretch_ns - $realtime);
+    repeat (4) @(posedge clk);
+    carry_at = $realtime;
+  endtask
+
+  // A dropped write takes effect (1) when the cycle that carries it out ends before the core half's reset begins,
+  // none (0) when it ends after it, and either (2) when it ends at that edge
+  function automatic int dropped_write_effect();
+    if (carry_at < core_half_reset_at - 0.5 * TIME_STEP_NS)
+      return 1;
+    if (carry_at > core_half_reset_at + 0.5 * TIME_STEP_NS)
+      return 0;
+    return 2;
+  endfunction
+
+  // Move a pin change later until it keeps clear of every clock edge
+  function automatic realtime clear_of_edges(input realtime t);
+    while (grid_distance(t, clk_tick_ns, period_ns / 2.0) < 0.05 * period_ns
+           || grid_distance(t, ctl_origin, ctl_half_ns) < 0.05)
+      t += 0.01 * period_ns;
+    return t;
+  endfunction
+
+  // Assert ctl_rst_n a quarter of a core period after the given clk edge of the take of the request last raised,
+  // and hold it for the given time. Edge 1 is the first clk edge after the take, and edges 0 and below precede it.
+  // Call this in the control cycle that raises ctl_req, with the core period steady for a cycle.
+  task automatic control_reset_at_clk_edge(input int clk_edge, input real hold_ns);
+    realtime take_time;
+    realtime edge_time;
+    realtime fall_time;
+    realtime rise_time;
+    take_time = request_raised_ns + ctl_half_ns + ctl_stretch_ns;
+    edge_time = clk ? clk_tick_ns : clk_tick_ns - period_ns / 2.0;
+    while (edge_time < take_time + 0.5 * TIME_STEP_NS)
+      edge_time += period_ns;
+    edge_time += real'(clk_edge - 1) * period_ns;
+    fall_time = clear_of_edges(edge_time + 0.25 * period_ns);
+    if (fall_time < $realtime) begin
+      fail($sformatf("control_reset_at_clk_edge: clk edge %0d of the take lies in the past", clk_edge));
+      fall_time = $realtime;
+    end
+    #(fall_time - $realtime);
+    ctl_rst_n = 1'b0;
+    rise_time = clear_of_edges(fall_time + hold_ns);
+    #(rise_time - $realtime);
+    ctl_rst_n = 1'b1;
+  endtask
+
+  // Check that every ctl_ack since the last check answered a request
+  function automatic void check_acks(inout longint balance, input string where);
+    if (ack_pulses - requests != balance)
+      fail($sformatf("%s: %0d ctl_ack pulses answered no request", where, ack_pulses - requests - balance));
+    balance = ack_pulses - requests;
+  endfunction
+
+  // Switch the core clock to the whole multiple of the run's period nearest the target, so that its edges stay on
+  // the run's grid
+  task automatic set_core_period(input real base_ns, input real target_ns);
+    period_ns = base_ns * $floor(target_ns / base_ns + 0.5);
+    repeat (2) @(posedge clk);
+  endtask
+
   // Control reset alone
   task automatic test_control_reset();
     logic [31:0] value;
@@ -1325,6 +1420,11 @@ module opn_tb;
     bit ok;
     bit done;
     int taken;
+    int effect;
+    int dropped;
+    longint balance;
+    real base_ns;
+    logic [31:0] selected;
     string kind;
     string outcome;
     start_up();
@@ -1406,8 +1506,8 @@ module opn_tb;
     read_reg(FLAGS, value);
     run_cycles(16 * 4);
 
-    // The core half is reset at the third clk edge after ctl_rst_n falls, so a write that the core carries out
-    // before then takes effect although ctl_ack never comes
+    // The core half is reset only once the ctl_clk half has asked for it, so a write taken before ctl_rst_n falls is
+    // normally carried out first and takes effect although ctl_ack never comes
     $display("control_reset: ctl_rst_n asserted 0 to 7 clk edges after an activation or a flag clear is taken");
     strobe_period = 0;
     taken = 0;
@@ -1421,6 +1521,9 @@ module opn_tb;
         begin
           while (ctl_req !== 1'b1)
             @(negedge ctl_clk);
+          fork
+            time_carry_out();
+          join_none
           assert_control_reset_after_take(round % 8);
           side_done = 1'b1;
         end
@@ -1439,13 +1542,174 @@ module opn_tb;
         done = !value[10];
       kind = (round < 8) ? "activation" : "flag clear";
       outcome = done ? "took effect" : "had no effect";
-      $display("  %s with the reset %0d clk edges after its take: %s", kind, round % 8, outcome);
+      effect = dropped_write_effect();
+      $display("  %s with the reset %0d clk edges after its take: %s, core half reset %0.3f ns after it was carried out",
+               kind, round % 8, outcome, core_half_reset_at - carry_at);
       if (done)
         taken++;
-      if (done != (round % 8 >= 2) && round % 8 != 1)
-        fail($sformatf("a write with the control reset %0d clk edges after its take %s", round % 8, outcome));
+      if (effect != 2 && done != (effect == 1))
+        fail($sformatf("a write with the control reset %0d clk edges after its take %s, core half reset %0.3f ns after it was carried out",
+                       round % 8, outcome, core_half_reset_at - carry_at));
     end
     $display("control_reset: %0d of 16 writes took effect before the control reset reached the core", taken);
+
+    // A request dropped by a control reset must neither act after the reset nor be answered
+    $display("control_reset: 20 ns control resets from 6 clk edges before to 6 after the fourth clk edge of a take");
+    balance = ack_pulses - requests;
+    dropped = 0;
+    for (int round = 0; round < 5 * 13; round++) begin
+      core_reset_pulse(3);
+      wait_core_reset_over();
+      if (round / 13 == 4)
+        write_reg(READ_SEL, place(2, 1, 9));
+      repeat (4) @(negedge ctl_clk);
+      drop_in_reset = 1'b1;
+      side_done = 1'b0;
+      fork
+        begin
+          while (ctl_req !== 1'b1)
+            @(negedge ctl_clk);
+          fork
+            time_carry_out();
+          join_none
+          control_reset_at_clk_edge(round % 13 - 2, 20.0);
+          side_done = 1'b1;
+        end
+      join_none
+      case (round / 13)
+        0: ctl_access(1'b1, READ_SEL, place(3, 1, 64), err, value);
+        1: ctl_access(1'b1, LOAD_LO, flow.next(), err, value);
+        2: ctl_access(1'b1, ACTIVATE, 32'h0001_0020, err, value);
+        3: ctl_access(1'b1, FLAGS, 32'h0000_0400, err, value);
+        default: ctl_access(1'b0, READ_LO, 32'h0, err, value);
+      endcase
+      while (!side_done)
+        @(negedge clk);
+      drop_in_reset = 1'b0;
+      wait_control_reset_over();
+      if (result_dropped)
+        dropped++;
+      kind = (round / 13 == 0) ? "READ_SEL write" : (round / 13 == 1) ? "LOAD_LO" : (round / 13 == 2) ? "activation"
+             : (round / 13 == 3) ? "flag clear" : "READ_LO";
+      outcome = result_dropped ? "dropped" : "answered";
+      effect = result_dropped ? dropped_write_effect() : 1;
+
+      // Read back what the request may have left
+      case (round / 13)
+        0: begin
+          read_reg(READ_SEL, value);
+          if (value !== 32'h0)
+            fail($sformatf("READ_SEL is %08h after a control reset that dropped a write to it", value));
+        end
+        1: begin
+          ctl_access(1'b1, LOAD_HI, place(2, 1, 200), err, value);
+          if (!err)
+            fail("LOAD_HI taken after a control reset that dropped its LOAD_LO");
+        end
+        2: begin
+          read_reg(STATUS, value);
+          done = value[14];
+        end
+        3: begin
+          read_reg(FLAGS, value);
+          done = !value[10];
+        end
+        default: begin
+          read_reg(READ_HI, value);
+          if (value !== 32'h0)
+            fail($sformatf("READ_HI is %08h after a control reset that dropped a READ_LO", value));
+          read_reg(READ_SEL, value);
+          if (value !== 32'h0)
+            fail($sformatf("READ_SEL is %08h after a control reset", value));
+        end
+      endcase
+      if ((round / 13 == 2 || round / 13 == 3) && effect != 2 && done != (effect == 1))
+        fail($sformatf("%s %s by a control reset at clk edge %0d of its take %s", kind, outcome, round % 13 - 2,
+                       done ? "took effect" : "had no effect"));
+      check_acks(balance, $sformatf("%s with a control reset at clk edge %0d of its take", kind, round % 13 - 2));
+    end
+    $display("control_reset: %0d of 65 requests dropped by a 20 ns control reset", dropped);
+
+    // A clk slower than ctl_clk: the answer of a dropped read must reach no later request
+    base_ns = period_ns;
+    set_core_period(base_ns, 31.0);
+    $display("control_reset: clk at %0.3f ns, two-cycle control resets from 1 clk edge before to 7 after the fourth clk edge of a READ_LO",
+             period_ns);
+    for (int round = 0; round < 9; round++) begin
+      write_reg(READ_SEL, place(2, 1, round));
+      repeat (4) @(negedge ctl_clk);
+      drop_in_reset = 1'b1;
+      side_done = 1'b0;
+      fork
+        begin
+          while (ctl_req !== 1'b1)
+            @(negedge ctl_clk);
+          control_reset_at_clk_edge(round + 3, 2.0 * period_ns);
+          side_done = 1'b1;
+        end
+      join_none
+      ctl_access(1'b0, READ_LO, 32'h0, err, value);
+      outcome = result_dropped ? "dropped" : "answered";
+      $display("  READ_LO with a control reset at clk edge %0d of its take: %s", round + 3, outcome);
+
+      // Hold the next request on the port over the reset
+      drop_in_reset = 1'b0;
+      ctl_access(1'b1, FLAGS, 32'h0, err, value);
+      if (err || value !== 32'h0)
+        fail($sformatf("FLAGS write after a control reset answered err %b rdata %08h", err, value));
+      while (!side_done)
+        @(negedge clk);
+      wait_control_reset_over();
+      for (int pair = 0; pair < 3; pair++) begin
+        selected = place(flow.below(9), flow.below(2), flow.below(256));
+        ctl_access(1'b1, READ_SEL, selected, err, value);
+        if (err || value !== 32'h0)
+          fail($sformatf("READ_SEL write after a control reset answered err %b rdata %08h", err, value));
+        ctl_access(1'b0, READ_SEL, 32'h0, err, value);
+        if (err || value !== selected)
+          fail($sformatf("READ_SEL read after a control reset answered err %b rdata %08h, not %08h", err, value,
+                         selected));
+      end
+      check_acks(balance, $sformatf("READ_LO with a control reset at clk edge %0d of its take", round + 3));
+    end
+
+    // A request held over the reset is taken only after the core half has left it, so with the core reset ending at
+    // the fourth clk edge after the take the core must refuse it
+    for (int round = 0; round < 5; round++) begin
+      set_core_period(base_ns, 15.0 + 4.0 * real'(round));
+      $display("control_reset: clk at %0.3f ns, a STATUS read held over a control reset", period_ns);
+      @(posedge clk);
+      #(clear_of_edges($realtime + 0.25 * period_ns) - $realtime);
+      rst_n = 1'b0;
+      ctl_rst_n = 1'b0;
+      repeat (3) @(posedge clk);
+      side_done = 1'b0;
+      fork
+        begin
+          while (ctl_req !== 1'b1)
+            @(negedge ctl_clk);
+          #(clear_of_edges($realtime + 1.0) - $realtime);
+          ctl_rst_n = 1'b1;
+          do begin
+            @(posedge ctl_clk);
+            #(TIME_STEP_NS);
+          end while (!model.busy);
+          repeat (2) @(posedge clk);
+          #(0.25 * period_ns);
+          rst_n = 1'b1;
+          side_done = 1'b1;
+        end
+      join_none
+      ctl_access(1'b0, STATUS, 32'h0, err, value);
+      while (!side_done)
+        @(negedge clk);
+      wait_core_reset_over();
+      if (!err)
+        fail($sformatf("a STATUS read held over a control reset was answered (rdata %08h) with the core reset ending at the fourth clk edge after its take",
+                       value));
+      check_acks(balance, "STATUS read held over a control reset");
+    end
+    set_core_period(base_ns, base_ns);
   endtask
 
   // Core reset swept across the phases of one handshake
@@ -2434,6 +2698,11 @@ module opn_tb;
     change_fields = 1'b0;
     hold_core_on_request = 1'b0;
     drop_in_reset = 1'b0;
+    result_dropped = 1'b0;
+    request_raised_ns = 0.0;
+    carry_at = 0.0;
+    core_half_reset_at = 0.0;
+    ack_pulses = 0;
     idle_cycles = 100;
     taken_cycles = 0;
     race_check = 1'b0;

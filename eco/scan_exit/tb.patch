@@ -1,5 +1,5 @@
 diff --git a/tb/opn_model.sv b/tb/opn_model.sv
-index 289fbd6..259abda 100644
+index 71ebace..ddc2434 100644
 --- a/tb/opn_model.sv
 +++ b/tb/opn_model.sv
 @@ -65,6 +65,12 @@ module opn_model (
@@ -24,7 +24,7 @@ index 289fbd6..259abda 100644
    bit          ctl_in_reset;
    bit          ctl_checking;
    realtime     ctl_release_time;
-@@ -231,6 +239,10 @@ module opn_model (
+@@ -238,6 +246,10 @@ module opn_model (
      core_sync1 = 1'b1;
      core_sync2 = 1'b1;
      core_test_mode = 1'b0;
@@ -35,7 +35,7 @@ index 289fbd6..259abda 100644
      core_in_reset = 1'b0;
      core_checking = 1'b0;
      core_cycle = 0;
-@@ -246,6 +258,8 @@ module opn_model (
+@@ -253,6 +265,8 @@ module opn_model (
      ctl_sync1 = 1'b1;
      ctl_sync2 = 1'b1;
      ctl_test_mode = 1'b0;
@@ -44,7 +44,13 @@ index 289fbd6..259abda 100644
      ctl_in_reset = 1'b0;
      ctl_checking = 1'b0;
      ctl_release_time = 0;
-@@ -336,11 +350,14 @@ module opn_model (
+@@ -347,18 +361,27 @@ module opn_model (
+     bit reset_edge;
+     bit port_reset_edge;
+     bit port_input;
++    bit port_still_held;
+     port_input = !port_request_seen();
+     check_mode_change(test_mode, core_test_mode, rst_n, core_sync1, core_sync2, "rst_n");
      check_mode_change(test_mode, core_test_mode, ctl_rst_n, port_sync1, port_sync2, "ctl_rst_n in the core clock");
      core_test_mode = test_mode;
  
@@ -56,13 +62,21 @@ index 289fbd6..259abda 100644
 +    hold_step(test_mode, rst_n, core_sync1, core_sync2, core_held, core_after);
      core_sync2 = core_sync1;
      core_sync1 = rst_n;
+ 
+-    // Sample the request of the control clock half in every mode, and take the pin directly in test mode
 -    port_reset_edge = test_mode ? !ctl_rst_n : !port_sync2;
++    // Sample the request of the control clock half in every mode, and take the pin directly in test mode and
++    // while it is held
 +    port_reset_edge = (test_mode || port_held) ? !ctl_rst_n : !port_sync2;
-+    hold_step(test_mode, ctl_rst_n, port_sync1, port_sync2, port_held, port_after);
++    // Step this hold here, because through hold_step the Verilator build gave a different port_held once a
++    // $display was added elsewhere
++    port_still_held = port_held && port_sync1 && !(port_after && port_sync2 && port_input);
++    port_after = port_held && !test_mode;
++    port_held = test_mode || port_still_held;
+     port_sync2_before = port_sync2;
+     core_step_time = $realtime;
      port_sync2 = port_sync1;
-     port_sync1 = ctl_rst_n;
-     core_cycle++;
-@@ -415,12 +432,25 @@ module opn_model (
+@@ -435,12 +458,25 @@ module opn_model (
      end
    endtask
  
@@ -90,17 +104,67 @@ index 289fbd6..259abda 100644
        model_error($sformatf("test_mode changes while %s is still passing its synchronizer", name));
    endfunction
  
-@@ -587,7 +617,8 @@ module opn_model (
+@@ -606,12 +642,13 @@ module opn_model (
+   endfunction
+ 
+   function automatic bit port_reset_now();
+-    if (test_mode)
++    if (test_mode || port_held)
+       return !ctl_rst_n;
+     return (core_step_time == $realtime) ? !port_sync2_before : !port_sync2;
+   endfunction
+ 
+   task automatic ctl_step();
++    bit ctl_hold;
+     bit pin_reset;
+     bit reset_edge;
+     bit core_half_seen;
+@@ -621,24 +658,26 @@ module opn_model (
      ctl_last_edge = $realtime;
      check_mode_change(test_mode, ctl_test_mode, ctl_rst_n, ctl_sync1, ctl_sync2, "ctl_rst_n");
      ctl_test_mode = test_mode;
--    reset_edge = test_mode ? !ctl_rst_n : !ctl_sync2;
-+    reset_edge = (test_mode || ctl_held) ? !ctl_rst_n : !ctl_sync2;
+-    pin_reset = test_mode ? !ctl_rst_n : !ctl_sync2;
++    ctl_hold = test_mode || ctl_held;
++    pin_reset = ctl_hold ? !ctl_rst_n : !ctl_sync2;
 +    hold_step(test_mode, ctl_rst_n, ctl_sync1, ctl_sync2, ctl_held, ctl_after);
      ctl_sync2 = ctl_sync1;
      ctl_sync1 = ctl_rst_n;
+ 
+     // Hold this half in reset until it has seen the core half enter and leave its reset
+-    reset_edge = pin_reset || (!test_mode && (port_request || port_seen2));
++    reset_edge = pin_reset || (!ctl_hold && (port_request || port_seen2));
+     core_half_seen = port_seen2;
+     core_half_reset = port_reset_now();
+     port_request_before = port_request;
+     ctl_step_time = $realtime;
+-    port_request = pin_reset || (!test_mode && port_request && !port_seen2);
++    port_request = pin_reset || (!ctl_hold && port_request && !port_seen2);
+     port_seen2 = !pin_reset && port_seen1;
+     port_seen1 = !pin_reset && core_half_reset;
      if (reset_edge) begin
-@@ -1054,7 +1085,7 @@ module opn_model (
+       // Keep a request in flight until the core half has been seen in reset, since the core may still carry it out
+-      if (busy && !ack_seen && (test_mode || core_half_seen))
++      if (busy && !ack_seen && (ctl_hold || core_half_seen))
+         drop_request();
+-      if (!busy || ack_seen || test_mode || core_half_seen) begin
++      if (!busy || ack_seen || ctl_hold || core_half_seen) begin
+         busy = 1'b0;
+         ack_seen = 1'b0;
+         irq_hold = 1'b0;
+@@ -1095,13 +1134,19 @@ module opn_model (
+     return (irq === 1'b1 && may_be_high) || (irq === 1'b0 && may_be_low);
+   endfunction
+ 
++  // Release 1.1 also holds the outputs low in the cycle before a reset edge, while test mode is held or one edge
++  // after it ends
+   function automatic bit ctl_quiet();
+-    return ctl_in_reset;
++    bit hold;
++    bit reset;
++    hold = test_mode === 1'b1 || ctl_held;
++    reset = (hold ? ctl_rst_n !== 1'b1 : !ctl_sync2) || (!hold && (port_request || port_seen2));
++    return ctl_in_reset || (((ctl_held && test_mode !== 1'b1) || ctl_after) && reset);
+   endfunction
  
    // The coming clk edge is the first one after a core reset
    function automatic bit core_first_free_cycle();
@@ -110,10 +174,10 @@ index 289fbd6..259abda 100644
  
    // Word that the ring table executes in this cycle
 diff --git a/tb/opn_tb.sv b/tb/opn_tb.sv
-index 757a846..d5b0882 100644
+index d62a4c7..0d6521c 100644
 --- a/tb/opn_tb.sv
 +++ b/tb/opn_tb.sv
-@@ -2100,6 +2100,7 @@ module opn_tb;
+@@ -2440,6 +2440,7 @@ module opn_tb;
  
    // Test mode with scan_en low, where both reset pins act without their synchronizers
    task automatic test_test_mode();
@@ -121,7 +185,7 @@ index 757a846..d5b0882 100644
      logic [31:0] value;
      logic [33:0] word;
      logic [33:0] staged;
-@@ -2262,6 +2263,32 @@ module opn_tb;
+@@ -2602,6 +2603,32 @@ module opn_tb;
      clear_flags();
      change_fields = 1'b1;
  
