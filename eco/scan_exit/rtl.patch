@@ -44,7 +44,7 @@ index da548ae..870e7fc 100644
        .seq_q       (seq_q),
        .acc_valid   (acc_valid),
 diff --git a/rtl/opn_ctl.sv b/rtl/opn_ctl.sv
-index c304222..8d4777b 100644
+index c304222..cda038b 100644
 --- a/rtl/opn_ctl.sv
 +++ b/rtl/opn_ctl.sv
 @@ -14,8 +14,8 @@ module opn_ctl
@@ -58,7 +58,7 @@ index c304222..8d4777b 100644
    output logic [31:0]                      ctl_rdata,
    output logic                             ctl_irq,
  
-@@ -84,10 +84,17 @@ module opn_ctl
+@@ -84,6 +84,11 @@ module opn_ctl
    logic [31:0] request_wdata;
    logic        ack_seen;
    logic [FLAG_BITS-1:0] flags_seen;
@@ -70,13 +70,7 @@ index c304222..8d4777b 100644
  
    // Core clock domain
    logic        port_request_rst;
-   logic        port_rst;
-+  logic        port_test_hold;
-+  logic        port_test_after;
-   logic        request_seen;
-   logic        start;
-   logic        exec;
-@@ -123,7 +130,9 @@ module opn_ctl
+@@ -123,7 +128,9 @@ module opn_ctl
      .clk       (ctl_clk),
      .rst_n_in  (ctl_rst_n),
      .test_mode (test_mode),
@@ -87,40 +81,7 @@ index c304222..8d4777b 100644
    );
  
    // The control reset reaches the core half only through this half, so that
-@@ -134,10 +143,11 @@ module opn_ctl
-   // so the port takes no request while the core half is in reset, and the
-   // core half never sees a request or an answer from before the reset. The
-   // pin clears this half's view of the core half's reset, so that only a
--  // view taken after the pin is released ends the request. In test mode the
--  // pin acts on each half directly, and the request follows it.
-+  // view taken after the pin is released ends the request. In test mode, and
-+  // while test mode is held, the pin acts on each half directly, and the
-+  // request follows it.
-   always_ff @(posedge ctl_clk) begin
--    port_reset_req <= pin_rst || (!test_mode && port_reset_req && !port_reset_seen);
-+    port_reset_req <= pin_rst || (!ctl_test_hold && port_reset_req && !port_reset_seen);
-   end
- 
-   opn_sync u_port_reset_sync (
-@@ -147,7 +157,7 @@ module opn_ctl
-     .q   (port_reset_seen)
-   );
- 
--  assign ctl_rst = pin_rst || (!test_mode && (port_reset_req || port_reset_seen));
-+  assign ctl_rst = pin_rst || (!ctl_test_hold && (port_reset_req || port_reset_seen));
- 
-   // Decode address and direction
-   always_comb begin
-@@ -176,7 +186,7 @@ module opn_ctl
- 
-   always_ff @(posedge ctl_clk) begin
-     if (ctl_rst) begin
--      if (test_mode || port_reset_seen) begin
-+      if (ctl_test_hold || port_reset_seen) begin
-         request_level <= 1'b0;
-       end
-     end else if (capture) begin
-@@ -224,6 +234,15 @@ module opn_ctl
+@@ -224,6 +231,15 @@ module opn_ctl
      end
    end
  
@@ -136,7 +97,7 @@ index c304222..8d4777b 100644
    // Status synchronizers
    for (genvar flag = 0; flag < FLAG_BITS; flag++) begin : g_flag_sync
      opn_sync u_sync (
-@@ -234,21 +253,24 @@ module opn_ctl
+@@ -234,7 +250,7 @@ module opn_ctl
      );
    end
  
@@ -145,26 +106,17 @@ index c304222..8d4777b 100644
  
    // Core clock side
  
-   // Reset the core half with the control reset, not the core reset, so that
-   // a core reset cannot cut a handshake short. It takes the request of the
--  // control clock half, and the pin itself in test mode.
-+  // control clock half, and the pin itself in test mode and while test mode
-+  // is held.
-   opn_reset_sync u_port_reset (
+@@ -245,7 +261,9 @@ module opn_ctl
      .clk       (clk),
      .rst_n_in  (!port_reset_req),
      .test_mode (test_mode),
 -    .rst       (port_request_rst)
 +    .rst       (port_request_rst),
-+    .test_hold (port_test_hold),
-+    .test_after(port_test_after)
++    .test_hold (),
++    .test_after()
    );
  
--  assign port_rst = test_mode ? !ctl_rst_n : port_request_rst;
-+  assign port_rst = port_test_hold ? !ctl_rst_n : port_request_rst;
- 
-   opn_sync u_request_sync (
-     .clk (clk),
+   assign port_rst = test_mode ? !ctl_rst_n : port_request_rst;
 diff --git a/rtl/opn_reset_sync.sv b/rtl/opn_reset_sync.sv
 index 716bcab..653642d 100644
 --- a/rtl/opn_reset_sync.sv

@@ -1,21 +1,19 @@
 diff --git a/tb/opn_model.sv b/tb/opn_model.sv
-index 71ebace..ddc2434 100644
+index 71ebace..c30a29b 100644
 --- a/tb/opn_model.sv
 +++ b/tb/opn_model.sv
-@@ -65,6 +65,12 @@ module opn_model (
+@@ -65,6 +65,10 @@ module opn_model (
    bit          core_sync1;
    bit          core_sync2;
    bit          core_test_mode;
-+  // Release 1.1: test mode held in each reset synchronizer until the
++  // Release 1.1: test mode held in the core reset's synchronizer until the
 +  // synchronizer gives what the pin gives, and the edge after it
 +  bit          core_held;
 +  bit          core_after;
-+  bit          port_held;
-+  bit          port_after;
    bit          core_in_reset;
    bit          core_checking;
    longint      core_cycle;
-@@ -111,6 +117,8 @@ module opn_model (
+@@ -111,6 +115,8 @@ module opn_model (
    bit          ctl_sync1;
    bit          ctl_sync2;
    bit          ctl_test_mode;
@@ -24,18 +22,16 @@ index 71ebace..ddc2434 100644
    bit          ctl_in_reset;
    bit          ctl_checking;
    realtime     ctl_release_time;
-@@ -238,6 +246,10 @@ module opn_model (
+@@ -238,6 +244,8 @@ module opn_model (
      core_sync1 = 1'b1;
      core_sync2 = 1'b1;
      core_test_mode = 1'b0;
 +    core_held = 1'b0;
 +    core_after = 1'b0;
-+    port_held = 1'b0;
-+    port_after = 1'b0;
      core_in_reset = 1'b0;
      core_checking = 1'b0;
      core_cycle = 0;
-@@ -253,6 +265,8 @@ module opn_model (
+@@ -253,6 +261,8 @@ module opn_model (
      ctl_sync1 = 1'b1;
      ctl_sync2 = 1'b1;
      ctl_test_mode = 1'b0;
@@ -44,13 +40,7 @@ index 71ebace..ddc2434 100644
      ctl_in_reset = 1'b0;
      ctl_checking = 1'b0;
      ctl_release_time = 0;
-@@ -347,18 +361,27 @@ module opn_model (
-     bit reset_edge;
-     bit port_reset_edge;
-     bit port_input;
-+    bit port_still_held;
-     port_input = !port_request_seen();
-     check_mode_change(test_mode, core_test_mode, rst_n, core_sync1, core_sync2, "rst_n");
+@@ -352,8 +362,10 @@ module opn_model (
      check_mode_change(test_mode, core_test_mode, ctl_rst_n, port_sync1, port_sync2, "ctl_rst_n in the core clock");
      core_test_mode = test_mode;
  
@@ -63,20 +53,7 @@ index 71ebace..ddc2434 100644
      core_sync2 = core_sync1;
      core_sync1 = rst_n;
  
--    // Sample the request of the control clock half in every mode, and take the pin directly in test mode
--    port_reset_edge = test_mode ? !ctl_rst_n : !port_sync2;
-+    // Sample the request of the control clock half in every mode, and take the pin directly in test mode and
-+    // while it is held
-+    port_reset_edge = (test_mode || port_held) ? !ctl_rst_n : !port_sync2;
-+    // Step this hold here, because through hold_step the Verilator build gave a different port_held once a
-+    // $display was added elsewhere
-+    port_still_held = port_held && port_sync1 && !(port_after && port_sync2 && port_input);
-+    port_after = port_held && !test_mode;
-+    port_held = test_mode || port_still_held;
-     port_sync2_before = port_sync2;
-     core_step_time = $realtime;
-     port_sync2 = port_sync1;
-@@ -435,12 +458,25 @@ module opn_model (
+@@ -435,12 +447,25 @@ module opn_model (
      end
    endtask
  
@@ -104,14 +81,7 @@ index 71ebace..ddc2434 100644
        model_error($sformatf("test_mode changes while %s is still passing its synchronizer", name));
    endfunction
  
-@@ -606,12 +642,13 @@ module opn_model (
-   endfunction
- 
-   function automatic bit port_reset_now();
--    if (test_mode)
-+    if (test_mode || port_held)
-       return !ctl_rst_n;
-     return (core_step_time == $realtime) ? !port_sync2_before : !port_sync2;
+@@ -612,6 +637,7 @@ module opn_model (
    endfunction
  
    task automatic ctl_step();
@@ -119,7 +89,7 @@ index 71ebace..ddc2434 100644
      bit pin_reset;
      bit reset_edge;
      bit core_half_seen;
-@@ -621,24 +658,26 @@ module opn_model (
+@@ -621,7 +647,9 @@ module opn_model (
      ctl_last_edge = $realtime;
      check_mode_change(test_mode, ctl_test_mode, ctl_rst_n, ctl_sync1, ctl_sync2, "ctl_rst_n");
      ctl_test_mode = test_mode;
@@ -130,28 +100,7 @@ index 71ebace..ddc2434 100644
      ctl_sync2 = ctl_sync1;
      ctl_sync1 = ctl_rst_n;
  
-     // Hold this half in reset until it has seen the core half enter and leave its reset
--    reset_edge = pin_reset || (!test_mode && (port_request || port_seen2));
-+    reset_edge = pin_reset || (!ctl_hold && (port_request || port_seen2));
-     core_half_seen = port_seen2;
-     core_half_reset = port_reset_now();
-     port_request_before = port_request;
-     ctl_step_time = $realtime;
--    port_request = pin_reset || (!test_mode && port_request && !port_seen2);
-+    port_request = pin_reset || (!ctl_hold && port_request && !port_seen2);
-     port_seen2 = !pin_reset && port_seen1;
-     port_seen1 = !pin_reset && core_half_reset;
-     if (reset_edge) begin
-       // Keep a request in flight until the core half has been seen in reset, since the core may still carry it out
--      if (busy && !ack_seen && (test_mode || core_half_seen))
-+      if (busy && !ack_seen && (ctl_hold || core_half_seen))
-         drop_request();
--      if (!busy || ack_seen || test_mode || core_half_seen) begin
-+      if (!busy || ack_seen || ctl_hold || core_half_seen) begin
-         busy = 1'b0;
-         ack_seen = 1'b0;
-         irq_hold = 1'b0;
-@@ -1095,13 +1134,19 @@ module opn_model (
+@@ -1095,13 +1123,19 @@ module opn_model (
      return (irq === 1'b1 && may_be_high) || (irq === 1'b0 && may_be_low);
    endfunction
  
@@ -162,7 +111,7 @@ index 71ebace..ddc2434 100644
 +    bit hold;
 +    bit reset;
 +    hold = test_mode === 1'b1 || ctl_held;
-+    reset = (hold ? ctl_rst_n !== 1'b1 : !ctl_sync2) || (!hold && (port_request || port_seen2));
++    reset = (hold ? ctl_rst_n !== 1'b1 : !ctl_sync2) || (test_mode !== 1'b1 && (port_request || port_seen2));
 +    return ctl_in_reset || (((ctl_held && test_mode !== 1'b1) || ctl_after) && reset);
    endfunction
  
