@@ -243,28 +243,61 @@ check-table-proof-bad:
 	@echo "check-table-proof-bad: the proof fails on each of the thirteen faults, as it must, and the seed-2 copy passes on table 3"
 
 # Proofs on the control port's table access bus (tests/formal/access_props.sv),
-# with both clocks and every other input free, in functional mode, from any
-# start state after one control reset, on the port of releases 1.0 and 1.1:
+# on the port of releases 1.0 and 1.1, in functional mode with every other
+# input free, from the end of the first control reset. The control reset pin
+# is free after that reset, and every pulse is at least as long as the
+# Resets section of the interface document asks. Each release is proved
+# three times:
+# - prove, prove_eco: at least three clk edges between two ctl_clk edges,
+#   pulses of two ctl_clk edges, back to back;
+# - single, single_eco: both clocks free (either may slow down or stop),
+#   pulses of two ctl_clk edges, each begun while the ctl_clk half is out of
+#   reset;
+# - slow, slow_eco: three or four ctl_clk edges between two clk edges (clk
+#   at 31 ns or 37 ns with ctl_clk at 10 ns), pulses of eleven ctl_clk edges
+#   (two ctl_clk cycles plus three clk cycles), back to back.
+# The properties:
 # - upper_equal: the survivor of the review draw of seed 7 ('issue'
 #   inverted as the condition of acc_upper's update) is equivalent where the
-#   tables read acc_upper, since the port's acc_upper equals the mutant's
-#   register, modelled beside it, in every cycle with acc_valid;
+#   tables read acc_upper, since acc_upper equals the mutant's register in
+#   every cycle with acc_valid;
 # - table_number: in such a cycle acc_table never names a table above the
-#   last, so the survivor of seed 4 in table 7's select (bit 3 of acc_table
-#   stuck at 0) never meets the number that it mistakes for 7.
-# The control reset pin stays high after the first reset, since the
-# interface leaves open what a control reset does to a request in flight.
-# The bad runs must fail on the property named: a copy of each release whose
-# acc_upper takes request_wdata[2:1] (upper_equal), a copy whose decode lets
-# table number 9 through (table_number), and the proof with the control
-# reset pin free after the first reset (either), which shows where the
-# seed-7 mutant differs.
+#   last, so the survivor of seed 4 in table 7's select never meets the
+#   number that it mistakes for 7;
+# - no_stale_ack: every ctl_ack answers the request that the port took last,
+#   after the last control reset, with the core's answer to that request;
+# - no_stale_carry: the core never carries out a request taken before a
+#   core half reset that has begun;
+# - no_take_in_reset: the port takes no request while the core half is in
+#   reset, or before the core half has been in reset since the pin;
+# - no_early_drop: the port drops a request without an answer only while
+#   the core half is in reset or once a core half reset has begun since the
+#   request was taken.
+# Each bad run proves the one property named, of a copy of the port, with
+# the clocks of prove: acc_upper taking request_wdata[2:1] in either release
+# (upper_equal), a decode that lets table number 9 through (table_number),
+# and three copies that restore the old reset structure. The core half
+# taking the pin directly must fail no_stale_carry, the ctl_clk half leaving
+# its reset with the pin must fail no_take_in_reset, and request_level
+# cleared at the first reset edge must fail no_early_drop. The last copy
+# must fail no_early_drop under single and slow as well.
 ACCESS_FILES := opn_pkg.sv opn_sync.sv opn_reset_sync.sv opn_clock_gate.sv opn_ctl.sv
-ACCESS_ECO_RTL := build/eco/scan_exit/src/rtl
+ACCESS_ECO_RTL = $(FORMAL_DIR)/access_eco/rtl
 ACCESS_UPPER_BREAK := s/acc_upper <= request_wdata\[1:0\];/acc_upper <= request_wdata[2:1];/
 ACCESS_DECODE_BREAK := s/(ctl_wdata\[27:24\] < 4'(TABLES))/(ctl_wdata[27:24] <= 4'(TABLES))/
+ACCESS_DIRECT_BREAK := s/\.rst_n_in *(!port_reset_req)/.rst_n_in (ctl_rst_n)/
+ACCESS_NO_WAIT_BREAK := s/assign ctl_rst = pin_rst || .*;/assign ctl_rst = pin_rst;/
+ACCESS_LEVEL_BREAK := s/if (test_mode || port_reset_seen) begin/if (1'b1) begin/
 
 .PHONY: check-access-proof check-access-proof-bad
+
+# Release 1.1's port, patched here from the scan exit change's RTL patch
+# alone, so that the bench's patch has no part in the proof
+define access_patch
+	@rm -rf $(FORMAL_DIR)/access_eco && mkdir -p $(FORMAL_DIR)/access_eco && cp -r rtl $(FORMAL_DIR)/access_eco/
+	@patch -s -p1 -d $(FORMAL_DIR)/access_eco -F0 --no-backup-if-mismatch -i $(abspath eco/scan_exit/rtl.patch) \
+		|| { echo "$(1): FAIL, eco/scan_exit/rtl.patch does not apply"; exit 1; }
+endef
 
 # $(1) folder, $(2) RTL folder
 define access_prepare
@@ -287,43 +320,56 @@ endef
 define access_break
 	$(call access_prepare,$(1),$(2))
 	@sed -i "$(3)" $(FORMAL_DIR)/$(1)/opn_ctl.sv
-	@grep -qF "$(4)" $(FORMAL_DIR)/$(1)/opn_ctl.sv \
+	@! cmp -s $(2)/opn_ctl.sv $(FORMAL_DIR)/$(1)/opn_ctl.sv && grep -qF "$(4)" $(FORMAL_DIR)/$(1)/opn_ctl.sv \
 		|| { echo "check-access-proof-bad: FAIL, the copy in $(1) was not changed"; exit 1; }
 endef
 
 check-access-proof:
-	@$(MAKE) --no-print-directory build/eco/scan_exit/src/patched ECO=scan_exit > /dev/null
+	$(call access_patch,check-access-proof)
 	$(call access_prepare,access_1_0,rtl)
 	$(call access_prepare,access_1_1,$(ACCESS_ECO_RTL))
 	$(call access_run,access_1_0,prove)
+	$(call access_run,access_1_0,single)
+	$(call access_run,access_1_0,slow)
 	$(call access_run,access_1_1,prove_eco)
-	@test "$$(cat $(FORMAL_DIR)/access_1_0/prove.status)" = PASS \
-		&& test "$$(cat $(FORMAL_DIR)/access_1_1/prove_eco.status)" = PASS \
-		|| { echo "check-access-proof: FAIL"; exit 1; }
-	@echo "check-access-proof: PASS, on releases 1.0 and 1.1, in every cycle with acc_valid, acc_upper equals the seed-7 mutant's register and acc_table names a table"
+	$(call access_run,access_1_1,single_eco)
+	$(call access_run,access_1_1,slow_eco)
+	@failed=0; \
+		for run in access_1_0/prove access_1_0/single access_1_0/slow \
+			access_1_1/prove_eco access_1_1/single_eco access_1_1/slow_eco; do \
+			test "$$(cat $(FORMAL_DIR)/$$run.status)" = PASS || { echo "check-access-proof: $$run did not pass"; failed=1; }; done; \
+		[ $$failed -eq 0 ] || { echo "check-access-proof: FAIL"; exit 1; }
+	@echo "check-access-proof: PASS, on releases 1.0 and 1.1 with the control reset pin free, at fast, free and slow clocks, the access bus matches the seed-7 mutant and names a table, and no request or answer outlives a control reset"
+
+# Folder, task and property of each bad run
+ACCESS_BAD_RUNS := access_upper_1_0:upper_equal:upper_equal access_upper_1_1:upper_equal_eco:upper_equal \
+	access_decode:table_number:table_number access_direct:no_stale_carry:no_stale_carry \
+	access_no_wait:no_take_in_reset:no_take_in_reset access_level:no_early_drop:no_early_drop \
+	access_level:single:no_early_drop access_level:slow:no_early_drop
 
 check-access-proof-bad:
-	@$(MAKE) --no-print-directory build/eco/scan_exit/src/patched ECO=scan_exit > /dev/null
+	$(call access_patch,check-access-proof-bad)
 	$(call access_break,access_upper_1_0,rtl,$(ACCESS_UPPER_BREAK),acc_upper <= request_wdata[2:1];)
 	$(call access_break,access_upper_1_1,$(ACCESS_ECO_RTL),$(ACCESS_UPPER_BREAK),acc_upper <= request_wdata[2:1];)
 	$(call access_break,access_decode,rtl,$(ACCESS_DECODE_BREAK),(ctl_wdata[27:24] <= 4'(TABLES)))
-	$(call access_prepare,access_reset,rtl)
-	$(call access_run,access_upper_1_0,prove)
-	$(call access_run,access_upper_1_1,prove_eco)
-	$(call access_run,access_decode,prove)
-	$(call access_run,access_reset,reset_again)
+	$(call access_break,access_direct,rtl,$(ACCESS_DIRECT_BREAK),.rst_n_in (ctl_rst_n))
+	$(call access_break,access_no_wait,rtl,$(ACCESS_NO_WAIT_BREAK),assign ctl_rst = pin_rst;)
+	$(call access_break,access_level,rtl,$(ACCESS_LEVEL_BREAK),if (1'b1) begin)
+	$(call access_run,access_upper_1_0,upper_equal)
+	$(call access_run,access_upper_1_1,upper_equal_eco)
+	$(call access_run,access_decode,table_number)
+	$(call access_run,access_direct,no_stale_carry)
+	$(call access_run,access_no_wait,no_take_in_reset)
+	$(call access_run,access_level,no_early_drop)
+	$(call access_run,access_level,single)
+	$(call access_run,access_level,slow)
 	@failed=0; \
-		for run in access_upper_1_0/prove access_upper_1_1/prove_eco; do \
-			{ test "$$(cat $(FORMAL_DIR)/$$run.status)" = FAIL && grep -qx upper_equal $(FORMAL_DIR)/$$run.failed; } \
-			|| { echo "check-access-proof-bad: $$run did not fail on upper_equal"; failed=1; }; done; \
-		{ test "$$(cat $(FORMAL_DIR)/access_decode/prove.status)" = FAIL \
-			&& grep -qx table_number $(FORMAL_DIR)/access_decode/prove.failed; } \
-			|| { echo "check-access-proof-bad: access_decode/prove did not fail on table_number"; failed=1; }; \
-		{ test "$$(cat $(FORMAL_DIR)/access_reset/reset_again.status)" = FAIL \
-			&& test -s $(FORMAL_DIR)/access_reset/reset_again.failed; } \
-			|| { echo "check-access-proof-bad: the proof did not fail with the control reset pin free"; failed=1; }; \
+		for run in $(ACCESS_BAD_RUNS); do folder=$${run%%:*}; task=$${run#*:}; task=$${task%%:*}; property=$${run##*:}; \
+			{ test "$$(cat $(FORMAL_DIR)/$$folder/$$task.status)" = FAIL \
+				&& grep -qx $$property $(FORMAL_DIR)/$$folder/$$task.failed; } \
+			|| { echo "check-access-proof-bad: $$folder/$$task did not fail on $$property"; failed=1; }; done; \
 		[ $$failed -eq 0 ] || { echo "check-access-proof-bad: FAIL"; exit 1; }
-	@echo "check-access-proof-bad: the proof fails on acc_upper taking request_wdata[2:1] in releases 1.0 and 1.1 (upper_equal), on a decode that lets table 9 through (table_number), and with the control reset pin free, as it must"
+	@echo "check-access-proof-bad: the proof fails on acc_upper taking request_wdata[2:1] in releases 1.0 and 1.1 (upper_equal), on a decode that lets table 9 through (table_number), on the core half taking the pin directly (no_stale_carry), on the ctl_clk half leaving its reset with the pin (no_take_in_reset) and on request_level cleared at once (no_early_drop, also at free and slow clocks), as it must"
 
 # Proof of the operand register files' write ports
 # (tests/formal/regfile_props.sv): a write port whose lane code is reserved
