@@ -35,8 +35,8 @@ set held {}
 foreach pattern $patterns {
     lappend held {*}[get_cells -quiet $pattern]
 }
-if {[llength $held] != 6} {
-    error "held_report: found [llength $held] of the 6 registers of flow/unscanned.txt"
+if {[llength $held] != 4} {
+    error "held_report: found [llength $held] of the 4 registers of flow/unscanned.txt"
 }
 
 # Group the endpoints by kind

@@ -11,10 +11,10 @@ if {[info exists ::SIGNOFF_MODE] && $::SIGNOFF_MODE ne ""} {
     set held_mode $::env(SIGNOFF_MODE)
 }
 if {$held_mode eq "func"} {
-    set held_pins [get_pins {u_core_reset/held*/Q u_core_reset/after*/Q u_ctl/u_port_reset/held*/Q
-        u_ctl/u_port_reset/after*/Q u_ctl/u_ctl_reset/held*/Q u_ctl/u_ctl_reset/after*/Q}]
-    if {[llength $held_pins] != 6} {
-        error "held_rtl.sdc: found [llength $held_pins] of the 6 held test mode registers"
+    set held_pins [get_pins {u_core_reset/held*/Q u_core_reset/after*/Q u_ctl/u_ctl_reset/held*/Q
+        u_ctl/u_ctl_reset/after*/Q}]
+    if {[llength $held_pins] != 4} {
+        error "held_rtl.sdc: found [llength $held_pins] of the 4 held test mode registers"
     }
     set_case_analysis 0 $held_pins
 

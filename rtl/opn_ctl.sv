@@ -241,11 +241,11 @@ module opn_ctl
   // Reset the core half with the control reset, not the core reset, so that
   // a core reset cannot cut a handshake short. It takes the request of the
   // control clock half, and the pin itself in test mode.
-  opn_reset_sync u_port_reset (
-    .clk       (clk),
-    .rst_n_in  (!port_reset_req),
-    .test_mode (test_mode),
-    .rst       (port_request_rst)
+  opn_sync u_port_request_sync (
+    .clk (clk),
+    .rst (1'b0),
+    .d   (port_reset_req),
+    .q   (port_request_rst)
   );
 
   assign port_rst = test_mode ? !ctl_rst_n : port_request_rst;

@@ -285,7 +285,7 @@ ACCESS_FILES := opn_pkg.sv opn_sync.sv opn_reset_sync.sv opn_clock_gate.sv opn_c
 ACCESS_ECO_RTL = $(FORMAL_DIR)/access_eco/rtl
 ACCESS_UPPER_BREAK := s/acc_upper <= request_wdata\[1:0\];/acc_upper <= request_wdata[2:1];/
 ACCESS_DECODE_BREAK := s/(ctl_wdata\[27:24\] < 4'(TABLES))/(ctl_wdata[27:24] <= 4'(TABLES))/
-ACCESS_DIRECT_BREAK := s/\.rst_n_in *(!port_reset_req)/.rst_n_in (ctl_rst_n)/
+ACCESS_DIRECT_BREAK := s/\.d   (port_reset_req),/.d   (!ctl_rst_n),/
 ACCESS_NO_WAIT_BREAK := s/assign ctl_rst = pin_rst || .*;/assign ctl_rst = pin_rst;/
 ACCESS_LEVEL_BREAK := s/if (test_mode || port_reset_seen) begin/if (1'b1) begin/
 
@@ -352,7 +352,7 @@ check-access-proof-bad:
 	$(call access_break,access_upper_1_0,rtl,$(ACCESS_UPPER_BREAK),acc_upper <= request_wdata[2:1];)
 	$(call access_break,access_upper_1_1,$(ACCESS_ECO_RTL),$(ACCESS_UPPER_BREAK),acc_upper <= request_wdata[2:1];)
 	$(call access_break,access_decode,rtl,$(ACCESS_DECODE_BREAK),(ctl_wdata[27:24] <= 4'(TABLES)))
-	$(call access_break,access_direct,rtl,$(ACCESS_DIRECT_BREAK),.rst_n_in (ctl_rst_n))
+	$(call access_break,access_direct,rtl,$(ACCESS_DIRECT_BREAK),.d   (!ctl_rst_n))
 	$(call access_break,access_no_wait,rtl,$(ACCESS_NO_WAIT_BREAK),assign ctl_rst = pin_rst;)
 	$(call access_break,access_level,rtl,$(ACCESS_LEVEL_BREAK),if (1'b1) begin)
 	$(call access_run,access_upper_1_0,upper_equal)

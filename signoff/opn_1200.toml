@@ -49,7 +49,7 @@ reason = "asynchronous reset pins, synchronized by opn_reset_sync in each domain
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ctl.request_level", "u_ctl.ack_level"]
-gated_by = ["u_ctl.port_reset_req", "u_ctl.u_port_reset_sync.stage2", "u_ctl.u_port_reset.stage2_n"]
+gated_by = ["u_ctl.port_reset_req", "u_ctl.u_port_reset_sync.stage2", "u_ctl.u_port_request_sync.stage2"]
 reason = "four-phase handshake levels, each through opn_sync, cleared by the control reset of its half"
 
 # Status flags into the control clock
@@ -62,7 +62,7 @@ reason = "sticky flag levels, one opn_sync a bit, for ctl_irq, cleared by the co
 # Control reset handshake between the two halves of the control port
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ctl.port_reset_req", "u_ctl.u_port_reset.stage2_n"]
+from = ["u_ctl.port_reset_req", "u_ctl.u_port_request_sync.stage2"]
 reason = "reset request of the ctl_clk half and reset of the clk half, four-phase levels, each through a two-flop synchronizer"
 
 # Request held in ctl_clk registers until the acknowledge returns

@@ -24,14 +24,13 @@ if {$eco_mode eq "func"} {
             }
         }
     }
-    foreach pattern {u_core_reset.held* u_core_reset.after* u_ctl.u_port_reset.held* u_ctl.u_port_reset.after*
-            u_ctl.u_ctl_reset.held* u_ctl.u_ctl_reset.after*} {
+    foreach pattern {u_core_reset.held* u_core_reset.after* u_ctl.u_ctl_reset.held* u_ctl.u_ctl_reset.after*} {
         foreach pin [get_pins -quiet $pattern/QN] {
             lappend eco_held_pins $pin
         }
     }
-    if {[llength $eco_held_pins] != 6} {
-        error "opn_eco.sdc: found [llength $eco_held_pins] of the 6 held test mode registers"
+    if {[llength $eco_held_pins] != 4} {
+        error "opn_eco.sdc: found [llength $eco_held_pins] of the 4 held test mode registers"
     }
     set_case_analysis 1 $eco_held_pins
 }

@@ -44,7 +44,7 @@ index da548ae..870e7fc 100644
        .seq_q       (seq_q),
        .acc_valid   (acc_valid),
 diff --git a/rtl/opn_ctl.sv b/rtl/opn_ctl.sv
-index c304222..cda038b 100644
+index 7a946ba..3e8813c 100644
 --- a/rtl/opn_ctl.sv
 +++ b/rtl/opn_ctl.sv
 @@ -14,8 +14,8 @@ module opn_ctl
@@ -106,17 +106,6 @@ index c304222..cda038b 100644
  
    // Core clock side
  
-@@ -245,7 +261,9 @@ module opn_ctl
-     .clk       (clk),
-     .rst_n_in  (!port_reset_req),
-     .test_mode (test_mode),
--    .rst       (port_request_rst)
-+    .rst       (port_request_rst),
-+    .test_hold (),
-+    .test_after()
-   );
- 
-   assign port_rst = test_mode ? !ctl_rst_n : port_request_rst;
 diff --git a/rtl/opn_reset_sync.sv b/rtl/opn_reset_sync.sv
 index 716bcab..653642d 100644
 --- a/rtl/opn_reset_sync.sv

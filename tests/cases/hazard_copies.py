@@ -90,9 +90,8 @@ HAZARDS = [
         "run": ("test_mode", 11),
         "why": "the core half of the control port takes ctl_rst_n through its synchronizer in test mode",
         "file": "opn_ctl.sv",
-        "old": "    .rst_n_in  (!port_reset_req),\n    .test_mode (test_mode),\n    .rst       (port_request_rst)",
-        "new": "    .rst_n_in  (test_mode ? ctl_rst_n : !port_reset_req),\n    .test_mode (1'b0),\n"
-               "    .rst       (port_request_rst)",
+        "old": "    .d   (port_reset_req),\n    .q   (port_request_rst)",
+        "new": "    .d   (test_mode ? !ctl_rst_n : port_reset_req),\n    .q   (port_request_rst)",
         "extra": ("  assign port_rst = test_mode ? !ctl_rst_n : port_request_rst;",
                   "  assign port_rst = port_request_rst;"),
     },
