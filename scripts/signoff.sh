@@ -63,24 +63,17 @@ step layout-3.0 make final gds OUTLINE=compact
 step views make views
 
 # Run the sign-off command on the three layouts, with the release bars when
-# asked. They run beside the ECOs' builds and sign-offs, each with a quarter
-# of the cores; each whole sign-off took under 8 GB.
-half=$(( (cores + 3) / 4 ))
+# asked, each with a third of the cores; each whole sign-off took under 8 GB.
+# Release 1.1's metal-only change is built no more: its RTL is laid out anew
+# in releases 2.0 and 3.0, and eco/README.rst names the commit at which the
+# change and the ECO flow's trial run.
+half=$(( (cores + 2) / 3 ))
 step_start signoff signoff run -j "$half" signoff/opn.toml ${SIGNOFF_RELEASE:+--release} --out build/signoff/opn
 step_start signoff-2.0 signoff run -j "$half" signoff/opn_1200.toml ${SIGNOFF_RELEASE:+--release} \
     --out build/signoff/opn_1200
 step_start signoff-3.0 signoff run -j "$half" signoff/opn_compact.toml ${SIGNOFF_RELEASE:+--release} \
     --out build/signoff/opn_compact
 
-# ECOs on the frozen layout, each signed off by its own configuration with
-# the release bars when asked
-for eco_dir in eco/*/; do
-    [ -f "$eco_dir/rtl.patch" ] || continue
-    name=$(basename "$eco_dir")
-    step "eco-$name" make eco ECO="$name"
-    step "eco-$name-signoff" signoff run -j "$half" "$eco_dir/opn.toml" ${SIGNOFF_RELEASE:+--release} \
-        --out "build/eco/$name/signoff"
-done
 step_wait signoff
 step_wait signoff-2.0
 step_wait signoff-3.0
@@ -111,28 +104,12 @@ step hazards make check-hazards
 step four-state make xprop-sim XPROP_NETLIST=build/flow/final.v
 step four-state-bad make xprop-sim-bad XPROP_NETLIST=build/flow/final.v
 
-# Each ECO's views read back, and its netlist run through scan shift and the
-# four-state reset
-for eco_dir in eco/*/; do
-    [ -f "$eco_dir/rtl.patch" ] || continue
-    name=$(basename "$eco_dir")
-    step "eco-$name-views-read" make eco-check-views ECO="$name"
-    step "eco-$name-scan-shift" make scan-sim SCAN_NETLIST="build/eco/$name/final.v" SCAN_DIR="build/eco/$name/scan"
-    step "eco-$name-four-state" make xprop-sim XPROP_NETLIST="build/eco/$name/final.v" \
-        XPROP_DIR="build/eco/$name/xprop"
-    if [ -f "$eco_dir/tb.patch" ]; then
-        step "eco-$name-model-bad" make eco-model-bad ECO="$name"
-    fi
-done
-
-# Release 1.1: the exit from shift with test_mode lowered together with the
-# resets, at 36 phase pairs and 20 seeds, passes on the change's netlist
-if [ -f eco/scan_exit/rtl.patch ]; then
-    step scan-exit-1.1 make scan-exit-sweep SCAN_NETLIST=build/eco/scan_exit/final.v SCAN_DIR=build/eco/scan_exit/scan
-    step held-proof make check-held-proof
-    step held-proof-bad make check-held-proof-bad
-    step eco-scan_exit-report make eco-report ECO=scan_exit
-fi
+# The RTL of the scan exit change, which releases 2.0 and 3.0 lay out: the
+# frozen model failing its bench, and the proof behind its functional-mode
+# constraints with its bad copies
+step scan_exit-model-bad make eco-model-bad ECO=scan_exit
+step held-proof make check-held-proof
+step held-proof-bad make check-held-proof-bad
 
 # Release 2.0: the own checks on the grade's layout, its netlist through
 # scan shift, the one-step scan exit, the four-state reset and the
@@ -215,9 +192,10 @@ step xbar-proof-bad make check-xbar-proof-bad
 step table-proof make check-table-proof
 step table-proof-bad make check-table-proof-bad
 
-# The proof that the control port's survivor of a review draw (acc_upper
-# loading without an issue) is equivalent where the tables read acc_upper,
-# and its failures on a changed copy and with the control reset left free
+# The proof of the control port's access bus with the control reset pin
+# free: the repaired reset's properties and the equivalence of the survivor
+# of a review draw (acc_upper loading without an issue), and its failures on
+# changed copies and on copies with the old reset structure
 step access-proof make check-access-proof
 step access-proof-bad make check-access-proof-bad
 
@@ -236,11 +214,6 @@ step ctl-flags make check-ctl-flags
 step ctl-flags-bad make check-ctl-flags-bad
 step ctl-exit make check-ctl-exit
 step ctl-exit-bad make check-ctl-exit-bad
-
-# The ECO flow on its trial change, and on the inputs it must refuse
-step eco-trial make eco-trial
-step eco-trial-bad make eco-trial-bad
-step eco-trial-equiv-bad make eco-trial-equiv-bad
 
 echo "signoff: failed:${failures:- none}"
 echo "$passed passed, $failed failed"

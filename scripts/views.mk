@@ -159,7 +159,9 @@ check-views-in:
 # folder and flow/opn.sdc carries the ECO's own constraints after the
 # block's, so that the scripts and the frozen layout stay as they are. The
 # ECO's layout files are taken as they are and never rebuilt there.
-ECO_NAMES := $(patsubst eco/%/rtl.patch,%,$(wildcard eco/*/rtl.patch))
+# No release is an ECO layout now: release 1.1's change is laid out anew in
+# releases 2.0 and 3.0, so make views and make check-views build no ECO.
+ECO_NAMES :=
 ECO_VIEW_ROOT = build/eco/$(ECO)/view_root
 ECO_VIEW_FILES := $(addprefix -o build/flow/final.,odb def v spef gds)
 ECO_VIEW_SDC = $(wildcard eco/$(ECO)/opn_eco.sdc)
