@@ -35,16 +35,19 @@ proc line {exception count} {
 }
 line "timed endpoints" [endpoints -path_delay max]
 
+# The bounds are one core period of the mode
+set bound [expr {round([get_property [get_clocks clk] period])}]
+
 # Resets bounded by one core period, hold left out
 if {$mode eq "func"} {
     foreach port {rst_n ctl_rst_n} {
-        line "max_delay 1000, false_path -hold -from $port" [endpoints -path_delay max -from [get_ports $port]]
+        line "max_delay $bound, false_path -hold -from $port" [endpoints -path_delay max -from [get_ports $port]]
     }
 }
 
 # Crossings between the asynchronous clocks
 foreach {from to} {ctl_clk clk clk ctl_clk} {
-    line "max_delay 1000, false_path -hold $from to $to" \
+    line "max_delay $bound, false_path -hold $from to $to" \
         [endpoints -path_delay max -from [get_clocks $from] -to [get_clocks $to]]
 }
 close $report
