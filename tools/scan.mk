@@ -20,12 +20,13 @@ scan-sim:
 		tests/scan/scan_sram_watch.sv tests/scan/scan_tb.sv
 
 # Leave shift with test_mode lowered together with the resets, which the
-# interface forbids, and pass only if the bench then fails
+# interface forbids for release 1.0, at the 36 phase pairs of the sweep, and
+# pass only if the bench then fails. A single phase pair can pass.
 .PHONY: scan-sim-bad
 
 scan-sim-bad:
 	@mkdir -p $(SCAN_DIR)_loose_exit
-	@if $(MAKE) --no-print-directory scan-sim SCAN_EXIT=together SCAN_DIR=$(SCAN_DIR)_loose_exit \
+	@if $(MAKE) --no-print-directory scan-sim SCAN_EXIT=phases SCAN_DIR=$(SCAN_DIR)_loose_exit \
 		> $(SCAN_DIR)_loose_exit/scan.log 2>&1; then \
 		tail -5 $(SCAN_DIR)_loose_exit/scan.log; \
 		echo "scan-sim-bad: FAIL, the bench passed an exit from shift in the loose order"; exit 1; fi
