@@ -740,22 +740,15 @@ Finding 44 came from the grade's mutants at 833 ps with the fixed bench.
        functional mode, the port's ``acc_upper`` equals the mutant's
        register (modelled beside it from ``issue`` and ``request_wdata``)
        in every cycle with ``acc_valid``, the only cycles in which a table
-       takes ``acc_wdata``; on releases 1.0 and 1.1. The proof holds the
-       control reset pin high after that first reset. With the pin free it
-       fails: a control reset drops the request in flight on the
-       ``ctl_clk`` side, a new request is captured, and the ``clk`` side,
-       whose reset lags, issues the old operation with the new word. There
-       the mutant differs, and the interface leaves that load's effect
-       open, so the survivor stays equivalent only under that assumption
-       (``runs/mutant_review.rst``).
-     - ``make check-access-proof`` (releases 1.0 and 1.1, about 3 s each);
-       ``make check-access-proof-bad`` fails on a copy of each release whose
-       ``acc_upper`` takes ``request_wdata[2:1]``, and with the control
-       reset pin free. The same proof shows that ``acc_table`` never names
-       a table above 8 in a cycle with ``acc_valid`` (property
-       ``table_number``), so the seed-4 survivor in table 7's select
-       (finding 47) is equivalent at the top level under the same
-       assumption; the bad run of a decode that lets table 9 through fails
+       takes ``acc_wdata``; on releases 1.0 and 1.1, with the control reset
+       pin free since the repair of finding R1.
+     - ``make check-access-proof`` (releases 1.0 and 1.1, six runs, about
+       2.5 minutes); ``make check-access-proof-bad`` fails on a copy of each
+       release whose ``acc_upper`` takes ``request_wdata[2:1]``. The same
+       proof shows that ``acc_table`` never names a table above 8 in a cycle
+       with ``acc_valid`` (property ``table_number``), so the seed-4 survivor
+       in table 7's select (finding 47) is equivalent at the top level; the
+       bad run of a decode that lets table 9 through fails
        there
    * - 51
      - The review draw of seed 8 (releases 1.0 and 2.0) left bit 0 of the
@@ -899,3 +892,58 @@ outline (release 3.0)") gives the result. C6 and C7 were found on the way.
      - ``make check-views-bad OUTLINE=compact`` (every broken view failing
        as listed, and two swapped pins failing the pin order check)
 
+Control port reset and scan enable
+----------------------------------
+
+A reading of the control port's reset and of the scan constraints against
+*Operand network interface*, after release 3.0 was signed off, raised the
+two faults below. Both apply to every release, so each release was laid out
+again from the repaired RTL and constraints and signed off again
+(``runs/control_reset.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - The two halves of the control port took ``ctl_rst_n`` through
+       separate synchronizers and left the reset at unrelated times. At the
+       nominal clocks the ``clk`` half left first, still saw the request
+       level of a dropped request and carried it out again after the reset
+       (a ``READ_SEL`` write survived the reset, a dropped ``LOAD_LO`` left
+       the staging-loaded bit set). With ``clk`` slower than ``ctl_clk`` the
+       ``clk`` half entered its reset after the ``ctl_clk`` half had left
+       its own, and the answer of a dropped read reached the next request.
+       A request held over the reset could be taken while the ``clk`` half
+       was still in reset.
+     - serious
+     - The ``clk`` half takes the control reset only from the ``ctl_clk``
+       half, by a four-phase handshake. The ``ctl_clk`` half stays in reset
+       until it has seen the ``clk`` half in reset and out of it again, and a
+       request in flight keeps its level until the ``clk`` half is in reset.
+       The interface states the order in which the halves leave the reset,
+       the take of a request held over it, and the limit on pulses that
+       start while the port is still leaving an earlier reset.
+     - Bench run ``control_reset`` (directed part at the nominal clocks and
+       with ``clk`` slower than ``ctl_clk``, failing on the old RTL); ``make
+       check-access-proof`` with the control reset pin free, failing on
+       copies that restore the old structure (``make
+       check-access-proof-bad``)
+   * - R2
+     - The shift mode held ``scan_en`` at 1 by case analysis and the
+       functional mode at 0, so no path from ``scan_en`` was timed in either
+       mode, and its 4 ns budget in scan shift was never applied.
+     - medium
+     - The shift mode leaves ``scan_en`` free, so its paths to every scan
+       flop and clock gate are timed at the shift period against its
+       budget. Its paths into the ``ctl_clk`` registers count from ``clk``
+       and are bounded by the crossings' maximum delay, which is one core
+       period in each mode (10 ns in shift).
+     - Sign-off ``slack`` and ``sdc`` in mode ``shift``; ``make check-views``
+       (the shift view leaves ``scan_en`` free), failing on a view that
+       holds it (``make check-views-bad``)

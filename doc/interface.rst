@@ -159,13 +159,15 @@ register that no reset reaches, so it is defined only in scan shift.
 Port timing by release
 ----------------------
 
-Four releases of the block exist. Release 1.1 is release 1.0 with the scan
-exit change, release 2.0 is the RTL of release 1.1 laid out anew for a core
-clock of 1.2 GHz, and release 3.0 is the RTL of release 1.1 laid out anew at
-1.0 GHz in a smaller outline. Function, registers and latencies in cycles are
-the same in releases 1.1, 2.0 and 3.0, so every rule on this page that holds
-for release 1.1 holds for releases 2.0 and 3.0 as well. Only the time that a
-cycle takes differs in 2.0; the port timing of 3.0 is that of 1.0 and 1.1.
+Three releases of the block are delivered. Release 2.0 is the RTL of
+release 1.1, which is release 1.0 with the scan exit change, laid out for a
+core clock of 1.2 GHz in the outline of release 1.0, and release 3.0 is the
+same RTL laid out at 1.0 GHz in a smaller outline. Release 1.1 itself, a
+metal-only change of the 1.0 layout, is no longer delivered, and release 2.0
+takes its place. Function, registers and latencies in cycles are the same in
+releases 1.1, 2.0 and 3.0, so every rule on this page that holds for release
+1.1 holds for releases 2.0 and 3.0 as well. Only the time that a cycle takes
+differs in 2.0; the port timing of 3.0 is that of 1.0.
 
 Each delay below is the part of the cycle that lies outside the block,
 counted from the mean clock arrival at the block's registers. The minimum
@@ -439,11 +441,14 @@ request in every cycle in which it is idle and ``ctl_req`` is high, so a
 request that is still held after ``ctl_ack`` runs again. The port captures
 ``ctl_write``, ``ctl_addr`` and ``ctl_wdata`` in the cycle in which it takes
 the request, and ignores any change of them until ``ctl_ack``. Each request
-crosses into the core clock and back, and takes four to eight ``ctl_clk``
-cycles at the nominal clocks. Either clock may run slower or stop for a time,
-which delays the answer but does not change it. A request raised in the
-cycle that follows ``ctl_ack`` can be taken one cycle later than one raised
-afterwards.
+crosses into the core clock and back. At the nominal clocks ``ctl_ack`` is
+high in the fourth to eighth ``ctl_clk`` cycle after the edge that takes the
+request. Either clock may run slower or stop for a time, which delays the
+answer but does not change it. After ``ctl_ack`` the port takes a new request
+no earlier than the third ``ctl_clk`` edge after the third ``clk`` edge that
+follows the edge at which ``ctl_ack`` rises. At the nominal clocks a request
+raised in the cycle that follows ``ctl_ack`` is therefore taken one cycle
+later than one raised afterwards.
 
 With the edges of the two clocks apart, the core carries out a request in the
 ``clk`` cycle that ends at the fourth ``clk`` edge after the ``ctl_clk`` edge
@@ -519,7 +524,11 @@ Refusals
 
 The port answers with ``ctl_err`` = 1 and zero data, and changes nothing but
 what the table below lists, in these cases. A request refused because the
-core is in reset changes nothing at all.
+core is in reset in the cycle that carries it out changes nothing at all.
+A core reset in either of the two ``clk`` cycles after the cycle that carries
+out a ``LOAD_HI`` or ``READ_LO`` of a table also refuses it. Such a
+``LOAD_HI`` has cleared the staging-loaded bit and may or may not have been
+written.
 
 .. list-table::
    :header-rows: 1
@@ -575,8 +584,9 @@ strobe. For an activation still in flight when ``seq_start`` rises, the order
 is free: it is taken at that strobe or at a later one, no later than the first
 strobe after its ``ctl_ack``. Every table in the mask takes it at the same
 strobe, so the tables always change together at slot 0.
-An activation that arrives in the core in the very cycle in which a table
-takes a strobe is taken at the following strobe.
+A strobe (``seq_start`` high) in the ``clk`` cycle that carries out the
+activation, or in a later cycle, takes it. A strobe in an earlier cycle leaves
+it armed for the next strobe.
 Repeating an activation is harmless, and activating the bank that already
 runs keeps it running. An activation with an empty mask changes nothing.
 
@@ -591,7 +601,8 @@ Status flags
      - Set by
    * - 8:0
      - Parity, one bit a table
-     - A word of that table read with bad parity while the table runs
+     - A word of that table executed with bad parity while the table runs.
+       A read-back sets no flag.
    * - 9
      - Ring tag
      - An extract that meets another tag than ``ext_tag``, or 0x00
@@ -608,14 +619,19 @@ stays set.
 Resets
 ------
 
-Each reset pin must be held low for at least two cycles of the slowest clock
-that it reaches (``rst_n`` two ``clk`` cycles, ``ctl_rst_n`` two ``ctl_clk``
-cycles). Both resets are taken into each clock that they reach through a
-two-flop synchronizer, so a reset is seen two rising edges after the pin was sampled:
-a register is reset at the rising edge of its clock at which the reset pin
-had been sampled low two edges earlier, and the reset lasts until that is no
-longer so. The first cycle after a reset ends is the cycle that ends at the
-first rising edge that is not reset.
+Hold ``rst_n`` low for at least two ``clk`` cycles. Hold ``ctl_rst_n`` low
+for at least two ``ctl_clk`` cycles (20 ns at the nominal clocks), and for at
+least two ``ctl_clk`` cycles plus three ``clk`` cycles when ``clk`` runs
+slower than a third of the frequency of ``ctl_clk``. Keep both clocks running
+from the start of a control reset pulse until the port has left the reset.
+
+``rst_n`` is taken into ``clk``, and ``ctl_rst_n`` into ``ctl_clk``, through a
+two-flop synchronizer, so a reset is seen two rising edges after the pin was
+sampled: a register is reset at the rising edge of its clock at which the
+reset pin had been sampled low two edges earlier, and the reset lasts until
+that is no longer so. The ``clk`` half of the control port takes the control
+reset from the ``ctl_clk`` half, as given below. The first cycle after a
+reset ends is the cycle that ends at the first rising edge that is not reset.
 
 Core reset (``rst_n``) alone:
 
@@ -647,11 +663,34 @@ Control reset (``ctl_rst_n``) alone:
   after it. When the cycle ends at that edge, the write may or may not take
   effect.
 - Holds ``ctl_ack``, ``ctl_err``, ``ctl_rdata`` and ``ctl_irq`` at 0 while
-  it lasts.
+  the ``ctl_clk`` half is in reset.
 - Leaves the running schedule, the tables, the armed activations and the
   flags as they are.
-- A request still held on the port when the reset ends is taken as a new
-  request.
+
+The two halves leave the reset in a fixed order, so that the port takes no
+request while the core half is in reset, and the core half never sees a
+request or an answer from before the reset. With the edges of the two clocks
+apart:
+
+1. The ``ctl_clk`` half is reset from the edge at which the pin had been
+   sampled low two edges earlier. From that edge on it asks for the reset of
+   the core half, which is reset from the third ``clk`` edge after it.
+2. After the pin has been sampled high, the ``ctl_clk`` half stays in reset
+   and keeps asking until it has sampled the core half in reset at two
+   edges that are not reset by the pin. It stops asking at the next edge.
+3. The first ``clk`` edge that is not reset in the core half is the third
+   ``clk`` edge after the edge at which the ``ctl_clk`` half stops asking.
+4. The ``ctl_clk`` half leaves its reset once it has sampled the core half
+   out of reset at two edges. The next ``ctl_clk`` edge is the first that is
+   not reset.
+
+A request still held on the port when the reset ends is taken at the first
+``ctl_clk`` edge that is not reset, and the core carries it out in the
+``clk`` cycle that ends at the fourth ``clk`` edge after that edge, as any
+other request. At the nominal clocks that take is the seventh ``ctl_clk``
+edge after the first edge that samples ``ctl_rst_n`` high. ``ctl_irq``
+follows the OR of the flags within four ``ctl_clk`` cycles after the control
+reset has ended in both halves.
 
 Test mode
 ---------
@@ -729,14 +768,20 @@ the RTL of release 1.1 and follow its rules.
      - yes
      - yes
 
-In release 1.1 each reset synchronizer holds test mode after ``test_mode``
-falls, so that its reset pin keeps acting directly, until the synchronizer
-gives what the pin gives: at the edge where its first stage holds the reset
-(the second stage takes the reset at that edge), or, with the pin high, at
-the second edge after ``test_mode`` fell where both stages hold it high. So
-when ``test_mode`` falls in the step that asserts both resets, every reset
-acts from that step on without a gap, whatever the shifted synchronizers
-held. In that exit release 1.1 also gives:
+In release 1.1 the synchronizers of the core reset and of the ``ctl_clk``
+half's control reset hold test mode after ``test_mode`` falls, so that their
+reset pins keep acting directly, until the synchronizer gives what the pin
+gives: at the edge where its first stage holds the reset (the second stage
+takes the reset at that edge), or, with the pin high, at the second edge
+after ``test_mode`` fell where both stages hold it high. So when
+``test_mode`` falls in the step that asserts both resets, these two resets
+act from that step on without a gap, whatever the shifted synchronizers
+held. The ``clk`` half of the control port takes the reset request of the
+``ctl_clk`` half, which shift may have left low until the first ``ctl_clk``
+edge raises it, so it can leave its reset for up to one ``ctl_clk`` cycle
+and three ``clk`` cycles. In that time the core reset keeps it from carrying
+out a request or accessing a table, and the control reset clears it again
+before the port leaves the reset. In that exit release 1.1 also gives:
 
 - The SRAMs' chip enables stay low from shift to the end of the resets, so
   no table word changes. The SRAM hold term takes the held test mode as well

@@ -234,10 +234,11 @@ on ASAP7, so each gate must have the drive strength, or the clock tree behind
 it the buffers, to meet 60 ps.
 
 No ASAP7 scan flop has an asynchronous reset, so all registers have a
-synchronous reset. Each reset pin is taken into each clock domain that it
-reaches through an ``opn_reset_sync`` of that domain, two plain flops that
-assert and release the reset synchronously. In test mode the pin drives the
-reset directly.
+synchronous reset. Each reset pin is taken into its own clock domain through
+an ``opn_reset_sync``, two plain flops that assert and release the reset
+synchronously. The ``clk`` half of the control port takes the control reset
+from the ``ctl_clk`` half (section "Clock-domain crossing"). In test mode
+each pin drives the reset of every register that it reaches directly.
 
 .. list-table::
    :header-rows: 1
@@ -252,7 +253,7 @@ reset directly.
    * - ``ctl_rst_n``
      - ``ctl_clk``
      - The request side of the control port
-   * - ``ctl_rst_n``
+   * - ``ctl_rst_n``, through the ``ctl_clk`` half
      - ``clk``
      - The core half of the control crossing (request synchronizer, staging
        register, read selection, response and acknowledge registers)
@@ -291,21 +292,61 @@ four-phase request/acknowledge handshake.
    * - Status flags (11)
      - to ``ctl_clk``
      - ``opn_sync`` on each sticky flag, feeding ``ctl_irq``
-   * - ``rst_n``, ``ctl_rst_n``
-     - into each domain
+   * - Reset request of the ``ctl_clk`` half
+     - to ``clk``
+     - ``opn_sync``, with no reset
+   * - Reset of the core half
+     - to ``ctl_clk``
+     - ``opn_sync``, cleared by the control reset pin's synchronizer
+   * - ``rst_n``
+     - into ``clk``
+     - ``opn_reset_sync``, bounded by a maximum delay of 1000 ps
+   * - ``ctl_rst_n``
+     - into ``ctl_clk``
      - ``opn_reset_sync``, bounded by a maximum delay of 1000 ps
 
 The receiving side samples a held bus no earlier than two edges of its clock
 after the qualifying level changes, so a bound of one core period on the bus
 keeps it settled before it is used, with a margin of at least one core period.
-On the return path the same bound is a tenth of the ``ctl_clk`` period. Hold
-checks on these paths are cut, because the bus is held for several cycles
-around the edge that samples it. Each flag is a sticky level that is only ever
-read as a level, so it crosses alone without a qualifier.
+On the return path the same bound is a tenth of the ``ctl_clk`` period in
+functional mode. Hold checks on these paths are cut, because the bus is held
+for several cycles around the edge that samples it. Each flag is a sticky
+level that is only ever read as a level, so it crosses alone without a
+qualifier.
 
 The core half of the crossing is reset by the control reset and not by the
 core reset, so a core reset can neither cut a response short nor leave a
-request to run twice.
+request to run twice. It takes the control reset from the ``ctl_clk`` half
+by a four-phase handshake of two levels. The ``ctl_clk`` half raises its
+reset request at its first reset edge and holds it until the pin is released
+and it has seen the core half in reset. It stays in reset itself until it has
+seen the core half leave the reset. A request in flight keeps its level until
+the core half is in reset. The two halves therefore share every control reset
+that the ``ctl_clk`` half samples, the core half never sees a request or an
+answer from before it, and the port takes no request while the core half is
+in reset. The pin clears the ``ctl_clk`` half's view of the core half's
+reset, so a view left over from an earlier reset cannot end the request.
+
+A pulse that starts while the port is still leaving an earlier reset can
+meet the request as it falls. The request is then low for one ``ctl_clk``
+cycle before the new pulse raises it again, and the core half may leave its
+reset for that gap and take it again two ``clk`` edges after the request
+rises. The view of the core half is cleared while the pin's reset lasts, k
+``ctl_clk`` edges, and first samples the core half at the edge after that.
+It is therefore fresh when k - 1 ``ctl_clk`` cycles hold more than two
+``clk`` cycles. A pulse of two ``ctl_clk`` cycles gives k = 2, which is
+enough while ``clk`` runs more than twice as fast as ``ctl_clk`` (ten times
+at the nominal clocks). Below a third of that frequency the pulse must also
+hold three ``clk`` cycles more, and both clocks must run for the whole
+reset. A pulse that meets no earlier reset keeps the request high from its
+first edge, so any view of the core half in reset after the pin's release
+is fresh, whatever the clocks do. The interface gives the rule (*Operand
+network interface*, Resets). A four-phase request that waits for the core
+half to be seen out of reset before it rises again would need no such rule,
+but it would have to keep its view of the core half through the pin's
+reset. Nothing in the loop of the request and its two synchronizers would
+then be reset, and from an unknown start state a four-state simulation would
+never settle it.
 
 Clock tree
 ----------
@@ -494,16 +535,25 @@ found by the equivalence proof and not mended.
 Release 1.1: the scan exit change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.1 is the 1.0 layout with the metal-only change ``eco/scan_exit``,
-which lets test mode end in the same step as both resets are asserted
-(*Operand network interface*, Test mode). In release 1.0 the synchronizers
-hold shifted values when ``test_mode`` falls, so for up to three edges the
-resets do not act, the shifted access registers enable the SRAMs, and the
-shifted port registers show ``ctl_ack``.
+Release 1.1 is release 1.0 with the scan exit change
+(``eco/scan_exit/rtl.patch``), which lets test mode end in the same step as
+both resets are asserted (*Operand network interface*, Test mode). In
+release 1.0 the synchronizers hold shifted values when ``test_mode`` falls,
+so for up to three edges the resets do not act, the shifted access registers
+enable the SRAMs, and the shifted port registers show ``ctl_ack``.
 
-Each of the three reset synchronizers (core reset and core half of the
-port in ``clk``, control reset in ``ctl_clk``) gains two registers with no
-reset and no enable, which a spare flop can hold:
+Release 1.1 is not built as a layout. As a metal-only change, the scan exit
+change does not map onto the spare cells of the 1.0 layout. Its patch needs
+99 to 3,100 gates, depending on its form, 12 or more of them find no spare
+within reach, and the one mapping that routed missed the 1 ns period by
+225 ps. Releases 2.0 and 3.0 lay out its RTL anew, and release 2.0, which
+keeps the 1.0 outline and pins, takes its place where a part needs the 1.0
+outline with the rules of 1.1. The ECO flow and the change's ECO files stay
+in the tree, outside the release build and CI, and last ran at commit
+afbdba3.
+
+The synchronizers of the core reset (``clk``) and of the control reset
+(``ctl_clk``) each gain two registers with no reset and no enable:
 
 - ``held`` = ``test_mode`` or (``held`` and first stage high and not
   (``after`` and second stage high and pin high)). The multiplexer that picks
@@ -515,6 +565,15 @@ reset and no enable, which a spare flop can hold:
   stages hold the pin's value.
 - ``after`` = ``held`` and not ``test_mode``: test mode ended at the last
   edge while held.
+
+The ``clk`` half of the port takes the reset request of the ``ctl_clk``
+half through a plain two-flop synchronizer (section "Clock-domain
+crossing") and holds no test mode. The pin reaches the ``clk`` half directly
+in test mode only. Shift can leave the request low until the first
+``ctl_clk`` edge after test mode raises it, so in the exit in one step the
+``clk`` half may leave its reset for up to one ``ctl_clk`` cycle and three
+``clk`` cycles. The core reset, asserted in the same step, keeps it from
+carrying out a request or reaching a table in that time.
 
 The SRAM hold term is the held test mode of the core synchronizer or the
 core reset, so it stays high while one hands over to the other. The control
@@ -534,19 +593,21 @@ registers as data unless told their value:
   on their inverted outputs, as they state ``test_mode`` 0. So the resets
   come through their synchronizers as in 1.0, sign-off's crossing search
   finds the same structure, and the new registers' paths carry constants.
-  Timed as data instead (``make eco-report``, free), ``held`` reaches every
-  register behind the core reset with 254 ps of setup to spare at 1 ns and
-  the SRAM enables with 417 ps, and the control reset pin reaches the three
-  outputs through the gates in about 0.6 ns of the 6 ns that the host gives
-  it. The transitions that do happen, at the end of test mode, change
-  neither the resets nor the SRAM hold (see below), so the case analysis
-  hides no functional timing of the exit.
+  Timed as data instead on the 1.1 layout of commit afbdba3
+  (``make eco-report``), ``held`` reached every register behind the core
+  reset with 254 ps of setup to spare at 1 ns and the SRAM enables with
+  417 ps, and the control reset pin reached the three outputs through the
+  gates in about 0.6 ns of the 6 ns that the host gives it. The transitions
+  that do happen, at the end of test mode, change neither the resets nor the
+  SRAM hold (see below), so the case analysis hides no functional timing of
+  the exit.
 - Shift mode (``test_mode`` 1): every multiplexer select and the SRAM hold
   are 1 through the OR with ``test_mode``, ``held`` takes 1 and ``after``
   0, so the new paths carry constants and nothing new is timed.
 
-The case analysis is one exception more than in 1.0: 15 over 546 endpoints
-in the change's sign-off.
+The case analysis is one exception more than in 1.0. The change's last
+sign-off, on the 1.1 layout of commit afbdba3, counted 15 exceptions over
+546 endpoints.
 
 Why ``held`` needs no synchronizer: it samples the fall of ``test_mode``
 only when its first stage already holds the reset (else its next value is 1
@@ -561,15 +622,16 @@ holds the reset and both new registers resolve to 0; zero-delay simulation
 cannot show such window effects, and the plan lists this as a residual
 risk.
 
-Scan. The six spare flops stand in no scan chain, and in test mode the OR
-with ``test_mode`` masks ``held`` and ``after`` at every multiplexer, hold
+Scan. The four new registers stand in no scan chain, and in test mode the
+OR with ``test_mode`` masks ``held`` and ``after`` at every multiplexer, hold
 term and output gate. So scan capture tests neither the new registers nor
-the inputs of the patch gates that they drive: their stuck-at faults are
-untested by scan. They are covered by function instead: the scan exit sweep
-of the routed 1.1 netlist (``make scan-exit-sweep``) drives every new
-register through its fall in every seed, the four-state reset simulation
-resolves them from X, the bench runs ``test_mode`` and ``control_reset`` on
-the patched RTL, and the ECO netlist is proved equal to the patched RTL.
+the inputs of the gates that they drive, and their stuck-at faults are
+untested by scan. They are covered by function instead. The scan exit sweep
+of each routed netlist of releases 2.0 and 3.0 (``make scan-exit-sweep``)
+drives every new register through its fall in every seed, the four-state
+reset simulation resolves them from X, the bench runs ``test_mode`` and
+``control_reset`` on the patched RTL, and each netlist is proved equal to
+the patched RTL.
 
 Scan
 ----
@@ -592,12 +654,14 @@ All flops are scan flops, in 16 chains.
 
 No chain crosses a clock domain, and no chain ends on the first stage of a
 synchronizer. Shift runs at 100 MHz on both clocks with ``scan_en`` and
-``test_mode`` at 1, and ``scan_in`` and ``scan_out`` have 40% of the period as
-their budget. ``scan_en`` needs a buffer tree, since it reaches all flops and
-clock gates. ``SDFHx1`` has only a QN output, so a chain inverts between cells,
-and the scan shift simulation accounts for it. The flops are swapped to scan
-flops after the floorplan and stitched by location after the first global
-placement.
+``test_mode`` at 1, and ``scan_in``, ``scan_out`` and ``scan_en`` have 40% of
+the period as their budget. ``scan_en`` needs a buffer tree, since it reaches
+all flops and clock gates. Placement puts a buffer between each of ``rst_n``,
+``ctl_rst_n`` and ``scan_en`` and every other load, and keeps the three pin
+nets out of the repairs. ``SDFHx1`` has only a QN output, so a chain inverts
+between cells, and the scan shift simulation accounts for it. The flops are
+swapped to scan flops after the floorplan and stitched by location after the
+first global placement.
 
 The SRAMs keep their chip enables low while ``test_mode`` is high, so shift
 leaves the table contents as they were. Shift also leaves arbitrary values in
@@ -851,9 +915,10 @@ planned from the first placement.
 Timing exceptions
 -----------------
 
-Each exception covers only the paths that its reason names. The counts come
-from ``make exception-report`` on the final layout, which counts the distinct
-endpoints that each exception selects.
+Each exception covers only the paths that its reason names. ``make
+exception-report`` counts the distinct endpoints that each exception
+selects. The counts below come from that report on the layout of release
+1.0 with the control reset handshake (``runs/control_reset.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -874,41 +939,47 @@ endpoints that each exception selects.
      - Asynchronous pin into the first stages of its synchronizers
    * - func
      - Maximum delay 1000 ps and no hold from ``ctl_rst_n``
-     - 4
-     - Asynchronous pin into the first stages of its synchronizers in both
-       domains
+     - 2
+     - Asynchronous pin into the first stage of its synchronizer in
+       ``ctl_clk``
    * - both
-     - Maximum delay 1000 ps and no hold from ``ctl_clk`` to ``clk``
-     - 87 (func), 86 (shift)
-     - Request level and held request bus, see the crossing
+     - Maximum delay of one core period (1,000 ps in func, 10,000 ps in
+       shift) and no hold from ``ctl_clk`` to ``clk``
+     - 87 (func), 87 (shift)
+     - Request level, held request bus and reset request, see the crossing
    * - both
-     - Maximum delay 1000 ps and no hold from ``clk`` to ``ctl_clk``
-     - 45
-     - Acknowledge level, held response and flags, see the crossing
+     - Maximum delay of one core period (1,000 ps in func, 10,000 ps in
+       shift) and no hold from ``clk`` to ``ctl_clk``
+     - 46 (func), 146 (shift)
+     - Acknowledge level, held response, flags and reset of the core half,
+       see the crossing. In shift also ``scan_en`` into the ``ctl_clk``
+       registers, whose budget counts from ``clk``
    * - shift
-     - Case analysis 1 on ``scan_en`` and ``test_mode``
+     - Case analysis 1 on ``test_mode``
      - (mode)
-     - Scan shift: scan muxes pass the chains, reset pins bypass the
-       synchronizers
+     - Scan shift: reset pins bypass the synchronizers
    * - shift
      - Case analysis 1 on ``rst_n`` and ``ctl_rst_n``
      - (mode)
      - The test protocol holds both resets inactive through shift
-   * - func, releases 1.1 and 2.0
-     - Case analysis 1 on the inverted outputs of the six registers that
+   * - func, releases 2.0 and 3.0
+     - Case analysis 1 on the inverted outputs of the four registers that
        hold test mode (``eco/scan_exit/opn_eco.sdc``)
      - (mode)
      - They are 0 in functional operation from the fifth edge after test
        mode (``make check-held-proof``)
 
-Of 16,990 timed endpoints in functional mode, 138 lie under a path
-exception. In shift mode both resets are held inactive, as the test protocol
-of *Operand network interface* (Test mode) requires, so their paths past the
-synchronizers to the register reset inputs carry no transition and are not
-timed. Before this case analysis the reset bounds also held in shift mode,
-where they covered the reset inputs of the registers. Sign-off counted 8,658
-excepted endpoints then and counts 538 now, with 14 exceptions in place of 12
-(the two new case analyses).
+Of 16,998 timed endpoints in functional mode, 137 lie under a path
+exception, and of 24,665 in shift mode, 233. In shift mode both resets are held inactive, as the test
+protocol of *Operand network interface* (Test mode) requires, so their paths
+past the synchronizers to the register reset inputs carry no transition and
+are not timed. ``scan_en`` is left free in shift, so its paths to every scan
+flop and clock gate are timed at the 10 ns shift period against its 4 ns
+budget. Its paths into the ``ctl_clk`` registers count from ``clk`` and take
+the crossing bound.
+
+Sign-off's own count, which takes setup and hold ends apart, is in the
+release's row of ``runs/signoff.csv``.
 
 Sizes and margins
 -----------------
@@ -1165,10 +1236,11 @@ Crossing and reset bounds
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each bound of one core period in section "Clock-domain crossing" and section
-"Timing exceptions" is 833 ps in the grade, in place of 1,000 ps: the held
-bus and the request level from ``ctl_clk`` to ``clk``, the response, the
-acknowledge level and the flags from ``clk`` to ``ctl_clk``, and the wire
-from ``rst_n`` and ``ctl_rst_n`` to the first stages of their synchronizers.
+"Timing exceptions" is 833 ps in the grade's functional mode, in place of
+1,000 ps. It covers the held bus, the request level and the reset request
+from ``ctl_clk`` to ``clk``, the response, the acknowledge level, the flags
+and the core half's reset from ``clk`` to ``ctl_clk``, and the wire from
+``rst_n`` and ``ctl_rst_n`` to the first stages of their synchronizers.
 The receiving side still samples a held bus no earlier than two edges of its
 clock after the qualifying level changes, so the bound keeps the bus settled
 with a margin of at least one core period. On the return path the bound is
@@ -1176,7 +1248,7 @@ with a margin of at least one core period. On the return path the bound is
 cycles, 1.67 ns.
 
 Synthesis reads two constraints more in the grade (``flow/held_rtl.sdc``).
-It sees the six registers that hold test mode before mapping, under their RTL
+It sees the four registers that hold test mode before mapping, under their RTL
 names, and holds them at 0 in functional mode. Synthesis does not carry a case
 value through logic, so it would time ``ctl_rst_n`` through the term that
 quiets ``ctl_ack``, ``ctl_err`` and ``ctl_irq`` after test mode, and the pin's
@@ -1237,7 +1309,7 @@ What changes and what stays
      - SLVT where a path needs it, at most 32% of cells. The share and the
        leakage that it costs are recorded.
    * - Scan
-     - 16 chains as in 1.0, with the six registers that hold test mode left
+     - 16 chains as in 1.0, with the four registers that hold test mode left
        out (see below)
    * - Modes
      - ``func`` and ``shift``, full scan and clock gating as in 1.0
@@ -1258,9 +1330,9 @@ extracted the input net differently. Hold at FF is recorded against 1.0's
 Scan and the registers that hold test mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The six registers ``held`` and ``after`` of the three reset synchronizers
-stay out of the scan chains, as they were on the spare flops of release 1.1.
-In the grade they are ordinary registers of the netlist (for example
+The four registers ``held`` and ``after`` of the synchronizers of the core
+reset and the control reset stay out of the scan chains. In the grade they
+are ordinary registers of the netlist (for example
 ``u_core_reset.held$_SDFF_PP1_``), which the scan step would otherwise swap
 and stitch. The exit from shift in one step relies on ``held`` being 1 when
 ``test_mode`` falls, which holds because it takes 1 from ``test_mode`` at
@@ -1268,26 +1340,25 @@ every edge of shift. In a chain it would hold a shifted value instead. A 0 there
 would let the shifted synchronizer stages drive the resets at the exit, and
 the reset gap of release 1.0 would come back.
 
-The scan step and the floorplan check take the six by an explicit list,
+The scan step and the floorplan check take the four by an explicit list,
 ``flow/unscanned.txt``, which gives the reason and names them by pattern.
 The list matches nothing in release 1.0, and any other register left out of
-a chain still fails the floorplan check. The scan step swaps the other 7,577
-registers to scan flops.
+a chain still fails the floorplan check. The scan step swaps every other
+register to a scan flop.
 
-Scan capture tests neither the six nor the inputs of the gates that they
+Scan capture tests neither the four nor the inputs of the gates that they
 drive, because in test mode the OR with ``test_mode`` masks them. That
 coverage is lost to scan test, and their function is covered instead by the
 scan exit sweep on the grade's routed netlist (seeds 1 to 20, 36 phase
 pairs), the four-state reset simulation, the bench of release 1.1 and the
 equivalence proof.
 
-In functional mode the grade's constraints hold the six at 0 by case
-analysis, as those of release 1.1 do (``flow/opn_1200.sdc`` reads
-``flow/opn.sdc`` and ``eco/scan_exit/opn_eco.sdc``). ``make
-check-held-proof`` proves that they are 0 from the fifth edge after test
-mode. Because the case analysis takes their paths out of sign-off's timing,
-they are also timed as data on the grade, by ``make held-report GRADE=1200``,
-as ``make eco-report`` times them for release 1.1.
+In functional mode the grade's constraints hold the four at 0 by case
+analysis (``flow/opn_1200.sdc`` reads ``flow/opn.sdc`` and
+``eco/scan_exit/opn_eco.sdc``). ``make check-held-proof`` proves that they
+are 0 from the fifth edge after test mode. Because the case analysis takes
+their paths out of sign-off's timing, they are also timed as data on the
+grade, by ``make held-report GRADE=1200``.
 
 Design description and power workload
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1381,7 +1452,7 @@ register keep only about 14 ps and 23 ps at the grade's period, and the port
 registers behind clock gates stand close to the 41.7 ps bar. Each must close by
 placement, sizing and Vt inside the fixed outline.
 
-The scan exit of the grade rests on the six registers kept out of the
+The scan exit of the grade rests on the four registers kept out of the
 chains, which scan test does not cover.
 
 Compact outline (release 3.0)
@@ -1402,9 +1473,9 @@ Build
 The RTL of release 1.1 (the frozen sources with ``eco/scan_exit/rtl.patch``
 applied to a copy, ``RF_ENTRIES`` = 8) is synthesized afresh at 1.0 ns with
 the flow of the 1.2 GHz grade and not with that of 1.0: synthesis reads
-``flow/held_rtl.sdc`` for the six registers that hold test mode, so that the
+``flow/held_rtl.sdc`` for the four registers that hold test mode, so that the
 control reset's path to ``ctl_ack``, ``ctl_err`` and ``ctl_irq`` keeps its
-4 ns bound; the six stay outside the scan chains (``flow/unscanned.txt``);
+4 ns bound; the four stay outside the scan chains (``flow/unscanned.txt``);
 and the routed stages are extracted apart by OpenROAD, as sign-off extracts
 them. The layout reads ``flow/opn_compact.sdc``, which is ``flow/opn.sdc`` at
 1.0 GHz with ``eco/scan_exit/opn_eco.sdc``. The design description

@@ -8,9 +8,20 @@ stay as they are, so that make still rebuilds the frozen database in
 to a copy of the RTL and testbench, and the change reaches the layout only
 through the spare cells and new metal.
 
-One change has been made this way: ``scan_exit``, which is release 1.1 (see
-``scan_exit`` below). The trial change in ``tests/cases/eco_trial`` shows the
-flow at work and is rebuilt by ``make eco-trial``. It registers ``ctl_irq`` and reports a staged low half in
+No release is built this way now. The scan exit change of release 1.1 does not
+map onto the spare cells of the 1.0 layout with the control reset handshake.
+Its patch needs 99 to 3,100 gates, depending on its form, 12 or more of them
+find no spare within reach, and the one mapping that routed missed the 1 ns
+period by 225 ps. Releases 2.0 and 3.0 lay out its RTL anew instead, and
+release 2.0 takes the place of release 1.1 in the 1.0 outline. ``make
+release``, ``make views`` and CI therefore build no ECO. The flow, its scripts
+and the change's folder stay in the tree. They last ran at commit afbdba3, in
+the release run of release 3.0, where ``make eco ECO=scan_exit`` built release
+1.1 and ``make eco-trial`` the trial.
+
+One change has been made this way, ``scan_exit`` (see below). The trial
+change in ``tests/cases/eco_trial`` shows the flow at work and is built by
+``make eco-trial``. It registers ``ctl_irq`` and reports a staged low half in
 bit 31 of the status word, with the model changed to match, and takes five
 spare gates and one spare flop.
 
@@ -141,11 +152,14 @@ patch like any other.
 scan_exit
 ---------
 
-Release 1.1. It lets test mode end in the same step as both resets are
-asserted (*Operand network interface*, Test mode): each reset synchronizer
-holds test mode until it gives the pin's value, the SRAM hold takes the held
-test mode, and the control port holds ``ctl_ack``, ``ctl_err`` and
-``ctl_irq`` at 0 while the control reset acts in that window.
+The change of release 1.1, whose RTL releases 2.0 and 3.0 lay out. It lets
+test mode end in the same step as both resets are asserted (*Operand network
+interface*, Test mode). The synchronizers of the core reset and of the
+control reset hold test mode until they give the pin's value, the SRAM hold
+takes the held test mode, and the control port holds ``ctl_ack``,
+``ctl_err`` and ``ctl_irq`` at 0 while the control reset acts in that window.
+The ``clk`` half of the control port takes its reset from the ``ctl_clk``
+half through a plain synchronizer and holds no test mode.
 
 - ``rtl.patch``: ``opn_reset_sync`` gains ``held`` and ``after``, ``opn``
   feeds the held test mode to the tables, ``opn_ctl`` gates the three
@@ -153,10 +167,12 @@ test mode, and the control port holds ``ctl_ack``, ``ctl_err`` and
 - ``tb.patch``: the model holds test mode as the RTL does and takes the exit
   in one step; the ``test_mode`` run adds six such exits at phases of both
   clocks.
-- ``opn_eco.sdc``: case analysis on the six new registers in functional
-  mode, where ``make check-held-proof`` proves them 0.
+- ``opn_eco.sdc``: case analysis on the four new registers in functional
+  mode, where ``make check-held-proof`` proves them 0. The constraints of
+  releases 2.0 and 3.0 read it too.
 - ``settings.mk``: a reach of 120 um, since both spare flops of ``ctl_clk``
-  are needed and lie about 100 um apart; the model check's run and error.
+  are needed and lie about 100 um apart, seed 2 for the comparison with the
+  frozen netlist, and the model check's run and error.
 - ``opn.toml``: its sign-off, with at most 80 rerouted nets.
 
 Its record is ``runs/eco_scan_exit.rst``.
