@@ -10,9 +10,16 @@ and the array sequencer and control master to the west. What the block does at
 its ports is specified in *Operand network interface*, and its floorplan,
 clocking and budgets are derived in *Operand network plan*.
 
-Release 2.0 is the same block laid out again for a core clock of 1.2 GHz, in
-the same outline and with the same pins. What differs for you is given in
-section "The 1.2 GHz grade (release 2.0)".
+Three releases of the block are built. Release 1.0 is the block that this
+page describes first. Release 2.0 has the RTL of release 1.1, which is
+release 1.0 with the scan exit change, laid out for a core clock of 1.2 GHz
+in the outline and with the pins of release 1.0. Release 3.0 is the same RTL
+laid out at 1.0 GHz in a smaller outline. Release 1.1 itself, a metal-only
+change of the 1.0 layout, is no longer built, because the change does not
+fit the spare cells of that layout. Release 2.0 takes its place where you
+need the 1.0 outline with the test rules of 1.1. What differs for you is
+given in sections "The 1.2 GHz grade (release 2.0)" and "The compact outline
+(release 3.0)".
 
 Pins
 ----
@@ -102,44 +109,43 @@ layout. The figures are also contained in the timing models.
      - At FF
      - Spread at SS
    * - ``clk`` (7,526 registers, 46 spare flops included)
-     - 224 ps
-     - 168 ps
-     - 137 ps
-     - 32 ps
-   * - ``ctl_clk`` (99 registers, 2 spare flops included)
-     - 96 ps
-     - 71 ps
-     - 57 ps
-     - 7 ps
+     - 194 ps
+     - 144 ps
+     - 116 ps
+     - 28 ps
+   * - ``ctl_clk`` (102 registers, 2 spare flops included)
+     - 92 ps
+     - 68 ps
+     - 54 ps
+     - 9 ps
 
-The SRAMs' clocks arrive from 207 ps to 218 ps at SS. In ``opn_func.sdc``
+The SRAMs' clocks arrive from 197 ps to 212 ps at SS. In ``opn_func.sdc``
 every port delay names as its reference pin the clock pin of the register
 whose arrival lies nearest the mean. At SS that pin's clock arrives between
-201 ps (early) and 234 ps (late) for ``clk``, and between 78 ps and 91 ps for
+160 ps (early) and 189 ps (late) for ``clk``, and between 74 ps and 86 ps for
 ``ctl_clk``, under the block's 5% OCV.
 
 Resets
 ------
 
 Both resets are active low. They may be asserted at any time, and each is
-taken into every clock domain that it reaches through a two-flop synchronizer,
-so its release needs no timing relation to either clock. The wire from each
-reset pin to the first stage of its synchronizers is bounded at 1 ns inside
-the block.
+taken into its clock domain through a two-flop synchronizer, so its release
+needs no timing relation to either clock. The ``clk`` half of the control
+port takes the control reset from the ``ctl_clk`` half. The wire from each
+reset pin to the first stage of its synchronizer is bounded at 1 ns inside
+the block. The minimum low pulse of each pin is given in *Operand network
+interface*, section "Resets".
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 32 52
+   :widths: 16 84
 
    * - Pin
-     - Minimum low pulse
      - Domains
    * - ``rst_n``
-     - 2 cycles of ``clk`` (2 ns)
      - ``clk``
    * - ``ctl_rst_n``
-     - 2 cycles of ``ctl_clk`` (20 ns)
-     - ``ctl_clk``, and the core half of the control crossing in ``clk``
+     - ``ctl_clk``, and through it the ``clk`` half of the control port
 
 Assert both resets at power-up, because the core and the control port are
 each cleared only by their own. They may be released in either order. A
@@ -153,7 +159,7 @@ scan shift (see below).
 Port budgets
 ------------
 
-The block assumes the budgets below in releases 1.0 and 1.1, which come
+The block assumes the budgets below in releases 1.0, 1.1 and 3.0, which come
 from its locked limits and its constraints. Those of release 2.0 are given
 in section "The 1.2 GHz grade (release 2.0)". Each delay is the share of the cycle that lies outside the
 block, counted from the mean clock arrival at the block's registers. The
@@ -213,15 +219,17 @@ that mean arrival. The block in turn keeps every output stable until it.
 Every input was timed as driven by a ``BUFx4_ASAP7_75t_L``. The ring budget is
 the tightest, because the neighbouring stations use most of the cycle and leave
 350 ps on each side of the station register. ``scan_en`` and ``test_mode``
-must be static in functional operation.
+must be static in functional operation. In scan shift ``scan_en`` is timed
+against ``clk`` like ``scan_in[14:0]``, with 4 ns (40% of the 10 ns period)
+outside the block.
 
 Test mode and scan
 ------------------
 
-Every flop except the spare ones is a scan flop, in 16 chains. In release
-1.1 six spare flops hold the scan exit change; like every spare flop they are
-in no chain. Shift runs at
-100 MHz on both clocks with ``scan_en`` and ``test_mode`` at 1.
+Every flop except the spare ones is a scan flop, in 16 chains. In releases
+2.0 and 3.0 the four registers that hold test mode after its end are in no
+chain either (section "Test mode and spare cells"). Shift runs at 100 MHz on
+both clocks with ``scan_en`` and ``test_mode`` at 1.
 
 .. list-table::
    :header-rows: 1
@@ -237,7 +245,7 @@ in no chain. Shift runs at
      - All core registers
    * - 15
      - ``ctl_clk``
-     - 97
+     - 100
      - The control port's registers on ``ctl_clk``
 
 Chain N runs from ``scan_in[N]`` to ``scan_out[N]``. No chain crosses a clock
@@ -258,8 +266,7 @@ mode of their own in the constraints.
 Shift leaves arbitrary values in every register. How you leave test mode
 depends on the release you integrate.
 
-Release 1.0 and release 1.1: leave test mode under both resets, in this
-order:
+Every release: leave test mode under both resets, in this order:
 
 1. Set ``scan_en`` to 0 and keep ``test_mode`` at 1.
 2. Assert ``rst_n`` and ``ctl_rst_n`` and run both clocks for at least two
@@ -272,8 +279,9 @@ shifted access register can write a table before the reset has passed its
 synchronizer, and ``ctl_ack`` can rise without a request. The scan exit
 sweep failed every one of 20 seeds on the 1.0 netlist (``runs/eco_scan_exit.rst``).
 
-Release 1.1 also allows the exit in one step, as a test controller that
-drives ``scan_en``, ``test_mode`` and both resets from one register does:
+Releases 2.0 and 3.0, which have the RTL of release 1.1, also allow the exit
+in one step, as a test controller that drives ``scan_en``, ``test_mode`` and
+both resets from one register does:
 
 1. Set ``scan_en`` and ``test_mode`` to 0 and assert ``rst_n`` and
    ``ctl_rst_n``, in the same cycle, at any phase of either clock.
@@ -302,7 +310,7 @@ rails and M5 straps over each SRAM.
 The chip's feed must land on every M7 strap, along its whole length. The
 block's static IR drop was estimated with the feed on all M7 straps, at the
 typical corner (0.70 V), with each SRAM at 4.8 mW (its own view's clocked power
-plus the 2.0 mW of the specification), for about 114 mW in all. A feed that
+plus the 2.0 mW of the specification), for about 118 mW in all. A feed that
 reaches fewer straps, or only their ends, adds drop inside the block that these
 figures leave out.
 
@@ -317,8 +325,8 @@ share, and the chip's grid and bumps must stay within the rest.
      - Block
      - Left to the chip
    * - ``VDD``
-     - 1.38% (9.6 mV)
-     - 1.62% (11.4 mV)
+     - 1.37% (9.6 mV)
+     - 1.63% (11.4 mV)
    * - ``VSS``
      - 1.40% (9.8 mV)
      - 1.60% (11.2 mV)
@@ -329,8 +337,8 @@ each layer's routing tracks in the core that the grid takes, from the same
 report. A track counts as taken where a wire of the layer's minimum width on
 it would come closer than the minimum spacing to a grid wire or via. The
 sign-off run that recorded ``runs/signoff.csv`` measured its own static drop
-on the same grid with the workload's power (92.5 mW, the SRAMs at their
-view's power): 1.01% (7.1 mV) on ``VDD`` and 0.98% (6.8 mV) on ``VSS``. Both
+on the same grid with the workload's power (92.7 mW, the SRAMs at their
+view's power): 1.06% (7.4 mV) on ``VDD`` and 1.11% (7.8 mV) on ``VSS``. Both
 drop figures rest on the SRAM's abstract view and are estimates.
 
 .. list-table::
@@ -419,17 +427,11 @@ Views
 
 ``make views`` writes the views of release 1.0 to ``build/views/`` from the
 routed block, building whatever stage of the layout is out of date first.
-Each view is written again only when the content of its inputs changes.
-Once ``make eco ECO=scan_exit`` has built the ECO's routed layout,
-``make views`` also writes the views of release 1.1 to
-``build/eco/scan_exit/views/`` from it (``make eco-views ECO=scan_exit``
-writes them alone), with the same scripts, the same files and the same
-names. Its ``opn_func.sdc`` also holds
-the constraints of ``eco/scan_exit/opn_eco.sdc``: case analysis 1 on the
-inverted outputs of the six registers that hold test mode, which are 0 in
-functional operation. ``make check-views`` reads both sets back with the same checks, building
-the ECO's layout first where it is missing (``make eco-check-views
-ECO=scan_exit`` reads the 1.1 set alone).
+Each view is written again only when the content of its inputs changes. The
+views of releases 2.0 and 3.0 are written beside their own layouts, with the
+same scripts, files and names (sections "Views of release 2.0" and "Views of
+release 3.0"). ``make views`` and ``make check-views`` build no ECO layout,
+so there is no set of views for release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -489,8 +491,9 @@ with and fails if any check fails. The logs are ``build/views/check_*.log``.
      - Checked
    * - ``opn_func.sdc``, ``opn_shift.sdc``
      - OpenSTA ``read_sdc`` on ``opn.v`` and ``opn.spef``
-     - No driving cell and no sourced file. ``scan_en`` held at 0 in func and
-       at 1 in shift. The functional port delays equal the budgets above.
+     - No driving cell and no sourced file. ``scan_en`` held at 0 in func
+       and left free in shift, where ``test_mode`` is held at 1. The
+       functional port delays equal the budgets above.
        Each file reads on the linked netlist without a warning, so every
        object that it names exists. ``report_checks`` at SS in each mode
        shows no negative setup or hold slack.
@@ -501,8 +504,7 @@ with and fails if any check fails. The logs are ``build/views/check_*.log``.
    * - ``opn.spef``
      - OpenSTA ``read_spef``
      - Reads without a warning. No net is partly annotated, and every
-       unannotated driver has no load. These are 136 carry outputs of full
-       adders whose sum alone is used.
+       unannotated driver (714 in release 1.0) has no load.
    * - ``opn_ss.lib``, ``opn_tt.lib``, ``opn_ff.lib``
      - OpenSTA ``read_liberty``
      - Cell ``opn`` with the netlist's 1,584 port bits and their directions.
@@ -518,8 +520,8 @@ with and fails if any check fails. The logs are ``build/views/check_*.log``.
        moved later and each output delay earlier by the reference
        register's clock arrival. Every port's slack is within 20 ps of the
        netlist's, except at the resets, whose bound is a path exception
-       that a model cannot carry. The largest difference is 14 ps (hold at
-       ``ctl_req``).
+       that a model cannot carry. The largest difference in release 1.0 is
+       12.9 ps (hold at ``ctl_addr[3]``).
    * - ``opn.lef``
      - OpenROAD ``read_lef`` over the kit's full stack
      - Macro ``opn`` of class ``BLOCK``, its size equal to the routed die.
@@ -557,12 +559,11 @@ compares the grade's ``opn.lef`` with that of release 1.0 and finds the same
 size and the same 1,586 pins, each on the same layer with the same shape and
 place.
 
-Release 2.0 is signed off: ``make release`` from a clean clone of commit
-346cdae rebuilt its layout byte for byte and gave **SIGNOFF PASS opn_1200:
-29 passed** with the release bars and nothing pending, and every own check
-of the three releases passed (80 of 80 steps, ``runs/release_2_0.rst``).
-The views below come from that layout. Its open and weak items are listed
-at the end of this section.
+Release 2.0 is signed off. It was laid out again with the other releases
+for the repaired control reset, and ``signoff run --record`` of commit
+54f8b8a gave **SIGNOFF PASS opn_1200: 28 passed** on that layout
+(``runs/control_reset.rst``). The views below come from it. Its open and
+weak items are listed at the end of this section.
 
 Port budgets by release
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -578,7 +579,7 @@ and loads are the same in every release.
    * - Ports
      - Dir
      - Clock
-     - Releases 1.0 and 1.1
+     - Releases 1.0, 1.1 and 3.0
      - Release 2.0
    * - ``clk`` period
      -
@@ -640,27 +641,26 @@ grade's worst setup path.
      - Worst setup slack at SS inside
    * - ``ring_in_*``, through the tag compare
      - 566.5 ps
-     - +19.1 ps (``ring_in_tag[3]`` into ``u_ring.ext_valid_q``)
+     - +35.6 ps (``ring_in_tag[7]`` into ``u_ring.ext_valid_q``)
    * - ``ring_out_*``
      - 566.5 ps
-     - +123.0 ps
+     - +111.7 ps
    * - ``opd_*``
      - 374.9 ps
-     - +223.5 ps
+     - +232.9 ps
    * - ``res_*``, ``seq_start``
      - 333.2 ps
-     - +240.4 ps
+     - +253.1 ps
    * - Reset pins to their synchronizers
      - bound 833 ps
-     - +518.1 ps
+     - +547.4 ps
 
 The slacks are those of ``make class-report GRADE=1200`` on the final
-layout, which times it as sign-off does (its worst path, +19.1 ps, is
-sign-off's worst setup slack); both come from the release run of commit
-346cdae (``runs/release_2_0.rst``). The worst hold at FF, +7.8 ps, is on
-``scan_in[15]`` into a control port register. The class report does not
-list the ``ctl_*`` and scan ports; their paths have at least sign-off's worst
-setup slack of +19.1 ps and worst hold of +7.8 ps, which cover every
+layout, which times it as sign-off does (its worst path, +35.6 ps, is
+sign-off's worst setup slack). The worst hold at FF, +6.2 ps, is on a scan
+path inside register file 7 (``g_rf[7].u_regfile``). The class report does
+not list the ``ctl_*`` and scan ports. Their paths have at least sign-off's
+worst setup slack of +35.6 ps and worst hold of +6.2 ps, which cover every
 path.
 
 Clocks by release
@@ -668,9 +668,8 @@ Clocks by release
 
 The grade has a clock tree of its own, built with the settings of release
 1.0. Its arrivals differ from those of section "Clocks", which are release
-1.0's (and release 1.1's, whose tree is 1.0's); the port budgets of each
-release count from its own mean arrival, and its timing models contain its
-own tree.
+1.0's; the port budgets of each release count from its own mean arrival, and
+its timing models contain its own tree.
 
 .. list-table::
    :header-rows: 1
@@ -680,23 +679,22 @@ own tree.
      - At TT
      - At FF
      - Spread at SS
-   * - ``clk`` (7,530 registers)
-     - 206 ps
-     - 155 ps
-     - 127 ps
-     - 34 ps
-   * - ``ctl_clk`` (101 registers)
-     - 112 ps
-     - 84 ps
-     - 68 ps
-     - 5 ps
+   * - ``clk`` (7,529 registers)
+     - 220 ps
+     - 166 ps
+     - 136 ps
+     - 30 ps
+   * - ``ctl_clk`` (103 registers)
+     - 96 ps
+     - 71 ps
+     - 57 ps
+     - 3 ps
 
-The SRAMs' clocks arrive from 214 ps to 223 ps at SS. The mean arrivals are
-those of the grade's sign-off in the release run of commit 346cdae, and the
-spread is that of ``make clock-report GRADE=1200`` in the same run, both on
-the extracted wires of the final layout. The clock arrivals of the port
-registers spread by 16.2 ps at SS (sign-off ``clocks``, port skew; bar
-41.65 ps).
+The SRAMs' clocks arrive from 217 ps to 229 ps at SS. The mean arrivals are
+those of the grade's sign-off, and the spread is that of ``make clock-report
+GRADE=1200``, both on the extracted wires of the final layout. The clock
+arrivals of the port registers spread by 14.4 ps at SS (sign-off
+``clocks``, port skew; bar 41.65 ps).
 
 Ring link
 ~~~~~~~~~
@@ -721,52 +719,52 @@ grade's drop errs on the safe side. The grid, its straps and the supply pins
 are those of release 1.0, so the chip's feed lands on the same M7 straps. The
 drops and track shares of section "Power" are those of release 1.0. For
 release 2.0 the block's share of the 3% is the drop that its own sign-off
-gives, 1.30% on ``VDD`` and 1.32% on ``VSS`` with 110.9 mW on the workload at
+gives, 1.16% on ``VDD`` and 1.21% on ``VSS`` with 111.0 mW on the workload at
 833 ps, and the chip keeps the rest. Those figures are estimates, as in
 release 1.0.
 
 Test mode and spare cells
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 2.0 has the 16 chains, clocks and shift rules of release 1.0. The six
-registers that hold test mode after its end (``held`` and ``after`` in each
-reset synchronizer) are ordinary registers in the grade, and they stay out
-of the chains, as the spare flops that hold them in release 1.1 do
+Release 2.0 has the 16 chains, clocks and shift rules of release 1.0. The four
+registers that hold test mode after its end (``held`` and ``after`` in the
+synchronizers of the core reset and the control reset) are ordinary
+registers in the grade, and they stay out of the chains
 (``flow/unscanned.txt`` names them). The grade was stitched afresh, so take
 the chain order, lengths and inversions from its own ``opn.v`` and from
 ``build/grade_1200/flow/scan_chains.txt``.
 
-Your test program must know the following of these six registers:
+Your test program must know the following of these four registers:
 
 - Your patterns can neither load nor observe them. Model them in your test
   generation as registers outside the chains, clocked by ``clk``
-  (``u_core_reset`` and ``u_ctl.u_port_reset``) or by ``ctl_clk``
-  (``u_ctl.u_ctl_reset``), with no reset.
+  (``u_core_reset``) or by ``ctl_clk`` (``u_ctl.u_ctl_reset``), with no
+  reset.
 - Their state in test mode is known: at every edge of its clock with
   ``test_mode`` at 1, ``held`` takes 1 and ``after`` takes 0. Apply at least
   one edge of each clock with ``test_mode`` at 1 before the first capture,
   which any shift does.
 - Scan capture cannot test them: their values are constant in test mode
   (``held`` 1, ``after`` 0), and ``held`` reaches the resets and the SRAM
-  hold only through an OR with ``test_mode``. So scan tests neither the six
+  hold only through an OR with ``test_mode``. So scan tests neither the four
   registers nor the faults that only other values of them would show; count
   those as untestable by scan. Their function is covered by the
   one-step scan exit on the routed netlist (``make scan-exit-sweep
   GRADE=1200``, 20 seeds of 36 phase pairs), the four-state reset, the
   proofs of ``make check-held-proof`` and the equivalence with the RTL, not
   by scan test.
-- Timed as data they keep at least +208.6 ps of setup and +27.4 ps of hold
-  at 833 ps (``make held-report GRADE=1200``); the functional-mode
-  constraints hold their inverted outputs at 0, as in release 1.1.
+- Timed as data they keep at least +226.0 ps of setup and +24.2 ps of hold
+  at 833 ps (``make held-report GRADE=1200``). The functional-mode
+  constraints hold their inverted outputs at 0.
 
-Both ways of leaving test mode that section "Test mode and scan" gives for
-release 1.1 hold in release 2.0: the order under both resets, and the exit in
-one step with the resets held for at least four ``ctl_clk`` cycles. The
-test-mode rules of release 1.1 in *Operand network interface* (Test mode)
-hold for release 2.0 unchanged.
+Both ways of leaving test mode that section "Test mode and scan" gives hold
+in release 2.0: the order under both resets, and the exit in one step with
+the resets held for at least four ``ctl_clk`` cycles. The test-mode rules of
+release 1.1 in *Operand network interface* (Test mode) hold for release 2.0
+unchanged.
 
 The grade holds the 48 groups of spare cells of release 1.0 on the same grid
-and with the same names and cells, each cell within 1.9 um of its place in
+and with the same names and cells, each cell within 2.2 um of its place in
 1.0. None of them is used, because its scan exit logic is synthesized with
 the rest of the RTL.
 
@@ -776,13 +774,12 @@ Views of release 2.0
 You build the grade with ``GRADE=1200`` on the make targets of the flow (for
 example ``make final gds GRADE=1200``), in ``build/grade_1200``. ``make
 views`` writes its views into ``build/grade_1200/views``, beside those of
-release 1.0 in ``build/views`` and of release 1.1 in
-``build/eco/scan_exit/views``, with the same scripts and the file names of
-section "Views". Its ``opn_func.sdc`` holds the case analysis on the six
-registers that hold test mode, as that of release 1.1 does, and its models
-are timed at 833 ps. ``make check-views`` reads all three sets back with the
-same checks, each against the port budgets of its own release, and compares
-the grade's ``opn.lef`` with that of release 1.0 in size and pins.
+release 1.0 in ``build/views``, with the same scripts and the file names of
+section "Views". Its ``opn_func.sdc`` holds the case analysis on the four
+registers that hold test mode, and its models are timed at 833 ps. ``make
+check-views`` reads every set back with the same checks, each against the
+port budgets of its own release, and compares the grade's ``opn.lef`` with
+that of release 1.0 in size and pins.
 
 Open and weak items of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -805,25 +802,15 @@ them with the same runs.
   and held data, sign-off ``crossings``), and ``make check-bench-periods-all``
   runs every bench run at 22 core periods, but no run forces an exact
   coincidence of the two clocks' edges.
-- The access-bus proof assumes the control reset stays high after its first
-  reset. ``make check-access-proof`` proves the control port's access bus
-  under that assumption, and ``make check-access-proof-bad`` shows the
-  proof failing with the reset pin free: a control reset drops a request in
-  flight on the ``ctl_clk`` side, and if a new request follows at once, the
-  ``clk`` side, whose reset lags, can issue the old operation with the new
-  word (*Design review* finding 50). *Operand network
-  interface* leaves the effect of a control reset during a request open; do
-  not assert ``ctl_rst_n`` while a request is pending if you rely on that
-  request or the next.
 - The one-step exit of the control port from test mode is checked by a unit
   bench on the RTL only (``make check-ctl-exit``); on the routed netlist the
   scan exit sweep covers it (``make scan-exit-sweep GRADE=1200``, 0 false
   acknowledges in 20 seeds).
-- The six registers that hold test mode after its end are in no scan chain
+- The four registers that hold test mode after its end are in no scan chain
   (section "Test mode and spare cells"; ``make check-unscanned-bad
   GRADE=1200``, ``make held-report GRADE=1200``).
-- The ring ports carry the grade's setup margin, +19.1 ps at SS, on
-  ``ring_in_tag[3]`` through the tag compare into the station's valid
+- The ring ports carry the grade's setup margin, +35.6 ps at SS, on
+  ``ring_in_tag[7]`` through the tag compare into the station's valid
   register (sign-off ``slack``, ``make class-report GRADE=1200``). Keep the
   ring link within its 300 ps.
 - The SRAM's view is typical and abstract only, so the SRAM timing, the SRAM
@@ -836,19 +823,16 @@ Release 3.0 is the RTL of release 1.1 laid out anew at 1.0 GHz for an array
 that gives the operand network about a fifth less area. Its ports, port
 budgets, clocks, timing in cycles and test rules are those of release 1.1:
 everything that this page and *Operand network interface* say of release 1.1
-holds for it, with the port budgets of the column "Releases 1.0 and 1.1" in
-section "Port budgets by release". Only the outline, the places of the pins
-along their edges and the abstract are its own, so the chip's floorplan and
-wiring must take its abstract, not 1.0's.
+holds for it, with the port budgets of the column "Releases 1.0, 1.1 and
+3.0" in section "Port budgets by release". Only the outline, the places of
+the pins along their edges and the abstract are its own, so the chip's
+floorplan and wiring must take its abstract, not 1.0's.
 
-Release 3.0 is signed off: ``make release`` from a clean clone of commit
-afbdba3 rebuilt its layout byte for byte with the other three releases and
-gave **SIGNOFF PASS opn_compact: 29 passed** with the release bars and
-nothing pending, every own check of the four releases passing
-(``runs/release_3_0.rst``); its row of ``runs/signoff.csv`` comes from a
-``--record`` run on commit 3bfa1ce, which differs in documents only
-(``runs/closure_compact.rst``). The views below come from that layout, and
-``make check-views`` read them back in the release run.
+Release 3.0 is signed off. It was laid out again with the other releases,
+and ``signoff run --record`` of commit 54f8b8a gave **SIGNOFF PASS
+opn_compact: 28 passed** on that layout and wrote its row of
+``runs/signoff.csv`` (``runs/control_reset.rst``). The views below come
+from it, and ``make check-views`` reads them back.
 
 Abstract
 ~~~~~~~~
@@ -864,13 +848,13 @@ Abstract
        a margin of 1.08 um
    * - North edge, M3
      - The 660 pins of clusters 0 to 3 (``res_c0_*`` ... ``opd_c3_*``), in
-       1.0's order, centres from x = 23.985 um to 119.673 um, at least
+       1.0's order, centres from x = 23.985 um to 117.477 um, at least
        0.072 um apart
    * - South edge, M3
      - The 660 pins of clusters 4 to 7, in 1.0's order, from x = 23.985 um
-       to 119.313 um
+       to 116.181 um
    * - East edge, M4
-     - The 144 ring pins, in 1.0's order, from y = 56.892 um to 72.108 um, at
+     - The 144 ring pins, in 1.0's order, from y = 53.388 um to 68.220 um, at
        least 0.096 um apart
    * - West edge, M4
      - The 120 control, sequencer, clock, reset and test pins, in 1.0's
@@ -886,35 +870,36 @@ in release 1.0; its place along the edge is 1.0's scaled by the edge's
 length (0.885) and put on its layer's track. ``make check-views`` compares
 the order of every edge of the part's ``opn.lef`` with 1.0's and fails on
 two swapped pins (``make check-views-bad``). The ring pins stay at the middle
-of the east edge, and the station's S and E registers stand within 7.5 um of
-that edge beside them (``make region-table OUTLINE=compact``), as the ring
-link's 300 ps needs.
+of the east edge, and the station's S and E registers stand within 6.3 um
+of the core's east edge beside them (``make region-table
+OUTLINE=compact``), as the ring link's 300 ps needs.
 
 Clocks, power and test
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The mean clock arrival at the registers is 197.0 ps at SS, 146.6 ps at TT
-and 118.7 ps at FF for ``clk`` (skew 30.2 ps at SS), and 108.2 ps, 80.4 ps
-and 64.8 ps for ``ctl_clk`` (``make clock-report OUTLINE=compact``); the port
-budgets count from these means as in section "Port budgets". The setup
-margin at SS is +33.9 ps on the ring inputs, +181.4 ps on ``ring_out_*``,
-+288.6 ps on ``opd_*`` and +343.4 ps on ``res_*`` and ``seq_start``
-(``make class-report OUTLINE=compact``); the worst hold at FF is +7.7 ps.
+The mean clock arrival at the registers is 191.7 ps at SS, 142.6 ps at TT
+and 115.3 ps at FF for ``clk`` (skew 28.6 ps at SS), and 88.5 ps, 65.4 ps
+and 52.3 ps for ``ctl_clk`` (``make clock-report OUTLINE=compact``). The
+port budgets count from these means as in section "Port budgets". The setup
+margin at SS is +109.8 ps on the ring inputs (``ring_in_data[21]`` into the
+station's output register), +179.0 ps on ``ring_out_*``, +305.8 ps on
+``opd_*`` and +374.4 ps on ``res_*`` and ``seq_start`` (``make class-report
+OUTLINE=compact``). The worst hold at FF is +7.7 ps.
 
 Each SRAM counts 2.0 mW for power and static IR drop, as in release 1.0.
-The block draws 93.1 mW on the workload at TT, of which the SRAMs 62.9 mW,
-and its static drop is 1.79% on ``VDD`` and 1.59% on ``VSS`` (sign-off
+The block draws 92.8 mW on the workload at TT, of which the SRAMs 62.8 mW,
+and its static drop is 1.44% on ``VDD`` and 1.60% on ``VSS`` (sign-off
 ``power`` and ``ir``; estimates, section "Caveats"). The grid has 1.0's
 layers and pitches on the smaller die; leave the chip the rest of the 3%.
 
 Scan and test mode follow release 1.1: 16 chains, chain 15 on ``ctl_clk``,
-the six registers that hold test mode after its end outside the chains
+the four registers that hold test mode after its end outside the chains
 (``flow/unscanned.txt``), and both ways of leaving test mode. The part was
 stitched afresh, so take the chain order, lengths and inversions from its
 own ``opn.v`` and ``build/compact/flow/scan_chains.txt``. What section "The
-1.2 GHz grade (release 2.0)" says a test program must know of the six
-registers holds for release 3.0; timed as data they keep at least +244.8 ps
-of setup and +24.5 ps of hold at 1.0 GHz (``make held-report
+1.2 GHz grade (release 2.0)" says a test program must know of the four
+registers holds for release 3.0. Timed as data they keep at least +302.3 ps
+of setup and +26.8 ps of hold at 1.0 GHz (``make held-report
 OUTLINE=compact``). The part holds 40 groups of spare cells on an 8 x 5 grid,
 none used.
 
@@ -924,7 +909,7 @@ Views of release 3.0
 ``make final gds OUTLINE=compact`` builds the part in ``build/compact``, and
 ``make views`` writes its views into ``build/compact/views`` beside those of
 the other releases, with the same scripts and file names (section "Views");
-its ``opn_func.sdc`` holds the case analysis on the six held registers, and
+its ``opn_func.sdc`` holds the case analysis on the four held registers, and
 its models are timed at 1.0 GHz. ``make check-views`` reads them back against
 the budgets of release 1.1 and compares the pin order of its ``opn.lef``
 with release 1.0's.
@@ -932,17 +917,14 @@ with release 1.0's.
 Open and weak items of release 3.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The floorplan gate: the kept arrangement's trial global route asked for
-  106% at its tightest window, over the 100% that the plan sets before
-  detailed routing, with 0.4% of the die above 100%; none of three
-  arrangements met it (``runs/compact_floorplan.rst``). The layout routed
-  with 0 violations and signs off.
-- The ring inputs carry the margin, +33.9 ps at SS (against +97.4 ps in
-  release 1.0), behind hold buffers on the ring ports and on the tag
-  compare. Keep the ring link within its 300 ps.
-- Carried over from release 1.1 and the grade: the six registers that hold
-  test mode are unscanned; the access-bus proof assumes no control reset
-  during a request; the control port's exit bench runs on the RTL only
+- The floorplan gate is not met. The global route of the kept arrangement
+  asks for 107% at its tightest window, over the 100% that the plan sets
+  before detailed routing, with 0.6% of the die above 100%
+  (``build/compact/flow/5_1_global_route.congestion.txt``), and none of the
+  three arrangements of ``runs/compact_floorplan.rst`` met it. The layout
+  routed with 0 violations and signs off.
+- Carried over from release 1.1 and the grade: the four registers that hold
+  test mode are unscanned; the control port's exit bench runs on the RTL only
   (on the routed netlist ``make scan-exit-sweep OUTLINE=compact`` covers the
   one-step exit); DRC runs on the deck's sampled windows.
 - The SRAM's view is typical and abstract only, so the SRAM timing, the

@@ -1166,7 +1166,7 @@ for the input buffer, the wire and the tag compare into the valid flops of E0
 and E1, or the insert mux into S. The output side keeps 236.5 ps after
 uncertainty, or about 225 ps after OCV, of which S's clock to output takes
 50 ps and the output buffer into 10 fF with its wire about 175 ps. In release
-1.0 sign-off found the worst ring path, ``ring_in_tag[0]`` through the tag
+1.0 as signed off at commit afbdba3, sign-off found the worst ring path, ``ring_in_tag[0]`` through the tag
 compare to ``u_ring.ext_valid_q``, 97.4 ps inside its 350 ps, so it took
 252.6 ps with uncertainty. At the same delay it keeps about +14 ps in the
 grade. S and E therefore stay at the east edge beside the ring pins.
@@ -1208,7 +1208,7 @@ must watch. The figures of the last column are scaled, not measured.
    :widths: 40 30 30
 
    * - Path class
-     - Release 1.0
+     - Release 1.0 (afbdba3)
      - At the same delay at 833 ps
    * - Ring tag compare into ``u_ring.ext_valid_q``
      - +97.4 ps at sign-off
@@ -1603,10 +1603,10 @@ The grid keeps 1.0's layers and pattern: M1 and M2 rails, M5 and M6 mesh, M7
 straps as the block's supply pins, M5 straps over the SRAMs. The strap pitch
 is set at the densest region from the 3% budget with each SRAM at 2.0 mW.
 With 1.0's pitches (M5 5.4 um, M6 and M7 10.8 um) the flow's own estimate
-reads 1.86% on ``VDD`` and 1.95% on ``VSS`` at 4.8 mW a bank (``make
-grid-report OUTLINE=compact``, against 1.38% and 1.40% for 1.0) and
-sign-off 1.79% and 1.59%, the worst drop at a clock buffer in the south IO
-band. A trial with the M5 straps at 10.8 um read 2.41% and freed no
+reads 1.86% on ``VDD`` and 1.97% on ``VSS`` at 4.8 mW a bank (``make
+grid-report OUTLINE=compact``, against 1.37% and 1.40% for 1.0) and
+sign-off 1.44% and 1.60% on the layout of ``runs/control_reset.rst`` (1.79%
+and 1.59% at commit afbdba3), the worst drop in the south IO band. A trial with the M5 straps at 10.8 um read 2.41% and freed no
 congested window (``runs/compact_floorplan.rst``), so 1.0's pitches stay,
 with the track share that ``make grid-report`` records beside the drop (M1
 14.6%, M2 7.8%, M3 0.5%, M4 1.3%, M5 9.6%, M6 7.1%, M7 12.2%). The trunks of both clock trees keep the
