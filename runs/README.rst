@@ -351,3 +351,13 @@ something has its own record beside this table.
      - four layouts byte for byte; four SIGNOFF PASS; 105 of 105 steps in
        3 h 0 min
      - ``release_3_0.rst``
+   * - Control reset repair and timed ``scan_en``, ``--record`` of 54f8b8a
+       and ``--release`` of 815a140 (1.0, 2.0, 3.0)
+     - sign-off, release bars
+     - +93.8 (1.0), +35.6 (2.0), +109.9 (3.0)
+     - 0
+     - +7.0, +6.2, +7.7
+     - 0
+     - 0
+     - three SIGNOFF PASS each; release 1.1 withdrawn
+     - ``control_reset.rst``
