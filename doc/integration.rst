@@ -559,11 +559,10 @@ compares the grade's ``opn.lef`` with that of release 1.0 and finds the same
 size and the same 1,586 pins, each on the same layer with the same shape and
 place.
 
-Release 2.0 is signed off. It was laid out again with the other releases
-for the repaired control reset, and ``signoff run --record`` of commit
-54f8b8a gave **SIGNOFF PASS opn_1200: 28 passed** on that layout
-(``runs/control_reset.rst``). The views below come from it. Its open and
-weak items are listed at the end of this section.
+Release 2.0 is signed off: ``make release`` from a clean clone of commit
+27d3422 gave **SIGNOFF PASS opn_1200: 29 passed** with the release bars
+(``runs/clean_release.rst``). The views below come from that layout. Its
+open and weak items are listed at the end of this section.
 
 Port budgets by release
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -828,11 +827,10 @@ holds for it, with the port budgets of the column "Releases 1.0, 1.1 and
 the pins along their edges and the abstract are its own, so the chip's
 floorplan and wiring must take its abstract, not 1.0's.
 
-Release 3.0 is signed off. It was laid out again with the other releases,
-and ``signoff run --record`` of commit 54f8b8a gave **SIGNOFF PASS
-opn_compact: 28 passed** on that layout and wrote its row of
-``runs/signoff.csv`` (``runs/control_reset.rst``). The views below come
-from it, and ``make check-views`` reads them back.
+Release 3.0 is signed off: ``make release`` from a clean clone of commit
+27d3422 gave **SIGNOFF PASS opn_compact: 29 passed** with the release bars
+(``runs/clean_release.rst``). The views below come from that layout, and
+``make check-views`` reads them back.
 
 Abstract
 ~~~~~~~~

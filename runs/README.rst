@@ -361,3 +361,14 @@ something has its own record beside this table.
      - 0
      - three SIGNOFF PASS each; release 1.1 withdrawn
      - ``control_reset.rst``
+   * - Release 1.0, 2.0 and 3.0, ``make release`` of 27d3422 from a clean
+       clone
+     - sign-off, release bars, of 1.0, 2.0 and 3.0
+     - +93.8 (1.0), +35.6 (2.0), +109.9 (3.0)
+     - 0
+     - +7.0, +6.2, +7.7
+     - 0
+     - 0
+     - the layouts of ``control_reset.rst``; three SIGNOFF PASS; 95 of 95
+       steps in 1 h 28 min
+     - ``clean_release.rst``

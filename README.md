@@ -27,14 +27,16 @@ delivered as a metal-only change of the 1.0 layout.
 
 | Release | Part | Status | Commit | Run that signed it off |
 |---|---|---|---|---|
-| 1.0 | 1.0 GHz, 25,142.8 um2 | signed off | 815a140 | `signoff run --record` of 54f8b8a and `--release` of 815a140, which differ in a report label and a scan bench target only (`runs/control_reset.rst`) |
+| 1.0 | 1.0 GHz, 25,142.8 um2 | signed off | 27d3422 | `make release` of 27d3422 from a clean clone: SIGNOFF PASS with the release bars, 95 of 95 steps (`runs/clean_release.rst`) |
 | 1.1 | 1.0 layout with the metal-only scan exit change | withdrawn | afbdba3 | last signed off by the release run of afbdba3 (`runs/release_3_0.rst`); the change does not map onto the spare cells of the repaired 1.0 layout, and 2.0 takes its place in the 1.0 outline |
-| 2.0 | 1.2 GHz (833 ps), 1.0 outline and pins | signed off | 815a140 | as 1.0 |
-| 3.0 | 1.0 GHz, compact outline, 19,716 um2 | signed off | 815a140 | as 1.0 |
+| 2.0 | 1.2 GHz (833 ps), 1.0 outline and pins | signed off | 27d3422 | as 1.0 |
+| 3.0 | 1.0 GHz, compact outline, 19,716 um2 | signed off | 27d3422 | as 1.0 |
 
-Each release was laid out again for the repaired control reset and the
-timing of `scan_en` in scan shift (*Design review*, findings R1 and R2).
-`signoff lock` passes and `signoff/pending` holds no row. CI: `.ci/run` in
+The three releases are signed off by one `make release` run from a clean
+clone of commit 27d3422, with an empty HOME and an empty build folder: it
+rebuilt each layout from the RTL to GDS, and the sign-off command with the
+release bars and every own check passed. The commits after 27d3422 change
+documents only. `signoff lock` passes and `signoff/pending` holds no row. CI: `.ci/run` in
 a clean clone of commit f76a877, with an empty HOME and no other run on the
 machine, passed 52 of 52 steps in about 15 minutes (05:13 to 05:28 UTC on
 2026-12-23); each of its sign-off runs gave SIGNOFF PARTIAL by the command's
